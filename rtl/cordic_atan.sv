@@ -63,22 +63,30 @@ module cordic_atan (
     UPDATE_Y
   } cordic_step_t;
 
-  // Add or subtract in two halves with a carry select, so that no carry runs
-  // through all 27 bits
+  // Add or subtract in three segments of nine bits with carry select, so
+  // that no carry runs through more than nine bits and two multiplexers
   function automatic logic signed [26:0] add_or_subtract(
     input logic signed [26:0] base,
     input logic signed [26:0] offset,
     input logic               subtract
   );
     logic [26:0] operand;
-    logic [14:0] low_sum;
-    logic [12:0] high_sum;
-    logic [12:0] high_sum_carry;
-    operand        = subtract ? ~offset : offset;
-    low_sum        = {1'b0, base[13:0]} + {1'b0, operand[13:0]} + 15'(subtract);
-    high_sum       = base[26:14] + operand[26:14];
-    high_sum_carry = base[26:14] + operand[26:14] + 13'd1;
-    return {low_sum[14] ? high_sum_carry : high_sum, low_sum[13:0]};
+    logic [9:0]  low_sum;
+    logic [9:0]  middle_sum;
+    logic [9:0]  middle_sum_carry;
+    logic [8:0]  high_sum;
+    logic [8:0]  high_sum_carry;
+    logic        middle_carry;
+    operand          = subtract ? ~offset : offset;
+    low_sum          = {1'b0, base[8:0]} + {1'b0, operand[8:0]} + 10'(subtract);
+    middle_sum       = {1'b0, base[17:9]} + {1'b0, operand[17:9]};
+    middle_sum_carry = {1'b0, base[17:9]} + {1'b0, operand[17:9]} + 10'd1;
+    high_sum         = base[26:18] + operand[26:18];
+    high_sum_carry   = base[26:18] + operand[26:18] + 9'd1;
+    middle_carry     = low_sum[9] ? middle_sum_carry[9] : middle_sum[9];
+    return {middle_carry ? high_sum_carry : high_sum,
+            low_sum[9] ? middle_sum_carry[8:0] : middle_sum[8:0],
+            low_sum[8:0]};
   endfunction
 
   cordic_step_t       cordic_step;
@@ -120,8 +128,9 @@ module cordic_atan (
       cordic_step <= SHIFT_Y;
       iteration   <= '0;
       angle       <= left_half ? 16'd32768 : 16'd0;
+      // Negated as 0 - Y through the segmented adder
       if (y_flipped) begin
-        y <= -y;
+        y <= add_or_subtract('0, y, 1'b1);
       end
     end else if (busy) begin
       case (cordic_step)
