@@ -97,7 +97,8 @@
       "+test=cases +cases=a256,a16,b64,b256",
       "+test=cases +cases=a32,a128,a32_corners +out_ready=70 +gaps=10",
       "+test=cases +cases=c64_rot180,c64_rot270,c64_offset,a16_warm +seed_ready=50",
-      "+test=cases +cases=c64_sync_early,c64_sync_late,c64_retake,noise_only,b64_zero_counts"
+      "+test=cases +cases=c64_sync_early,c64_sync_late,c64_retake,noise_only,b64_zero_counts",
+      "+test=cases +cases=b64_passes,a16_direct,c64_fast_loop,a16_loud +seed_ready=60 +gaps=15"
     ]
   },
   "spec": "doc/spec.rst",

@@ -60,9 +60,9 @@ def control(channel, warm_start=False, notify=False):
     return (channel << 4) | (0x100 if warm_start else 0) | (0x200 if notify else 0)
 
 
-def signal(order, rate, rolloff, starts, seed, phase=5.0, offset=0.0, echo=ECHO, snr=30.0, turns=0):
+def signal(order, rate, rolloff, starts, seed, phase=5.0, offset=0.0, echo=ECHO, snr=30.0, turns=0, rms=0.3):
     return {"order": order, "rate": rate, "rolloff": rolloff, "start": starts, "seed": seed,
-            "phase": phase, "offset": offset, "echo": echo, "snr": snr, "rms": 0.3, "turns": turns}
+            "phase": phase, "offset": offset, "echo": echo, "snr": snr, "rms": rms, "turns": turns}
 
 
 def noise(seed, count, rms):
@@ -147,6 +147,23 @@ CASES = [
     case("b64_zero_counts", "Annex B 64-QAM with ATTEMPTS, CMA and Annex B passes at 0, each acting as 1, and no settling pass",
          2, B_SWEEP, eq_passes(0, 0, 0), signal(2, 5.057, 0.18, [804.14], 61, phase=353.0),
          registers={ebro_model.ADDRESS_ATTEMPTS: 0}),
+
+    # Pass counts that the other cases leave at one or zero
+    case("b64_passes", "Annex B 64-QAM with two settling passes and three Annex B passes",
+         6, B_SWEEP, eq_passes(3, 2, 3), signal(2, 5.057, 0.18, [804.14], 61, phase=353.0)),
+    case("a16_direct", "Annex A 16-QAM with no settling pass, so the sync search follows the classification",
+         3, sweep_control(annex_a_count=1), eq_passes(3, 0), annex_a(0, [1619.68], 3, phase=159.0)),
+
+    # With the DD and carrier shifts at 0 the loop runs away, and the carrier
+    # frequency is held at both of its limits in turn.
+    case("c64_fast_loop", "Annex C 64-QAM with the DD and both carrier step shifts at 0, so the carrier frequency saturates",
+         2, C_SWEEP, eq_passes(3, 1), annex_c_64([807.91], 2, phase=106.0, offset=1648.0),
+         registers={ebro_model.ADDRESS_EQ_GAINS: 0x0006}),
+
+    # At 0.9 of full scale and a single CMA pass, some outputs of the
+    # histogram pass lie beyond radius 1, the top of bin 255.
+    case("a16_loud", "Annex A 16-QAM at 0.9 of full scale with one CMA pass, outputs beyond the last radius bin",
+         4, sweep_control(annex_a_count=1), eq_passes(1, 1), annex_a(0, [1619.68], 3, phase=159.0, rms=0.9)),
 ]
 
 

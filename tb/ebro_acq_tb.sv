@@ -141,6 +141,7 @@ module ebro_acq_tb;
   int                    packet_order [$];
   notification_t         notification_pending;
   bit                    out_ready_hold      = 1'b0;
+  int                    out_ready_words     = 0;
   logic [31:0]           read_buffer [16];
   logic [31:0]           write_buffer [16];
 
@@ -273,7 +274,13 @@ module ebro_acq_tb;
     end
 
     // Back-pressure
-    cfg_out_ready = !out_ready_hold && $urandom_range(99) < out_ready_percent;
+    if (out_ready_words > 0) begin
+      if (probe_out_valid && probe_out_ready)
+        out_ready_words--;
+      cfg_out_ready = out_ready_words > 0;
+    end
+    else
+      cfg_out_ready = !out_ready_hold && $urandom_range(99) < out_ready_percent;
     if (seed_ready_pulses > 0) begin
       if (probe_seed_valid && probe_seed_ready)
         seed_ready_pulses--;
@@ -1287,6 +1294,13 @@ module ebro_acq_tb;
       for (int waited = 0; waited < 4000 && seed_packet_count == seed_count_before; waited++)
         @(negedge clk_core);
       wait_core(100);
+
+      // One word is taken and the port is held again, so the notification
+      // header stops in the output stage behind the read's last word
+      out_ready_words = 1;
+      for (int waited = 0; waited < 100 && out_ready_words > 0; waited++)
+        @(negedge clk_core);
+      wait_core(20);
       out_ready_hold = 1'b0;
       cfg_wait(second_read);
       for (int waited = 0; waited < 400 && notifications.size() == notify_count_before; waited++)
@@ -1406,6 +1420,7 @@ module ebro_acq_tb;
       response_is_notification = 1'b0;
       seed_current.delete();
       seed_ready_pulses = 0;
+      out_ready_words = 0;
     endtask
 
     // Asserts rst_core_n between edges, holds it, and releases it with
@@ -1687,6 +1702,48 @@ module ebro_acq_tb;
       cfg_write_word(ADDRESS_LOCK_MSE, reset_value(ADDRESS_LOCK_MSE));
     endtask
 
+    // cfg_out_ready held low behind a full output stage: an error response
+    // must wait its turn, and the requests behind it stop the input
+    static task test_error_held();
+      int          gaps    = gap_percent;
+      int          address = TAP_BANK_0_BASE + 32 * ((channel + 2) % 8) + 16;
+      int          read_id;
+      int          error_id;
+      int          last_id;
+      logic [63:0] expected;
+      out_ready_hold = 1'b1;
+      gap_percent    = 0;
+      expected = expected_read(ADDRESS_LOCK_MSE);
+      read_id  = send_read(ADDRESS_LOCK_MSE, 1);
+      error_id = next_request_id;
+      void'(expect_response(OPCODE_ERROR, 8'(error_id), STATUS_BAD_OPCODE, 0));
+      request_queue.push_back(request_header(4'h3, 8'(error_id), 1));
+      request_queue.push_back(32'(ADDRESS_ID));
+      next_request_id++;
+      for (int index = 0; index < 16; index++)
+        write_buffer[index] = $urandom();
+      void'(send_write(address, 16));
+      last_id = send_read(address, 16);
+      wait_core(300);
+      if (cfg_in_ready || request_queue.size() == 0)
+        fail($sformatf("cfg_out_ready low behind an error response: cfg_in_ready %0b with %0d request words left",
+                       cfg_in_ready, request_queue.size()));
+      if (response_done.exists(error_id))
+        fail("cfg_out_ready low: error response sent while the port was held");
+      out_ready_hold = 1'b0;
+      gap_percent    = gaps;
+      cfg_wait(read_id);
+      if (read_buffer[0] != expected[31:0])
+        fail($sformatf("read ahead of an error response returned 0x%08h, expected 0x%08h", read_buffer[0],
+                       expected[31:0]));
+      cfg_wait(error_id);
+      cfg_wait(last_id);
+      for (int index = 0; index < 16; index++)
+        if (read_buffer[index] != memory_shadow[address + index])
+          fail($sformatf("read after a held error response: address 0x%03h read 0x%08h, expected 0x%08h",
+                         address + index, read_buffer[index], memory_shadow[address + index]));
+    endtask
+
     // ----------------------------------------------------------------------
     // Runs
     // ----------------------------------------------------------------------
@@ -1780,6 +1837,7 @@ module ebro_acq_tb;
 
     static task run_backpressure();
       test_output_held();
+      test_error_held();
       if (!load_case(first_case()))
         return;
       prepare_case();
