@@ -190,19 +190,63 @@ fourstate-bad: $(CHECK_DB)
 # flow through global placement with its checks, sign-off's early checks, and
 # each project check against its bad input.
 ci:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci_function -j 8
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 8
 	python3 -m pytest -q tests/test_model.py
 	$(MAKE) ci-flow
 	$(MAKE) early
 	$(MAKE) check-flow-bad check-floorplan-bad
 
 # ----------------------------------------------------------------------------
-# Later stages
+# Routing, final database and views
 # ----------------------------------------------------------------------------
 
-route gds views signoff:
-	@echo "$@: not built yet"
-	@exit 1
+.PHONY: route final gds views signoff signoff-checks
+
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+route: $(BUILD)/8_route.odb
+final: $(BUILD)/9_final.odb
+gds:   $(BUILD)/9_final.gds
+views: $(BUILD)/views/$(DESIGN).shift.sdc
+
+$(BUILD)/8_route.key: $(BUILD)/7_groute.odb FORCE
+	$(call key,$@,$< $(SETUP) $(SDC) flow/lib/detail_route.tcl)
+
+$(BUILD)/8_route.odb: $(BUILD)/8_route.key
+	$(call run,$(OPENROAD) flow/lib/detail_route.tcl,8_route)
+
+$(BUILD)/9_final.key: $(BUILD)/8_route.odb FORCE
+	$(call key,$@,$< $(SETUP) $(SDC) flow/lib/final.tcl flow/lib/extract.tcl flow/ebro_acq/eco.tcl)
+
+$(BUILD)/9_final.odb: $(BUILD)/9_final.key
+	$(call run,$(OPENROAD) flow/lib/final.tcl,9_final)
+	@cat $(BUILD)/reports/9_final_timing.txt $(BUILD)/reports/9_final_hold_timing.txt
+
+$(BUILD)/9_final.gds: $(BUILD)/9_final.odb flow/lib/gds.py
+	$(call run,$(PYTHON) flow/lib/gds.py $(BUILD)/9_final.def $@ $(DESIGN),9_gds)
+
+# Each corner's timing view is written in a session of its own, since with
+# several corners loaded the fast view takes the slow clock-to-output.
+$(BUILD)/views/$(DESIGN).shift.sdc: $(BUILD)/9_final.odb $(SETUP) $(SDC) flow/lib/views.tcl
+	$(call run,CORNER=slow FINAL_DB=$< $(OPENROAD) flow/lib/views.tcl,views_slow)
+	$(call run,CORNER=typ FINAL_DB=$< $(OPENROAD) flow/lib/views.tcl,views_typ)
+	$(call run,CORNER=fast FINAL_DB=$< $(OPENROAD) flow/lib/views.tcl,views_fast)
+	$(call run,CORNER=slow MODE=shift FINAL_DB=$< $(OPENROAD) flow/lib/views.tcl,views_shift)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Everything from the sources to the GDS, then every sign-off check in both
+# modes, recorded in runs/signoff.csv, and the project's own checks on the
+# final database.
+signoff: gds views
+	$(SIGNOFF) -j $(THREADS)
+	$(MAKE) signoff-checks CHECK_DB=$(BUILD)/9_final.odb CLOCK_DB=$(BUILD)/9_final.odb
+
+signoff-checks:
+	$(MAKE) check-flow check-floorplan clock-report scan-sim fourstate
+	$(MAKE) check-flow-bad check-floorplan-bad clock-report-bad scan-sim-bad fourstate-bad
 
 clean:
 	rm -rf $(BUILD)

@@ -518,38 +518,40 @@ the same database.
 8.1 Outline
 -----------
 
-The outline is derived from the synthesized cell area. Scan flops are
+The outline was derived from the synthesized cell area. Scan flops are
 swapped in before the outline is computed, so their area counts. The core
 holds the standard cells and the nine macros at a utilization of 53%, in a
 rectangle of 1.6:1 with the long side east-west. The core width is rounded
 to the 0.48 um site and the height to the 3.78 um row. The die adds 10.08 um
 (21 sites) on the east and west sides and 11.34 um (3 rows) on the north and
-south sides, so the core stays on the cells' track grid. Until RTL freeze the
-outline follows each synthesis. At freeze the core size is written into the
-flow's block settings.
+south sides, so the core stays on the cells' track grid.
 
-The figures below come from run place-2 (see runs/).
+The RTL is frozen at commit 73faab0, the last change to rtl/. The outline
+that 53% gave on the frozen RTL is now fixed in the flow's block settings,
+so that a later synthesis no longer moves it. The figures below come from
+run route-1 (see runs/).
 
 =======================================  ===================
 Figure                                   Value
 =======================================  ===================
-Cells after synthesis, without buffers   55,793
+Cells after synthesis, without buffers   55,461
 Flops                                    6,476
-Cells at the floorplan                   61,664
-Cell area at the floorplan, scan flops   0.936 mm2
+Cells at the floorplan                   61,332
+Cell area at the floorplan, scan flops   0.931 mm2
 Macro area                               0.838 mm2
-Core                                     2,314.08 x 1,447.74 um
-Die                                      2,334.24 x 1,470.42 um
+Core                                     2,310.72 x 1,443.96 um
+Die                                      2,330.88 x 1,466.64 um
+Die area                                 3,418,562 um2
 Starting utilization                     53.0%
 =======================================  ===================
 
 The cells at the floorplan include 5,882 tie cells, one for each constant
 input, mostly the reset pins of flops that have no reset. The outline
-counts all of them, although placement later merges them into 1,629 shared
-cells (section 8.7). The synthesized netlist holds 1.7 times the 32,000
-cells of the first estimate, within the 1.5 times the specification's
-planned size of 64,000 that sign-off allows, and the core is 1.24 times the
-2.7 mm2 of the plan.
+counts all of them, although placement later merges 4,313 of them into
+shared cells (section 8.7). The synthesized netlist holds 1.7 times the
+32,000 cells of the first estimate, within the 1.5 times the
+specification's planned size of 64,000 that sign-off allows, and the core
+is 1.24 times the 2.7 mm2 of the plan.
 
 8.2 Macro sites
 ---------------
@@ -1211,13 +1213,9 @@ with -51.6 ns of TNS over 339 endpoints, against -0.065 ns after the tree
 equalizer output counter (``eq_outputs``) in the ungated region. No repair
 runs at global route yet.
 
-7 Open items
-============
-
-Setup misses by 0.78 ns at global route, and no repair runs at that stage
-yet. Hold is not repaired, and detailed routing, extraction and the shift
-mode were not run. Every figure above is for the functional mode at the
-slow corner only. The SRAM views are the kit's slow-corner Liberty.
+At that run, hold was not repaired, and detailed routing, extraction and
+the shift mode were not run. Every figure of this section is for the
+functional mode at the slow corner only.
 
 10.7 Run on the flow's database
 -------------------------------
@@ -1280,3 +1278,53 @@ with the written parasitics gives -0.452 ns over 4 endpoints, about 0.2 ns
 better than the session's own estimate, for a reason not found yet. The
 clock report on this database gives the figures of section 10.7 unchanged.
 The stage takes about 8 minutes, most of it in hold repair.
+
+The adder of the CORDIC was then split into three carry-select segments of
+nine bits, through which the negation of Y also runs, so no carry runs
+through more than nine bits and two multiplexers (commit 73faab0, the last
+RTL change). In run route-1 the stage gave the figures below, and the worst
+path moved to the equalizer's error loop, from ``u_error.z_hold_q`` to a
+lane's ``operand_a_q``.
+
+====================================  ====================  ====================
+Figure                                Before repair         After repair
+====================================  ====================  ====================
+Setup WNS, TNS, failing endpoints     -0.794, -40.3, 179    -0.105, -0.22, 6
+Hold at the slow corner               -0.590, -39.4, 185    met
+Hold at the fast corner               -0.234, -18.9, 219    met
+Cells added                           .                     81 buffers, 33
+                                                            hold buffers
+Antenna diodes, jumpers               .                     99, 70
+Overflow                              0                     0
+====================================  ====================  ====================
+
+The stage now also repairs antennas on the global routes, with a ratio
+margin of 30%, and took 6.5 minutes on 8 threads.
+
+10.9 Scan clock branches
+------------------------
+
+In shift mode clk_scan drives both trees through the second input of each
+root multiplexer. The pin lies on the south edge, 2.3 mm from the clk_smp
+multiplexer and 3.0 mm from the clk_core multiplexer. Each branch is a chain
+of sg13g2_buf_16 at most 500 um apart along its path, built before the leaf
+trees so that the tree builder does not buffer the net again. The clk_core
+tree is much deeper than the clk_smp tree, so the clk_smp branch is then
+padded with delay cells (sg13g2_dlygate4sd3_1) after its last buffer until
+the mean clk_scan arrival at the clk_smp leaves lies within half a step of
+the mean over the clk_core leaves. Shift mode is taken by case analysis on
+scan_mode and scan_en for the measurement alone. Run route-1 gave the
+figures below, on global routes at the slow corner.
+
+=================================  ==========  ==========
+Figure                             Unpadded    Padded
+=================================  ==========  ==========
+Mean clk_core leaf arrival         3.495 ns    3.495 ns
+Mean clk_smp leaf arrival          1.903 ns    3.746 ns
+clk_smp leaves minus clk_core      -1.592 ns   +0.251 ns
+Delay cells                        0           3
+=================================  ==========  ==========
+
+The last pad step is 0.60 ns, so the branches stay 0.25 ns apart, inside
+the 0.5 ns of the plan. The port registers' window in shift mode is judged
+by the sign-off run (section 11).

@@ -21,14 +21,14 @@ sdc  = ["constraints/ebro_acq.shift.sdc"]
 # Files
 # ----------------------------------------------------------------------------
 
-# An earlier stage's database can be judged with -D stage=5_place.
+# An earlier stage's database can be judged with -D stage=8_route.
 [vars]
-stage = "6_final"
+stage = "9_final"
 
 [files]
 synth = "build/ebro_acq/1_synth.v"
 odb   = "build/ebro_acq/$stage.odb"
-gds   = "build/ebro_acq/6_final.gds"
+gds   = "build/ebro_acq/9_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros

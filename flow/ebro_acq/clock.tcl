@@ -267,6 +267,70 @@ foreach net $trunk_nets {
 }
 
 # ----------------------------------------------------------------------------
+# clk_scan branches
+# ----------------------------------------------------------------------------
+
+# In shift mode clk_scan reaches each tree through the second input of its
+# root multiplexer. Each branch is a chain of strong buffers along its path
+# from the south pin. The earlier branch is then padded until the clk_smp
+# leaves arrive with the mean of the clk_core leaves, so that the port
+# registers of all eight chains share one window. The chains are built
+# before the trees, since the tree builder buffers any clock net that it
+# finds too long.
+set scan_segment_um 500.0
+set scan_pad_cell   sg13g2_dlygate4sd3_1
+set scan_net        [[$block findBTerm clk_scan] getNet]
+lassign [pin_center clk_scan] scan_x scan_y
+
+# A point moved clear of every macro and its halo, along x
+proc clear_of_macros {x y} {
+    foreach pass {1 2} {
+        foreach inst [$::block getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                continue
+            }
+            lassign [inst_box $inst] left bottom right top
+            set left   [expr {$left - $::macro_halo}]
+            set right  [expr {$right + $::macro_halo}]
+            set bottom [expr {$bottom - $::macro_halo}]
+            set top    [expr {$top + $::macro_halo}]
+            if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+                set x [expr {($x - $left < $right - $x && $left > $::core_left + 5.0) ? $left : $right}]
+            }
+        }
+    }
+    return [list $x $y]
+}
+
+proc add_scan_branch {port name} {
+    set mux [root_mux_of $port]
+    set input {}
+    foreach iterm [$mux getITerms] {
+        if {[$iterm getNet] eq $::scan_net} {
+            set input $iterm
+        }
+    }
+    if {$input eq ""} {
+        error "clock: clk_scan does not reach the $port multiplexer"
+    }
+    lassign [$mux getLocation] mux_x mux_y
+    set mux_x [ord::dbu_to_microns $mux_x]
+    set mux_y [ord::dbu_to_microns $mux_y]
+    set length [expr {abs($mux_x - $::scan_x) + abs($mux_y - $::scan_y)}]
+    set count [expr {int(ceil($length / $::scan_segment_um))}]
+    set net $::scan_net
+    for {set index 0} {$index <= $count} {incr index} {
+        set distance [expr {min($length - 10.0, max(10.0, $length * $index / $count))}]
+        lassign [clear_of_macros {*}[along_path $::scan_x $::scan_y $mux_x $mux_y $distance]] x y
+        lassign [add_buffer clock_scan_${name}_$index $::trunk_buffer $x $y $net] cell net
+    }
+    join_pin $input $net
+    return $input
+}
+
+set scan_inputs [dict create core [add_scan_branch clk_core core] smp [add_scan_branch clk_smp smp]]
+
+# ----------------------------------------------------------------------------
 # Leaf trees
 # ----------------------------------------------------------------------------
 
@@ -401,3 +465,70 @@ for {set round 1} {1} {incr round} {
 dict for {region count} $pad_counts {
     puts [format "clock: %-10s %d pads" $region $count]
 }
+
+# ----------------------------------------------------------------------------
+# clk_scan matching
+# ----------------------------------------------------------------------------
+
+# Mean clk_scan arrival over a list of clock pins, in ns
+proc scan_mean {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set found {}
+        set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp { clk_scan \^ \(clock prop\)} [$path tag]]} {
+                lappend found [$path arrival]
+            }
+        }
+        $paths finish
+        if {![llength $found]} {
+            error "clock: no clk_scan arrival at [get_full_name $pin]"
+        }
+        set total [expr {$total + [tcl::mathfunc::max {*}$found] * 1e9}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+set core_leaves {}
+foreach net [concat {*}[dict values $leaf_nets]] {
+    lappend core_leaves {*}[tree_sinks $net]
+}
+set smp_leaves [tree_sinks $smp_net]
+
+# Shift mode is taken by case analysis for the measurement alone.
+proc scan_offset {} {
+    set_case_analysis 1 [get_ports {scan_mode scan_en}]
+    sta::worst_slack_cmd max
+    set core [scan_mean $::core_leaves]
+    set smp  [scan_mean $::smp_leaves]
+    set_case_analysis 0 [get_ports {scan_mode scan_en}]
+    puts [format "clock: shift mode, clk_core leaves %.3f ns, clk_smp leaves %.3f ns" $core $smp]
+    return [expr {$core - $smp}]
+}
+
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+set offset [scan_offset]
+set scan_step 0.3
+set scan_pads 0
+while {abs($offset) > $scan_step / 2} {
+    if {[incr scan_pads] > 30} {
+        error "clock: clk_scan branches not matched after 30 pads"
+    }
+    set input [dict get $scan_inputs [expr {$offset > 0 ? "smp" : "core"}]]
+    lassign [inst_box [$input getInst]] x y
+    global_route -start_incremental
+    lassign [add_buffer clock_scan_pad_$scan_pads $scan_pad_cell [expr {$x + 5.0}] $y [$input getNet]] cell net
+    join_pin $input $net
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set before $offset
+    set offset [scan_offset]
+    set scan_step [expr {max(0.05, abs($before - $offset))}]
+}
+puts [format "clock: clk_scan branches matched to %.3f ns with %d pads" $offset $scan_pads]

@@ -58,9 +58,10 @@ set abc_load_ff          6.0
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline follows the synthesized area until RTL freeze, and is then
-# written here as {width height} of the core in um.
-set core_size            {}
+# The outline followed the synthesized area until RTL freeze. It is now
+# fixed at the core that 53% utilization gave on the frozen RTL, as
+# {width height} in um.
+set core_size            {2310.72 1443.96}
 set core_utilization     0.53
 set aspect_ratio         1.6
 set core_margin          {10.08 11.34}

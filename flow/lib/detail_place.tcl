@@ -59,6 +59,20 @@ foreach {master port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every switching port meets a buffer beside its pin. buffer_ports skips
+# inputs under case analysis, so the case on scan_en and scan_mode is lifted
+# for this step, and the nets behind the new buffers are repaired for slew
+# and fanout. The clock ports keep their root multiplexers.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------
 

@@ -107,6 +107,16 @@ check_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_groute_congestion_repaired.rpt
 
 # ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# Diodes go in on the global routes, with a margin so that the detailed
+# routes, which run longer, still pass.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,68 @@
+# ============================================================================
+# extract.tcl    Extraction and timing of a routed database
+# ============================================================================
+
+# Extraction leaves patches in the wires that the router cannot read again,
+# so it runs in a session of its own that saves no database.
+source flow/lib/open.tcl
+set stage $::env(EXTRACT_STAGE)
+set ::clock_tree_built 1
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+set fast_corner     fast_1p32V_m40C
+set fast_macro_temp fast_1p32V_m55C
+set fast_libs       [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$fast_corner.lib]
+foreach master $macro_masters {
+    lappend fast_libs $kit_dir/sg13g2_sram/lib/${master}_$fast_macro_temp.lib
+}
+
+read_db $build_dir/$stage.odb
+define_corners slow fast
+foreach lib [concat [list $cell_lib] $macro_libs] {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+read_sdc $func_sdc
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# The kit flow's extraction rules, read where they lie
+define_process_corner -ext_model_index 0 extracted
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $build_dir/$stage.spef
+read_spef -corner slow $build_dir/$stage.spef
+read_spef -corner fast $build_dir/$stage.spef
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+# Worst and total negative hold slack and failing endpoints, for each corner
+set table [format "%-10s %10s %12s %10s" corner wns_ns tns_ns failing]
+foreach corner {slow fast} {
+    set paths [find_timing_paths -path_delay min -corner $corner -sort_by_slack -group_path_count 100000 -slack_max 0.0]
+    set worst 0.0
+    set total 0.0
+    foreach path $paths {
+        set slack [get_property $path slack]
+        set worst [expr {min($worst, $slack)}]
+        set total [expr {$total + $slack}]
+    }
+    append table \n [format "%-10s %10.3f %12.3f %10d" $corner $worst $total [llength $paths]]
+}
+set handle [open $build_dir/reports/${stage}_hold_timing.txt w]
+puts $handle $table
+close $handle
+puts $table
+
+report_placed_timing $stage
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 3 > $build_dir/reports/${stage}_paths.txt
+report_checks -path_delay min -corner slow -group_path_count 5 -format full_clock_expanded -digits 3 > $build_dir/reports/${stage}_hold.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 3 > $build_dir/reports/${stage}_hold_fast.txt

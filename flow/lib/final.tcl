@@ -1,0 +1,56 @@
+# ============================================================================
+# final.tcl    Closing ECO on extracted parasitics and the final database
+# ============================================================================
+
+source flow/lib/open.tcl
+set ::clock_tree_built 1
+
+# ----------------------------------------------------------------------------
+# Routed timing
+# ----------------------------------------------------------------------------
+
+exec env EXTRACT_STAGE=8_route openroad -no_init -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
+
+set fast_corner     fast_1p32V_m40C
+set fast_macro_temp fast_1p32V_m55C
+set fast_libs       [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$fast_corner.lib]
+foreach master $macro_masters {
+    lappend fast_libs $kit_dir/sg13g2_sram/lib/${master}_$fast_macro_temp.lib
+}
+
+read_db $build_dir/8_route.odb
+define_corners slow fast
+foreach lib [concat [list $cell_lib] $macro_libs] {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+read_sdc $func_sdc
+set_wire_parasitics
+read_spef -corner slow $build_dir/8_route.spef
+read_spef -corner fast $build_dir/8_route.spef
+
+# ----------------------------------------------------------------------------
+# Closing ECO
+# ----------------------------------------------------------------------------
+
+# The repairs of the routed database are scripted in the block's own file.
+# It runs only when the extracted timing misses.
+set setup_slack [worst_slack -max]
+set hold_slack  [expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
+puts [format "final: setup %.3f ns, hold %.3f ns on extracted parasitics" $setup_slack $hold_slack]
+if {$setup_slack < 0 || $hold_slack < 0} {
+    source flow/ebro_acq/eco.tcl
+}
+
+# ----------------------------------------------------------------------------
+# Final database
+# ----------------------------------------------------------------------------
+
+report_design_area
+save_stage 9_final
+write_def $build_dir/9_final.def
+write_verilog $build_dir/9_final.v
+
+exec env EXTRACT_STAGE=9_final openroad -no_init -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
