@@ -97,9 +97,13 @@ $(BUILD)/6_cts.odb: $(BUILD)/6_cts.key
 	@cat $(BUILD)/reports/6_cts_timing.txt
 
 $(BUILD)/7_groute.key: $(BUILD)/6_cts.odb FORCE
-	$(call key,$@,$< $(SETUP) $(SDC) flow/lib/global_route.tcl)
+	$(call key,$@,$< $(SETUP) $(SDC) flow/lib/timing.tcl flow/lib/shift_hold.tcl flow/lib/global_route.tcl)
 
+# Hold in scan shift mode is repaired first, in a session of its own, since
+# one session holds the constraints of one mode.
 $(BUILD)/7_groute.odb: $(BUILD)/7_groute.key
+	$(call run,$(OPENROAD) flow/lib/shift_hold.tcl,7_shift)
+	@cat $(BUILD)/reports/7_shift_hold_timing.txt
 	$(call run,$(OPENROAD) flow/lib/global_route.tcl,7_groute)
 	@cat $(BUILD)/reports/7_groute_timing.txt
 
@@ -200,7 +204,7 @@ ci:
 # Routing, final database and views
 # ----------------------------------------------------------------------------
 
-.PHONY: route final gds views signoff signoff-checks
+.PHONY: route final gds views picture signoff signoff-checks
 
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -216,7 +220,7 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.key
 	$(call run,$(OPENROAD) flow/lib/detail_route.tcl,8_route)
 
 $(BUILD)/9_final.key: $(BUILD)/8_route.odb FORCE
-	$(call key,$@,$< $(SETUP) $(SDC) flow/lib/final.tcl flow/lib/extract.tcl flow/ebro_acq/eco.tcl)
+	$(call key,$@,$< $(SETUP) $(SDC) flow/lib/final.tcl flow/lib/extract.tcl flow/lib/timing.tcl flow/ebro_acq/eco.tcl)
 
 $(BUILD)/9_final.odb: $(BUILD)/9_final.key
 	$(call run,$(OPENROAD) flow/lib/final.tcl,9_final)
@@ -232,6 +236,10 @@ $(BUILD)/views/$(DESIGN).shift.sdc: $(BUILD)/9_final.odb $(SETUP) $(SDC) flow/li
 	$(call run,CORNER=typ FINAL_DB=$< $(OPENROAD) flow/lib/views.tcl,views_typ)
 	$(call run,CORNER=fast FINAL_DB=$< $(OPENROAD) flow/lib/views.tcl,views_fast)
 	$(call run,CORNER=slow MODE=shift FINAL_DB=$< $(OPENROAD) flow/lib/views.tcl,views_shift)
+
+# The README's picture of the routed block, committed under runs/
+picture: $(BUILD)/9_final.odb
+	$(PYTHON) flow/lib/layout_picture.py $(BUILD)/9_final.def runs/layout.png
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -488,7 +488,7 @@ within the planned size of 64,000 cells that the sign-off limits hold.
 ================
 
 The block is built by the project's own Tcl flow under make, from the RTL to
-a placed database. Each stage reads the database of the stage before it and
+the GDS and the hand-off views. Each stage reads the database of the stage before it and
 writes its own under ``build/ebro_acq/``. A stage runs again only when the
 checksum of its inputs changes, so an edit restarts the flow at the first
 stage that reads the edited file. The stages are listed below.
@@ -505,8 +505,19 @@ grid           ``3_grid.odb``                Metal1 rails, TopMetal1 straps, Met
                                              the macros
 global         ``4_global.odb``              Pin placement, timing-driven global placement,
                                              gate sites, electrical repair, legalization
-place          ``5_place.odb``               Shared tie cells, setup repair, legalization,
-                                             placed timing
+place          ``5_place.odb``               Shared tie cells, port buffers, setup repair,
+                                             legalization, placed timing
+cts            ``6_cts.odb``                 Clock trunk, scan clock branches, leaf trees,
+                                             padding, setup repair (section 10)
+groute         ``7_shift.odb``,              Global routes, hold repair in shift mode, then
+               ``7_groute.odb``              electrical, setup and hold repair in the
+                                             functional mode, antenna diodes
+route          ``8_route.odb``               Filler cells, detailed routing, antenna rounds
+final          ``9_final.odb``, ``.def``     Extraction, closing ECO where timing misses,
+                                             final database, DEF and netlist
+gds            ``9_final.gds``               DEF merged with the kit's cell and SRAM layouts
+views          ``views/``                    Netlists, abstract LEF, Liberty and SPEF for each
+                                             corner, SDC for each mode
 =============  ============================  ====================================================
 
 ``make ci-flow`` builds up to ``4_global.odb`` and then fails on an
@@ -527,27 +538,28 @@ to the 0.48 um site and the height to the 3.78 um row. The die adds 10.08 um
 south sides, so the core stays on the cells' track grid.
 
 The RTL is frozen at commit 73faab0, the last change to rtl/. The outline
-that 53% gave on the frozen RTL is now fixed in the flow's block settings,
-so that a later synthesis no longer moves it. The figures below come from
-run route-1 (see runs/).
+that 53% gave on the frozen RTL (run route-1) is now fixed in the flow's
+block settings, so that a later synthesis no longer moves it. Synthesis
+has since kept the RTL's state encodings, which gives 0.3% less cell area,
+and the figures below come from run route-2 (see runs/) on that outline.
 
 =======================================  ===================
 Figure                                   Value
 =======================================  ===================
-Cells after synthesis, without buffers   55,461
+Cells after synthesis, without buffers   55,640
 Flops                                    6,476
-Cells at the floorplan                   61,332
-Cell area at the floorplan, scan flops   0.931 mm2
+Cells at the floorplan                   61,511
+Cell area at the floorplan, scan flops   0.928 mm2
 Macro area                               0.838 mm2
 Core                                     2,310.72 x 1,443.96 um
 Die                                      2,330.88 x 1,466.64 um
 Die area                                 3,418,562 um2
-Starting utilization                     53.0%
+Starting utilization                     52.9%
 =======================================  ===================
 
 The cells at the floorplan include 5,882 tie cells, one for each constant
 input, mostly the reset pins of flops that have no reset. The outline
-counts all of them, although placement later merges 4,313 of them into
+counts all of them, although placement later merges 4,302 of them into
 shared cells (section 8.7). The synthesized netlist holds 1.7 times the
 32,000 cells of the first estimate, within the 1.5 times the
 specification's planned size of 64,000 that sign-off allows, and the core

@@ -372,6 +372,50 @@ delete_clock [get_clocks {clock_leaf_* clk_smp_tree}]
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Fanout limit
+# ----------------------------------------------------------------------------
+
+# The tree builder can leave more than eight loads on the top buffer of a
+# tree. Such a buffer gets a twin of its own size on the same input, beside
+# it, which takes the eastern half of its loads.
+set clock_fanout_limit 8
+set twins 0
+for {set round 1} {$round <= 4} {incr round} {
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [inst_box [$iterm getInst]] x
+                lappend loads [list $x $iterm]
+            }
+        }
+        if {[llength $loads] <= $clock_fanout_limit} {
+            continue
+        }
+        set inst [$driver getInst]
+        lassign [inst_box $inst] x y
+        lassign [add_buffer clock_twin_[incr twins] [[$inst getMaster] getName] $x $y [[$inst findITerm A] getNet]] cell twin_net
+        set loads [lsort -real -index 0 $loads]
+        foreach load [lrange $loads [expr {[llength $loads] / 2}] end] {
+            join_pin [lindex $load 1] $twin_net
+        }
+        incr split
+    }
+    if {$split == 0} {
+        break
+    }
+}
+puts "clock: $twins buffers split for the fanout limit"
+
+# ----------------------------------------------------------------------------
 # Padding
 # ----------------------------------------------------------------------------
 

@@ -5,6 +5,7 @@
 # Extraction leaves patches in the wires that the router cannot read again,
 # so it runs in a session of its own that saves no database.
 source flow/lib/open.tcl
+source flow/lib/timing.tcl
 set stage $::env(EXTRACT_STAGE)
 set ::clock_tree_built 1
 
@@ -44,24 +45,7 @@ read_spef -corner fast $build_dir/$stage.spef
 # Timing
 # ----------------------------------------------------------------------------
 
-# Worst and total negative hold slack and failing endpoints, for each corner
-set table [format "%-10s %10s %12s %10s" corner wns_ns tns_ns failing]
-foreach corner {slow fast} {
-    set paths [find_timing_paths -path_delay min -corner $corner -sort_by_slack -group_path_count 100000 -slack_max 0.0]
-    set worst 0.0
-    set total 0.0
-    foreach path $paths {
-        set slack [get_property $path slack]
-        set worst [expr {min($worst, $slack)}]
-        set total [expr {$total + $slack}]
-    }
-    append table \n [format "%-10s %10.3f %12.3f %10d" $corner $worst $total [llength $paths]]
-}
-set handle [open $build_dir/reports/${stage}_hold_timing.txt w]
-puts $handle $table
-close $handle
-puts $table
-
+report_hold_timing $stage
 report_placed_timing $stage
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 3 > $build_dir/reports/${stage}_paths.txt
 report_checks -path_delay min -corner slow -group_path_count 5 -format full_clock_expanded -digits 3 > $build_dir/reports/${stage}_hold.txt

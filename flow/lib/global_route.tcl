@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/lib/open.tcl
+source flow/lib/timing.tcl
 set ::clock_tree_built 1
 
 # ----------------------------------------------------------------------------
@@ -18,7 +19,7 @@ foreach master $macro_masters {
     lappend fast_libs $kit_dir/sg13g2_sram/lib/${master}_$fast_macro_temp.lib
 }
 
-read_db $build_dir/6_cts.odb
+read_db $build_dir/7_shift.odb
 define_corners slow fast
 foreach lib [concat [list $cell_lib] $macro_libs] {
     read_liberty -corner slow $lib
@@ -28,26 +29,6 @@ foreach lib $fast_libs {
 }
 read_sdc $func_sdc
 set_wire_parasitics
-
-# Worst and total negative hold slack and failing endpoints, for each corner
-proc report_hold_timing {stage} {
-    set table [format "%-10s %10s %12s %10s" corner wns_ns tns_ns failing]
-    foreach corner {slow fast} {
-        set paths [find_timing_paths -path_delay min -corner $corner -sort_by_slack -group_path_count 100000 -slack_max 0.0]
-        set worst 0.0
-        set total 0.0
-        foreach path $paths {
-            set slack [get_property $path slack]
-            set worst [expr {min($worst, $slack)}]
-            set total [expr {$total + $slack}]
-        }
-        append table \n [format "%-10s %10.3f %12.3f %10d" $corner $worst $total [llength $paths]]
-    }
-    set handle [open $::build_dir/reports/${stage}_hold_timing.txt w]
-    puts $handle $table
-    close $handle
-    puts $table
-}
 
 # ----------------------------------------------------------------------------
 # Layers
@@ -89,15 +70,22 @@ report_hold_timing 7_groute_before_repair
 set setup_buffer_percent 1
 set_dont_use $repair_dont_use_cells
 global_route -start_incremental
+
+# Slew and load are repaired on the global routes with a margin, since the
+# detours round the macros left the SRAM data inputs at 1.7 ns of slew
+# against their limit of 0.6 ns after detailed routing.
+repair_design -slew_margin 20 -cap_margin 20
+
 repair_timing -setup -repair_tns $repair_tns_percent -max_buffer_percent $setup_buffer_percent
 
 # ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------
 
-# The delay cells are freed for hold repair only. A margin of 0.03 ns left
-# nothing at sign-off on this kit, so 0.05 ns is kept.
-set hold_margin 0.05
+# The delay cells are freed for hold repair only. With a margin of
+# 0.05 ns the SRAM data inputs missed hold by up to 0.15 ns on extracted
+# parasitics, so the margin is 0.10 ns.
+set hold_margin 0.10
 unset_dont_use {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin $hold_margin
 

@@ -1,0 +1,78 @@
+.. ============================================================================
+.. routing.rst    First routed runs and their sign-off findings
+.. ============================================================================
+
+=============================
+Routing and the first sign-off
+=============================
+
+Run route-1
+===========
+
+Run route-1 took the frozen RTL (commit 73faab0) through detailed routing,
+the closing ECO and the GDS with the flow of commit 24aa247, and then ran
+``signoff run signoff/ebro_acq.toml -j 8`` on the result. Detailed routing
+ended with no router violation after three antenna rounds (16 nets, then 1,
+then none), in 28 minutes on 8 threads. On extracted parasitics setup was
+met (+0.212 ns) and hold missed on four SRAM data inputs of the capture
+banks:
+
+.. code-block:: text
+
+   corner         wns_ns       tns_ns    failing
+   slow           -0.150       -0.232          4
+   fast           -0.096       -0.363          8
+   final: setup 0.212 ns, hold -0.150 ns on extracted parasitics
+
+The ECO inserted one hold buffer, resized a few cells and routed 80 nets
+again. Its own extraction then showed setup and hold met at both corners.
+Sign-off found five faults.
+
+1. Opens on three clock trunk nets. The detailed route of the ECO also
+   rerouted ``clock_trunk_spine_1_out``, ``clock_trunk_classifier_0_out``
+   and ``clock_trunk_equalizer_1_out``, whose cells and pins it had not
+   touched, and left each in two pieces with a zero-length Metal5 stub
+   (routing, lvs and parasitics failed on the same three nets):
+
+   .. code-block:: text
+
+      fail opens: 3 of 66112 signal nets open: clock_trunk_equalizer_1_out
+        (u_gate_equalizer.u_cell/CLK on Metal1 at 1497.622 1037.720 um does
+        not reach clock_trunk_equalizer_1/X), ...
+      fail rules/Min_Area/Metal5: 6 ...
+
+   The same nets were whole in 8_route.odb. The router rips up the
+   non-default-rule trunk wires near a change and does not rebuild them.
+   The fix is to need no ECO: the repairs that the ECO did are now made
+   with margin before detailed routing (items 2 and 4).
+
+2. Slew at the SRAM data inputs, 1.686 ns against 0.595 ns at the slow
+   corner on 102 pins. ``bank_write_data`` drives two capture banks through
+   one sg13g2_buf_2, and the route round the macros gave 0.337 pF. The
+   flop outputs of ``bank_read_data`` drove up to 348 fF against 300 fF.
+   The global-route stage now runs ``repair_design`` with 20% slew and
+   capacitance margins on the global routes.
+
+3. Fanout of 16 on ``clkbuf_0_clock_leaf_sync_out_regs``, against the
+   Liberty limit of 8 that holds on clocks too. The tree builder leaves
+   the top buffer of a tree unbounded. The clock script now gives any
+   clock buffer with more than eight loads a twin on the same input.
+
+4. Hold and removal in shift mode on the sample port, up to -0.495 ns at
+   the slow corner over 25 endpoints, and -0.484 ns of removal from
+   rst_smp_n. In shift mode the clk_smp leaves arrive about 1.8 ns later
+   than in the functional mode (section 10.9 of the specification), and
+   hold had been repaired in the functional mode alone. Hold is now
+   repaired in shift mode first, in a session of its own, and the
+   functional hold margin is 0.10 ns in place of 0.05 ns.
+
+5. The rtl check found 2,465 of 5,739 registers unmatched or different
+   from the RTL, among them the recoded state registers
+   (``u_rate_sweep.state``) and what they control, although the bench
+   passed on both netlists and the netlist was proved equal to the
+   synthesized one. Synthesis had recoded seven state machines. It now
+   keeps the RTL encodings (``synth -nofsm``).
+
+Every other check passed: lock, design, bench, coverage, mutants, gatesim,
+size, equiv, structure, crossings, placement, macros, grid, antenna, power,
+ir, corners, clocks, constrained, exceptions and sdc.
