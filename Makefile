@@ -130,7 +130,7 @@ early: $(CHECK_DB)
 # Each check must fail on its own bad input from tests/cases.
 define must_fail
 	@if $(1) > $(BUILD)/$(2).log 2>&1; then echo "$(2): passed a bad input"; exit 1; fi
-	@grep -E "^FAIL" $(BUILD)/$(2).log
+	@grep -E "^(EQUIV )?FAIL" $(BUILD)/$(2).log
 	@echo "$(2): detected"
 endef
 
@@ -187,6 +187,21 @@ fourstate-bad: $(CHECK_DB)
 	$(call must_fail,tests/fourstate/fourstate.sh $(SIM_BUILD)/open_reset.v $(SIM_BUILD)/fourstate_bad,bad_fourstate_open_reset)
 
 # ----------------------------------------------------------------------------
+# RTL against the netlist
+# ----------------------------------------------------------------------------
+
+# Lockstep simulation of the RTL and the synthesized netlist from reset, with
+# the same random traffic on both, failing on the first output difference.
+.PHONY: equiv-sim equiv-sim-bad
+
+equiv-sim: $(BUILD)/1_synth.v
+	tests/equiv/lockstep.sh $< $(SIM_BUILD)/equiv
+
+equiv-sim-bad: $(BUILD)/1_synth.v
+	tests/cases/stuck_histogram_count.sh $< $(BUILD)/stuck_histogram_count.v
+	$(call must_fail,tests/equiv/lockstep.sh $(BUILD)/stuck_histogram_count.v $(SIM_BUILD)/equiv_bad,bad_stuck_histogram_count)
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -197,6 +212,7 @@ ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 8
 	python3 -m pytest -q tests/test_model.py
 	$(MAKE) ci-flow
+	$(MAKE) equiv-sim
 	$(MAKE) early
 	$(MAKE) check-flow-bad check-floorplan-bad
 
@@ -253,8 +269,8 @@ signoff: gds views
 	$(MAKE) signoff-checks CHECK_DB=$(BUILD)/9_final.odb CLOCK_DB=$(BUILD)/9_final.odb
 
 signoff-checks:
-	$(MAKE) check-flow check-floorplan clock-report scan-sim fourstate
-	$(MAKE) check-flow-bad check-floorplan-bad clock-report-bad scan-sim-bad fourstate-bad
+	$(MAKE) check-flow check-floorplan clock-report scan-sim fourstate equiv-sim
+	$(MAKE) check-flow-bad check-floorplan-bad clock-report-bad scan-sim-bad fourstate-bad equiv-sim-bad
 
 clean:
 	rm -rf $(BUILD)

@@ -77,9 +77,26 @@ puts "eco: [dict size $touched] nets routed again"
 
 global_route -end_incremental
 global_connect
+
+# The detailed router rips up the trunk's non-default-rule wires near an
+# edit and left three trunk nets open when it rebuilt them. The rule is
+# taken off the trunk nets for this route, so that their wires stand as
+# routed, and put back afterwards.
+set trunk_rules [dict create]
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        dict set trunk_rules [$net getName] $rule
+        $net setNonDefaultRule NULL
+    }
+}
+
 set route_seed 42
 detailed_route \
     -or_seed $route_seed -verbose 1 \
     -output_drc $build_dir/reports/9_final_drc.rpt
+dict for {name rule} $trunk_rules {
+    [$block findNet $name] setNonDefaultRule $rule
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

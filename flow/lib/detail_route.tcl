@@ -33,11 +33,16 @@ detailed_route \
 # The detailed routes can break a ratio that the global routes kept. Each
 # round adds diodes and routes again. The fillers make room for the diodes
 # and are put back after them.
-set antenna_rounds 3
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
+# Three rounds left one net at a ratio of 526.
+set antenna_rounds 6
+for {set round 1} {1} {incr round} {
     set violations [check_antennas -report_file $build_dir/reports/8_route_antenna_$round.rpt]
     puts "antenna: round $round, $violations nets in violation"
     if {$violations == 0} {
+        break
+    }
+    if {$round == $antenna_rounds} {
+        puts "antenna: $violations nets left in violation after $antenna_rounds rounds, for sign-off to list"
         break
     }
     remove_fillers

@@ -73,8 +73,10 @@ global_route -start_incremental
 
 # Slew and load are repaired on the global routes with a margin, since the
 # detours round the macros left the SRAM data inputs at 1.7 ns of slew
-# against their limit of 0.6 ns after detailed routing.
-repair_design -slew_margin 20 -cap_margin 20
+# against their limit of 0.6 ns after detailed routing. A margin of 20%
+# still left one SRAM input at 0.71 ns and three flop outputs at up to
+# 329 fF against 300 fF on extracted parasitics.
+repair_design -slew_margin 40 -cap_margin 40
 
 repair_timing -setup -repair_tns $repair_tns_percent -max_buffer_percent $setup_buffer_percent
 
@@ -82,10 +84,10 @@ repair_timing -setup -repair_tns $repair_tns_percent -max_buffer_percent $setup_
 # Hold repair
 # ----------------------------------------------------------------------------
 
-# The delay cells are freed for hold repair only. With a margin of
-# 0.05 ns the SRAM data inputs missed hold by up to 0.15 ns on extracted
-# parasitics, so the margin is 0.10 ns.
-set hold_margin 0.10
+# The delay cells are freed for hold repair only. With margins of 0.05 ns
+# and 0.10 ns the SRAM data inputs missed hold by up to 0.15 ns and 6 ps on
+# extracted parasitics, so the margin is 0.15 ns.
+set hold_margin 0.15
 unset_dont_use {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin $hold_margin
 
