@@ -1340,3 +1340,92 @@ Delay cells                        0           3
 The last pad step is 0.60 ns, so the branches stay 0.25 ns apart, inside
 the 0.5 ns of the plan. The port registers' window in shift mode is judged
 by the sign-off run (section 11).
+
+11 Routing and sign-off
+=======================
+
+11.1 Routing
+------------
+
+Filler cells (sg13g2_fill_1 to _8, no decap cells) are placed before
+detailed routing. Signals route on Metal2 to Metal5 with pin access on
+Metal1, and the trunk keeps its non-default rule on Metal4 and Metal5.
+Antenna diodes (sg13g2_antennanp) go in on the global routes with a 30%
+ratio margin, and after detailed routing each round of check_antennas that
+finds a violation removes the fillers, adds diodes, puts the fillers back
+and routes again, up to six rounds. The final stage extracts the routed
+database with the IHP rules of the installed flow scripts, in a session of
+its own, because extraction leaves patches in the wires that the router
+cannot read again. Where setup or hold then misses, the closing ECO in
+``flow/ebro_acq/eco.tcl`` repairs it on the routed database: fillers out,
+unchanged cells locked, setup and hold repair, legalization, the wires of
+every net on a new, resized or moved cell removed, incremental global and
+detailed routing, and fillers back. The router rips up and rebuilds the
+trunk's non-default-rule wires near such an edit, and in runs route-1 and
+route-2 left three and four trunk nets open. The rule is therefore taken off
+the trunk nets for the ECO route and put back afterwards.
+
+11.2 Views
+----------
+
+``make gds`` merges the final DEF with the kit's cell and SRAM layouts.
+The script fails when a placed master has no layout or an empty one, or
+when the top cell is not ebro_acq, and it was seen to fail on each. ``make
+views`` writes the netlist with and without supply pins, an abstract LEF,
+and a Liberty model and SPEF for each corner, each corner in an OpenROAD
+session of its own, and the SDC of both modes. The SPEF of the slow and fast
+views scales the extracted resistance and capacitance by 1.11 and 0.89, an
+estimate, since the extraction rules hold one nominal model.
+
+11.3 Sign-off results
+---------------------
+
+``signoff run signoff/ebro_acq.toml`` ran on the database and GDS of run
+route-2 (flow of commit d7177ba) in both modes at the slow, typical and fast
+corners. It passed 22 checks and failed 7. The figures below come from that
+run.
+
+==============================  ==========================================
+Figure                          Value
+==============================  ==========================================
+Setup slack, func, slow         +0.154 ns
+Setup slack, shift, slow        +24.19 ns
+Hold slack, worst               +0.056 ns (fast corner, both modes)
+Port registers, func            0.185 ns from the mean (limit 0.5 ns)
+Port registers, shift           0.386 ns from the mean (limit 1.2 ns)
+Clock slew at flops, typical    121 ps (limit 150 ps)
+Power, workload                 62.7 mW (28.6 mW of it clock)
+Static IR drop                  0.13% (1.5 mV)
+Placed cells, cell area         66,478, 1.042 mm2
+Wire length, vias               3.45 m, 470,241
+==============================  ==========================================
+
+The seven failed checks are listed in the table below, each with its row
+in signoff/pending.
+
+==============  =============================================================
+Check           Miss
+==============  =============================================================
+routing         Four clock trunk nets open, seven minimum-area stubs, all
+                left by the closing ECO's route (section 11.1)
+lvs             The same four nets in two pieces
+parasitics      The same four nets without complete parasitics
+drc             M4.d 1 and M5.d 6, the stubs of the same nets
+antenna         One net at a ratio of 526 after three antenna rounds
+electrical      One SRAM data input at 0.706 ns of slew against 0.595 ns,
+                three flop outputs at up to 329 fF against 300 fF
+rtl             2,277 of 5,550 registers reported as differing or unmatched
+==============  =============================================================
+
+The rtl check compares every register of the netlist with the RTL from
+random matching start states. Synthesis merges registers that have one D
+input, such as the four ``bank_read_enable`` flops that drive the read
+enables of the capture banks, and the check reports the macro pins behind
+them as different, although the equivalence of the final and synthesized
+netlists is proved and the bench passes on both netlists. Only those pins
+were traced. The project's lockstep simulation (``make equiv-sim``) drives
+the RTL and the synthesized netlist with the same random traffic from
+reset, including configuration packets, acquisitions and resets of each
+domain, and compares every output before each clock edge. It passed over
+1,000,000 core cycles and failed on a netlist with one flop input tied low.
+It does not exercise scan, and memories start at zero.

@@ -76,3 +76,72 @@ Sign-off found five faults.
 Every other check passed: lock, design, bench, coverage, mutants, gatesim,
 size, equiv, structure, crossings, placement, macros, grid, antenna, power,
 ir, corners, clocks, constrained, exceptions and sdc.
+
+Run route-2
+===========
+
+Run route-2 is the flow of commit d7177ba on the same frozen RTL, from
+synthesis to GDS. Synthesis kept the state encodings, hold was repaired in
+shift mode first (541 delay cells and buffers), and the functional repair
+at global route added 103 buffers for slew and load, 64 for setup and 39
+for hold. Setup was met from global placement on. Detailed routing left no
+router violation after three antenna rounds (20 nets, then 2, then 1). On
+extracted parasitics hold missed by 6 ps at one input of the results
+memory, so the closing ECO ran again and added 18 hold buffers. The
+sign-off summary was:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       13 of 13 items passed
+   FAIL  electrical   15 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst
+             u_capture_bank_1.u_macro/A_DIN[23] 0.7063 ns (at most 0.5952)
+           fail capacitance/func/slow_1p08V_125C: 3 pins over; worst
+             bank_read_data[10]$_DFF_P_/Q 329.3 fF (at most 300)
+   FAIL  antenna      0 of 1 items passed
+           fail nets: 1 nets break an antenna rule: net25291 on Metal3 at
+             fanout24933/A (ratio 526.29, at most 200.00)
+   FAIL  routing      4 of 7 items passed
+           fail opens: 4 of 66536 signal nets open: clock_trunk_equalizer_0_out ...
+   FAIL  drc          3 of 5 items passed
+           fail rule/M4.d: 1 ...   fail rule/M5.d: 6 ...
+   SIGNOFF FAIL ebro_acq (not signed off): 22 passed; failed: rtl, routing,
+     antenna, drc, lvs, parasitics, electrical
+
+The shift-mode repair closed every hold and removal miss of route-1, and
+the slew and load misses fell from 102 and 16 pins to 1 and 3. The trunk
+opens came back with the second ECO route, on four nets this time, so the
+ECO is the cause and not the first route. A trial of the ECO on a copy of
+8_route.odb with the non-default rule taken off the trunk nets for the
+route kept every trunk wire connected, though the router then wrote the
+trunk segments as default-width (TAPER) wires. The rtl check failed as in
+route-1, with 2,277 of 5,550 registers.
+
+The figures before and after are listed below (sign-off, slow corner
+unless named).
+
+=====================================  =============  =============
+Figure                                 route-1        route-2
+=====================================  =============  =============
+Setup slack, func                      +0.164 ns      +0.154 ns
+Hold slack, func, fast corner          +0.018 ns      +0.056 ns
+Hold slack, shift                      -0.495 ns      +0.056 ns
+SRAM input slew, worst                 1.686 ns       0.706 ns
+Pins over the slew limit               102            1
+Flop outputs over 300 fF               16             3
+Clock buffers over fanout 8            1              0
+Trunk nets open                        3              4
+Antenna nets                           0              1
+DRC markers                            6              7
+Placed cells                           66,077         66,478
+Cell area                              1.039 mm2      1.042 mm2
+Power, workload                        62.9 mW        62.7 mW
+Static IR drop                         0.14%          0.13%
+=====================================  =============  =============
+
+The commit after d7177ba raises the slew and capacitance margins of the
+global-route repair to 40%, the functional hold margin to 0.15 ns so that
+no ECO should be needed, the antenna rounds to six, and takes the trunk's
+rule off for an ECO route. Those changes had not completed a run when this
+record was written.
