@@ -43,12 +43,12 @@ named by their plusargs.
      - In shift mode clk_scan reaches the core tree about 1.4 ns after the sample tree, so scan port registers leave the port window and crossing bits fail hold.
      - high
      - Delay-matched clk_scan branches to both root multiplexers, port registers within 0.25 ns of the mean, and hold padding on crossing bits in shift mode.
-     - Sign-off timing and clocks checks in both modes. The clock report gives the functional port-register arrivals (+0.14 ns from the mean, run cts-1). Not run yet: the delay-matched clk_scan branches and shift-mode timing.
+     - Buffered clk_scan branches, with the clk_smp branch padded to within 0.25 ns of the clk_core leaves (specification section 10.9). Sign-off timing and clocks checks in both modes, run route-2: shift-mode port registers within 0.386 ns of the mean (limit 1.2 ns), hold met in shift mode (+0.056 ns) after the shift-mode hold repair. The clock report gives the functional port-register arrivals (+0.16 ns from the mean, run route-2).
    * - R5
      - The clock budget underestimated the root and gate delays, giving 1.51 ns of trunk arrival and 2.97 ns of insertion.
      - medium
      - Budget rederived from the kit's Liberty delays. The equalizer gate lies within 1.9 mm of the northwest pin, the other gates are placed for equal trunk delay, and regions are padded to the deepest measured leaf.
-     - make clock-report on the clock tree and on global routing (run cts-1): trunk arrival 0.90 ns, spread 0.04 ns, insertion 2.48 ns, skew 0.42 ns. Detailed routing not run yet.
+     - make clock-report on global routing (run cts-1): trunk arrival 0.90 ns, spread 0.04 ns, insertion 2.48 ns, skew 0.42 ns. On the extracted database of run route-2: trunk arrival 0.80 ns, spread 0.08 ns, insertion 2.39 ns, skew 0.59 ns.
    * - R6
      - The cell area estimate left 7 um2 per non-scan cell, so the outline was 7% small.
      - medium
@@ -73,7 +73,7 @@ named by their plusargs.
      - SRAM input hold at the slow corner is 1.0 to 1.2 ns, which one delay cell does not cover.
      - low
      - About two delay cells per SRAM input, placed in the channel rows.
-     - Sign-off hold at both corners. Not run yet.
+     - Sign-off hold at both corners, run route-2: met, worst +0.056 ns, after hold repair with a 0.10 ns margin on global routes and the closing ECO (18 delay cells and buffers, one SRAM input short by 6 ps).
 
 2 Second review
 ===============

@@ -14,8 +14,10 @@ IHP SG13G2 floorplan. Signals use Metal1 to Metal5 and the block's grid uses
 Metal5 and TopMetal1. TopMetal2 is left to the chip and carries nothing in
 the block. The outline and pin sides are given in section 8 of the
 specification. The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC
-for both modes) are built by the project's make flow once routing is in
-place. They are not built yet.
+for both modes) are built by ``make gds views`` under
+``build/ebro_acq/views/``. The Liberty view of each corner is written in a
+session of its own, so that the fast view carries the fast clock-to-output
+delays.
 
 2 Clocks and resets
 ===================
@@ -35,8 +37,10 @@ rst_smp_n    .         Asynchronous assertion, released in the block
 
 Each reset may be asserted alone. Its outcome at the ports is given in the
 interface document (Ebro-ACQ interface, section 5). The block's clock trees
-start at its pins, so the chip balances to the block's insertion delay,
-which will be stated here from the first routed run.
+start at its pins, so the chip balances to the block's insertion delay. In
+run route-2 the mean clock arrival at the registers, from the pin, was
+2.10 ns for clk_core, 1.16 ns for clk_smp and, in shift mode, 3.12 ns for
+clk_scan, at the slow corner on extracted parasitics.
 
 3 Ports and budgets
 ===================
