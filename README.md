@@ -62,7 +62,9 @@ its bad input.
 Also built, outside CI: the shift simulation through every chain, the
 four-state simulation of the RTL and the netlist, the clock report, and
 the flow checks on the final database (`make signoff-checks`), each check
-seen to fail on its bad input, and all passing on the route-2 database.
+seen to fail on its bad input. On the route-2 database they all pass,
+except that the floorplan check leaves the chain order open, since it does
+not trace the chains (the shift simulation does).
 
 Open: the seven sign-off misses above (signoff/pending), the acquisition
 rate itself, which is low at 64-QAM and above (specification section 4.9),
