@@ -1429,3 +1429,12 @@ reset, including configuration packets, acquisitions and resets of each
 domain, and compares every output before each clock edge. It passed over
 1,000,000 core cycles and failed on a netlist with one flop input tied low.
 It does not exercise scan, and memories start at zero.
+
+Run route-3 (flow of commit d5b4b61) took the repairs of the global-route
+stage to 40% slew and capacitance margins and a 0.15 ns hold margin, and
+its ECO route kept the trunk nets whole. Only part of sign-off ran on it
+(routing, antenna, electrical, slack, parasitics, clocks, lvs, placement).
+Routing, lvs, parasitics and antenna passed, setup and hold were met in
+both modes at every corner (+0.188 ns and +0.059 ns), and two flop outputs
+of ``bank_read_data`` still drive 350 fF and 311 fF against 300 fF. DRC and
+the other checks were not run on route-3.

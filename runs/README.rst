@@ -24,15 +24,18 @@ cts-1    92667ed      7_groute    -0.73    -137.2    -     0         -    .     
 gr-2     d48f1fb      7_groute    -0.65    -1.93     met   0         -    1.036      spec section 10.8
 route-1  24aa247      9_final     +0.16    0         -0.50 0         6    1.039      routing.rst
 route-2  d7177ba      9_final     +0.15    0         met   0         7    1.042      routing.rst
+route-3  d5b4b61      9_final     +0.19    0         met   0         .    1.047      routing.rst
 =======  ===========  ==========  =======  ========  ====  ========  ===  =========  ========================
 
 (1) place-1 ran on the RTL of the first integration before it was
 committed, with the flow settings that the placement record lists as before.
 
-Hold is repaired from gr-2 on, at both corners. A dot marks an area that
-the stage did not report. The route rows give the sign-off command's figures
+Hold is repaired from gr-2 on, at both corners. A dot marks a figure that
+the run did not report. The route rows give the sign-off command's figures
 on extracted parasitics, over both modes and all three corners, and the
 kit's DRC markers in the GDS. The hold miss of route-1 lies in shift mode.
+Route-3 ran part of sign-off only, without DRC, so its DRC column holds a
+dot.
 runs/signoff.csv holds the main figures of route-2, written by
 ``signoff run signoff/ebro_acq.toml --record``.
 

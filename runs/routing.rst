@@ -140,8 +140,61 @@ Power, workload                        62.9 mW        62.7 mW
 Static IR drop                         0.14%          0.13%
 =====================================  =============  =============
 
-The commit after d7177ba raises the slew and capacitance margins of the
-global-route repair to 40%, the functional hold margin to 0.15 ns so that
-no ECO should be needed, the antenna rounds to six, and takes the trunk's
-rule off for an ECO route. Those changes had not completed a run when this
-record was written.
+Run route-3
+===========
+
+Run route-3 is the flow of commit d5b4b61, which raises the slew and
+capacitance margins of the global-route repair to 40%, the functional hold
+margin to 0.15 ns, the antenna rounds to six, and takes the trunk's rule off
+for an ECO route. It ran from the floorplan on the same synthesized netlist.
+Hold still missed after detailed routing, by 36 ps at the slow corner and
+43 ps at the fast corner on three endpoints, so the ECO ran and added three
+hold buffers, routing six nets again. The antenna rounds ended clean after
+the third (16 nets, then 2, then none).
+
+For lack of time only part of sign-off ran on it:
+``signoff run signoff/ebro_acq.toml --only
+routing,antenna,electrical,slack,parasitics,clocks,lvs,placement``. DRC,
+the function and logic checks, power and drop were not run on route-3.
+
+.. code-block:: text
+
+   PASS  placement    3 of 3 items passed
+   FAIL  antenna      1 of 2 items passed
+           fail pending/*: nothing fails under the pending row ebro_acq:antenna
+   FAIL  parasitics   3 of 4 items passed
+           fail pending/*: nothing fails under the pending row ebro_acq:parasitics
+   OPEN  electrical   15 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst
+             bank_read_data[10]$_DFF_P_/Q 350 fF (at most 300),
+             bank_read_data[73]$_DFF_P_/Q 310.7 fF (at most 300)
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       13 of 13 items passed
+   FAIL  routing      6 of 7 items passed
+           fail pending/*: nothing fails under the pending row ebro_acq:routing
+   FAIL  lvs          14 of 15 items passed
+           fail pending/*: nothing fails under the pending row ebro_acq:lvs
+
+Routing, lvs, parasitics and antenna now find nothing but their stale
+pending rows, so the trunk stayed whole through the ECO, and the SRAM input
+slew is met. The ECO's route left the trunk's segments at the default
+width (written as TAPER), so the trunk keeps its wide rule only where no
+ECO has touched the database. Two flop outputs of the capture read data
+still drive more than 300 fF, one of them more than in route-2, so the
+margin of the global-route repair does not reach these nets. Their cause
+has not been traced.
+
+=====================================  =============  =============
+Figure                                 route-2        route-3
+=====================================  =============  =============
+Setup slack, worst                     +0.154 ns      +0.188 ns
+Hold slack, worst                      +0.056 ns      +0.059 ns
+Pins over the slew limit               1              0
+Flop outputs over 300 fF               3              2
+Trunk nets open                        4              0
+Antenna nets                           1              0
+Router violations                      7              0
+clk_core skew, sign-off figure         0.571 ns       0.443 ns
+Placed cells                           66,478         66,752
+Cell area                              1.042 mm2      1.047 mm2
+=====================================  =============  =============
