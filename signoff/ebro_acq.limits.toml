@@ -88,3 +88,9 @@ max    = 3
 figure = "eq_cycles_over_target"
 value  = "bench_eq_output_cycles - 48 / bench_eq_lanes - 8"
 max    = 0
+
+# Outline fixed at RTL freeze: a die of 2,330.88 x 1,466.64 um (aspect 1.59),
+# from 53% starting utilization of the frozen design
+[[goal]]
+figure = "die_area_um2"
+max    = 3418562
