@@ -145,6 +145,8 @@ check-flow-bad: $(CHECK_DB)
 check-floorplan-bad: $(CHECK_DB)
 	CHECK_DB=$< BAD_DB=$(BUILD)/floorplan_bad.odb $(OPENROAD) tests/cases/floorplan_bad.tcl > /dev/null
 	$(call must_fail,CHECK_DB=$(BUILD)/floorplan_bad.odb $(OPENROAD) flow/ebro_acq/check_floorplan.tcl,bad_floorplan)
+	CHECK_DB=$< BAD_DB=$(BUILD)/broken_chain.odb $(OPENROAD) tests/cases/broken_chain.tcl > /dev/null
+	$(call must_fail,CHECK_DB=$(BUILD)/broken_chain.odb $(OPENROAD) flow/ebro_acq/check_floorplan.tcl,bad_broken_chain)
 
 # The clock figures are read on the built tree. Give CLOCK_DB to read
 # another stage.

@@ -841,6 +841,54 @@ pins to scan_in, through any buffers. The stage stops if a chain breaks,
 holds a flop of the other tree or differs from the order. The chain table
 above is written to ``build/ebro_acq/reports/scan_chains.txt``.
 
+The floorplan check (``make check-floorplan``, part of ``make ci-flow``)
+traces the chains again on the database it is given, independently of
+the stitching step. Each chain is followed back from scan_out
+through the SCD pins to its own scan_in, through any buffers, inverters
+and delay cells, and the clock and SCE pins of every scan flop are traced
+to their ports as in section 9.1. The check fails unless:
+
+- every chain reaches its own scan_in, with no open pin, loop or other cell
+  on the way,
+- every scan flop lies on exactly one chain and its SCE follows scan_en
+  without inversion,
+- chains 0 to 6 hold only clk_core flops, gated or not, in lengths within
+  one flop of each other, and chain 7 holds every clk_smp flop,
+- no chain ends on the first stage of a synchronizer or reset
+  synchronizer, and the last flop of every chain has a reset,
+- the mean x of the clk_core chains rises in the order of their scan_in
+  pins from west to east.
+
+A chain that breaks counts against every item, and a database from before
+stitching fails on every chain. Each chain's length, tree, number of cells
+between its flops and its first and last flops are printed.
+
+On the present ``4_global.odb`` and ``5_place.odb`` the eight chains are
+whole, seven of 910 clk_core flops and one of 87 clk_smp flops, each on one
+tree, in pin order and ending on a flop with a reset, and the check passes
+on both. Chain 7 starts on u_reset_smp.stage1, which is allowed, since the
+scan_in pin reaches only its SCD input, which is unused in the functional
+mode. The run takes 7 s on 4 threads.
+
+``make check-floorplan-bad`` also puts five faults into a copy of the
+database (tests/cases/broken_chain.tcl): an open SCD pin in chain 2, a
+clk_smp flop moved from chain 7 into chain 6, the scan_out buffer of the
+chain holding a synchronizer's first stage moved to that stage's output, an
+open SCE pin in chain 4 and the scan_in pins of chains 0 and 6 swapped. The
+check must fail. It printed, among other lines:
+
+.. code-block:: text
+
+   FAIL   scan_enable            1 scan flops without scan_en on SCE
+   FAIL   chains                 1 of 8 chains broken between scan_in and scan_out
+          chain 2 breaks at the open SCD pin of u_equalizer.u_carrier.multiplicand\[4\]$_DFFE_PP_, 301 flops before scan_out[2]
+   FAIL   chain_flops            963 of 6457 scan flops not on exactly one chain
+   FAIL   chain_lengths          4 departures from 7 chains of 910 clk_core flops and one of 87 clk_smp flops
+   FAIL   chain_trees            2 departures from one clock tree per chain
+   FAIL   chain_ends             2 departures at the chain ends, with 9 synchronizer first stages in the block
+   FAIL   chain_order            3 departures from the scan_in pin order of the clk_core strips
+   check_floorplan: FAIL (7)
+
 Both modes hold scan_en by case analysis, and electrical repair leaves such
 a net alone. The case analysis is therefore lifted during the repair that
 follows stitching, which builds scan_en into a tree of 1,147 buffers instead
@@ -855,6 +903,7 @@ The scan work is spread over the files below.
 File                                    Content
 ======================================  ========================================================
 flow/ebro_acq/scan.tcl                  Chain order, stitching, trace and chain report
+flow/ebro_acq/check_floorplan.tcl       Chain trace and rules in the floorplan check
 flow/lib/global_place.tcl               Runs the stitching after the gate sites, before repair
 tests/scan/scan_sim.sh                  Shift simulation driver
 tests/scan/scan_shift_tb.sv             Shift testbench
@@ -863,6 +912,7 @@ tests/scan/netlist.tcl                  Writes the netlist of a database
 tests/fourstate/fourstate.sh            Four-state simulation driver
 tests/fourstate/fourstate_tb.sv         Four-state testbench
 tests/cases/scan_open_scd.tcl           Bad input of the shift simulation
+tests/cases/broken_chain.tcl            Bad input of the chain trace in the floorplan check
 tests/cases/fourstate_open_reset.tcl    Bad input of the four-state simulation
 ======================================  ========================================================
 
@@ -1020,9 +1070,10 @@ The following is not covered by the scripts above.
   mode.
 - The shift simulation has zero delays and runs on the placed database,
   before the clock tree. It must be run again on later stages (CHECK_DB).
-- The floorplan check reports the chains as stitched but does not trace
-  them. The trace in the stitching step and the shift simulation cover the
-  order.
+- The floorplan check holds each clk_core chain to its strip by mean x
+  only. The column order within a strip, the chain wire and the site of
+  each scan_out buffer are not checked. It has run on ``4_global.odb`` and
+  ``5_place.odb``, not yet on a database with a clock tree or hold repair.
 - Icarus treats an unknown condition in the RTL as false, so the RTL run
   can hide an unknown that the netlist run shows. The sequence covers the
   resets and two register reads, not an acquisition.

@@ -7,14 +7,11 @@ read_db $::env(CHECK_DB)
 
 set block    [ord::get_db_block]
 set failures 0
-set open     0
 
 proc verdict {name state text} {
     puts [format "%-6s %-22s %s" $state $name $text]
     if {$state eq "FAIL"} {
         incr ::failures
-    } elseif {$state eq "OPEN"} {
-        incr ::open
     }
 }
 
@@ -276,19 +273,303 @@ foreach inst [$block getInsts] {
 }
 findings scan_flops $plain "flops without scan, of [expr {[llength $plain] + [llength $scan_flops]}]"
 
-set stitched 0
+# Chains are traced back from each scan_out through the SCD pins to their
+# own scan_in, and clocks and scan enables back to their ports, each through
+# the buffers, inverters and delay cells that repair may insert.
+proc drivers_of {net} {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        }
+    }
+    return $drivers
+}
+
+proc passes_through {inst} {
+    set master [[$inst getMaster] getName]
+    foreach pattern {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate*} {
+        if {[string match $pattern $master]} {
+            return [[$inst findITerm A] getNet]
+        }
+    }
+    return NULL
+}
+
+# Port behind a net as {port inversions}, through the regional gates and
+# the root multiplexer's functional input as well, or {"" place} where the
+# path stops. Nets already traced are kept.
+proc source_port {net} {
+    if {[info exists ::sources($net)]} {
+        return $::sources($net)
+    }
+    set ::sources($net) [list "" "a loop at [$net getName]"]
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [set ::sources($net) [list [$bterm getName] 0]]
+        }
+    }
+    set drivers [drivers_of $net]
+    if {[llength $drivers] != 1} {
+        return [set ::sources($net) [list "" "[llength $drivers] drivers on [$net getName]"]]
+    }
+    set inst [lindex $drivers 0]
+    set master [[$inst getMaster] getName]
+    switch -glob $master {
+        sg13g2_slgcp_* { set next [[$inst findITerm CLK] getNet] }
+        sg13g2_mux2_*  { set next [[$inst findITerm A0] getNet] }
+        default        { set next [passes_through $inst] }
+    }
+    if {$next eq "NULL"} {
+        return [set ::sources($net) [list "" "[$inst getName] ($master)"]]
+    }
+    lassign [source_port $next] port inversions
+    if {$port ne "" && [string match sg13g2_inv_* $master]} {
+        incr inversions
+    }
+    return [set ::sources($net) [list $port $inversions]]
+}
+
+proc pin_source {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        return [list "" "an open pin"]
+    }
+    return [source_port $net]
+}
+
+# A reset pin left open or tied, directly or through buffers, is no reset
+proc has_reset {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    while {$net ne "NULL"} {
+        set drivers [drivers_of $net]
+        if {[llength [$net getBTerms]] || [llength $drivers] > 1} {
+            return 1
+        }
+        if {![llength $drivers]} {
+            return 0
+        }
+        set driver [lindex $drivers 0]
+        if {[[$driver getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+            return 0
+        }
+        set net [passes_through $driver]
+        if {$net eq "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Scan enables and clock trees
+
+set found_enable {}
+set open_enables 0
+set found_clock {}
+set tree_count [dict create clk_core 0 clk_smp 0]
+set first_stages {}
 foreach inst $scan_flops {
-    if {[[$inst findITerm SCE] getNet] ne "NULL"} {
-        incr stitched
+    lassign [pin_source $inst SCE] port inversions
+    if {$inversions eq "an open pin"} {
+        incr open_enables
+    }
+    if {$port eq ""} {
+        lappend found_enable "[$inst getName] has SCE from $inversions"
+    } elseif {$port ne "scan_en" || $inversions % 2} {
+        lappend found_enable "[$inst getName] has SCE from $port with $inversions inversions"
+    }
+    lassign [pin_source $inst CLK] port where
+    if {![dict exists $tree_count $port]} {
+        lappend found_clock "[$inst getName] is clocked from [expr {$port eq "" ? $where : $port}]"
+        set port ""
+    } else {
+        dict incr tree_count $port
+    }
+    set tree($inst) $port
+    if {[string match {*.stage1*} [$inst getName]]} {
+        lappend first_stages $inst
     }
 }
-if {$stitched == 0} {
-    verdict chains OPEN "not stitched yet: $scan_chains chains of [llength $scan_flops] flops are planned"
-} elseif {$stitched < [llength $scan_flops]} {
-    verdict chains FAIL "$stitched of [llength $scan_flops] scan flops have a scan enable"
-} else {
-    verdict chains OPEN "stitched, and the chain order is not traced here yet"
+findings scan_enable $found_enable "scan flops without scan_en on SCE"
+
+# Chain trace
+
+set core_chains [expr {$scan_chains - 1}]
+set found_break {}
+set chain_flops [dict create]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set flops {}
+    set cells 0
+    set inversions 0
+    set broken ""
+    set start [$block findBTerm scan_in\[$chain\]]
+    set end   [$block findBTerm scan_out\[$chain\]]
+    if {$start eq "NULL" || $end eq "NULL" || [$end getNet] eq "NULL"} {
+        set broken "has no scan_in\[$chain\] or scan_out\[$chain\] port"
+        set net NULL
+    } else {
+        set net [$end getNet]
+    }
+    array unset seen
+    while {$broken eq "" && [$start getNet] ne $net} {
+        set drivers [drivers_of $net]
+        if {[llength $drivers] != 1} {
+            set ports [lmap bterm [$net getBTerms] {$bterm getName}]
+            set broken "at [$net getName], with [llength $drivers] drivers and ports {$ports}"
+            break
+        }
+        set inst [lindex $drivers 0]
+        set master [[$inst getMaster] getName]
+        if {[info exists seen($inst)]} {
+            set broken "in a loop through [$inst getName]"
+            break
+        }
+        set seen($inst) 1
+        if {[string match sg13g2_sdf* $master]} {
+            set flops [linsert $flops 0 $inst]
+            set net [[$inst findITerm SCD] getNet]
+        } else {
+            set net [passes_through $inst]
+            if {$net eq "NULL"} {
+                set broken "at [$inst getName] ($master)"
+                break
+            }
+            incr cells
+            if {[string match sg13g2_inv_* $master]} {
+                incr inversions
+            }
+        }
+        if {$net eq "NULL"} {
+            set broken "at the open SCD pin of [$inst getName]"
+        }
+    }
+    if {$broken ne ""} {
+        lappend found_break "chain $chain breaks $broken, [llength $flops] flops before scan_out\[$chain\]"
+        continue
+    }
+    dict set chain_flops $chain $flops
+    if {![llength $flops]} {
+        lappend found_break "chain $chain holds no flop"
+        continue
+    }
+    puts [format "       chain %d  %-8s %4d flops  %2d cells  %d inverted  %s to %s" $chain $tree([lindex $flops 0]) \
+        [llength $flops] $cells [expr {$inversions % 2}] [[lindex $flops 0] getName] [[lindex $flops end] getName]]
 }
+findings chains $found_break "of $scan_chains chains broken between scan_in and scan_out"
+if {$open_enables == [llength $scan_flops]} {
+    puts "       no SCE pin is connected, so the chains are not stitched in this database"
+}
+
+# A chain that breaks cannot be judged below, which counts against it
+set unjudged {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    if {![dict exists $chain_flops $chain]} {
+        lappend unjudged "chain $chain is not traced"
+    }
+}
+
+# Flops on exactly one chain
+
+set found {}
+foreach inst $scan_flops {
+    set chains($inst) {}
+}
+dict for {chain flops} $chain_flops {
+    foreach inst $flops {
+        lappend chains($inst) $chain
+    }
+}
+foreach inst $scan_flops {
+    if {![llength $chains($inst)]} {
+        lappend found "[$inst getName] is on no whole chain"
+    } elseif {[llength $chains($inst)] > 1} {
+        lappend found "[$inst getName] is on chains [join $chains($inst) { and }]"
+    }
+}
+findings chain_flops $found "of [llength $scan_flops] scan flops not on exactly one chain"
+
+# Lengths and clock trees
+
+set core_count [dict get $tree_count clk_core]
+set shortest [expr {$core_count / $core_chains}]
+set longest  [expr {($core_count + $core_chains - 1) / $core_chains}]
+set smp_count [dict get $tree_count clk_smp]
+set core_plan [expr {$shortest == $longest ? $shortest : "$shortest or $longest"}]
+set found $unjudged
+set found_clock [concat $found_clock $unjudged]
+dict for {chain flops} $chain_flops {
+    set length [llength $flops]
+    if {$chain < $core_chains} {
+        set plan_tree clk_core
+        set planned [expr {$length == $shortest || $length == $longest}]
+        set plan_length $core_plan
+    } else {
+        set plan_tree clk_smp
+        set planned [expr {$length == $smp_count}]
+        set plan_length $smp_count
+    }
+    if {!$planned} {
+        lappend found "chain $chain holds $length flops, not $plan_length"
+    }
+    foreach inst $flops {
+        if {$tree($inst) ne $plan_tree} {
+            lappend found_clock "[$inst getName] of $tree($inst) is on chain $chain, planned for $plan_tree"
+        }
+    }
+}
+findings chain_lengths $found "departures from $core_chains chains of $core_plan clk_core flops and one of $smp_count clk_smp flops"
+findings chain_trees $found_clock "departures from one clock tree per chain"
+
+# Chain ends
+
+# Neither end of a chain may be a synchronizer's first stage. At scan_out
+# its metastable state would reach the port in the functional mode. The
+# last flop also needs a reset, so that scan_out is known from reset.
+set found $unjudged
+if {![llength $first_stages]} {
+    lappend found "no synchronizer first stage (*.stage1*) found, so the ends cannot be judged"
+}
+dict for {chain flops} $chain_flops {
+    set first [lindex $flops 0]
+    set last  [lindex $flops end]
+    if {$last in $first_stages} {
+        lappend found "chain $chain ends on [$last getName]"
+    }
+    if {![has_reset $last]} {
+        lappend found "chain $chain ends on [$last getName], which has no reset"
+    }
+}
+findings chain_ends $found "departures at the chain ends, with [llength $first_stages] synchronizer first stages in the block"
+
+# Strip order
+
+# The clk_core chains hold strips of flops from west to east in the order
+# of their scan_in pins. Legalization moves flops across the strip edges, so
+# only the mean x of each chain is held to that order.
+set found {}
+set strips {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    if {![dict exists $chain_flops $chain]} {
+        lappend found "chain $chain is not traced"
+        continue
+    }
+    set flops [dict get $chain_flops $chain]
+    set total 0.0
+    foreach inst $flops {
+        set total [expr {$total + [lindex [inst_box $inst] 0]}]
+    }
+    lappend strips [list $chain [lindex [pin_center scan_in\[$chain\]] 0] [expr {$total / [llength $flops]}]]
+}
+set west ""
+foreach strip [lsort -real -index 1 $strips] {
+    lassign $strip chain pin_x mean_x
+    if {$west ne "" && $mean_x <= [lindex $west 2]} {
+        lappend found [format "chain %d at mean x %.0f um is not east of chain %d at %.0f um" \
+            $chain $mean_x [lindex $west 0] [lindex $west 2]]
+    }
+    set west $strip
+}
+findings chain_order $found "departures from the scan_in pin order of the clk_core strips"
 
 # ----------------------------------------------------------------------------
 # Layers
@@ -335,9 +616,5 @@ findings layers $found "departures from Metal1 to Metal5 for signals and TopMeta
 if {$failures} {
     puts "check_floorplan: FAIL ($failures)"
     exit 1
-}
-if {$open} {
-    puts "check_floorplan: OPEN ($open items not yet checkable)"
-    exit [expr {[info exists ::env(STRICT)] && $::env(STRICT) ? 1 : 0}]
 }
 puts "check_floorplan: PASS"
