@@ -11,13 +11,16 @@ set_wire_parasitics
 # A routed stage is read with the parasitics that its router wrote, a
 # placed one on estimates in which clock nets that drive no register lie on
 # Metal4 and Metal5.
-set spef [file rootname $clock_db].spef
+set spef [file rootname $clock_db]_slow.spef
+if {![file exists $spef]} {
+    set spef [file rootname $clock_db].spef
+}
 set spef_complaints 0
 if {[file exists $spef]} {
     utl::redirectStringBegin
     read_spef $spef
     set spef_complaints [llength [regexp -all -inline -line {^.*WARNING.*$} [utl::redirectStringEnd]]]
-    set parasitics global-route
+    set parasitics [expr {[string match *_route* $spef] || [string match *_final* $spef] ? "extracted" : "global-route"}]
 } else {
     set_wire_rc -clock -layers {Metal4 Metal5}
     estimate_parasitics -placement
@@ -93,8 +96,9 @@ proc clock_source {iterm} {
 
 set trunk_limit_ns     1.50
 set spread_limit_ns    0.15
-set insertion_limit_ns 2.70
-set skew_limit_ns      0.60
+# Design targets, 0.1 ns inside the specification's insertion and skew limits
+set insertion_limit_ns 2.60
+set skew_limit_ns      0.50
 set gated_share_limit  0.85
 set port_offset_ns     0.30
 
@@ -155,6 +159,7 @@ if {[llength $gate_arrivals] == 5} {
 
 # Clock gates are register cells to the timer but no sinks of the tree.
 set sinks {}
+set region_arrivals [dict create]
 set arrivals {}
 set flops 0
 set gated_flops 0
@@ -176,10 +181,18 @@ foreach pin [all_registers -clock_pins -clock clk_core] {
     }
     dict set sinks [get_full_name $pin] $arrival
     lappend arrivals $arrival
+    set source [clock_source $inst]
+    set region ungated
+    if {$source ne "" && [[$source getMaster] getName] eq "sg13g2_slgcp_1"} {
+        set region [string map {\\ {}} [$source getName]]
+    }
+    if {[$cell isBlock]} {
+        set region "$region, SRAM"
+    }
+    dict lappend region_arrivals $region [list $arrival [get_full_name $pin]]
     if {![$cell isBlock]} {
         incr flops
-        set source [clock_source $inst]
-        if {$source ne "" && [[$source getMaster] getName] eq "sg13g2_slgcp_1"} {
+        if {[string match u_gate_* $region]} {
             incr gated_flops
         }
     }
@@ -195,6 +208,13 @@ if {[llength $arrivals]} {
     verdict "skew" [format %.3f [expr {$insertion - $earliest}]] "<= $skew_limit_ns" [expr {$insertion - $earliest <= $skew_limit_ns}]
     lappend lines [format "%-6s %-40s %10.3f" info "earliest sink" $earliest]
     lappend lines [format "%-6s %-40s %10.3f" info "mean sink" $mean]
+    foreach region [lsort [dict keys $region_arrivals]] {
+        set sorted [lsort -real -index 0 [dict get $region_arrivals $region]]
+        lassign [lindex $sorted 0] first first_pin
+        lassign [lindex $sorted end] last last_pin
+        lappend lines [format "%-6s %-40s %10.3f %10.3f  %s .. %s" info "region $region, [llength $sorted]" \
+            $first $last $first_pin $last_pin]
+    }
 } else {
     missing "insertion"
     missing "skew"
