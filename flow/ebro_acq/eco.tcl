@@ -30,6 +30,7 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 set_dont_use $repair_dont_use_cells
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns $repair_tns_percent -max_buffer_percent 1
 unset_dont_use {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin 0.05
@@ -78,25 +79,11 @@ puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 global_connect
 
-# The detailed router rips up the trunk's non-default-rule wires near an
-# edit and left three trunk nets open when it rebuilt them. The rule is
-# taken off the trunk nets for this route, so that their wires stand as
-# routed, and put back afterwards.
-set trunk_rules [dict create]
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        dict set trunk_rules [$net getName] $rule
-        $net setNonDefaultRule NULL
-    }
-}
-
+# The trunk nets keep their non-default rule through this route. Their
+# widths are read back from the final DEF by trunk_widths.py.
 set route_seed 42
 detailed_route \
     -or_seed $route_seed -verbose 1 \
     -output_drc $build_dir/reports/9_final_drc.rpt
-dict for {name rule} $trunk_rules {
-    [$block findNet $name] setNonDefaultRule $rule
-}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

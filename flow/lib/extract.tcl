@@ -38,8 +38,32 @@ read_sdc $func_sdc
 define_process_corner -ext_model_index 0 extracted
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 write_spef $build_dir/$stage.spef
-read_spef -corner slow $build_dir/$stage.spef
-read_spef -corner fast $build_dir/$stage.spef
+
+# The sign-off command times the slow corner with the extracted capacitance
+# scaled by 1.12 and the fast corner by 0.88, through the SPEF's unit line.
+# The flow's corner files follow it, so that the closing ECO sees what
+# sign-off sees.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    set source [open $build_dir/$stage.spef r]
+    set target [open $build_dir/${stage}_$corner.spef w]
+    while {[gets $source line] >= 0} {
+        if {[string match {\*C_UNIT *} $line]} {
+            if {$line ne "*C_UNIT 1 PF"} {
+                error "extract: unexpected unit line '$line' in $stage.spef"
+            }
+            puts $target "*C_UNIT $scale PF"
+            break
+        }
+        puts $target $line
+    }
+    if {[eof $source]} {
+        error "extract: no *C_UNIT line in $stage.spef"
+    }
+    fcopy $source $target
+    close $source
+    close $target
+    read_spef -corner $corner $build_dir/${stage}_$corner.spef
+}
 
 # ----------------------------------------------------------------------------
 # Timing

@@ -28,8 +28,8 @@ foreach lib $fast_libs {
 }
 read_sdc $func_sdc
 set_wire_parasitics
-read_spef -corner slow $build_dir/8_route.spef
-read_spef -corner fast $build_dir/8_route.spef
+read_spef -corner slow $build_dir/8_route_slow.spef
+read_spef -corner fast $build_dir/8_route_fast.spef
 
 # ----------------------------------------------------------------------------
 # Closing ECO
@@ -39,8 +39,17 @@ read_spef -corner fast $build_dir/8_route.spef
 # It runs only when the extracted timing misses.
 set setup_slack [worst_slack -max]
 set hold_slack  [expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
-puts [format "final: setup %.3f ns, hold %.3f ns on extracted parasitics" $setup_slack $hold_slack]
-if {$setup_slack < 0 || $hold_slack < 0} {
+set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "final: setup %.3f ns, hold %.3f ns, %d slew and load misses on extracted parasitics" \
+    $setup_slack $hold_slack $electrical]
+
+set trunk_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        incr trunk_nets
+    }
+}
+if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
     source flow/ebro_acq/eco.tcl
 }
 
@@ -52,5 +61,7 @@ report_design_area
 save_stage 9_final
 write_def $build_dir/9_final.def
 write_verilog $build_dir/9_final.v
+exec python3 flow/lib/trunk_widths.py $build_dir/9_final.def $trunk_nets \
+    $build_dir/reports/9_final_trunk.txt >@ stdout 2>@ stderr
 
 exec env EXTRACT_STAGE=9_final openroad -no_init -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
