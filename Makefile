@@ -148,11 +148,19 @@ check-floorplan-bad: $(CHECK_DB)
 	CHECK_DB=$< BAD_DB=$(BUILD)/broken_chain.odb $(OPENROAD) tests/cases/broken_chain.tcl > /dev/null
 	$(call must_fail,CHECK_DB=$(BUILD)/broken_chain.odb $(OPENROAD) flow/ebro_acq/check_floorplan.tcl,bad_broken_chain)
 
+# The trunk's widths in the final DEF, and a DEF with a narrow, a missing and
+# an unrouted trunk net
+trunk-widths: $(BUILD)/9_final.odb
+	python3 flow/lib/trunk_widths.py $(BUILD)/9_final.def 15 $(BUILD)/reports/9_final_trunk.txt
+
+trunk-widths-bad:
+	$(call must_fail,python3 flow/lib/trunk_widths.py tests/cases/narrow_trunk.def 3 $(BUILD)/reports/narrow_trunk.txt,bad_narrow_trunk)
+
 # The clock figures are read on the built tree. Give CLOCK_DB to read
 # another stage.
 CLOCK_DB ?= $(BUILD)/6_cts.odb
 
-.PHONY: groute clock-report clock-report-bad
+.PHONY: groute clock-report clock-report-bad trunk-widths trunk-widths-bad
 
 clock-report: $(CLOCK_DB)
 	CLOCK_DB=$< $(OPENROAD) flow/lib/clock_report.tcl
@@ -222,14 +230,14 @@ ci:
 # Routing, final database and views
 # ----------------------------------------------------------------------------
 
-.PHONY: route final gds views picture signoff signoff-checks
+.PHONY: route final gds views views-bad reports picture signoff signoff-checks
 
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 route: $(BUILD)/8_route.odb
 final: $(BUILD)/9_final.odb
 gds:   $(BUILD)/9_final.gds
-views: $(BUILD)/views/$(DESIGN).shift.sdc
+views: $(BUILD)/views/read_back.txt
 
 $(BUILD)/8_route.key: $(BUILD)/7_groute.odb FORCE
 	$(call key,$@,$< $(SETUP) $(SDC) flow/lib/detail_route.tcl)
@@ -247,13 +255,49 @@ $(BUILD)/9_final.odb: $(BUILD)/9_final.key
 $(BUILD)/9_final.gds: $(BUILD)/9_final.odb flow/lib/gds.py
 	$(call run,$(PYTHON) flow/lib/gds.py $(BUILD)/9_final.def $@ $(DESIGN),9_gds)
 
+# Give SIGNOFF_OUT, the --out folder of a sign-off run that checked the
+# parasitics, to take its SPEF of each corner. Without it the views extract
+# the final database themselves and mark their SPEF as an estimate.
+SIGNOFF_OUT    ?=
+SIGNOFF_SPEF   := $(if $(SIGNOFF_OUT),$(addprefix $(SIGNOFF_OUT)/parasitics/,slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef))
+HANDOFF_ENV    := FINAL_DB=$(BUILD)/9_final.odb SIGNOFF_OUT=$(SIGNOFF_OUT)
+READ_VIEWS     := $(OPENROAD) flow/lib/read_views.tcl
+
 # Each corner's timing view is written in a session of its own, since with
-# several corners loaded the fast view takes the slow clock-to-output.
-$(BUILD)/views/$(DESIGN).shift.sdc: $(BUILD)/9_final.odb $(SETUP) $(SDC) flow/lib/views.tcl
-	$(call run,CORNER=slow FINAL_DB=$< $(OPENROAD) flow/lib/views.tcl,views_slow)
-	$(call run,CORNER=typ FINAL_DB=$< $(OPENROAD) flow/lib/views.tcl,views_typ)
-	$(call run,CORNER=fast FINAL_DB=$< $(OPENROAD) flow/lib/views.tcl,views_fast)
-	$(call run,CORNER=slow MODE=shift FINAL_DB=$< $(OPENROAD) flow/lib/views.tcl,views_shift)
+# several corners loaded the fast view takes the slow clock-to-output. The
+# views are then read back in fresh sessions, the typical one through the
+# netlist with supply pins.
+$(BUILD)/views/read_back.txt: $(BUILD)/9_final.odb $(SETUP) $(SDC) flow/lib/views.tcl flow/lib/read_views.tcl $(SIGNOFF_SPEF)
+	@mkdir -p $(BUILD)/reports
+	@rm -f $@
+	$(call run,CORNER=slow $(HANDOFF_ENV) $(OPENROAD) flow/lib/views.tcl,views_slow)
+	$(call run,CORNER=typ $(HANDOFF_ENV) $(OPENROAD) flow/lib/views.tcl,views_typ)
+	$(call run,CORNER=fast $(HANDOFF_ENV) $(OPENROAD) flow/lib/views.tcl,views_fast)
+	$(call run,CORNER=slow MODE=shift $(HANDOFF_ENV) $(OPENROAD) flow/lib/views.tcl,views_shift)
+	$(call run,VIEW_CHECK=abstract $(READ_VIEWS),read_views_abstract)
+	$(call run,VIEW_CHECK=timing CORNER=slow MODE=func $(READ_VIEWS),read_views_slow)
+	$(call run,VIEW_CHECK=timing CORNER=typ MODE=func NETLIST=$(BUILD)/views/$(DESIGN)_power.v $(READ_VIEWS),read_views_typ)
+	$(call run,VIEW_CHECK=timing CORNER=fast MODE=shift $(READ_VIEWS),read_views_fast)
+	@grep -h -E "^(PASS|FAIL)" $(BUILD)/read_views_*.log > $@.new
+	@mv $@.new $@
+
+# The read-back must fail on views with a pin on the wrong layer, metal on
+# TopMetal2, a cut Liberty, a sourced file in the SDC, and a SPEF of
+# another design that misses a net.
+views-bad: $(BUILD)/views/read_back.txt
+	tests/cases/damaged_views.sh $(BUILD)/views $(BUILD)/views_damaged
+	$(call must_fail,VIEWS_DIR=$(BUILD)/views_damaged VIEW_CHECK=abstract $(READ_VIEWS),bad_abstract_liberty)
+	$(call must_fail,VIEWS_DIR=$(BUILD)/views_damaged VIEW_CHECK=timing CORNER=slow MODE=func $(READ_VIEWS),bad_sdc_spef)
+
+# Timing reports at both corners in both modes, a session each, under
+# reports/handoff
+reports: $(BUILD)/9_final.odb $(SETUP) $(SDC) flow/lib/reports.tcl $(SIGNOFF_SPEF)
+	@mkdir -p $(BUILD)/reports
+	$(call run,CORNER=slow MODE=func $(HANDOFF_ENV) $(OPENROAD) flow/lib/reports.tcl,reports_func_slow)
+	$(call run,CORNER=fast MODE=func $(HANDOFF_ENV) $(OPENROAD) flow/lib/reports.tcl,reports_func_fast)
+	$(call run,CORNER=slow MODE=shift $(HANDOFF_ENV) $(OPENROAD) flow/lib/reports.tcl,reports_shift_slow)
+	$(call run,CORNER=fast MODE=shift $(HANDOFF_ENV) $(OPENROAD) flow/lib/reports.tcl,reports_shift_fast)
+	@cat $(BUILD)/reports/handoff/*_summary.txt
 
 # The README's picture of the routed block, committed under runs/
 picture: $(BUILD)/9_final.odb
@@ -264,15 +308,20 @@ picture: $(BUILD)/9_final.odb
 # ----------------------------------------------------------------------------
 
 # Everything from the sources to the GDS, then every sign-off check in both
-# modes, recorded in runs/signoff.csv, and the project's own checks on the
-# final database.
-signoff: gds views
-	$(SIGNOFF) -j $(THREADS)
-	$(MAKE) signoff-checks CHECK_DB=$(BUILD)/9_final.odb CLOCK_DB=$(BUILD)/9_final.odb
+# modes, recorded in runs/signoff.csv, the views and reports on sign-off's
+# own parasitics, and the project's own checks on the final database. The
+# command's verdict decides the exit status once every step has run.
+SIGNOFF_RUN := $(dir $(BUILD))signoff/$(DESIGN)
+
+signoff: gds
+	status=0; $(SIGNOFF) -j $(THREADS) --record --out $(SIGNOFF_RUN) || status=$$?; \
+	$(MAKE) views reports views-bad picture SIGNOFF_OUT=$(SIGNOFF_RUN) && \
+	$(MAKE) signoff-checks CHECK_DB=$(BUILD)/9_final.odb CLOCK_DB=$(BUILD)/9_final.odb && \
+	exit $$status
 
 signoff-checks:
-	$(MAKE) check-flow check-floorplan clock-report scan-sim fourstate equiv-sim
-	$(MAKE) check-flow-bad check-floorplan-bad clock-report-bad scan-sim-bad fourstate-bad equiv-sim-bad
+	$(MAKE) check-flow check-floorplan clock-report scan-sim fourstate equiv-sim trunk-widths
+	$(MAKE) check-flow-bad check-floorplan-bad clock-report-bad scan-sim-bad fourstate-bad equiv-sim-bad trunk-widths-bad
 
 clean:
 	rm -rf $(BUILD)

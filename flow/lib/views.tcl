@@ -5,10 +5,11 @@
 source flow/lib/open.tcl
 set ::clock_tree_built 1
 
-set corner    [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set mode      [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-set final_db  [expr {[info exists ::env(FINAL_DB)] ? $::env(FINAL_DB) : "$build_dir/9_final.odb"}]
-set views_dir $build_dir/views
+set corner      [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set mode        [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set final_db    [expr {[info exists ::env(FINAL_DB)] ? $::env(FINAL_DB) : "$build_dir/9_final.odb"}]
+set signoff_out [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : ""}]
+set views_dir   [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views"}]
 file mkdir $views_dir
 
 # ----------------------------------------------------------------------------
@@ -19,14 +20,14 @@ file mkdir $views_dir
 # loaded, the fast model takes the slow corner's clock-to-output and hides
 # hold misses at the chip level.
 #
-# The platform's extraction rules hold one nominal model. The slow corner's
-# parasitics are that model scaled up by 11% and the fast corner's scaled
-# down by 11%, about the spread of sign-off's max and min RC on this kit.
-#                      cells             SRAMs             RC scale
+# The kit flow's extraction rules hold one nominal model. Sign-off scales
+# that extraction's capacitance by 1.12 at the slow corner and 0.88 at the
+# fast corner and keeps its resistance, and the estimate below does the same.
+#                      cells             SRAMs             capacitance
 set corner_table {
-    slow            {  slow_1p08V_125C   slow_1p08V_125C   1.11  }
+    slow            {  slow_1p08V_125C   slow_1p08V_125C   1.12  }
     typ             {  typ_1p20V_25C     typ_1p20V_25C     1.00  }
-    fast            {  fast_1p32V_m40C   fast_1p32V_m55C   0.89  }
+    fast            {  fast_1p32V_m40C   fast_1p32V_m55C   0.88  }
 }
 if {![dict exists $corner_table $corner]} {
     error "views: CORNER must be one of [dict keys $corner_table], not '$corner'"
@@ -34,7 +35,7 @@ if {![dict exists $corner_table $corner]} {
 if {$mode ni {func shift}} {
     error "views: MODE must be func or shift, not '$mode'"
 }
-lassign [dict get $corner_table $corner] cell_corner macro_corner rc_scale
+lassign [dict get $corner_table $corner] cell_corner macro_corner capacitance_scale
 
 read_db $final_db
 read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
@@ -46,16 +47,48 @@ foreach master $macro_masters {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The shift-mode run reads the SPEF of the functional run. An earlier file
-# is deleted first, because write_spef only warns when nothing was
-# extracted and the old parasitics would then be read.
+# Given a sign-off output folder, the view is the SPEF of that sign-off run
+# for this corner. Otherwise the final database is extracted as in the
+# flow's extraction stage and scaled as above, and the file says that it is
+# an estimate. The shift-mode run reads the SPEF of the functional run.
 set spef $views_dir/${design_name}_$cell_corner.spef
 if {$mode eq "func"} {
     file delete -force $spef
-    define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-    adjust_rc -res_factor $rc_scale -cc_factor $rc_scale -gndc_factor $rc_scale
-    write_spef $spef
+    if {$signoff_out ne ""} {
+        set extracted $signoff_out/parasitics/$cell_corner.spef
+        if {![file exists $extracted]} {
+            error "views: $extracted not found, run sign-off's parasitics check with --out $signoff_out first"
+        }
+        set origin "Parasitics of the sign-off run in $signoff_out at $cell_corner."
+    } else {
+        set extracted $views_dir/${design_name}_$cell_corner.nominal.spef
+        file delete -force $extracted
+        define_process_corner -ext_model_index 0 $corner
+        extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+        adjust_rc -res_factor 1.0 -cc_factor $capacitance_scale -gndc_factor $capacitance_scale
+        write_spef $extracted
+        set origin "Estimate. The nominal extraction with capacitance scaled by $capacitance_scale for $cell_corner, not sign-off's file."
+    }
+
+    # Header note after the units
+    set source_handle [open $extracted r]
+    set view_handle   [open $spef w]
+    while {[gets $source_handle line] >= 0} {
+        puts $view_handle $line
+        if {[string match {\*L_UNIT*} $line]} {
+            break
+        }
+    }
+    if {[eof $source_handle]} {
+        error "views: $extracted has no *L_UNIT line"
+    }
+    puts $view_handle "\n// $origin"
+    fcopy $source_handle $view_handle
+    close $source_handle
+    close $view_handle
+    if {$signoff_out eq ""} {
+        file delete $extracted
+    }
 }
 read_spef $spef
 
@@ -77,7 +110,9 @@ if {$mode eq "func"} {
 # Constraints, netlists and abstract
 # ----------------------------------------------------------------------------
 
-# These come from the slow corner, at which the block is signed off.
+# These come from the slow corner, at which the block is signed off. The
+# SDC is written as the timer holds it, so the port budgets are numbers
+# against a reference register and nothing is sourced.
 if {$corner ne "slow"} {
     exit
 }
