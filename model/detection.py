@@ -54,12 +54,10 @@ ROWS = [
     noise_row("noise", 0.3),
 ]
 
-# Every row runs the same blind sweep (B0, B1, C and the two Annex A
-# candidates of the reset values), so that the annex count means something.
-REGISTERS = dict(cases.COMMON)
-REGISTERS[ebro_model.ADDRESS_ATTEMPTS] = 1
-REGISTERS[ebro_model.ADDRESS_SWEEP_CONTROL] = cases.C_SWEEP
-REGISTERS[ebro_model.ADDRESS_EQ_PASSES] = cases.eq_passes(3, 1, 1)
+# Every row runs with the reset values, so the blind sweep covers B0, B1, C
+# and 16 Annex A candidates, and each attempt takes a fresh capture.
+REGISTERS = {}
+ATTEMPTS = ebro_model.REGISTER_RESET[ebro_model.ADDRESS_ATTEMPTS] & 0xF
 
 SIGNAL_RMS = cases.signal(0, 1.0, 0.1, [0.0], 0)["rms"]
 
@@ -98,14 +96,14 @@ def decoded_bytes(detector):
 def transmitted_bytes(signal):
     width = ebro_model.ORDER_BITS[signal["order"]]
     period = signal["rate"] * 1.0e6 / stimulus.SAMPLE_RATE
-    last_time = signal["start"][0] + period * (ebro_model.CAPTURE_SAMPLES - 1)
+    last_time = max(signal["start"]) + period * (ebro_model.CAPTURE_SAMPLES - 1)
     symbol_count = int(last_time) + stimulus.PULSE_SPAN + 8
     byte_count = (symbol_count * width + 7) // 8 + 1
     return stimulus.transport_bytes(byte_count, signal["seed"]).astype(numpy.uint8)
 
 
 def alignment_right(detector, signal):
-    """True when the confirmed bytes match the transmitted stream at a packet start."""
+    """True when the confirmed bytes follow the transmitted stream and the phase is a packet start."""
     received = decoded_bytes(detector)[1:]
     sent = transmitted_bytes(signal)
     if len(received) < 2 or len(received) > len(sent):
@@ -119,7 +117,10 @@ def alignment_right(detector, signal):
 
     # byte 0 of the pass was dropped above, so byte i sits at sent[shift + i - 1]
     packet_start = (best_shift - 1 + detector.phase) % stimulus.PACKET_BYTES == 0
-    return best_matches >= len(received) // 2 and packet_start
+
+    # Random bytes match one in 256, so an eighth of the pass identifies the
+    # shift even when a 256-QAM pass still has many symbol errors.
+    return best_matches >= max(8, len(received) // 8) and packet_start
 
 
 # ============================================================================
@@ -130,17 +131,17 @@ def capture_signal(settings, seed, row_index, number):
     generator = numpy.random.default_rng([seed, row_index, number])
     payload_seed = int(generator.integers(1, 1 << 31))
     if settings["rms"] is not None:
-        return cases.noise(payload_seed, 1, settings["rms"])
-    start = float(generator.uniform(*START_RANGE))
+        return cases.noise(payload_seed, ATTEMPTS, settings["rms"])
+    starts = [float(generator.uniform(*START_RANGE)) for _ in range(ATTEMPTS)]
     phase = float(generator.uniform(0.0, 360.0))
-    return cases.signal(settings["order"], settings["rate"], settings["rolloff"], [start], payload_seed, phase=phase)
+    return cases.signal(settings["order"], settings["rate"], settings["rolloff"], starts, payload_seed, phase=phase)
 
 
 def run_capture(task):
     seed, row_index, number = task
     settings = ROWS[row_index]
     signal = capture_signal(settings, seed, row_index, number)
-    samples = stimulus.capture(signal, 0)
+    captures = [stimulus.capture(signal, attempt) for attempt in range(ATTEMPTS)]
 
     configuration = ebro_model.Configuration()
     for address in sorted(REGISTERS):
@@ -149,19 +150,25 @@ def run_capture(task):
 
     RecordingDetector.created.clear()
     began = time.perf_counter()
-    state = ebro_model.acquire(configuration, [samples], weights=WEIGHTS)
+    state = ebro_model.acquire(configuration, captures, weights=WEIGHTS)
     elapsed = time.perf_counter() - began
 
     found = bool(state["sweep"]["signal"])
     confirmed = bool(state["confirmed"])
     outcome = {"row": row_index, "seconds": elapsed, "found": found, "confirmed": confirmed,
-               "annex": False, "order": False, "false": False}
+               "annex": False, "order": False, "false": False, "ready": 0, "ready_confirmed": 0}
     if settings["rms"] is not None:
         outcome["false"] = confirmed
         return outcome
 
     outcome["annex"] = found and state["sweep"]["annex"] == settings["annex"]
     outcome["order"] = found and state["order"] == settings["order"]
+
+    # attempts with the right order and LOCK, and how many of them confirm
+    for attempt in state["history"]:
+        if attempt["order"] == settings["order"] and attempt["lock"]:
+            outcome["ready"] += 1
+            outcome["ready_confirmed"] += int(attempt["confirmed"])
     if confirmed:
         if state["order"] != settings["order"]:
             outcome["false"] = True
@@ -184,36 +191,38 @@ def start_worker():
 # Table
 # ============================================================================
 
-COUNTS = ("found", "annex", "order", "confirmed", "false")
+COUNTS = ("found", "annex", "order", "confirmed", "false", "ready", "ready_confirmed")
 
 
 def print_table(totals, captures, seed):
-    print("Acquisition outcomes per capture: %d captures per row, seed %d, ATTEMPTS 1" % (captures, seed))
+    print("Acquisition outcomes per channel: %d channels per row, seed %d, ATTEMPTS %d" % (captures, seed, ATTEMPTS))
     registers = dict(ebro_model.REGISTER_RESET)
     registers.update(REGISTERS)
     rates = ["%s %.3f" % ("BBC"[candidate] if candidate < 3 else "A", increment * stimulus.SAMPLE_RATE / (1 << 24) / 1.0e6)
              for candidate, increment in ebro_model.candidate_list(registers)]
     print("Sweep candidates %s Msym/s" % ", ".join(rates))
     print()
-    header = "%-10s %-7s %-6s %5s %6s %6s %6s %10s %6s %10s" % (
-        "Signal", "Rate", "Level", "N", "Found", "Annex", "Order", "Confirmed", "False", "Model (s)")
+    header = "%-10s %-7s %-6s %5s %6s %6s %6s %10s %6s %6s %10s %10s" % (
+        "Signal", "Rate", "Level", "N", "Found", "Annex", "Order", "Confirmed", "False", "Ready", "Ready sync", "Model (s)")
     print(header)
     print("-" * len(header))
     for row_index, settings in enumerate(ROWS):
         total = totals[row_index]
         mean = total["seconds"] / captures
         if settings["rms"] is None:
-            print("%-10s %-7.3f %-6s %5d %6d %6d %6d %10d %6d %10.2f" % (
+            print("%-10s %-7.3f %-6s %5d %6d %6d %6d %10d %6d %6d %10d %10.2f" % (
                 settings["label"], settings["rate"], "%g" % SIGNAL_RMS, captures, total["found"], total["annex"],
-                total["order"], total["confirmed"], total["false"], mean))
+                total["order"], total["confirmed"], total["false"], total["ready"], total["ready_confirmed"], mean))
         else:
-            print("%-10s %-7s %-6s %5d %6d %6s %6s %10d %6d %10.2f" % (
+            print("%-10s %-7s %-6s %5d %6d %6s %6s %10d %6d %6s %10s %10.2f" % (
                 settings["label"], "-", "%g" % settings["rms"], captures, total["found"], "-", "-",
-                total["confirmed"], total["false"], mean))
+                total["confirmed"], total["false"], "-", "-", mean))
     print()
     print("Confirmed is sync for Annex A and C and lock for Annex B. False counts")
     print("confirmations with a wrong order, bit offset or byte phase, and every")
-    print("confirmation of noise. Level is the rms share of full scale.")
+    print("confirmation of noise. Ready counts attempts that ended with the right")
+    print("order and LOCK, Ready sync those of them that confirmed. Model (s) is")
+    print("the model time per channel. Level is the rms share of full scale.")
 
 
 def main():

@@ -26,10 +26,10 @@ REGISTER_RESET = {
     0x008: 0x0032015E,
     0x009: 0x0041EA4E,
     0x00A: 0x00FED098,
-    0x00B: 0x00000100,
-    0x00C: 0x00000113,
-    0x00D: 0x000082BC,
-    0x00E: 0x00000100,
+    0x00B: 0x00000018,
+    0x00C: 0x0003F13A,
+    0x00D: 0x0000A366,
+    0x00E: 0x00000004,
     0x00F: 0x00000002,
 }
 
@@ -53,6 +53,7 @@ TAPS_PER_LANE = (TAPS + LANES - 1) // LANES
 CAPTURE_SAMPLES = 2048
 FILL_SYMBOLS = 12
 CMA_RADIUS = 3277
+POWER_SHIFT = 8
 
 ANNEX_A = 0
 ANNEX_B = 1
@@ -366,7 +367,8 @@ class Equalizer:
     def tap_words(self):
         return [(unsigned(self.taps_i[k] >> 8, 16) << 16) | unsigned(self.taps_q[k] >> 8, 16) for k in range(TAPS)]
 
-    def run_pass(self, pairs, gains, decision_directed, first_decision_pass, order, on_output=None, trace=None):
+    def run_pass(self, pairs, gains, decision_directed, first_decision_pass, order, on_output=None, trace=None,
+                 window=None, fourth_power=False, start_phase=0):
         cma_shift = gains & 0xF
         dd_shift = (gains >> 4) & 0xF
         proportional_shift = (gains >> 8) & 0xF
@@ -376,7 +378,7 @@ class Equalizer:
         # carrier state at the start of the pass
         if decision_directed:
             if first_decision_pass:
-                self.accumulator = 0
+                self.accumulator = start_phase
                 self.frequency = 0
             else:
                 self.accumulator = (self.accumulator - self.last_symbols * self.frequency) % (1 << 24)
@@ -386,6 +388,9 @@ class Equalizer:
         symbols = 0
         outputs = 0
         energy = 0
+        power_i = 0
+        power_q = 0
+        first_tap, last_tap = window if window is not None else (0, TAPS - 1)
 
         for earlier, later in pairs:
             line_i[2:] = line_i[:-2]
@@ -411,6 +416,12 @@ class Equalizer:
             y_q = saturate(filter_q >> 12, 16)
             radius2 = (y_i * y_i + y_q * y_q) >> 13
 
+            # fourth power beside the error loop
+            if fourth_power:
+                square_i, square_q = fourth_power_terms(y_i, y_q)
+                power_i += square_i
+                power_q += square_q
+
             # error
             decision = None
             if decision_directed:
@@ -432,7 +443,7 @@ class Equalizer:
                 e_q = saturate((y_q * dispersion) >> 13, 16)
 
             # tap update
-            for k in range(TAPS):
+            for k in range(first_tap, last_tap + 1):
                 g_i = e_i * line_i[k] + e_q * line_q[k]
                 g_q = e_q * line_i[k] - e_i * line_q[k]
                 self.taps_i[k] = saturate(self.taps_i[k] + (g_i >> update_shift), 24)
@@ -455,7 +466,28 @@ class Equalizer:
             outputs += 1
 
         self.last_symbols = symbols
-        return {"symbols": symbols, "outputs": outputs, "energy": min(energy, (1 << 32) - 1)}
+        return {"symbols": symbols, "outputs": outputs, "energy": min(energy, (1 << 32) - 1),
+                "power": (power_i, power_q)}
+
+
+def fourth_power_terms(y_i, y_q):
+    """Returns y^4 of one output symbol as the two 32-bit parts that are summed."""
+    square_i = ((y_i + y_q) * (y_i - y_q)) >> 16
+    square_q = (y_i * y_q) >> 15
+    return (square_i + square_q) * (square_i - square_q), 2 * square_i * square_q
+
+
+def start_phase(power_i, power_q):
+    """Carrier accumulator at the first decision-directed pass, from the fourth-power sums."""
+    limit = (1 << 24) - 1
+    x = max(-limit, min(limit, power_i >> POWER_SHIFT))
+    y = max(-limit, min(limit, power_q >> POWER_SHIFT))
+    angle = cordic_angle(x, y)
+    return ((angle + 32768) % 65536) << 6
+
+
+def centre_window(half):
+    return max(0, TAPS // 2 - half), min(TAPS - 1, TAPS // 2 + half)
 
 
 # ============================================================================
@@ -567,6 +599,8 @@ def acquire(configuration, captures, weights=None, trace=None):
     cma_passes = max(1, configuration.field(ADDRESS_EQ_PASSES, 0, 4))
     settling_passes = configuration.field(ADDRESS_EQ_PASSES, 4, 4)
     annex_b_passes = max(1, configuration.field(ADDRESS_EQ_PASSES, 8, 4))
+    centre_passes = configuration.field(ADDRESS_EQ_PASSES, 12, 4)
+    centre_half = configuration.field(ADDRESS_EQ_PASSES, 16, 4)
     gains = configuration.field(ADDRESS_EQ_GAINS, 0, 16)
     lock_limit = configuration.field(ADDRESS_LOCK_MSE, 0, 12)
     sync_hits = configuration.field(ADDRESS_SYNC_HITS, 0, 4)
@@ -575,7 +609,7 @@ def acquire(configuration, captures, weights=None, trace=None):
     # fields hold the latest attempt that reached their phase
     state = {"attempts": 0, "sweep": None, "order": None, "scores": None, "confirmed": False,
              "sync_offset": 0, "sync_phase": 0, "lock": False, "energy": None, "outputs": None,
-             "carrier": None, "taps": None}
+             "carrier": None, "taps": None, "history": []}
 
     for attempt in range(attempts_allowed):
         state["attempts"] = attempt + 1
@@ -614,11 +648,18 @@ def acquire(configuration, captures, weights=None, trace=None):
 
         for number in range(cma_passes):
             last = number == cma_passes - 1
+            window = centre_window(centre_half) if number < centre_passes else None
             if trace:
-                trace("pass cma %d" % number)
-            equalizer.run_pass(pairs, gains, False, False, 0, record if last else None, trace)
+                trace("pass cma %d%s" % (number, "" if window is None else " taps %d to %d" % window))
+            result = equalizer.run_pass(pairs, gains, False, False, 0, record if last else None, trace,
+                                        window=window, fourth_power=last)
             if trace:
                 trace_taps(equalizer, trace)
+
+        # carrier start from the fourth power
+        phase = start_phase(*result["power"])
+        if trace:
+            trace("fourth power (%d, %d) start acc %d" % (result["power"][0], result["power"][1], phase))
 
         # classification
         order, scores = classify(counts, weights, annex)
@@ -648,7 +689,7 @@ def acquire(configuration, captures, weights=None, trace=None):
 
             if trace:
                 trace("pass dd %s%s" % (kind, "" if offset_index is None else " offset %d" % offset_index))
-            result = equalizer.run_pass(pairs, gains, True, first, order, take, trace)
+            result = equalizer.run_pass(pairs, gains, True, first, order, take, trace, start_phase=phase)
             first = False
             lock = result["energy"] <= lock_limit * result["outputs"]
             state["lock"] = lock
@@ -677,6 +718,8 @@ def acquire(configuration, captures, weights=None, trace=None):
             state["sync_offset"] = 0
             state["sync_phase"] = 0
         state["confirmed"] = confirmed
+        state["history"].append({"order": order, "lock": state["lock"], "confirmed": confirmed,
+                                 "energy": state["energy"], "outputs": state["outputs"]})
         if confirmed:
             break
 

@@ -17,14 +17,19 @@ WEIGHT_MIN = -8
 WEIGHT_MAX = 7
 
 # Residual noise per axis (bins) and radius scale of the last CMA pass, fitted
-# to the model's histograms on the stimulus of model/stimulus.py. CMA over one
-# captured block leaves 11 to 20 dB of output SNR, far more blur than the
-# channel noise alone would give.
-NOISE_BINS = (10.0, 10.0, 14.0, 12.0, 14.0)
-RADIUS_SCALE = (0.98, 0.98, 0.96, 0.98, 0.97)
+# to the model's histograms on the stimulus of model/stimulus.py with the CMA
+# window of the reset values. CMA over one captured block leaves 20 to 22 dB
+# of output SNR at 64-QAM, far more blur than the channel noise alone gives.
+NOISE_BINS = (7.75, 6.75, 9.75, 8.0, 8.25)
+RADIUS_SCALE = (0.995, 0.995, 0.995, 0.995, 0.995)
 
 # a bin counts as occupied when it holds this share of the peak density of any order
 OCCUPIED_SHARE = 0.02
+
+# Log densities are floored at this share of the peak, so that a few outliers
+# in a bin that one order leaves empty do not decide the match.
+DENSITY_FLOOR = 0.01
+WEIGHT_SCALE = 5.0
 
 OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "classifier_weights_pkg.sv")
 
@@ -65,16 +70,12 @@ def densities(noise=NOISE_BINS, scale=RADIUS_SCALE):
 # ============================================================================
 
 def templates(density):
-    """Each order's density less the mean density of all orders, zero-mean over the occupied bins."""
+    """Each order's log density less the mean log density of all orders, on the occupied bins."""
     occupied = density.max(axis=0) >= OCCUPIED_SHARE * density.max()
-    common = density.mean(axis=0)
-    weights = numpy.zeros((5, BINS), dtype=int)
-    for order in range(5):
-        template = numpy.where(occupied, density[order] - common, 0.0)
-        template[occupied] -= template[occupied].mean()
-        scale = min(WEIGHT_MAX / template.max(), WEIGHT_MIN / template.min())
-        weights[order] = numpy.clip(numpy.round(template * scale), WEIGHT_MIN, WEIGHT_MAX).astype(int)
-    return weights
+    logarithm = numpy.log(numpy.maximum(density, DENSITY_FLOOR * density.max()))
+    template = logarithm - logarithm.mean(axis=0)
+    weights = numpy.clip(numpy.round(template * WEIGHT_SCALE), WEIGHT_MIN, WEIGHT_MAX).astype(int)
+    return numpy.where(occupied, weights, 0).astype(int)
 
 
 def margins(weights, density):

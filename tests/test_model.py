@@ -149,6 +149,70 @@ def test_differential_bits_ignore_a_common_turn():
 
 
 # ============================================================================
+# Carrier start and centre window
+# ============================================================================
+
+def rotated_points(order, turn, count, seed):
+    generator = random.Random(seed)
+    points = ebro_model.constellation(order)
+    rotation = complex(math.cos(2.0 * math.pi * turn), math.sin(2.0 * math.pi * turn))
+    outputs = []
+    for _ in range(count):
+        value = complex(*generator.choice(points)) * rotation
+        outputs.append((int(round(value.real)), int(round(value.imag))))
+    return outputs
+
+
+def start_turn(outputs):
+    power_i = 0
+    power_q = 0
+    for y_i, y_q in outputs:
+        term_i, term_q = ebro_model.fourth_power_terms(y_i, y_q)
+        power_i += term_i
+        power_q += term_q
+    return ebro_model.start_phase(power_i, power_q) / float(1 << 24)
+
+
+# The estimate is defined modulo a quarter turn. Random symbols scatter the
+# fourth-power sum, so the check uses 2,000 symbols. The mean fourth power of
+# the cross orders is about a third of that of the square orders, so their
+# bound is 24/1024 turn (about four standard deviations) rather than 2/1024.
+@pytest.mark.parametrize("order", range(5))
+def test_start_phase_finds_the_rotation(order):
+    generator = random.Random(20 + order)
+    for _ in range(6):
+        turn = generator.uniform(0.0, 1.0)
+        estimate = start_turn(rotated_points(order, turn, 2000, generator.randint(0, 1 << 30)))
+        difference = (estimate - turn) % 0.25
+        bound = 24.0 / 1024 if ebro_model.ORDER_CROSS[order] else 2.0 / 1024
+        assert min(difference, 0.25 - difference) < bound
+        assert 0 <= estimate < 0.25
+
+
+def test_fourth_power_terms_fit_their_widths():
+    for y_i in (-32768, -5000, 0, 4095, 32767):
+        for y_q in (-32768, -1, 0, 7128, 32767):
+            term_i, term_q = ebro_model.fourth_power_terms(y_i, y_q)
+            assert -(1 << 31) <= term_i < (1 << 31)
+            assert -(1 << 31) <= term_q < (1 << 31)
+    assert 2050 * (1 << 30) < (1 << 42)
+
+
+def test_centre_window_holds_the_outer_taps():
+    generator = random.Random(5)
+    pairs = [((generator.randint(-700, 700), generator.randint(-700, 700)),
+              (generator.randint(-700, 700), generator.randint(-700, 700))) for _ in range(80)]
+    equalizer = ebro_model.Equalizer()
+    equalizer.spike()
+    equalizer.run_pass(pairs, 0x0006, False, False, 0, window=ebro_model.centre_window(3))
+    changed = [k for k in range(ebro_model.TAPS)
+               if equalizer.taps_i[k] != (1 << 22 if k == 12 else 0) or equalizer.taps_q[k] != 0]
+    assert changed and min(changed) >= 9 and max(changed) <= 15
+    assert ebro_model.centre_window(0) == (12, 12)
+    assert ebro_model.centre_window(15) == (0, 23)
+
+
+# ============================================================================
 # Cases are up to date
 # ============================================================================
 
