@@ -26,6 +26,7 @@
     "rtl/config_unit.sv",
     "rtl/sine_table.sv",
     "rtl/carrier_loop.sv",
+    "rtl/carrier_start.sv",
     "rtl/slicer.sv",
     "rtl/equalizer_error.sv",
     "rtl/equalizer_lane.sv",

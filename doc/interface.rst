@@ -149,11 +149,14 @@ Address  Name              Acc  Reset         Fields
 0x009    RATE_A_START      RW   0x41_EA4E     23:0 first Annex A increment (6.952 Msym/s)
 0x00A    RATE_A_STEP       RW   0xFE_D098     23:0 signed step between Annex A candidates
 0x00B    POWER_MIN         RW   0x0000_0018   31:0 least spectral-line power for a signal
-0x00C    EQ_PASSES         RW   0x0000_0113   3:0 CMA passes (1 to 15), 7:4 settling DD passes (0 to 15),
-                                              11:8 Annex B DD passes (1 to 15)
-0x00D    EQ_GAINS          RW   0x0000_A266   3:0 CMA step shift, 7:4 DD step shift,
+0x00C    EQ_PASSES         RW   0x0003_F13A   3:0 CMA passes (1 to 15), 7:4 settling DD passes (0 to 15),
+                                              11:8 Annex B DD passes (1 to 15), 15:12 CENTRE_PASSES
+                                              (0 to 15), the first CMA passes of an attempt, which
+                                              update only the taps within CENTRE_HALF of tap 12,
+                                              19:16 CENTRE_HALF (0 to 15)
+0x00D    EQ_GAINS          RW   0x0000_A366   3:0 CMA step shift, 7:4 DD step shift,
                                               11:8 carrier proportional shift, 15:12 integral shift
-0x00E    LOCK_MSE          RW   0x0000_0008   11:0 mean squared error limit for lock
+0x00E    LOCK_MSE          RW   0x0000_0004   11:0 mean squared error limit for lock
 0x00F    SYNC_HITS         RW   2             3:0 sync bytes needed at one phase (2 to 15)
 0x010    EQ_CYCLES         RO   0             31:0 core cycles spent in equalizer passes
 0x011    EQ_OUTPUTS        RO   0             31:0 equalizer outputs, captured by a read of EQ_CYCLES

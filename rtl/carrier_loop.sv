@@ -8,6 +8,8 @@ module carrier_loop (
 
   // Pass control
   input  logic               clear,
+  input  logic               start_load,
+  input  logic [23:0]        start_accumulator,
   input  logic               fill_step,
   input  logic               windback_start,
   input  logic [15:0]        windback_symbols,
@@ -113,6 +115,8 @@ module carrier_loop (
 
       if (clear) begin
         accumulator <= '0;
+      end else if (start_load) begin
+        accumulator <= start_accumulator;
       end else if (windback_apply) begin
         accumulator <= accumulator - product;
       end else if (fill_step) begin

@@ -30,7 +30,7 @@ module config_unit #(
   output logic [23:0] rate_a_start,
   output logic [23:0] rate_a_step,
   output logic [31:0] power_min,
-  output logic [11:0] eq_passes,
+  output logic [19:0] eq_passes,
   output logic [15:0] eq_gains,
   output logic [11:0] lock_mse,
   output logic [3:0]  sync_hits,

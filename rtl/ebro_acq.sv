@@ -143,7 +143,7 @@ module ebro_acq #(
   logic [23:0]  rate_a_start;
   logic [23:0]  rate_a_step;
   logic [31:0]  power_min;
-  logic [11:0]  eq_passes;
+  logic [19:0]  eq_passes;
   logic [15:0]  eq_gains;
   logic [11:0]  lock_mse;
   logic [3:0]   sync_hits;
@@ -234,6 +234,8 @@ module ebro_acq #(
   logic [2:0]   channel;
   logic         pass_dd;
   logic         dd_first;
+  logic         pass_centre;
+  logic [3:0]   centre_half;
   logic [2:0]   order;
   logic [1:0]   annex;
   logic         pass_done;
@@ -430,6 +432,8 @@ module ebro_acq #(
     .pass_start            (pass_start),
     .pass_dd               (pass_dd),
     .dd_first              (dd_first),
+    .pass_centre           (pass_centre),
+    .centre_half           (centre_half),
     .order                 (order),
     .eq_gains              (eq_gains),
     .sample_valid          (sample_valid),
@@ -639,6 +643,8 @@ module ebro_acq #(
     .channel                (channel),
     .pass_dd                (pass_dd),
     .dd_first               (dd_first),
+    .pass_centre            (pass_centre),
+    .centre_half            (centre_half),
     .order                  (order),
     .pass_done              (pass_done),
     .output_valid           (output_valid),

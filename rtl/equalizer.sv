@@ -15,6 +15,8 @@ module equalizer #(
   input  logic        pass_start,
   input  logic        pass_dd,
   input  logic        dd_first,
+  input  logic        pass_centre,
+  input  logic [3:0]  centre_half,
   input  logic [2:0]  order,
   input  logic [15:0] eq_gains,
   output logic        pass_done,
@@ -62,6 +64,7 @@ module equalizer #(
   localparam int TOTAL_TAPS   = 24;
   localparam int TAPS         = (TOTAL_TAPS + LANES - 1) / LANES;
   localparam int FILL_SYMBOLS = TOTAL_TAPS / 2;
+  localparam int CENTRE_TAP   = TOTAL_TAPS / 2;
   localparam int UPDATE_FIRST = TAPS + 8;
   localparam int FRAME        = 2 * TAPS + 8;
   localparam int SLOT_WIDTH   = $clog2(TAPS);
@@ -74,6 +77,7 @@ module equalizer #(
     LOAD,
     STORE,
     WINDBACK,
+    PHASE_START,
     RUN,
     FINISH
   } state_t;
@@ -88,6 +92,8 @@ module equalizer #(
   logic        start_pass;
   logic        mode_dd;
   logic        first_dd;
+  logic        mode_centre;
+  logic [3:0]  window_half;
   logic [2:0]  pass_order;
   logic [15:0] gains;
   logic [11:0] lock_limit_step;
@@ -99,6 +105,8 @@ module equalizer #(
     if (!rst_n) begin
       mode_dd         <= 1'b0;
       first_dd        <= 1'b0;
+      mode_centre     <= 1'b0;
+      window_half     <= '0;
       pass_order      <= '0;
       gains           <= '0;
       lock_limit_step <= '0;
@@ -108,6 +116,8 @@ module equalizer #(
       if (pass_start) begin
         mode_dd         <= pass_dd;
         first_dd        <= dd_first;
+        mode_centre     <= pass_centre && !pass_dd;
+        window_half     <= centre_half;
         pass_order      <= order;
         gains           <= eq_gains;
         lock_limit_step <= lock_mse;
@@ -125,6 +135,15 @@ module equalizer #(
   assign update_shift = mode_dd ? gains[7:4] : gains[3:0];
 
   assign start_pass = (state == IDLE) && pass_pending;
+
+  // Centre window tap mask
+  logic [LANES*TAPS-1:0] update_enable;
+
+  always_comb begin
+    for (int k = 0; k < LANES * TAPS; k++) begin
+      update_enable[k] = !mode_centre || (5'(k < CENTRE_TAP ? CENTRE_TAP - k : k - CENTRE_TAP) <= {1'b0, window_half});
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Pair buffer and delay line
@@ -285,35 +304,36 @@ module equalizer #(
       .SLOT_WIDTH (SLOT_WIDTH),
       .SUM_WIDTH  (SUM_WIDTH)
     ) u_lane (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .next_filter  (next_filter),
-      .next_update  (next_update),
-      .next_read    (next_read),
-      .next_slot    (next_slot),
-      .sample_i     (lane_sample_i),
-      .sample_q     (lane_sample_q),
-      .error_load   (error_load),
-      .error_i      (error_i),
-      .error_q      (error_q),
-      .update_shift (update_shift),
-      .sum_valid    (sum_valid[l]),
-      .sum_i        (lane_sum_i),
-      .sum_q        (lane_sum_q),
-      .rotate_load  (lane_rotate_load),
-      .rotate_i     (rotate_i),
-      .rotate_q     (rotate_q),
-      .cosine       (cosine),
-      .sine         (sine),
-      .product_ii   (product_ii),
-      .product_qq   (product_qq),
-      .product_iq   (product_iq),
-      .product_qi   (product_qi),
-      .load_valid   (load_pending[1]),
-      .load_slot    (load_slot_1),
-      .load_word    (load_word[l]),
-      .tap_word     (tap_word[l]),
-      .busy         (lane_busy[l])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .next_filter   (next_filter),
+      .next_update   (next_update),
+      .next_read     (next_read),
+      .next_slot     (next_slot),
+      .sample_i      (lane_sample_i),
+      .sample_q      (lane_sample_q),
+      .error_load    (error_load),
+      .error_i       (error_i),
+      .error_q       (error_q),
+      .update_shift  (update_shift),
+      .update_enable (update_enable[TAPS * l +: TAPS]),
+      .sum_valid     (sum_valid[l]),
+      .sum_i         (lane_sum_i),
+      .sum_q         (lane_sum_q),
+      .rotate_load   (lane_rotate_load),
+      .rotate_i      (rotate_i),
+      .rotate_q      (rotate_q),
+      .cosine        (cosine),
+      .sine          (sine),
+      .product_ii    (product_ii),
+      .product_qq    (product_qq),
+      .product_iq    (product_iq),
+      .product_qi    (product_qi),
+      .load_valid    (load_pending[1]),
+      .load_slot     (load_slot_1),
+      .load_word     (load_word[l]),
+      .tap_word      (tap_word[l]),
+      .busy          (lane_busy[l])
     );
 
     assign sum_i[l] = lane_sum_i;
@@ -331,6 +351,8 @@ module equalizer #(
   // Error unit
   // --------------------------------------------------------------------------
 
+  logic signed [15:0] output_i;
+  logic signed [15:0] output_q;
   logic               phase_error_valid;
   logic signed [17:0] phase_error;
   logic               energy_valid;
@@ -359,6 +381,8 @@ module equalizer #(
     .error_i           (error_i),
     .error_q           (error_q),
     .output_valid      (output_valid),
+    .output_i          (output_i),
+    .output_q          (output_q),
     .radius_r2         (radius_r2),
     .decision_quadrant (decision_quadrant),
     .decision_label    (decision_label),
@@ -373,18 +397,41 @@ module equalizer #(
   // Carrier loop
   // --------------------------------------------------------------------------
 
-  logic carrier_clear;
-  logic windback_start;
-  logic windback_done;
-  logic carrier_busy;
+  logic        carrier_clear;
+  logic        windback_start;
+  logic        windback_done;
+  logic        carrier_busy;
+  logic        phase_request;
+  logic        phase_done;
+  logic [23:0] start_accumulator;
+  logic        start_busy;
 
-  assign carrier_clear  = attempt_start || (start_pass && mode_dd && first_dd);
+  assign phase_request  = start_pass && mode_dd && first_dd;
+  assign carrier_clear  = attempt_start || phase_request;
   assign windback_start = start_pass && mode_dd && !first_dd;
+
+  // The sums cover every CMA pass and are cleared at its start, so the first
+  // decision-directed pass finds those of the last one. Its start phase is
+  // computed there, while the equalizer gate is open, before the pass runs.
+  carrier_start u_carrier_start (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .clear             (start_pass && !mode_dd),
+    .symbol_valid      (output_valid && !mode_dd),
+    .symbol_i          (output_i),
+    .symbol_q          (output_q),
+    .phase_request     (phase_request),
+    .phase_done        (phase_done),
+    .start_accumulator (start_accumulator),
+    .busy              (start_busy)
+  );
 
   carrier_loop u_carrier (
     .clk                (clk),
     .rst_n              (rst_n),
     .clear              (carrier_clear),
+    .start_load         (phase_done),
+    .start_accumulator  (start_accumulator),
     .fill_step          (fill_symbol && mode_dd),
     .windback_start     (windback_start),
     .windback_symbols   (pass_symbols),
@@ -409,7 +456,7 @@ module equalizer #(
   logic [27:0] lock_limit;
   logic [32:0] energy_sum;
 
-  assign pipeline_busy = (|lane_busy) || error_busy || carrier_busy || energy_valid;
+  assign pipeline_busy = (|lane_busy) || error_busy || carrier_busy || start_busy || energy_valid;
   assign pass_end      = (state == RUN) && samples_done && (pair_count != 2'd2) && !frame_active && !pipeline_busy;
   assign energy_sum    = {1'b0, error_energy} + 33'(energy_term);
 
@@ -519,7 +566,9 @@ module equalizer #(
           end else if (store_start) begin
             state <= STORE;
           end else if (start_pass) begin
-            if (mode_dd && !first_dd) begin
+            if (mode_dd && first_dd) begin
+              state <= PHASE_START;
+            end else if (mode_dd) begin
               state <= WINDBACK;
             end else begin
               state <= RUN;
@@ -542,6 +591,11 @@ module equalizer #(
         end
         WINDBACK: begin
           if (windback_done) begin
+            state <= RUN;
+          end
+        end
+        PHASE_START: begin
+          if (phase_done) begin
             state <= RUN;
           end
         end
@@ -630,6 +684,10 @@ module equalizer #(
   // Tap reads for a store never meet a frame
   store_exclusive_check: assert property (@(posedge clk)
     !(next_read && (frame_active || frame_active_next)));
+
+  // The start phase is loaded only while the first decision-directed pass waits for it
+  start_phase_check: assert property (@(posedge clk)
+    !(phase_done && state != PHASE_START));
 
   // Controls arrive only while the equalizer is idle, except a pass start during a tap load
   control_check: assert property (@(posedge clk)

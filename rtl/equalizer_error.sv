@@ -31,6 +31,8 @@ module equalizer_error #(
 
   // Output symbol
   output logic                            output_valid,
+  output logic signed [15:0]              output_i,
+  output logic signed [15:0]              output_q,
   output logic [18:0]                     radius_r2,
   output logic [1:0]                      decision_quadrant,
   output logic [5:0]                      decision_label,
@@ -104,6 +106,9 @@ module equalizer_error #(
       y_q <= y_next_q;
     end
   end
+
+  assign output_i = y_i;
+  assign output_q = y_q;
 
   // --------------------------------------------------------------------------
   // Rotation operands

@@ -21,6 +21,7 @@ module equalizer_lane #(
   input  logic signed [15:0]          error_i,
   input  logic signed [15:0]          error_q,
   input  logic [3:0]                  update_shift,
+  input  logic [TAPS-1:0]             update_enable,
 
   // Filter result
   output logic                        sum_valid,
@@ -307,12 +308,14 @@ module equalizer_lane #(
   assign new_tap_i = saturate_24(26'(old_tap_i) + 26'(step_i));
   assign new_tap_q = saturate_24(26'(old_tap_q) + 26'(step_q));
 
+  // The centre window acts on the tap write alone, after the error and the
+  // update multipliers, so a windowed pass keeps its slots and cycles
   for (genvar s = 0; s < TAPS; s++) begin : g_tap
     always_ff @(posedge clk) begin
       if (load_valid && load_slot == SLOT_WIDTH'(s)) begin
         tap_i[s] <= {load_word[31:16], 8'h00};
         tap_q[s] <= {load_word[15:0], 8'h00};
-      end else if (write_select[s]) begin
+      end else if (write_select[s] && update_enable[s]) begin
         tap_i[s] <= new_tap_i;
         tap_q[s] <= new_tap_q;
       end

@@ -29,7 +29,7 @@ module register_file #(
   output logic [23:0] rate_a_start,
   output logic [23:0] rate_a_step,
   output logic [31:0] power_min,
-  output logic [11:0] eq_passes,
+  output logic [19:0] eq_passes,
   output logic [15:0] eq_gains,
   output logic [11:0] lock_mse,
   output logic [3:0]  sync_hits,
@@ -100,9 +100,9 @@ module register_file #(
       rate_a_start          <= 24'h41_EA4E;
       rate_a_step           <= 24'hFE_D098;
       power_min             <= 32'h0000_0018;
-      eq_passes             <= 12'h113;
-      eq_gains              <= 16'hA266;
-      lock_mse              <= 12'h008;
+      eq_passes             <= 20'h3_F13A;
+      eq_gains              <= 16'hA366;
+      lock_mse              <= 12'h004;
       sync_hits             <= 4'd2;
     end else begin
       start_request <= write & (address == ADDRESS_CONTROL) & write_data[0];
@@ -146,7 +146,7 @@ module register_file #(
           power_min <= write_data;
         end
         if (address == ADDRESS_EQ_PASSES) begin
-          eq_passes <= write_data[11:0];
+          eq_passes <= write_data[19:0];
         end
         if (address == ADDRESS_EQ_GAINS) begin
           eq_gains <= write_data[15:0];
@@ -200,7 +200,7 @@ module register_file #(
   assign word[ADDRESS_RATE_A_START]    = {8'd0, rate_a_start};
   assign word[ADDRESS_RATE_A_STEP]     = {8'd0, rate_a_step};
   assign word[ADDRESS_POWER_MIN]       = power_min;
-  assign word[ADDRESS_EQ_PASSES]       = {20'd0, eq_passes};
+  assign word[ADDRESS_EQ_PASSES]       = {12'd0, eq_passes};
   assign word[ADDRESS_EQ_GAINS]        = {16'd0, eq_gains};
   assign word[ADDRESS_LOCK_MSE]        = {20'd0, lock_mse};
   assign word[ADDRESS_SYNC_HITS]       = {28'd0, sync_hits};

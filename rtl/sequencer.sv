@@ -13,7 +13,7 @@ module sequencer (
   input  logic         control_notify_enable,
   input  logic [19:0]  capture_timeout,
   input  logic [3:0]   attempts,
-  input  logic [11:0]  eq_passes,
+  input  logic [19:0]  eq_passes,
 
   // Register values to configuration
   output logic [24:0]  status,
@@ -75,6 +75,8 @@ module sequencer (
   output logic [2:0]   channel,
   output logic         pass_dd,
   output logic         dd_first,
+  output logic         pass_centre,
+  output logic [3:0]   centre_half,
   output logic [2:0]   order,
   input  logic         pass_done,
   input  logic         output_valid,
@@ -173,6 +175,7 @@ module sequencer (
   logic            next_confirmed;
   logic            outcome;
   logic [3:0]      cma_left;
+  logic [3:0]      centre_left;
   logic [3:0]      settle_left;
   logic [3:0]      annex_b_left;
   logic [3:0]      annex_b_passes;
@@ -193,6 +196,7 @@ module sequencer (
   assign attempts_limit = (attempts == 4'd0) ? 4'd1 : attempts;
   assign annex_b_passes = (eq_passes[11:8] == 4'd0) ? 4'd1 : eq_passes[11:8];
   assign retake         = (attempts_used < attempts_limit);
+  assign pass_centre    = (centre_left != 4'd0);
   assign annex_b        = (annex == ANNEX_B);
 
   // Bit offsets to try per order: 8 / gcd(bits per symbol, 8)
@@ -412,6 +416,8 @@ module sequencer (
       attempts_used     <= '0;
       attempt_confirmed <= 1'b0;
       cma_left          <= '0;
+      centre_left       <= '0;
+      centre_half       <= '0;
       settle_left       <= '0;
       annex_b_left      <= '0;
       offset_index      <= '0;
@@ -446,13 +452,18 @@ module sequencer (
         attempt_confirmed <= next_confirmed;
       end
 
-      // CMA pass count
+      // CMA pass count and centre window
       if (state == SWEEP && advance) begin
-        cma_left <= (eq_passes[3:0] == 4'd0) ? 4'd1 : eq_passes[3:0];
+        cma_left    <= (eq_passes[3:0] == 4'd0) ? 4'd1 : eq_passes[3:0];
+        centre_left <= eq_passes[15:12];
+        centre_half <= eq_passes[19:16];
       end
 
       if (state == CMA_DRAIN && advance) begin
         cma_left <= cma_left - 4'd1;
+        if (centre_left != 4'd0) begin
+          centre_left <= centre_left - 4'd1;
+        end
       end
 
       // Decision-directed pass counts, less the pass being entered
