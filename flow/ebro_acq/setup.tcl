@@ -50,9 +50,10 @@ set clock_period_ps      8333
 # The generic ABC pass inside synth recovers area on every cone that is
 # shallower than the deepest one, which turned the Brent-Kung carries of
 # the multipliers and adders into ripple chains, so it is skipped.
-# State machines keep their RTL encoding, so that the netlist can be proved
-# against the RTL register by register.
-set synth_options        {-booth -noabc -nofsm}
+# State machines keep their RTL encoding, and the sine tables their output
+# registers, so that the netlist can be proved against the RTL register by
+# register.
+set synth_options        {-booth -noabc -nofsm -nordff}
 set abc_driver           sg13g2_buf_4
 set abc_load_ff          6.0
 

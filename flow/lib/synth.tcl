@@ -37,9 +37,23 @@ hierarchy -check -top $top
 # Generic synthesis
 # ----------------------------------------------------------------------------
 
+# Arrays become flops one element per word. The memory pass would join
+# the elements into wide words, whose flops then carry other elements' names.
+yosys proc
+memory_collect
+memory_map
+
+# Flops are split to single bits and kept through generic synthesis, so
+# that flops of one D input, such as the timing and capture gate enables,
+# stay apart. Only unused flops are removed after it, since opt would merge
+# the rest.
+simplemap t:\$*dff*
+setattr -set keep 1 t:\$_*DFF*
+
 synth -flatten -top $top {*}$synth_options -run :fine
 synth -top $top {*}$synth_options -run fine:
-opt -purge
+setattr -unset keep t:\$_*DFF*
+opt_clean -purge
 
 # Flops keep their RTL names, which the equivalence proof relies on.
 splitnets
