@@ -89,12 +89,30 @@ repair_timing -setup -repair_tns $repair_tns_percent -max_buffer_percent $setup_
 # extracted parasitics, so the margin is 0.15 ns.
 set hold_margin 0.15
 unset_dont_use {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# Hold repair reads wires estimated from placement. On global-route
+# parasitics every trial buffer reroutes its neighbourhood, and with setup
+# at -0.02 ns most trials are undone: 10 of about 400 buffers were placed in
+# 25 minutes. The new nets are still routed when the incremental route
+# ends, and the closing ECO mends what the estimate leaves.
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 
 global_connect
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_groute_congestion_repaired.rpt
+
+# A second hold pass on the routes mends the few endpoints that the
+# placement estimate passed, mostly the capture banks' data inputs, whose
+# own hold is 0.87 ns at the slow corner (run route-4: two at -0.14 ns).
+set route_hold_margin 0.05
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $route_hold_margin
+global_connect
+detailed_placement
+check_placement
+global_route -end_incremental
 
 # ----------------------------------------------------------------------------
 # Antennas
