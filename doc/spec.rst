@@ -37,7 +37,8 @@ Unit               Clock region        Function
 capture_write      clk_smp             Sample port register, capture control, bank writes
 capture_read       capture read gate   Reads four consecutive samples, one from each bank
 timing_recovery    timing gate         Rate sweep, timing phase, Farrow interpolator
-equalizer          equalizer gate      MAC lanes, working taps, error unit, carrier loop, tap banks
+equalizer          equalizer gate      MAC lanes, working taps, error unit, carrier loop, carrier
+                                       start, tap banks
 seed_port          equalizer gate      Seed packets from the tap banks
 classifier         classifier gate     Radius histogram with merge, template match
 sync_detect        sync gate           Differential decoding, byte packing, 204 phase counters
@@ -67,6 +68,8 @@ Errors, decisions, z        16      2^-13       Saturated
 Sine and cosine             12      2^-11       Table, section 4.3
 Carrier phase accumulator   24      2^-24 turn  Unsigned, wraps
 Carrier frequency           24      2^-24 turn  Signed, per symbol
+Squared output pI, pQ       17      2^-10       y^2 >>> 16, per part
+Fourth-power sums SI, SQ    43      2^-20       Cleared at the start of a CMA pass
 ==========================  ======  ==========  =====================================
 
 4 Processing
@@ -227,6 +230,82 @@ with shift the CMA or DD step shift of EQ_GAINS. ORDER codes 5 to 7 are
 sliced as 16-QAM. The update of one symbol is
 complete before the filter of the next.
 
+In the CMA passes numbered 0 to CENTRE_PASSES - 1 of an attempt, only the
+taps k from ``max(0, 12 - CENTRE_HALF)`` to ``min(23, 12 + CENTRE_HALF)`` are
+updated. The other taps keep their values, and the filter always uses all 24
+taps. From CMA pass CENTRE_PASSES on, and in every decision-directed pass,
+all taps are updated. A CENTRE_PASSES of 0 turns the window off, and a
+CENTRE_HALF of 12 or more covers all taps. The window acts on the write
+enable of the taps, so a windowed pass keeps 32 cycles per output symbol.
+
+The window is needed because CMA over one captured block fits the taps to
+that block. With all 24 taps free, the last CMA pass stays at 17 to 19 dB of
+signal to error at 64-QAM for any step shift from 4 to 9 and any pass count
+from 3 to 15, and taps that decision-directed passes had brought to 31.7 dB
+drift back to 18.7 dB within six CMA passes. The seven taps of
+CENTRE_HALF = 3 reach 21 to 22 dB after eight passes, against 19.3 dB at a
+half-width of 2 and 19.8 dB at 4. These are model figures, measured on
+frozen taps from the decisions at the start phase below.
+
+4.5.1 Carrier start phase
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the last CMA pass of an attempt every output symbol adds its fourth power
+to two sums, which are cleared at the start of every CMA pass. The sums only
+read y and lie beside the error path, which they do not lengthen.
+
+.. code-block:: text
+
+   pI = ((yI + yQ) * (yI - yQ)) >>> 16              yI^2 - yQ^2
+   pQ = (yI * yQ) >>> 15                            2 yI yQ
+   SI = SI + (pI + pQ) * (pI - pQ)                  pI^2 - pQ^2
+   SQ = SQ + 2 * pI * pQ
+
+pI lies within plus and minus 2^14, pQ within plus and minus 2^15 and each
+term within plus and minus 2^30, so the 2,050 output symbols of the longest
+pass cannot overflow the 43-bit sums. The four products of a symbol share
+one 17 x 17 multiplier and are summed within nine cycles, against the 32
+cycles of a symbol (24 at three lanes).
+
+At the start of the first decision-directed pass of an attempt, ahead of
+its first symbol, the start phase is computed once:
+
+.. code-block:: text
+
+   xS    = clip(SI >>> 8)                           clip to plus and minus (2^24 - 1)
+   yS    = clip(SQ >>> 8)
+   a4    = cordic_angle(xS, yS)                     16 bits, 2^-16 turn
+   START = ((a4 + 32768) mod 65536) << 6            24 bits, below 2^22
+
+cordic_angle is the vectoring CORDIC of the rate sweep (section 4.2), with
+the same 14 iterations and angle table, in a second instance inside the
+equalizer. Its operands are the magnitudes of xS and yS and their signs.
+After the CMA passes the magnitudes lie near 2^16 to 2^17, and the clip
+acts only when the rms output of the whole pass exceeds about twice the CMA
+radius. With both sums at 0 the angle is 18181. The computation holds the
+pass for 44 cycles, once per attempt, while the equalizer's gate is open for
+the pass.
+
+The mean fourth power of every square and cross QAM order is a negative
+real number, so the angle of the sums is four times the carrier phase plus
+half a turn. START is therefore the carrier phase modulo a quarter turn, and
+the differential quadrant bits (section 4.6) remove the quarter-turn
+ambiguity. Note that START is the mean phase over the block. With a carrier
+offset the phase at the first symbol differs from it by half the rotation
+over the block. For 32 and 128-QAM the mean fourth power is about a third as
+large, and its scatter grows by the same factor.
+
+The carrier loop starts the first decision-directed pass of an attempt with
+``acc = START`` and ``freq = 0``. The decision-directed loop false-locks when
+it starts more than about 25 degrees from a lattice orientation, and the
+phase after CMA is arbitrary. In the case with the carrier 45 degrees off the
+lattice (reset_a64_phase45) the model gives an error energy of 33 to 36 per
+output symbol and no LOCK in either attempt from acc = 0, and sync at the
+first attempt from START.
+
+4.5.2 Carrier loop
+~~~~~~~~~~~~~~~~~~
+
 The carrier loop runs only in decision-directed mode. After each output
 symbol:
 
@@ -237,7 +316,7 @@ symbol:
    acc  = (acc + freq + ((pe << 8) >>> proportional_shift)) mod 2^24
 
 and after each fill symbol ``acc = (acc + freq) mod 2^24``. The new phase
-applies from the next symbol. Both acc and freq are 0 at the first
+applies from the next symbol. acc is START and freq is 0 at the first
 decision-directed pass of an attempt. At the start of every later
 decision-directed pass the phase is wound back to the first symbol of the
 block, keeping the frequency:
@@ -253,7 +332,7 @@ symbols of ``(edI^2 + edQ^2) >>> 13``, saturated to 32 bits. LOCK is set when
 the energy of the last decision-directed pass is at most LOCK_MSE times its
 number of output symbols (so a pass without output symbols gives LOCK). A CMA
 pass has energy 0 and LOCK 0. acc and freq are cleared at the start of every
-attempt.
+attempt, and START is computed again in every attempt.
 
 4.6 Slicer and symbol labels
 ----------------------------
@@ -314,7 +393,10 @@ operation and is kept only as a guard.
 After the pass, bins 0 to 255 are read in order, and for each order o the
 score is ``sum over b of WEIGHT[o][b] * count[b]`` in 32 bits. WEIGHT is the
 table of 4-bit signed weights in the generated package
-``classifier_weights_pkg``. The order with the highest score is chosen, the
+``classifier_weights_pkg``. The weights are the log radius densities of each
+order less their mean over the five orders, floored at 1% of the peak and
+scaled to 4 bits, fitted to histograms of the last CMA pass on the centre
+window (model/weights.py). A change of the window calls for new weights. The order with the highest score is chosen, the
 lower order on a tie. For Annex B only 64 and 256-QAM compete.
 
 4.8 Sync detector
@@ -339,54 +421,114 @@ reports equalizer lock instead. CONFIRMED is then LOCK.
 -------------------------
 
 The detection rates below were measured with the reference model, which is
-bit-exact to the RTL, over 100 random captures per row (random timing,
-carrier phase and payload, 30 dB SNR, one echo of 0.15 at one symbol, 0.3 of
-full scale, one attempt). The run is ``python3 model/detection.py --captures
-100 --seed 1 --workers 6``. Confirmed is sync for Annex A and C and lock for
-Annex B. False counts confirmations at a wrong order, offset or byte phase.
+bit-exact to the RTL, over 100 random channels per row. Every register holds
+its reset value, so the sweep runs B0, B1, C and 16 Annex A candidates, and
+an unconfirmed attempt is retaken once with a fresh capture (ATTEMPTS = 2).
+Each capture has random timing, carrier phase and payload, 30 dB SNR, one
+echo of 0.15 at one symbol and 0.3 of full scale. The run is ``python3
+model/detection.py --captures 100 --seed 1 --workers 6`` (2 min 05 s).
+Confirmed is sync for Annex A and C and lock for Annex B. False counts
+confirmations at a wrong order, offset or byte phase, and every confirmation
+of noise. Ready counts attempts that ended with the right order and LOCK,
+and Ready sync those of them that confirmed.
 
-==========  =======  =====  =====  =====  =========  =====
-Signal      Msym/s   Found  Annex  Order  Confirmed  False
-==========  =======  =====  =====  =====  =========  =====
-A 16-QAM    6.952    100    99     99     12         1
-A 32-QAM    6.952    100    99     99     26         6
-A 64-QAM    6.952    100    96     8      6          5
-A 128-QAM   6.952    100    97     3      1          1
-A 256-QAM   6.952    100    95     0      4          4
-C 64-QAM    5.274    100    100    26     3          3
-C 256-QAM   5.274    100    100    0      3          3
-A 16-QAM    5.274    100    0      80     0          0
-B 64-QAM    5.057    100    100    99     1          0
-B 256-QAM   5.361    100    100    5      0          0
-Noise 0.08  .        0      .      .      0          0
-Noise 0.3   .        96     .      .      1          1
-==========  =======  =====  =====  =====  =========  =====
+==========  =======  =====  =====  =====  =========  =====  =====  ==========
+Signal      Msym/s   Found  Annex  Order  Confirmed  False  Ready  Ready sync
+==========  =======  =====  =====  =====  =========  =====  =====  ==========
+A 16-QAM    6.952    100    99     99     44         1      166    44
+A 32-QAM    6.952    100    100    99     82         5      134    82
+A 64-QAM    6.952    100    99     94     94         5      105    93
+A 128-QAM   6.952    100    100    100    100        3      98     98
+A 256-QAM   6.952    100    97     97     87         0      73     73
+C 64-QAM    5.274    100    100    87     62         0      134    62
+C 256-QAM   5.274    100    100    98     67         3      55     45
+A 16-QAM    5.274    100    0      99     0          0      199    0
+B 64-QAM    5.057    100    100    98     98         0      98     98
+B 256-QAM   5.361    100    100    96     60         0      60     60
+Noise 0.08  .        0      .      .      0          0      .      .
+Noise 0.3   .        100    .      .      2          2      .      .
+==========  =======  =====  =====  =====  =========  =====  =====  ==========
 
-The rate sweep and the annex decision are sound. The rest falls short of a
-useful acquisition rate, for three reasons found in the model. CMA over one
-block of about 400 symbols leaves about 15 dB of signal to error at 64-QAM,
-which is too little for the radius templates to separate 64, 128 and
-256-QAM and for the decision-directed loop to converge at 128 and 256-QAM.
-The carrier loop false-locks when decision-directed mode starts more than
-about 25 degrees from a lattice orientation, and the phase after CMA is
-arbitrary. Two sync bytes at one phase fall inside one pass in only about
-(bytes - 204) / 204 of captures, and two hits also match random payload at a
-wrong offset in a few percent of passes. A 16-QAM signal at 5.274 Msym/s
-gives 200 bytes per pass, fewer than the 205 that two sync bytes need, so it
-is never confirmed, and it is reported as Annex C because the C candidate
-lies at the same rate. POWER_MIN cannot tell a signal from noise at the same
-level.
+The block must find the right order in at least 90% of the channels, and
+confirm at least 90% of them correctly within ATTEMPTS = 2, for the six
+signals below at the conditions above. The measured figures and the bounds
+found in the model are listed with them. A bound is the best rate that the
+cause named after the table allows.
 
-Fixes seen to work in trial runs of the model outside this specification
-are a carrier phase taken from a fourth-power estimate over the last CMA
-pass, and CMA on the centre taps alone for the first passes. They are not
-part of this specification.
+==========  =======  ===========  ==================  ========================
+Signal      Msym/s   Right order  Confirmed correct   Bound on confirmation
+==========  =======  ===========  ==================  ========================
+A 64-QAM    6.952    94%          89%                 Sync bytes, 98%
+A 256-QAM   6.952    97%          87%                 Convergence, 92%
+C 64-QAM    5.274    87%          62%                 Sync bytes, 66%
+C 256-QAM   5.274    98%          64%                 Convergence, 74%
+B 64-QAM    5.057    98%          98%                 .
+B 256-QAM   5.361    96%          60%                 Convergence, 67%
+==========  =======  ===========  ==================  ========================
+
+Only B 64-QAM meets both rates. The order is found in 94 to 98% of the
+channels of every listed row except C 64-QAM, because the centre window
+lifts the last CMA pass from about 18 dB to 21 to 22 dB and the classifier
+templates are fitted to that output. The earlier templates gave 0 of 30 at
+128 and 256-QAM on the same output. The C 64-QAM order rate of 87% comes
+from its second attempt, which runs in most channels and picks the right
+order in 84% of the captures at 387 output symbols.
+
+Two sync bytes at one phase need 205 bytes in a pass. A pass gives
+(output symbols x bits per symbol) / 8 bytes, which is 385 at 64-QAM and
+6.952 Msym/s and 290 at 64-QAM and 5.274 Msym/s. A pass therefore confirms
+in about (bytes - 204) / 204 of the attempts, 89% for A 64-QAM and 42% for
+C 64-QAM, and two attempts reach at most 98% and 66%. The Ready sync column
+agrees, with 93 of 105 ready A 64-QAM attempts confirmed and 62 of 134 ready
+C 64-QAM attempts. Every attempt with the right order at 64-QAM reached
+LOCK, so C 64-QAM is held at this bound whatever the equalizer does. A
+16-QAM gives 257 bytes at 6.952 Msym/s and 193 at 5.274 Msym/s, which is
+never enough.
+
+At 256-QAM the decision-directed loop must converge from the 21 to 22 dB
+left by CMA, and it does not always do so. Of the attempts with the right
+order, 72% confirmed at 6.952 Msym/s, 49% at 5.274 Msym/s and 43% at 5.361
+Msym/s (LOCK, Annex B). A failed attempt ends with an error energy of 8 to 9
+per output symbol, the level of random decisions on the 256-QAM grid. Two
+attempts at these rates bound the confirmed share at 92%, 74% and 67%. Step
+shifts of 5, 7 and 8, a first decision-directed pass with the taps held, a
+window on the first decision-directed passes and more settling passes left
+the 5.274 Msym/s figure at or below this level.
+
+The false confirmations were not traced one by one. Random payload gives two
+bytes of 0x47 or 0xB8 at one phase of a pass with a probability of about
+(bytes - 204) x (2 / 256)^2, about 1% per pass at 64-QAM and 6.952 Msym/s,
+and 64-QAM tries up to three wrong bit offsets before the right one. The
+noise row at 0.3 of full scale gives a signal in every channel, because
+POWER_MIN cannot tell a signal from noise at the same level.
+
+The reset values of the equalizer's registers were chosen on the model
+figures below, each from 40 captures per setting.
+
+================  ======  ==================================================================
+Field             Reset   Reason
+================  ======  ==================================================================
+CMA passes        10      C 256-QAM confirmed 16, 27, 28 and 24 of 40 with 8, 10, 12 and 15
+                          passes, A 256-QAM 35, 37, 34 and 35
+Settling passes   3       B 256-QAM locked 16 of 40 with 1 pass and 22 of 40 with 3
+CENTRE_PASSES     15      Every CMA pass on the window, since freeing all taps after 4 of 8
+                          passes lowers the output from 21.0 to 18.2 dB
+CENTRE_HALF       3       19.3 dB at 2, 21.0 dB at 3, 19.8 dB at 4
+CMA step shift    6       5 and 7 give no better output
+DD step shift     6       5, 7 and 8 give no better LOCK rate at 256-QAM
+Proportional      3       Shift 2 locks 7 of 24 first attempts at A 256-QAM, 3 locks 10
+Integral          10      Shifts of 11 to 13 give no better LOCK rate
+LOCK_MSE          4       Converged passes give 1.1 to 2.0 per output symbol and random
+                          256-QAM decisions 8 to 9, so a limit of 8 reported LOCK without
+                          convergence
+================  ======  ==================================================================
 
 5 Acquisition sequence
 ======================
 
 A START runs the phases below for CHANNEL. CHANNEL and WARM_START are read
-at START, the CMA pass count at the end of the sweep, the settling and Annex B
+at START, the CMA pass count and the window fields (CENTRE_PASSES and
+CENTRE_HALF) at the end of the sweep, the settling and Annex B
 pass counts at the end of classification, and ATTEMPTS and NOTIFY_EN when
 they are used. A CMA or Annex B pass count of 0 acts as 1, and a settling
 count of 0 runs no settling pass. Each phase opens its region's
@@ -398,9 +540,11 @@ Step   Phase                  Action
 =====  =====================  ====================================================================
 1      Capture                Request a capture; on failure, retake while attempts remain
 2      Rate sweep             Sweep, timing phase, step; no signal ends the attempt
-3      CMA passes             EQ_PASSES CMA passes; the last also fills the histogram
+3      CMA passes             EQ_PASSES CMA passes, the first CENTRE_PASSES on the window;
+                              the last also fills the histogram and the fourth-power sums
 4      Classification         Template match; ORDER
-5      DD passes              Settling passes, then the sync passes (A, C) or the Annex B passes
+5      DD passes              Carrier start phase, then the settling passes, then the sync
+                              passes (A, C) or the Annex B passes
 6      Attempt outcome        Not CONFIRMED and attempts remain: back to step 1
 7      Results                Rows 0 to 7 of the channel; taps to the banks if CONFIRMED
 8      Seed                   Seed packet if CONFIRMED
@@ -484,6 +628,12 @@ of the ninth macro and 56 cycles per output. LANES stays at 2, which keeps
 the nine macros of the plan and 32 cycles per output, and the total stays
 within the planned size of 64,000 cells that the sign-off limits hold.
 
+The carrier start unit and the centre-tap window (section 4.5) raise the
+synthesized total to 59,538 cells and 6,748 flops (section 8.1). The unit
+alone synthesizes to about 4,600 cells, of which the 17 x 17 multiplier
+takes about 1,900 and the second CORDIC about 1,550. Its 275 flops sit
+behind the equalizer gate.
+
 8 Implementation
 ================
 
@@ -537,30 +687,32 @@ to the 0.48 um site and the height to the 3.78 um row. The die adds 10.08 um
 (21 sites) on the east and west sides and 11.34 um (3 rows) on the north and
 south sides, so the core stays on the cells' track grid.
 
-The RTL is frozen at commit 73faab0, the last change to rtl/. The outline
-that 53% gave on the frozen RTL (run route-1) is now fixed in the flow's
-block settings, so that a later synthesis no longer moves it. Synthesis
-has since kept the RTL's state encodings, which gives 0.3% less cell area,
-and the figures below come from run route-2 (see runs/) on that outline.
+The RTL was first frozen at commit 73faab0, and the outline that 53% gave
+on that RTL (run route-1) is fixed in the flow's block settings, so that a
+later synthesis no longer moves it. The die area is also a locked limit of
+sign-off. The RTL is frozen again at commit 26414d8, which adds the carrier
+start unit and the centre-tap window (section 4.5). On the fixed outline the
+frozen RTL starts at the utilization below (``make floorplan`` at that
+commit).
 
-=======================================  ===================
-Figure                                   Value
-=======================================  ===================
-Cells after synthesis, without buffers   55,640
-Flops                                    6,476
-Cells at the floorplan                   61,511
-Cell area at the floorplan, scan flops   0.928 mm2
-Macro area                               0.838 mm2
-Core                                     2,310.72 x 1,443.96 um
-Die                                      2,330.88 x 1,466.64 um
-Die area                                 3,418,562 um2
-Starting utilization                     52.9%
-=======================================  ===================
+=======================================  ===================  ===================
+Figure                                   First freeze         Second freeze
+=======================================  ===================  ===================
+Cells after synthesis, without buffers   55,640               59,538
+Flops                                    6,476                6,748
+Cells at the floorplan                   61,511               65,561
+Cell area at the floorplan, scan flops   0.928 mm2            0.980 mm2
+Macro area                               0.838 mm2            0.838 mm2
+Core                                     2,310.72 x 1,443.96  2,310.72 x 1,443.96
+Die                                      2,330.88 x 1,466.64  2,330.88 x 1,466.64
+Die area                                 3,418,562 um2        3,418,562 um2
+Starting utilization                     52.9%                54.5%
+=======================================  ===================  ===================
 
 The cells at the floorplan include 5,882 tie cells, one for each constant
 input, mostly the reset pins of flops that have no reset. The outline
 counts all of them, although placement later merges 4,302 of them into
-shared cells (section 8.7). The synthesized netlist holds 1.7 times the
+shared cells (section 8.7). The synthesized netlist of the second freeze holds 1.9 times the
 32,000 cells of the first estimate, within the 1.5 times the
 specification's planned size of 64,000 that sign-off allows, and the core
 is 1.24 times the 2.7 mm2 of the plan.
@@ -779,6 +931,16 @@ traced back through the regional gates and the functional input of the root
 multiplexer to its clock port. Chains 0 to 6 hold the clk_core flops, gated
 or not, and chain 7 holds the clk_smp flops, so no chain crosses between the
 two trees. The SCE pin of every scan flop is driven from scan_en.
+
+The clk_core chains pass through gated and ungated flops alike and carry no
+lockup latches. In shift mode every regional gate is open, so the branches
+differ only by the skew of one tree (0.46 ns on run route-3, extracted),
+against a shift period of 40 ns. A hop from a late branch to an early one
+is then an ordinary hold path of that tree, and the hold repair in shift
+mode (section 10.8) meets it at the slow and fast corners. The hand-off
+reports of run route-3 give +0.106 ns of shift-mode hold slack at the slow
+corner and +0.039 ns at the fast corner. A lockup latch is needed only where
+a chain changes tree, and no chain does.
 
 The scan ports are declared in the RTL, which ties scan_out low until the
 chains are stitched. They are listed below.
