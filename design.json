@@ -93,13 +93,14 @@
       "+test=packets",
       "+test=memory +cases=c64_offset",
       "+test=backpressure +cases=c64_rot90,c64_cfo +out_ready=40 +seed_ready=30 +gaps=25",
-      "+test=reset_core +cases=a16",
-      "+test=reset_smp +cases=b64",
-      "+test=cases +cases=a256,a16,b64,b256",
+      "+test=reset_core +cases=c64_workload_b",
+      "+test=reset_smp +cases=reset_b64",
+      "+test=constant",
+      "+test=cases +cases=reset_a64_phase45,reset_a256,reset_b256,reset_c256",
       "+test=cases +cases=a32,a128,a32_corners +out_ready=70 +gaps=10",
-      "+test=cases +cases=c64_rot180,c64_rot270,c64_offset,a16_warm +seed_ready=50",
       "+test=cases +cases=c64_sync_early,c64_sync_late,c64_retake,noise_only,b64_zero_counts",
-      "+test=cases +cases=b64_passes,a16_direct,c64_fast_loop,a16_loud +seed_ready=60 +gaps=15"
+      "+test=cases +cases=a16_warm,c64_window,a16_direct +seed_ready=50",
+      "+test=cases +cases=b64,b64_passes,c64_fast_loop,a16_loud +seed_ready=60 +gaps=15"
     ]
   },
   "spec": "doc/spec.rst",

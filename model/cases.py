@@ -132,9 +132,9 @@ CASES = [
     case("a32_corners", "Annex A 32-QAM at 15 dB SNR, sliced as 128-QAM, with decisions in the missing corners",
          5, sweep_control(annex_a_count=2), RESET_PASSES, annex_a(1, [1186.0], 22, phase=30.0, snr=15.0)),
 
-    # The second start puts the first radius bin of the second histogram pass
-    # on the last bin of the first (157), so a count held over from the first
-    # pass shows in the scores.
+    # The second capture starts from the taps of a16. Its histogram pass no
+    # longer starts on the last bin of the first (146, then 147), so the
+    # held-over count is exercised by b64 and b64_passes instead.
     case("a16_warm", "Annex A 16-QAM with WARM_START from the taps of a16, the second capture confirms",
          1, sweep_control(annex_a_count=1), RESET_PASSES, annex_a(0, [450.0, 1932.6], 3, phase=159.0),
          warm_from="a16"),
@@ -143,7 +143,10 @@ CASES = [
          2, B_SWEEP, eq_passes(0, 0, 0), signal(2, 5.057, 0.18, [804.14], 61, phase=353.0),
          registers={ebro_model.ADDRESS_ATTEMPTS: 0}),
 
-    # Pass counts that the other cases leave at one or zero
+    # Pass counts that the other cases leave at one or zero. The capture is
+    # that of b64, whose histogram pass starts and ends on radius bin 150, so
+    # when b64_passes follows b64 a count held over from b64 shows in its
+    # scores.
     case("b64_passes", "Annex B 64-QAM with two settling passes and three Annex B passes",
          6, B_SWEEP, eq_passes(10, 2, 3), signal(2, 5.057, 0.18, [804.14], 61, phase=353.0)),
     case("a16_direct", "Annex A 16-QAM with no settling pass, so the sync search follows the classification",
@@ -159,6 +162,11 @@ CASES = [
     # histogram pass lie beyond radius 1, the top of bin 255.
     case("a16_loud", "Annex A 16-QAM at 0.9 of full scale with one CMA pass, outputs beyond the last radius bin",
          4, sweep_control(annex_a_count=1), eq_passes(1, 1), annex_a(0, [1619.68], 3, phase=159.0, rms=0.9)),
+
+    # Three of the four CMA passes update only taps 7 to 17, and the fourth
+    # updates all taps.
+    case("c64_window", "Annex C 64-QAM with four CMA passes, the first three on the centre window of half-width 5",
+         3, C_SWEEP, eq_passes(4, 1, centre=3, half=5), annex_c_64([1008.75], 20, phase=349.0)),
 
     # Every register at its reset value, so the sweep runs B0, B1, C and 16
     # Annex A candidates and a second capture is ready for a retake.

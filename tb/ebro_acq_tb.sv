@@ -434,6 +434,8 @@ module ebro_acq_tb;
   logic [31:0] case_mask [16];
   logic [31:0] case_seed [25];
   bit          case_has_seed = 1'b0;
+  bit          case_seed_known = 1'b0;
+  bit          case_outcome_known = 1'b1;
   int          channel       = 0;
   logic [31:0] control_value = '0;
 
@@ -526,6 +528,8 @@ module ebro_acq_tb;
     end
     foreach (file_values[index])
       case_seed[index] = file_values[index][31:0];
+    case_seed_known = case_has_seed;
+    case_outcome_known = 1'b1;
 
     case_sample_files = 0;
     for (int file = 0; file < 16; file++) begin
@@ -582,6 +586,8 @@ module ebro_acq_tb;
   bit          hook_done           = 1'b0;
   bit          coverage [PHASE_COUNT][3];
   bit          burst_left_dd       = 1'b0;
+  logic [31:0] passes_saved        = '0;
+  bit          passes_restore      = 1'b0;
 
   function automatic logic [31:0] tap_marker(int bank, int slot);
     return {8'hA5, 8'(bank), 8'(channel), 8'(slot)};
@@ -611,9 +617,37 @@ module ebro_acq_tb;
         record_write(int'(case_config[index][63:32]), case_config[index][31:0]);
   endfunction
 
+  // Each attempt captures, sweeps every enabled candidate and runs its CMA
+  // and settling passes and at most eight sync passes or its Annex B passes,
+  // each pass at twice the stated cycles per output of the fastest candidate.
   function automatic longint acquisition_limit();
-    int attempts = int'(register_image[ADDRESS_ATTEMPTS][3:0]);
-    return longint'(attempts == 0 ? 1 : attempts + failed_captures) * 450000 + 50000;
+    int          attempts = int'(register_image[ADDRESS_ATTEMPTS][3:0]);
+    logic [31:0] passes   = register_image[ADDRESS_EQ_PASSES];
+    int          candidates = 0;
+    int          pass_count;
+    longint      increment;
+    longint      fastest = 0;
+    longint      symbols;
+    longint      attempt_cycles;
+    for (int candidate = 0; candidate < 3 + 64; candidate++) begin
+      increment = candidate_increment(candidate, register_image[ADDRESS_SWEEP_CONTROL],
+                                      register_image[ADDRESS_RATE_B0], register_image[ADDRESS_RATE_B1],
+                                      register_image[ADDRESS_RATE_C], register_image[ADDRESS_RATE_A_START],
+                                      register_image[ADDRESS_RATE_A_STEP]);
+      if (increment < 0)
+        continue;
+      candidates++;
+      if (increment > fastest)
+        fastest = increment;
+    end
+    pass_count = (passes[3:0] == 0 ? 1 : int'(passes[3:0])) + int'(passes[7:4])
+               + (passes[11:8] > 8 ? int'(passes[11:8]) : 8);
+    symbols = (2048 * fastest >> 24) + 2;
+    if (symbols < 130)
+      symbols = 130;
+    attempt_cycles = 12000 + 3000 * candidates
+                   + pass_count * (symbols * 2 * (2 * ((24 + lanes - 1) / lanes) + 8) + 2000);
+    return longint'(attempts == 0 ? 1 : attempts + failed_captures) * attempt_cycles + 50000;
   endfunction
 
   // ==========================================================================
@@ -981,7 +1015,7 @@ module ebro_acq_tb;
           mismatches++;
         end
       if (mismatches > 1)
-        fail($sformatf("case %s: %0d result words differ from the model", case_name, mismatches));
+        fail($sformatf("case %s: %0d result words differ from the expected rows", case_name, mismatches));
 
       // Fields that follow from the configuration
       signal    = row[0][1];
@@ -1056,8 +1090,8 @@ module ebro_acq_tb;
                        read_buffer[0], registers[1]));
 
       // Seed packet and taps
-      if (case_has_seed != confirmed)
-        fail($sformatf("case %s: CONFIRMED %0b, the model expects %0s seed packet", case_name, confirmed,
+      if (case_outcome_known && case_has_seed != confirmed)
+        fail($sformatf("case %s: CONFIRMED %0b, but %0s seed packet is expected", case_name, confirmed,
                        case_has_seed ? "a" : "no"));
       if (confirmed) begin
         if (seed_packet_count != seed_count_before + 1)
@@ -1068,7 +1102,7 @@ module ebro_acq_tb;
           if (seed[0] != {OPCODE_SEED, 4'(lanes), 3'(channel), 1'b0, 1'b0, row[0][7:5], 6'b0, row[0][4:3], 8'd24})
             fail($sformatf("case %s: seed header 0x%08h does not match channel %0d, ORDER %0d, ANNEX %0d",
                            case_name, seed[0], channel, row[0][7:5], row[0][4:3]));
-          if (case_has_seed)
+          if (case_seed_known)
             for (int index = 0; index < 25; index++)
               if (seed[index] != case_seed[index]) begin
                 fail($sformatf("case %s: seed word %0d is 0x%08h, expected 0x%08h", case_name, index, seed[index],
@@ -1245,6 +1279,18 @@ module ebro_acq_tb;
         cfg_write_word(ADDRESS_CAPTURE_TIMEOUT, saved ^ 32'h0005_A5A5);
         read_and_compare(ADDRESS_CAPTURE_TIMEOUT, 1, "register written while busy");
         cfg_write_word(ADDRESS_CAPTURE_TIMEOUT, saved);
+
+        // The CMA pass count and the centre window passes were read at the
+        // end of the sweep, so new ones must leave this attempt as the model
+        // ran it. They are put back before the next sweep could read them.
+        passes_saved = register_image[ADDRESS_EQ_PASSES];
+        cfg_write_word(ADDRESS_EQ_PASSES, passes_saved ^ 32'h0000_F00F);
+        read_and_compare(ADDRESS_EQ_PASSES, 1, "EQ_PASSES written in a CMA pass");
+        passes_restore = 1'b1;
+      end
+      else if (passes_restore && status_phase(status) != PHASE_CMA) begin
+        passes_restore = 1'b0;
+        cfg_write_word(ADDRESS_EQ_PASSES, passes_saved);
       end
       seed_hold(status);
     endtask
@@ -2016,6 +2062,202 @@ module ebro_acq_tb;
       $display("no candidate enabled: rows 0-2 0x%016h 0x%016h 0x%016h", row0, row1, row2);
     endtask
 
+    // ----------------------------------------------------------------------
+    // Constant captures
+    // ----------------------------------------------------------------------
+
+    // Annex B alone, with POWER_MIN 0 so that any capture holds a signal and
+    // LOCK_MSE 4095 so that the equalizer locks and stores its taps. Row 0
+    // fields that follow are expected, the rest is left to the caller.
+    static task constant_case(string name, int case_channel, logic [23:0] sample, logic [31:0] passes);
+      case_name         = name;
+      case_config_count = 0;
+      control_value     = 32'(case_channel) << 4;
+      channel           = case_channel;
+      add_case_register(ADDRESS_ATTEMPTS, 32'h1);
+      add_case_register(ADDRESS_SWEEP_CONTROL, 32'h1);
+      add_case_register(ADDRESS_POWER_MIN, 32'h0);
+      add_case_register(ADDRESS_EQ_PASSES, passes);
+      add_case_register(ADDRESS_LOCK_MSE, 32'hFFF);
+      add_case_register(ADDRESS_CONTROL, control_value);
+      case_sample_files = 1;
+      for (int index = 0; index < 2048; index++)
+        case_samples[0][index] = sample;
+      foreach (case_results[index]) begin
+        case_results[index] = '0;
+        case_mask[index]    = '0;
+      end
+      case_results[0]    = 32'h0088_000F;
+      case_mask[0]       = 32'h00FF_FF1F;
+      case_has_seed      = 1'b1;
+      case_seed_known    = 1'b0;
+      case_outcome_known = 1'b1;
+    endtask
+
+    // Sets a register of the case, in place if the case writes it already
+    static task add_case_register(int address, logic [31:0] value);
+      for (int index = 0; index < case_config_count; index++)
+        if (int'(case_config[index][63:32]) == address) begin
+          case_config[index][31:0] = value;
+          return;
+        end
+      case_config[case_config_count] = {32'(address), value};
+      case_config_count++;
+    endtask
+
+    static task run_constant_case();
+      prepare_case();
+      start_acquisition();
+      poll_acquisition();
+      check_case();
+    endtask
+
+    static task last_seed_taps(output logic [31:0] taps [24]);
+      for (int tap = 0; tap < 24; tap++)
+        taps[tap] = (seed_packet_count > 0) ? seed_packets[25 * (seed_packet_count - 1) + 1 + tap] : 32'h0;
+    endtask
+
+    // With zero samples every output y is 0, so the fourth-power sums stay
+    // 0, z and the phase error are 0, and no tap moves. The start phase of
+    // (0, 0) is then the carrier accumulator of row 3 after every pass.
+    static task test_start_phase();
+      logic [63:0] row [8];
+      logic [31:0] taps [24];
+      logic [23:0] start     = start_accumulator(0, 0);
+      longint      increment = longint'(reset_value(ADDRESS_RATE_B0) & 32'hFF_FFFF);
+      longint      step      = interpolator_step(increment);
+      int          theta     = cordic_angle(0, 0);
+      int          outputs   = pass_positions(theta, step) / 2 - 12;
+      longint      energy;
+      int          grid;
+
+      constant_case("zero_samples", 6, 24'h0, 32'h0003_F101);
+      case_mask[0][29:24] = '1;
+      row[1] = {5'h0, 19'(step), 16'(theta), 24'(increment)};
+      row[2] = '0;
+      row[3] = {16'h0, start, 24'h0};
+      row[7] = {48'h0, 16'(outputs)};
+      for (int index = 1; index < 4; index++) begin
+        {case_results[2 * index + 1], case_results[2 * index]} = row[index];
+        {case_mask[2 * index + 1], case_mask[2 * index]}       = '1;
+      end
+      {case_results[15], case_results[14]} = row[7];
+      {case_mask[15], case_mask[14]}       = 64'hFFFF_0000_0000_FFFF;
+      run_constant_case();
+      $display("case %s: start accumulator 0x%06h, %0d outputs a pass", case_name, start, outputs);
+
+      // Error energy of d = (g, g) at every output
+      cfg_read(RESULTS_BASE + 16 * channel, 16);
+      for (int index = 0; index < 8; index++)
+        row[index] = {read_buffer[2 * index + 1], read_buffer[2 * index]};
+      grid   = order_grid(int'(row[0][7:5]));
+      energy = longint'(outputs) * ((2 * longint'(grid) * grid) >> 13);
+      if (longint'(row[6][63:32]) != energy)
+        fail($sformatf("case %s: error energy %0d at ORDER %0d, expected %0d outputs of %0d", case_name,
+                       row[6][63:32], row[0][7:5], outputs, (2 * grid * grid) >> 13));
+
+      // Taps of the spike
+      last_seed_taps(taps);
+      foreach (taps[tap])
+        if (taps[tap] != (tap == 12 ? 32'h4000_0000 : 32'h0))
+          fail($sformatf("case %s: tap %0d is 0x%08h after zero samples, expected 0x%08h of the spike", case_name,
+                         tap, taps[tap], tap == 12 ? 32'h4000_0000 : 32'h0));
+    endtask
+
+    // With every sample equal, every delay line entry holds that sample once
+    // the line is full, so all taps updated in a pass get the same step.
+    // The taps within the window (tap 12 less its spike) then end equal, and
+    // so do those outside it, and the two differ by the windowed CMA steps.
+    // This holds while no tap saturates, which these samples keep far from.
+    static task test_centre_window(string name, int case_channel, logic [23:0] sample, logic [31:0] passes);
+      logic [31:0] taps [24];
+      logic [31:0] word;
+      logic [31:0] inner = '0;
+      logic [31:0] outer = '0;
+      bit          have_inner = 1'b0;
+      bit          have_outer = 1'b0;
+      bit          in_window;
+      int          half = int'(passes[19:16]);
+
+      constant_case(name, case_channel, sample, passes);
+      run_constant_case();
+      if (seed_packet_count == seed_count_before) begin
+        fail($sformatf("case %s: no seed packet, so the taps were not checked", case_name));
+        return;
+      end
+      last_seed_taps(taps);
+      for (int tap = 0; tap < 24; tap++) begin
+        word      = (tap == 12) ? {taps[tap][31:16] - 16'h4000, taps[tap][15:0]} : taps[tap];
+        in_window = passes[15:12] == 0 || (tap < 12 ? 12 - tap : tap - 12) <= half;
+        if (in_window && !have_inner) begin
+          inner      = word;
+          have_inner = 1'b1;
+        end
+        else if (!in_window && !have_outer) begin
+          outer      = word;
+          have_outer = 1'b1;
+        end
+        else if (word != (in_window ? inner : outer))
+          fail($sformatf("case %s: tap %0d is 0x%08h, other taps %0s the window are 0x%08h (tap 12 less its spike)",
+                         case_name, tap, taps[tap], in_window ? "inside" : "outside", in_window ? inner : outer));
+      end
+      if (have_inner && have_outer && inner == outer)
+        fail($sformatf("case %s: taps inside and outside the window are all 0x%08h, the windowed passes moved every tap",
+                       case_name, inner));
+      $display("case %s: taps inside the window 0x%08h%0s", case_name, inner,
+               have_outer ? $sformatf(", outside 0x%08h", outer) : ", none outside");
+    endtask
+
+    // Taps of 0x7FFF from WARM_START and samples of (-2048, -2048) hold both
+    // parts of y at -32768 in the CMA pass, because the CMA step shift of 15
+    // takes only about 16 from each tap word per symbol. Every output then
+    // adds -2^30 to SI and 0 to SQ, far beyond the clip. The start phase lies
+    // within the first sine table step, and with y, z, d and the error on the
+    // diagonal the phase error stays 0 and the taps keep both parts of y
+    // equal, so row 3 holds the start phase after the pass.
+    static task test_start_saturated();
+      logic [63:0] row [8];
+      logic [23:0] start;
+      longint      output_i = -32768;
+      longint      output_q = -32768;
+      longint      part_i;
+      longint      part_q;
+      longint      square_i;
+      longint      square_q;
+
+      constant_case("saturated_samples", 5, 24'h800_800, 32'h0000_0101);
+      add_case_register(ADDRESS_EQ_GAINS, 32'h0000_A36F);
+      for (int tap = 0; tap < 24; tap++)
+        add_case_register(TAP_BANK_0_BASE + 'h100 * (tap / 12) + 32 * channel + tap % 12, 32'h7FFF_0000);
+      control_value = control_value | 32'h100;
+      add_case_register(ADDRESS_CONTROL, control_value);
+      case_results[0]    = 32'h0008_000B;
+      case_mask[0]       = 32'h007F_FF1B;
+      case_outcome_known = 1'b0;
+      run_constant_case();
+
+      cfg_read(RESULTS_BASE + 16 * channel, 16);
+      for (int index = 0; index < 8; index++)
+        row[index] = {read_buffer[2 * index + 1], read_buffer[2 * index]};
+      part_i   = ((output_i + output_q) * (output_i - output_q)) >>> 16;
+      part_q   = (output_i * output_q) >>> 15;
+      square_i = (part_i + part_q) * (part_i - part_q);
+      square_q = 2 * part_i * part_q;
+      start    = start_accumulator(longint'(row[7][15:0]) * square_i, longint'(row[7][15:0]) * square_q);
+      if (row[3][47:0] != {start, 24'h0})
+        fail($sformatf("case %s: row 3 holds accumulator 0x%06h and frequency 0x%06h, expected 0x%06h and 0 from %0d outputs at y = (-32768, -32768)",
+                       case_name, row[3][47:24], row[3][23:0], start, row[7][15:0]));
+      $display("case %s: start accumulator 0x%06h from saturated outputs", case_name, start);
+    endtask
+
+    static task run_constant();
+      test_start_phase();
+      test_start_saturated();
+      test_centre_window("window_half_4", 2, 24'h064_FC4, 32'h0004_F102);
+      test_centre_window("window_half_13", 3, 24'h064_FC4, 32'h000D_1102);
+      test_centre_window("window_off", 4, 24'hD44_0FA, 32'h0004_0103);
+    endtask
+
     static task run_reset_smp();
       logic [31:0] status;
       longint      asserted;
@@ -2128,8 +2370,10 @@ module ebro_acq_tb;
       end
     join_none
 
-    // Watchdog, with room for the three acquisitions of a reset run
-    watchdog_ns = 3_000_000 + 5_000_000 * longint'(cases.size()) * (test_name.substr(0, 4) == "reset" ? 3 : 1);
+    // Watchdog, with room for the three acquisitions of a reset run and the
+    // five short ones of the constant captures
+    watchdog_ns = 3_000_000 + 5_000_000 * longint'(cases.size()) * (test_name.substr(0, 4) == "reset" ? 3 : 1)
+                + (test_name == "constant" ? 5_000_000 : 0);
     fork
       begin
         #(real'(watchdog_ns));
@@ -2179,6 +2423,8 @@ module ebro_acq_tb;
         procedures::run_reset_core();
       "reset_smp":
         procedures::run_reset_smp();
+      "constant":
+        procedures::run_constant();
       default:
         fail($sformatf("unknown run +test=%s", test_name));
     endcase

@@ -113,9 +113,9 @@ package ebro_acq_tb_pkg;
       ADDRESS_RATE_A_START:    return 32'h0041_EA4E;
       ADDRESS_RATE_A_STEP:     return 32'h00FE_D098;
       ADDRESS_POWER_MIN:       return 32'h0000_0018;
-      ADDRESS_EQ_PASSES:       return 32'h0000_0113;
-      ADDRESS_EQ_GAINS:        return 32'h0000_A266;
-      ADDRESS_LOCK_MSE:        return 32'h0000_0008;
+      ADDRESS_EQ_PASSES:       return 32'h0003_F13A;
+      ADDRESS_EQ_GAINS:        return 32'h0000_A366;
+      ADDRESS_LOCK_MSE:        return 32'h0000_0004;
       ADDRESS_SYNC_HITS:       return 32'h0000_0002;
       default:                 return 32'h0000_0000;
     endcase
@@ -134,7 +134,7 @@ package ebro_acq_tb_pkg;
       ADDRESS_RATE_A_START,
       ADDRESS_RATE_A_STEP:     return 32'h00FF_FFFF;
       ADDRESS_POWER_MIN:       return 32'hFFFF_FFFF;
-      ADDRESS_EQ_PASSES:       return 32'h0000_0FFF;
+      ADDRESS_EQ_PASSES:       return 32'h000F_FFFF;
       ADDRESS_EQ_GAINS:        return 32'h0000_FFFF;
       ADDRESS_LOCK_MSE:        return 32'h0000_0FFF;
       ADDRESS_SYNC_HITS:       return 32'h0000_000F;
@@ -193,6 +193,69 @@ package ebro_acq_tb_pkg;
     if (step > (longint'(1) << 19) - 1)
       step = (longint'(1) << 19) - 1;
     return step;
+  endfunction
+
+  // Interpolated samples of one pass at a timing phase and step
+  function automatic int pass_positions(longint theta, longint step);
+    longint position = ((theta * step) >> 15) + 65536;
+    int     count    = 0;
+    if (step <= 0)
+      return 0;
+    while ((position >> 16) <= 2045) begin
+      count++;
+      position += step;
+    end
+    return count;
+  endfunction
+
+  // Angle of (x, y) by the CORDIC of the timing phase, 65536 to one turn
+  function automatic int cordic_angle(longint x, longint y);
+    int     angles [14] = '{8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1};
+    longint next_x;
+    longint next_y;
+    int     angle = 0;
+    if (x < 0) begin
+      x     = -x;
+      y     = -y;
+      angle = 32768;
+    end
+    for (int step = 0; step < 14; step++) begin
+      if (y >= 0) begin
+        next_x = x + (y >>> step);
+        next_y = y - (x >>> step);
+        angle += angles[step];
+      end
+      else begin
+        next_x = x - (y >>> step);
+        next_y = y + (x >>> step);
+        angle -= angles[step];
+      end
+      x = next_x;
+      y = next_y;
+    end
+    return angle & 'hFFFF;
+  endfunction
+
+  // Carrier accumulator at the first decision-directed pass, from the
+  // fourth-power sums of the last CMA pass
+  function automatic logic [23:0] start_accumulator(longint sum_i, longint sum_q);
+    longint limit = (longint'(1) << 24) - 1;
+    longint x     = sum_i >>> 8;
+    longint y     = sum_q >>> 8;
+    x = (x > limit) ? limit : (x < -limit) ? -limit : x;
+    y = (y > limit) ? limit : (y < -limit) ? -limit : y;
+    return 24'(((cordic_angle(x, y) + 32768) % 65536) << 6);
+  endfunction
+
+  // Decision grid unit, with codes 5 to 7 sliced as 16-QAM
+  function automatic int order_grid(int order);
+    case (order)
+      1:       return 1012;
+      2:       return 680;
+      3:       return 494;
+      4:       return 336;
+      default: return 1426;
+    endcase
   endfunction
 
   // Bit offsets a sync search walks for an order
