@@ -121,3 +121,76 @@ as they stand, and the testbench runs named in the last column pass.
      - medium
      - Fixed. RESULT_VALID and TAPS_VALID per channel are cleared by a core reset and set after a complete write, and contents are undefined while clear.
      - Run test=reset_core reads both masks after each core reset.
+
+3 Review of the acquisition-rate change
+=======================================
+
+The carrier start phase and the centre-tap window of section 4.5 of the
+specification were reviewed before their RTL was written, by a reviewer who
+had only the requirements and the changed sections. The findings are
+listed below with their outcome. Runs are named by their test plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Cover
+   * - C1
+     - A start phase computed between the last CMA pass and the first decision-directed pass runs while only the classifier gate is open, so the equalizer's CORDIC stops mid-run and the first pass loads a stale phase.
+     - high
+     - Fixed. The phase is computed at the start of the first decision-directed pass, which holds for 44 cycles while the equalizer gate is open for the pass.
+     - Result row 3 (carrier accumulator) against the model in every acquiring case; test=constant checks the start phase 0x31C140 of all-zero sums from the specification.
+   * - C2
+     - With no output symbol in the last CMA pass, a computation started by the last output never starts.
+     - medium
+     - Fixed. The sums are cleared at every CMA pass start and the CORDIC is started by the pass start. A pass has at least 127 symbols at the step limit, so no output symbol at all cannot occur.
+     - test=constant (sums of zero).
+   * - C3
+     - A bit-serial multiplier needs about 96 cycles per output symbol against 32 (24 at three lanes).
+     - medium
+     - Fixed. One 17 x 17 multiplier serves the four products in nine cycles, and each 43-bit sum is split 22 + 21 bits with a registered carry.
+     - An RTL assertion that no symbol arrives while the unit is busy, active in every run; test=workload measures 32 cycles per output.
+   * - C4
+     - The read time of the window half-width is not stated, so a write during a CMA pass has no defined effect.
+     - medium
+     - Fixed. Both window fields are read with the CMA pass count at the end of the sweep (specification section 5).
+     - test=backpressure writes EQ_PASSES during a CMA pass and expects the model's results of the old value.
+   * - C5
+     - The reset value of the new fields is not fixed, and a whole-word write of the pass counts turns the window off.
+     - medium
+     - Fixed. EQ_PASSES resets to 0x0003_F13A and bits 31:20 read 0. The register table states the fields.
+     - test=packets reads every register after reset and EQ_PASSES back at 20 bits.
+   * - C6
+     - The clip of each axis of the sums to 24 bits changes the angle, by up to 11 degrees of carrier phase.
+     - low
+     - Open. The clip is kept; it acts only when the rms output of a whole pass exceeds about twice the CMA radius.
+     - Not covered. A copy of the RTL without the clip passed every run, since no case reaches it.
+   * - C7
+     - With a carrier offset the start phase is the block's mean phase, 27 degrees from the first symbol's at 2 kHz and 6.952 Msym/s.
+     - medium
+     - Open. The specification states the effect. Half-block sums that would give a start frequency are not built.
+     - Case c64_cfo acquires (test=backpressure). The detection study has no offset rows.
+   * - C8
+     - The fourth power of 32 and 128-QAM is about a third of that of the square orders, so the start phase scatters more.
+     - low
+     - Stated in the specification, no change.
+     - Detection rows A 32 and A 128-QAM.
+   * - C9
+     - New control flops behind the gate without a reset keep a busy or ready state through a core reset.
+     - medium
+     - Fixed. Every new control flop has an asynchronous reset. The sums, operands and products are written before they are read.
+     - Four-state simulation (make fourstate); test=reset_core.
+   * - C10
+     - A window that skips update slots changes the cycles per output, and a mask on the error would sit inside the error loop.
+     - low
+     - Fixed. The window masks only the tap write enable, after the update multipliers.
+     - test=workload (32 cycles per output with windowed passes at reset values); test=constant checks the taps inside and outside the window.
+   * - C11
+     - The earlier detection table was measured with the model's stale reset values (POWER_MIN, EQ_GAINS, LOCK_MSE).
+     - low
+     - Fixed. The study runs at the reset values of the register table.
+     - Specification section 4.9.

@@ -13,11 +13,7 @@ Ebro-ACQ is delivered as one flat hard block, ``ebro_acq``, for the chip's
 IHP SG13G2 floorplan. Signals use Metal1 to Metal5 and the block's grid uses
 Metal5 and TopMetal1. TopMetal2 is left to the chip and carries nothing in
 the block. The outline and pin sides are given in section 8 of the
-specification. The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC
-for both modes) are built by ``make gds views`` under
-``build/ebro_acq/views/``. The Liberty view of each corner is written in a
-session of its own, so that the fast view carries the fast clock-to-output
-delays.
+specification. The hand-off views are described in section 6.
 
 2 Clocks and resets
 ===================
@@ -83,3 +79,147 @@ the block and the chip grid above it together, since their drops add, so the
 chip must feed the TopMetal1 pins with a drop that leaves the block its own
 share. The block's share will be stated from the first sign-off run of the
 routed block.
+
+6 Hand-off views
+================
+
+6.1 Views
+---------
+
+``make gds views`` builds the hand-off views from the final database under
+``build/ebro_acq/views/``. The files are listed below.
+
+==============================  ==============================================
+File                            Content
+==============================  ==============================================
+``ebro_acq.lef``                Abstract, 2,330.88 x 1,466.64 um
+``ebro_acq_CORNER.lib``         Timing model at slow_1p08V_125C,
+                                typ_1p20V_25C and fast_1p32V_m40C
+``ebro_acq.v``                  Netlist without supply pins and filler cells
+``ebro_acq_power.v``            Netlist with supply pins and filler cells
+``ebro_acq_CORNER.spef``        Parasitics at each of the three corners
+``ebro_acq.func.sdc``           Functional mode constraints
+``ebro_acq.shift.sdc``          Scan shift mode constraints
+``read_back.txt``               Result of every read-back check
+==============================  ==============================================
+
+Each corner is written in an OpenROAD session of its own, because with
+several corners loaded the fast model would take the slow corner's
+clock-to-output delays and hide hold misses at the chip level. The timing
+models are written with the functional constraints. The netlists, the
+abstract and both SDC files come from the slow corner's session.
+
+The abstract places the signal pins on Metal2 on the north and south edges
+and on Metal3 on the east and west edges, as in section 8.3 of the
+specification. VDD and VSS are the TopMetal1 straps. Metal1 to Metal5 and
+TopMetal1 are obstructed over the whole outline, and TopMetal2 carries
+nothing. The timing models list VDD and VSS as plain inputs without
+timing arcs, because the model writer gives supply pins no other form.
+
+The SDC files are written by the timer from the constraints as it holds
+them, so they source no file. Every port budget is a number, counted from
+the clock pin of the one register whose arrival lies nearest the mean of
+its clock (``-reference_pin``), which is how the budgets of section 3 are
+defined. These files serve timing of the block's own netlist with its
+SPEF. At the chip level the block is timed through its Liberty model.
+
+6.2 Parasitics
+--------------
+
+The parasitics of every view come from one extraction of the final
+database with the IHP rules of the installed flow scripts, which hold a
+single nominal model. The corners are made by scaling the capacitance of
+that extraction by 1.12 at the slow corner and 0.88 at the fast corner,
+with the resistance kept, as sign-off does. The corner spread is therefore
+an estimate in every case.
+
+Given ``SIGNOFF_OUT``, the output folder of a sign-off run that checked the
+parasitics, ``make views`` takes that run's own SPEF of each corner. Without
+it, the views extract the final database themselves and scale it in the
+same way, and each SPEF then carries the line ``// Estimate.`` under its
+header. The views of run route-3 were built from sign-off's SPEF. The
+extraction of the views alone gave the same worst setup and hold slack at
+the slow corner (-0.074 ns and +0.106 ns).
+
+6.3 Read-back
+-------------
+
+After writing, ``make views`` reads every view back in fresh OpenROAD
+sessions and fails when one cannot be read or a check below misses. The
+checks are listed below.
+
+==============================  ==============================================
+View                            Check
+==============================  ==============================================
+Abstract                        Read into an empty database. Every pin on its
+                                edge and layer, supply pins on TopMetal1,
+                                obstructions on Metal1 to Metal5 and
+                                TopMetal1, nothing on TopVia2 or TopMetal2
+Liberty                         Each corner read, its pins equal to the
+                                abstract's, timing arcs present
+SDC                             No ``source``, no installed path and no
+                                arrival procedure, port delays as numbers,
+                                read without a warning
+Netlist, SPEF and SDC           Linked with the kit's Liberty at the slow
+                                corner (functional mode), typical corner
+                                (netlist with supply pins) and fast corner
+                                (shift mode). SPEF read without a warning
+                                and naming ebro_acq, every loaded net
+                                annotated, setup and hold paths found
+==============================  ==============================================
+
+Load cells of the clock tree and unused SRAM outputs drive no net, so the
+SPEF has no parasitics for them (391 drivers, 393 with supply pins), and
+the check counts only drivers with a load. ``make views-bad`` cuts the slow
+Liberty in half and gives the slow SPEF another design name, and each
+read-back fails on its damaged view.
+
+6.4 Timing reports
+------------------
+
+``make reports`` times the final database at the slow and fast corners in
+both modes, each in a session of its own, with the committed constraints
+and extracted parasitics (sign-off's of each corner given ``SIGNOFF_OUT``,
+otherwise the nominal extraction of the final stage). The reports are
+written to ``build/ebro_acq/reports/handoff/``, four files for each mode
+and corner: the summary, the worst setup and hold path of every group,
+the gating checks of the five regional gates and the slew, capacitance and
+fanout limits.
+
+The port paths are grouped as the SDC groups them (sample port,
+configuration in and out, tap-seed in and out, scan in and out, resets),
+and the functional mode also has a group for each direction between
+clk_core and clk_smp. The other paths stay in the group of their capture
+clock. The worst figures of run route-3 are listed below, in ns.
+
+==========================  ==========  ==========  ==========  ==========
+Figure                      func slow   func fast   shift slow  shift fast
+==========================  ==========  ==========  ==========  ==========
+Setup, core clock           -0.074      +4.823      +31.343     +36.240
+Hold, core clock            +0.106      +0.039      +0.106      +0.039
+Setup, clk_smp              +14.316     +16.592     .           .
+Hold, clk_smp               +0.330      +0.098      .           .
+Setup, least port group     +0.833      +2.650      +24.632     +27.522
+Setup, crossings            +6.223      +7.497      .           .
+Gating setup, least gate    +4.912      +6.803      +36.329     +38.220
+Gating hold, least gate     +2.162      +0.839      +2.162      +0.839
+Capacitance violations      2           0           2           0
+Slew violations             0           0           0           0
+==========================  ==========  ==========  ==========  ==========
+
+In shift mode the core clock is clk_scan. The least port group in the
+functional mode is the tap-seed input (seed_ready), and in shift mode the
+reset inputs. The two capacitance violations are the outputs of
+``bank_read_data[10]`` (351 fF) and ``bank_read_data[73]`` (312 fF) against
+300 fF. The timer also reports three nets above the fanout limit of 8,
+with 10, 12 and 16 loads. Their loads include 2, 5 and 9 antenna diodes,
+which sign-off leaves aside, and without them none exceeds 8.
+
+The reports time the cells with the kit's Liberty files (revision 0.1.4),
+as the flow does. Sign-off times with the copy of the standard cell
+Liberty in the installed flow scripts (revision 0.1.3), and on the same
+SPEF it gives +0.188 ns of setup slack at the slow corner where the
+reports give -0.074 ns over three endpoints. The three paths start at
+``u_error.decision_i[1]`` and end at ``operand_a_i[9]`` and
+``operand_a_q[7]`` of lane 0 and at ``u_error.general_a1[6]``. On the
+nominal extraction the same cells give +0.228 ns.

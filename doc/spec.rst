@@ -1630,13 +1630,14 @@ electrical      One SRAM data input at 0.706 ns of slew against 0.595 ns,
 rtl             2,277 of 5,550 registers reported as differing or unmatched
 ==============  =============================================================
 
-The rtl check compares every register of the netlist with the RTL from
-random matching start states. Synthesis merges registers that have one D
-input, such as the four ``bank_read_enable`` flops that drive the read
-enables of the capture banks, and the check reports the macro pins behind
-them as different, although the equivalence of the final and synthesized
-netlists is proved and the bench passes on both netlists. Only those pins
-were traced. The project's lockstep simulation (``make equiv-sim``) drives
+The rtl check pairs every register of the netlist with the RTL's and
+proves their next states equal. On route-2 it failed because the flow's
+synthesis had merged flops of one D input (the timing gate was driven by
+the capture gate's enable flop), joined array elements into wide words
+under other elements' names, and folded the sine tables' output registers
+into their ROM cells (runs/closure.rst, section 1). Synthesis now keeps
+them apart, and the check passed on the synthesized and placed netlists of
+the first frozen RTL. The project's lockstep simulation (``make equiv-sim``) drives
 the RTL and the synthesized netlist with the same random traffic from
 reset, including configuration packets, acquisitions and resets of each
 domain, and compares every output before each clock edge. It passed over
