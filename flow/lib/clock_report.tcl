@@ -4,14 +4,24 @@
 
 source flow/lib/open.tcl
 set clock_db [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build_dir/6_cts.odb"}]
+set corner   [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
 read_db $clock_db
-read_libraries
+if {$corner eq "slow"} {
+    read_libraries
+} elseif {$corner eq "fast"} {
+    read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    foreach master $macro_masters {
+        read_liberty $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+    }
+} else {
+    error "clock report: CLOCK_CORNER must be slow or fast, not '$corner'"
+}
 set_wire_parasitics
 
 # A routed stage is read with the parasitics that its router wrote, a
 # placed one on estimates in which clock nets that drive no register lie on
 # Metal4 and Metal5.
-set spef [file rootname $clock_db]_slow.spef
+set spef [file rootname $clock_db]_$corner.spef
 if {![file exists $spef]} {
     set spef [file rootname $clock_db].spef
 }
@@ -212,8 +222,8 @@ if {[llength $arrivals]} {
         set sorted [lsort -real -index 0 [dict get $region_arrivals $region]]
         lassign [lindex $sorted 0] first first_pin
         lassign [lindex $sorted end] last last_pin
-        lappend lines [format "%-6s %-40s %10.3f %10.3f  %s .. %s" info "region $region, [llength $sorted]" \
-            $first $last $first_pin $last_pin]
+        lappend lines [format "%-6s %-40s %10.3f %10.3f %6.3f  %s .. %s" info "region $region, [llength $sorted]" \
+            $first $last [expr {$last - $first}] $first_pin $last_pin]
     }
 } else {
     missing "insertion"
@@ -273,11 +283,41 @@ if {[llength $port_offsets] && [info exists mean]} {
 }
 
 # ----------------------------------------------------------------------------
+# Trunk cells
+# ----------------------------------------------------------------------------
+
+# Root multiplexers, trunk repeaters and gates with their sites, the rule
+# of the net that each drives, and the gates' distance from the clock pin
+set clock_pin [$block findBTerm clk_core]
+set pin_box [[lindex [$clock_pin getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match u_root_mux_* $name] && ![string match clock_trunk_* $name] && ![string match u_gate_* $name]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set output [lindex [lmap iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set iterm
+    }] 0]
+    set rule default
+    if {$output ne "" && [$output getNet] ne "NULL" && [[$output getNet] getNonDefaultRule] ne "NULL"} {
+        set rule [[[$output getNet] getNonDefaultRule] getName]
+    }
+    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    lappend lines [format "%-6s %-40s %-18s %8.2f %8.2f %-12s %7.0f um" cell $name [[$inst getMaster] getName] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $rule $distance]
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
-set handle [open $build_dir/reports/clock_report_[file rootname [file tail $clock_db]].txt w]
-puts $handle "clock report of $clock_db, slow corner, 5% derates, $parasitics parasitics, latest arrivals in ns"
+set suffix [expr {$corner eq "slow" ? "" : "_$corner"}]
+set handle [open $build_dir/reports/clock_report_[file rootname [file tail $clock_db]]$suffix.txt w]
+puts $handle "clock report of $clock_db, $corner corner, 5% derates, $parasitics parasitics, latest arrivals in ns"
 puts $handle [join $lines \n]
 close $handle
 if {$failures} {
