@@ -73,7 +73,7 @@ $(BUILD)/3_grid.odb: $(BUILD)/3_grid.key
 	$(call run,$(OPENROAD) flow/lib/grid.tcl,3_grid)
 
 $(BUILD)/4_global.key: $(BUILD)/3_grid.odb FORCE
-	$(call key,$@,$< $(SETUP) $(SDC) flow/lib/global_place.tcl flow/ebro_acq/pins.tcl flow/ebro_acq/gates.tcl flow/ebro_acq/scan.tcl)
+	$(call key,$@,$< $(SETUP) $(SDC) flow/lib/global_place.tcl flow/ebro_acq/pins.tcl flow/ebro_acq/gates.tcl flow/ebro_acq/scan.tcl flow/ebro_acq/macro_registers.tcl)
 
 $(BUILD)/4_global.odb: $(BUILD)/4_global.key
 	$(call run,$(OPENROAD) flow/lib/global_place.tcl,4_global)

@@ -21,6 +21,7 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 global_placement -timing_driven -density $place_density
 source flow/ebro_acq/gates.tcl
+source flow/ebro_acq/macro_registers.tcl
 
 # ----------------------------------------------------------------------------
 # Scan chains
