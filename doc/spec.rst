@@ -629,7 +629,8 @@ the nine macros of the plan and 32 cycles per output, and the total stays
 within the planned size of 64,000 cells that the sign-off limits hold.
 
 The carrier start unit and the centre-tap window (section 4.5) raise the
-synthesized total to 59,538 cells and 6,748 flops (section 8.1). The unit
+synthesized total to 59,538 cells and 6,748 flops, and the synthesis that
+keeps equal flops apart to 59,778 and 6,826 (section 8.1). The unit
 alone synthesizes to about 4,600 cells, of which the 17 x 17 multiplier
 takes about 1,900 and the second CORDIC about 1,550. Its 275 flops sit
 behind the equalizer gate.
@@ -692,21 +693,21 @@ on that RTL (run route-1) is fixed in the flow's block settings, so that a
 later synthesis no longer moves it. The die area is also a locked limit of
 sign-off. The RTL is frozen again at commit 26414d8, which adds the carrier
 start unit and the centre-tap window (section 4.5). On the fixed outline the
-frozen RTL starts at the utilization below (``make floorplan`` at that
-commit).
+frozen RTL starts at the utilization below, with the synthesis that keeps
+equal flops apart (section 11.3), from run close-2 (runs/README.rst).
 
 =======================================  ===================  ===================
 Figure                                   First freeze         Second freeze
 =======================================  ===================  ===================
-Cells after synthesis, without buffers   55,640               59,538
-Flops                                    6,476                6,748
-Cells at the floorplan                   61,511               65,561
-Cell area at the floorplan, scan flops   0.928 mm2            0.980 mm2
+Cells after synthesis, without buffers   55,640               59,778
+Flops                                    6,476                6,826
+Cells at the floorplan                   61,511               65,798
+Cell area at the floorplan, scan flops   0.928 mm2            0.986 mm2
 Macro area                               0.838 mm2            0.838 mm2
 Core                                     2,310.72 x 1,443.96  2,310.72 x 1,443.96
 Die                                      2,330.88 x 1,466.64  2,330.88 x 1,466.64
 Die area                                 3,418,562 um2        3,418,562 um2
-Starting utilization                     52.9%                54.5%
+Starting utilization                     52.9%                54.7%
 =======================================  ===================  ===================
 
 The cells at the floorplan include 5,882 tie cells, one for each constant

@@ -35,7 +35,11 @@ set die_top   [ord::dbu_to_microns [$die yMax]]
 # Plan figures
 # ----------------------------------------------------------------------------
 
+# The outline was fixed at the first RTL freeze from 53%. The second freeze
+# starts at 54.7% on that outline (specification section 8.1).
 set plan_utilization 0.53
+set frozen_utilization 0.547
+set frozen_core {2310.72 1443.96}
 set plan_aspect      1.6
 set plan_halo        20.0
 set plan_channels    {capture 120.0 tap 80.0 north_strip 40.0}
@@ -75,11 +79,14 @@ if {$start_area eq "NULL"} {
     set placed [expr {($placed_area + $macro_area) / ($core_width * $core_height)}]
     puts [format "       starting utilization %.1f%%, placed %.1f%%, core %.1f x %.1f um" \
         [expr {100 * $start}] [expr {100 * $placed}] $core_width $core_height]
-    if {abs($start - $plan_utilization) > 0.005} {
-        lappend found [format "starting utilization %.1f%%" [expr {100 * $start}]]
+    if {abs($start - $frozen_utilization) > 0.005} {
+        lappend found [format "starting utilization %.1f%%, not %.1f%%" [expr {100 * $start}] [expr {100 * $frozen_utilization}]]
     }
 }
-findings utilization $found "departures from 53% at 1.6:1"
+if {abs($core_width - [lindex $frozen_core 0]) > 0.01 || abs($core_height - [lindex $frozen_core 1]) > 0.01} {
+    lappend found [format "core %.2f x %.2f um, not the fixed %.2f x %.2f um" $core_width $core_height {*}$frozen_core]
+}
+findings utilization $found "departures from the fixed outline and the frozen RTL's utilization"
 
 # ----------------------------------------------------------------------------
 # Macro sites and orientation
@@ -240,7 +247,7 @@ foreach inst [clock_cells] {
     } elseif {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
         incr gates
         lassign [pin_center clk_core] pin_x pin_y
-        set reach [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set reach [expr {abs($left - $pin_x) + abs($bottom - $pin_y)}]
         if {[string match *gate_equalizer* [$inst getName]] && $reach > $plan_trunk_reach} {
             lappend found [format "%s is %.0f um from clk_core" [$inst getName] $reach]
         }

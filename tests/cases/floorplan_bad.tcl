@@ -27,4 +27,21 @@ odb::dbBox_destroy $box
 set x [expr {([$die xMin] + [$die xMax]) / 2}]
 odb::dbBox_create $pin $layer $x [expr {[$die yMax] - $height}] [expr {$x + $width}] [$die yMax]
 
+# A core one row short, and a starting cell area 5% larger
+set rows [$block getRows]
+set top [lindex $rows 0]
+foreach row $rows {
+    if {[[$row getBBox] yMax] > [[$top getBBox] yMax]} {
+        set top $row
+    }
+}
+set top_bottom [[$top getBBox] yMin]
+odb::dbRow_destroy $top
+set core [$block getCoreArea]
+set short_core [odb::Rect]
+$short_core init [$core xMin] [$core yMin] [$core xMax] $top_bottom
+$block setCoreArea $short_core
+set start_area [odb::dbDoubleProperty_find $block start_cell_area]
+$start_area setValue [expr {1.05 * [$start_area getValue]}]
+
 write_db $::env(BAD_DB)
