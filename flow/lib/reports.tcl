@@ -148,6 +148,49 @@ foreach gate [lsort [lmap cell $gates {get_full_name $cell}]] {
 }
 
 # ----------------------------------------------------------------------------
+# Insertion delay
+# ----------------------------------------------------------------------------
+
+# Earliest, mean and latest rise of each clock at its registers' clock pins,
+# from the block's clock pin, for the chip's clock balancing
+proc clock_arrival {pin clock} {
+    set found {}
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[string first " $clock ^ (clock prop)" [$path tag]] >= 0} {
+            lappend found [$path arrival]
+        }
+    }
+    $paths finish
+    if {![llength $found]} {
+        return ""
+    }
+    return [expr {[tcl::mathfunc::max {*}$found] * 1e9}]
+}
+
+puts $summary ""
+puts $summary [format "%-10s %8s %8s %8s %8s" clock sinks earliest mean latest]
+set clocks [expr {$mode eq "func" ? {clk_core clk_smp} : {clk_scan}}]
+foreach clock $clocks {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_slgcp_1"} {
+            continue
+        }
+        set arrival [clock_arrival $pin $clock]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    if {![llength $arrivals]} {
+        error "reports: no arrival of $clock at its registers"
+    }
+    puts $summary [format "%-10s %8d %8.3f %8.3f %8.3f" $clock [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] \
+        [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# ----------------------------------------------------------------------------
 # Slew, capacitance and fanout
 # ----------------------------------------------------------------------------
 
