@@ -224,7 +224,7 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) equiv-sim
 	$(MAKE) early
-	$(MAKE) check-flow-bad check-floorplan-bad
+	$(MAKE) check-flow-bad check-floorplan-bad trunk-widths-bad
 
 # ----------------------------------------------------------------------------
 # Routing, final database and views
