@@ -35,6 +35,11 @@ repair_timing -setup -repair_tns $repair_tns_percent -max_buffer_percent 1
 unset_dont_use {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin 0.05
 
+# Hold buffers can leave a long net on a weak driver. On run close-2 one
+# such net reached a capture bank's write address at 0.77 ns of slew against
+# 0.60 ns, so slew and load are repaired again after hold.
+repair_design -slew_margin 10 -cap_margin 10
+
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
