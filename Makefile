@@ -319,9 +319,10 @@ signoff: gds
 	$(MAKE) signoff-checks CHECK_DB=$(BUILD)/9_final.odb CLOCK_DB=$(BUILD)/9_final.odb && \
 	exit $$status
 
+# Every check runs even after one fails (-k), and make still fails then.
 signoff-checks:
-	$(MAKE) check-flow check-floorplan clock-report scan-sim fourstate equiv-sim trunk-widths
-	$(MAKE) check-flow-bad check-floorplan-bad clock-report-bad scan-sim-bad fourstate-bad equiv-sim-bad trunk-widths-bad
+	$(MAKE) -k check-flow check-floorplan clock-report scan-sim fourstate equiv-sim trunk-widths \
+	    check-flow-bad check-floorplan-bad clock-report-bad scan-sim-bad fourstate-bad equiv-sim-bad trunk-widths-bad
 
 clean:
 	rm -rf $(BUILD)
