@@ -31,12 +31,33 @@ rst_core_n   .         Asynchronous assertion, released in the block
 rst_smp_n    .         Asynchronous assertion, released in the block
 ===========  ========  ====================================================
 
-Each reset may be asserted alone. Its outcome at the ports is given in the
-interface document (Ebro-ACQ interface, section 5). The block's clock trees
-start at its pins, so the chip balances to the block's insertion delay. In
-run route-2 the mean clock arrival at the registers, from the pin, was
-2.10 ns for clk_core, 1.16 ns for clk_smp and, in shift mode, 3.12 ns for
-clk_scan, at the slow corner on extracted parasitics.
+Each reset may be asserted alone, in any order and for any length of time.
+A core reset alone drops cfg_in_ready, cfg_out_valid and seed_valid at once,
+returns every region to idle and clears RESULT_VALID and TAPS_VALID, and
+the sample side drops a capture in progress within four clk_smp cycles. A
+sample reset alone stops a capture in progress, and the core side fails
+that attempt and retakes it while attempts remain. No port accepts a
+transfer while the logic behind it is in reset. The full table is in the
+interface document (Ebro-ACQ interface, section 5).
+
+The block's clock trees start at its pins, so the chip balances to the
+block's insertion delay. The arrivals below are the earliest, mean and
+latest rise at the registers' clock pins, from the block's pin, on the
+hand-off reports of run close-2 (section 6.4), in ns.
+
+==========  =========  ======================  ======================  ======================
+Clock       Mode       Slow, 1.08 V, 125 C     Typical, 1.2 V, 25 C    Fast, 1.32 V, -40 C
+==========  =========  ======================  ======================  ======================
+clk_core    func       2.228 (1.967 to 2.631)  1.444                   1.004 (0.901 to 1.204)
+clk_smp     func       0.862                   0.554                   0.380
+clk_scan    shift      3.265                   2.121                   1.485
+==========  =========  ======================  ======================  ======================
+
+The first figure of each entry is the mean arrival that the sign-off
+command reports, and the range in parentheses the earliest and latest
+clk_core sink of the clock report (specification, section 10.10). The
+slow and fast figures take the extracted capacitance scaled by 1.12 and
+0.88. The port budgets of section 3 count from the mean arrival.
 
 3 Ports and budgets
 ===================
@@ -63,22 +84,52 @@ be driven by sg13g2_buf_4 and every output to drive 20 fF.
 ================
 
 The functional mode holds scan_mode and scan_en at 0. The scan shift mode
-holds both at 1, which forces every regional clock gate open and drives both
-clock trees from clk_scan through the root multiplexers. Eight scan chains
-run from scan_in[i] to scan_out[i]: chains 0 to 6 on the clk_core tree and
-chain 7 on the clk_smp tree. The chains are stitched by placement after
-global placement. Their lengths and order are given in section 9 of the
-specification.
+holds both at 1, which forces every regional clock gate open, drives both
+clock trees from clk_scan through the root multiplexers and drives both
+resets straight from their pins. Shift runs at 25 MHz on clk_scan. The scan
+interface is listed below.
+
+==========  =====  =============================================================
+Port        Width  Use
+==========  =====  =============================================================
+scan_mode   1      1 in shift mode, 0 in the functional mode
+scan_en     1      1 selects the scan input of every flop and opens every gate
+scan_in     8      Chain inputs, bit i feeds chain i
+scan_out    8      Chain outputs, bit i from chain i
+clk_scan    1      Shift clock, 25 MHz
+==========  =====  =============================================================
+
+Chains 0 to 6 hold the clk_core flops, 962 or 963 each, and chain 7 holds
+the 87 clk_smp flops, so a full load takes 963 clk_scan cycles (38.5 us).
+No chain changes clock tree, and no chain ends on a synchronizer's first
+stage. The chains are stitched by placement after global placement, and
+the floorplan check traces all eight on every run (specification,
+section 9). The chains carry no lockup latches, since shift hold is met
+within each tree at both corners.
+
+Pins and keep-outs
+------------------
+
+Signal pins are on Metal2 on the north and south edges and on Metal3 on the
+east and west edges. clk_core enters 20 um from the northwest corner of the
+core on the north edge, the sample port and clk_smp on the west edge between
+capture banks 1 and 2, the configuration and scan ports on the south edge
+east of the sync counters, and the tap-seed port on the east edge within the
+tap banks' channel. The abstract obstructs Metal1 to Metal5 and TopMetal1
+over the whole outline, and the chip may route over the block only on
+TopMetal2.
 
 5 Power
 =======
 
-The block's supply pins are its vertical TopMetal1 straps, VDD and VSS. The
+The block's supply pins are its vertical TopMetal1 straps, VDD and VSS,
+which the chip joins from TopMetal2. TopMetal2 is left to the chip. The
 specification allows a static drop of 3% (36 mV) per rail. That limit covers
-the block and the chip grid above it together, since their drops add, so the
-chip must feed the TopMetal1 pins with a drop that leaves the block its own
-share. The block's share will be stated from the first sign-off run of the
-routed block.
+the block and the chip grid above it together, since their drops add.
+Run close-2 drew 66.2 mW over the testbench's sustained workload (30.2 mW
+of it in the clock network), and the block's own static drop was 0.136%
+(1.6 mV) per rail from the TopMetal1 pins, so the chip grid may take the
+rest of the 3%.
 
 6 Hand-off views
 ================
@@ -223,3 +274,44 @@ reports give -0.074 ns over three endpoints. The three paths start at
 ``u_error.decision_i[1]`` and end at ``operand_a_i[9]`` and
 ``operand_a_q[7]`` of lane 0 and at ``u_error.general_a1[6]``. On the
 nominal extraction the same cells give +0.228 ns.
+
+7 Changes after release
+=======================
+
+A change to the released block is made as an ECO on the release database,
+so that ``make`` still rebuilds the release itself. The change is a script
+that reads the release's ``9_final.odb``, makes its edits, legalizes only
+the new and resized cells, reroutes the touched nets with the trunk's rule
+in place, and writes a database of its own. Any RTL or test change is a
+patch under ``eco/`` that make applies to a copy of the sources, and the
+netlist change is taken from a synthesis of the patched copy. The ECO has
+its own sign-off configuration, with the same limits and a ``[frozen]``
+table that lists what it may change. The closing ECO of the flow
+(``flow/ebro_acq/eco.tcl``) shows the steps on the routed database.
+
+8 What was not checked
+======================
+
+The points below were not checked, or rest on estimates.
+
+- The design is not signed off. Run close-2 left one SRAM write-address
+  pin over its slew limit (sign-off's electrical check), and the clock
+  report measured 0.665 ns of clk_core skew against the specification's
+  0.6 ns. signoff/pending lists both with their figures.
+- The acquisition rates of specification section 4.9 are below the
+  specification's 90% for five of the six listed signals. Two of the bounds
+  lie in the capture length and the sync rule, not in the RTL.
+- The corner parasitics are one nominal extraction with its capacitance
+  scaled by 1.12 and 0.88, the same as sign-off's, and are estimates.
+- The flow times the standard cells with the kit's Liberty (revision 0.1.4),
+  and sign-off with the copy of the installed flow scripts (revision 0.1.3).
+  The flow's figures are the stricter ones at the slow corner.
+- The start phase's clip of the fourth-power sums is reached by no test
+  case, and a copy of the RTL without it passed every run.
+- The start phase is the block's mean carrier phase, so a carrier offset of
+  about 1.8 kHz or more at 6.952 Msym/s starts the loop beyond its capture
+  range. The detection study has no offset rows.
+- The Liberty views list VDD and VSS as plain inputs, and the abstract
+  obstructs the whole outline on Metal1 to TopMetal1, so the chip reaches
+  the pins only at the outline's edge.
+- ``signoff run --release`` was not run to its end on the release database.

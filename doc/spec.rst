@@ -1555,6 +1555,90 @@ The last pad step is 0.60 ns, so the branches stay 0.25 ns apart, inside
 the 0.5 ns of the plan. The port registers' window in shift mode is judged
 by the sign-off run (section 11).
 
+10.10 Trunk plan
+----------------
+
+This section gives the clk_core trunk of the closing run (run close-2,
+``make clock-report`` on its final database, slow corner with the
+extracted capacitance scaled by 1.12, and with ``CLOCK_CORNER=fast``). The
+root multiplexer and the trunk repeaters are listed below. Every net that
+they drive carries the rule clock_trunk, which routes Metal4 and Metal5 at
+twice the minimum width and spacing (0.40 um wide, 0.42 um apart). Sites
+are the lower-left corners from the die origin.
+
+=========================  ==============  ====================  ================
+Cell                       Master          Site (um)             Output rule
+=========================  ==============  ====================  ================
+u_root_mux_core.u_cell     sg13g2_mux2_2   30.24, 1,443.96       clock_trunk
+clock_trunk_spine_0        sg13g2_buf_16   30.24, 1,440.18       clock_trunk
+clock_trunk_spine_1        sg13g2_buf_16   372.96, 1,443.96      clock_trunk
+clock_trunk_capture_0      sg13g2_buf_16   703.68, 1,440.18      clock_trunk
+clock_trunk_capture_1      sg13g2_buf_16   715.68, 854.28        clock_trunk
+clock_trunk_timing_0       sg13g2_buf_16   691.68, 1,443.96      clock_trunk
+clock_trunk_timing_1       sg13g2_buf_16   715.68, 861.84        clock_trunk
+clock_trunk_equalizer_0    sg13g2_buf_16   703.68, 1,436.40      clock_trunk
+clock_trunk_equalizer_1    sg13g2_buf_16   879.84, 1,016.82      clock_trunk
+clock_trunk_classifier_0   sg13g2_buf_16   703.68, 1,447.74      clock_trunk
+clock_trunk_classifier_1   sg13g2_buf_16   715.68, 846.72        clock_trunk
+clock_trunk_sync_0         sg13g2_buf_16   703.68, 1,451.52      clock_trunk
+clock_trunk_sync_1         sg13g2_buf_16   715.68, 842.94        clock_trunk
+clock_trunk_ungated_0      sg13g2_buf_16   691.68, 1,440.18      clock_trunk
+clock_trunk_ungated_1      sg13g2_buf_16   749.76, 888.30        clock_trunk
+=========================  ==============  ====================  ================
+
+The five regional gates and the ungated tap are listed below with the trunk
+arrival at each, in ns. The distance is the Manhattan distance of the site
+from the clk_core pin.
+
+=================  ==============  ==================  ========  ======  ======
+Gate               Master          Site (um)           Distance  Slow    Fast
+=================  ==============  ==================  ========  ======  ======
+capture read       sg13g2_slgcp_1  715.20, 257.04      1,894 um  0.856   0.397
+timing             sg13g2_slgcp_1  915.84, 457.38      1,894 um  0.845   0.386
+equalizer          sg13g2_slgcp_1  1,475.04, 1,013.04  1,898 um  0.848   0.393
+classifier         sg13g2_slgcp_1  988.32, 525.42      1,899 um  0.850   0.397
+sync               sg13g2_slgcp_1  1,195.20, 737.10    1,894 um  0.845   0.392
+ungated tap        sg13g2_buf_16   749.76, 888.30      1,298 um  0.817   0.368
+=================  ==============  ==================  ========  ======  ======
+
+The spread over the five gates is 0.012 ns at the slow corner and
+0.011 ns at the fast corner, against 0.15 ns, and the latest arrival is
+0.856 ns against 1.5 ns. Each region's arrivals at its flops and SRAM clock
+pins are listed below, in ns.
+
+====================  =====  ==============  ==============  ==============
+Region                Sinks  Slow, earliest  Slow, latest    Fast, latest
+                             to latest       skew
+====================  =====  ==============  ==============  ==============
+capture read          246    1.967 to 2.400  0.433           1.174
+timing                1,106  2.357 to 2.567  0.210           1.160
+equalizer             3,870  2.189 to 2.547  0.357           1.204
+classifier            525    2.394 to 2.593  0.198           1.181
+sync                  77     2.574 to 2.631  0.057           1.194
+ungated               925    2.300 to 2.543  0.243           1.158
+All                   6,749  1.967 to 2.631  0.665           1.204
+====================  =====  ==============  ==============  ==============
+
+The insertion delay is 2.631 ns at the slow corner, within the
+specification's 2.7 ns but not within the design target of 2.6 ns, and the
+skew of 0.665 ns misses both the specification's 0.6 ns and the target of
+0.5 ns. The skew is set by the capture read region, whose flops near its
+gate at the south end of the capture column take the clock at 1.967 ns,
+and by the sync and classifier regions, whose sinks lie 0.4 to 0.9 mm
+beyond their gates and take it at up to 2.631 ns. Run route-3 gave 0.462 ns
+of skew with the kit flow's Metal5 capacitance, which the tree builder
+took for half its extracted figure. With the extracted figure (section
+11.4) the leaf trees of the far regions read slower, and they are. The
+trunk arrives 0.65 ns inside its limit, so the gates of the far regions can
+move toward their sinks on longer branches, and the capture region can take
+padding. Neither was done in this run.
+
+The gating setup slack of each gate's enable, against that gate's own
+arrival, is 5.429 ns (capture read), 5.112 ns (timing), 4.982 ns
+(equalizer), 5.092 ns (classifier) and 5.102 ns (sync) at the slow corner,
+and 6.8 to 6.9 ns at the fast corner. 5,815 of the 6,739 clk_core flops
+(86.3%) sit behind a regional gate, the carrier start unit included.
+
 11 Routing and sign-off
 =======================
 
@@ -1587,9 +1671,13 @@ The script fails when a placed master has no layout or an empty one, or
 when the top cell is not ebro_acq, and it was seen to fail on each. ``make
 views`` writes the netlist with and without supply pins, an abstract LEF,
 and a Liberty model and SPEF for each corner, each corner in an OpenROAD
-session of its own, and the SDC of both modes. The SPEF of the slow and fast
-views scales the extracted resistance and capacitance by 1.11 and 0.89, an
-estimate, since the extraction rules hold one nominal model.
+session of its own, and the SDC of both modes, and reads every view back in
+a fresh session. Given a sign-off run's folder (``SIGNOFF_OUT``), the views
+take that run's SPEF of each corner, and otherwise they extract the final
+database and scale the capacitance by 1.12 and 0.88 as sign-off does. Both
+are estimates of the corners, since the extraction rules hold one nominal
+model. ``make reports`` writes the hand-off timing reports (Ebro-ACQ
+integration notes, section 6).
 
 11.3 Sign-off results
 ---------------------
@@ -1653,3 +1741,35 @@ Routing, lvs, parasitics and antenna passed, setup and hold were met in
 both modes at every corner (+0.188 ns and +0.059 ns), and two flop outputs
 of ``bank_read_data`` still drive 350 fF and 311 fF against 300 fF. DRC and
 the other checks were not run on route-3.
+
+11.4 Closing run
+----------------
+
+Run close-2 took the second frozen RTL (commit 26414d8) to GDS with the
+fixes of the closure record (runs/closure.rst): synthesis that keeps equal
+flops apart, the SRAM output registers in front of their pins, Metal5 at
+its extracted capacitance of 0.160 fF/um in every estimate, hold repair at
+global route on placement estimates with a second pass on the routes, and
+a closing ECO on sign-off's parasitic corners that keeps the trunk's rule.
+The sign-off command then passed every check but electrical, in both modes
+at every corner. Its main figures are listed below.
+
+==============================  ==========================================
+Figure                          Value
+==============================  ==========================================
+Setup slack, func, slow         +0.384 ns
+Setup slack, shift, slow        +23.83 ns
+Hold slack, worst               +0.067 ns (fast corner, both modes)
+Port registers                  0.387 ns from the mean (shift mode)
+Clock slew at flops, typical    136 ps (limit 150 ps)
+Power, workload                 66.2 mW (30.2 mW of it clock)
+Static IR drop                  0.136% (1.6 mV)
+DRC markers, router violations  0, 0
+Placed cells, cell area         72,311, 1.122 mm2
+Wire length, vias               3.78 m, 509,086
+==============================  ==========================================
+
+The electrical check found one pin over its limit, the write address
+A_ADDR[2] of capture bank 1 at 0.768 ns of slew against 0.595 ns, on a net
+that the closing ECO left on a weak driver. The clock report of section
+10.10 misses the skew limit. Both are listed in signoff/pending.

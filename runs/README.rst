@@ -25,10 +25,20 @@ gr-2     d48f1fb      7_groute    -0.65    -1.93     met   0         -    1.036 
 route-1  24aa247      9_final     +0.16    0         -0.50 0         6    1.039      routing.rst
 route-2  d7177ba      9_final     +0.15    0         met   0         7    1.042      routing.rst
 route-3  d5b4b61      9_final     +0.19    0         met   0         .    1.047      routing.rst
+route-4  e1857e0      7_groute    -0.02    -11.6     -0.14 0         -    .          closure.rst
+close-1  75e091e      7_groute    -0.26    -3.49     met   0         -    .          closure.rst
+close-2  447744e (2)  9_final     +0.38    0         met   0         0    1.122      closure.rst
 =======  ===========  ==========  =======  ========  ====  ========  ===  =========  ========================
 
 (1) place-1 ran on the RTL of the first integration before it was
 committed, with the flow settings that the placement record lists as before.
+
+(2) close-2 is the closing run on the second frozen RTL, in one build
+folder. make built synthesis to the grid at commit 75e091e, placement at
+14316e7, the tree to detailed routing at abe469c, and the final stage and
+GDS at 45fb57d, and ``make signoff`` ran at 447744e, whose stage inputs are
+those of 45fb57d. It was therefore not one ``make signoff`` from an empty
+folder.
 
 Hold is repaired from gr-2 on, at both corners. A dot marks a figure that
 the run did not report. The route rows give the sign-off command's figures
@@ -36,8 +46,11 @@ on extracted parasitics, over both modes and all three corners, and the
 kit's DRC markers in the GDS. The hold miss of route-1 lies in shift mode.
 Route-3 ran part of sign-off only, without DRC, so its DRC column holds a
 dot.
-runs/signoff.csv holds the main figures of route-2, written by
-``signoff run signoff/ebro_acq.toml --record``.
+route-4 ran the first frozen RTL to global route only, with the Metal5
+estimate and hold repair of closure.rst, and close-1 ran the second frozen
+RTL to global route, where the capture banks' read path missed setup.
+runs/signoff.csv holds the main figures of close-2, written by
+``make signoff`` through ``signoff run signoff/ebro_acq.toml --record``.
 
 place-3 is place-2 with the scan chains stitched after global placement.
 cts-1 builds the clock trunk and trees and routes globally on the database

@@ -170,7 +170,62 @@ The cell Liberty also differs. The flow reads the kit's files (revision
 kit's files gave -0.074 ns, so the flow's timing is the stricter of the
 two and was kept.
 
-6 Closing run close-1
-=====================
+6 Closing runs
+==============
 
-Not yet run to its end.
+Run close-1 took the second frozen RTL to global route with the flow of
+commit 75e091e. Setup read -0.261 ns there, on paths from the capture
+banks' read data to their output registers:
+
+.. code-block:: text
+
+   7.034    9.285 ^ u_capture_bank_2.u_macro/B_DOUT[14]
+   0.157    9.442 ^ wire30903/X (sg13g2_buf_8)
+   ...
+   0.155   10.081 ^ bank_read_data[46]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+           -0.261   slack (VIOLATED)
+
+Placement had pulled the output registers of the banks toward their loads,
+across the bank, so that 7.0 ns of access time was followed by four
+buffers. Every SRAM output register is now set in front of its pin before
+the chains are stitched (flow/ebro_acq/macro_registers.tcl, 244 flops),
+and close-1 was stopped.
+
+Run close-2 took the same synthesis through the placement fix to GDS.
+Setup at global route read -0.181 ns on the operand load of the start
+phase's CORDIC, and +0.082 ns once extracted at the slow corner with
+capacitance scaled by 1.12. The closing ECO inserted 33 hold buffers, routed
+74 nets again with no violation, and kept every trunk segment at the
+rule's width. The first sign-off of its database, at commit e1db1aa, and
+``make signoff`` at 447744e judged the same layout. The figures are listed
+below.
+
+==========================================  ==================  ====================
+Figure                                      route-2 and route-3  close-2
+==========================================  ==================  ====================
+Setup, func, slow                           +0.154, +0.188      +0.384
+Hold, worst                                 +0.056, +0.059      +0.067 (fast)
+rtl                                         fail (1,799 regs)   pass, 7 of 7
+routing, lvs, parasitics                    fail, pass          pass
+DRC markers                                 7, not run          0
+Antenna                                     1 net, pass         pass
+Electrical                                  4 misses, 2 loads   1 slew
+Trunk segments at default width             0, 8,055 um         0
+Clock skew (clock report, extracted)        0.59, 0.46          0.665
+Placed cells, cell area                     66,478              72,311, 1.122 mm2
+Power, workload                             62.7 mW             66.2 mW
+==========================================  ==================  ====================
+
+Two misses remain. The closing ECO's hold repair left the write address
+A_ADDR[2] of capture bank 1 on an sg13g2_buf_2 that drives 850 um, at
+0.768 ns of slew against 0.595 ns, and a repair of slew and load after the
+hold repair did not change it, because the ECO judges a rerouted net on
+estimates. The clock report gives 0.665 ns of skew against 0.6 ns, set by
+the capture read region's early flops and the late sync and classifier
+regions (specification, section 10.10). The trunk arrives at 0.856 ns
+against its limit of 1.5 ns, so the far gates can move toward their sinks.
+Neither miss was fixed in this session.
+
+A pipeline register on the CORDIC's operands was written and passed the
+testbench, and a run with it was stopped at detailed routing once close-2's
+setup was met without it. The RTL stays as frozen.
