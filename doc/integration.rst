@@ -188,9 +188,7 @@ Given ``SIGNOFF_OUT``, the output folder of a sign-off run that checked the
 parasitics, ``make views`` takes that run's own SPEF of each corner. Without
 it, the views extract the final database themselves and scale it in the
 same way, and each SPEF then carries the line ``// Estimate.`` under its
-header. The views of run route-3 were built from sign-off's SPEF. The
-extraction of the views alone gave the same worst setup and hold slack at
-the slow corner (-0.074 ns and +0.106 ns).
+header. The views of run close-2 were built from sign-off's SPEF.
 
 6.3 Read-back
 -------------
@@ -220,7 +218,7 @@ Netlist, SPEF and SDC           Linked with the kit's Liberty at the slow
 ==============================  ==============================================
 
 Load cells of the clock tree and unused SRAM outputs drive no net, so the
-SPEF has no parasitics for them (391 drivers, 393 with supply pins), and
+SPEF has no parasitics for them (365 drivers on run close-2), and
 the check counts only drivers with a load. ``make views-bad`` cuts the slow
 Liberty in half and gives the slow SPEF another design name, and each
 read-back fails on its damaged view.
@@ -241,39 +239,35 @@ The port paths are grouped as the SDC groups them (sample port,
 configuration in and out, tap-seed in and out, scan in and out, resets),
 and the functional mode also has a group for each direction between
 clk_core and clk_smp. The other paths stay in the group of their capture
-clock. The worst figures of run route-3 are listed below, in ns.
+clock. The worst figures of run close-2, on sign-off's SPEF of each corner,
+are listed below, in ns.
 
 ==========================  ==========  ==========  ==========  ==========
 Figure                      func slow   func fast   shift slow  shift fast
 ==========================  ==========  ==========  ==========  ==========
-Setup, core clock           -0.074      +4.823      +31.343     +36.240
-Hold, core clock            +0.106      +0.039      +0.106      +0.039
-Setup, clk_smp              +14.316     +16.592     .           .
-Hold, clk_smp               +0.330      +0.098      .           .
-Setup, least port group     +0.833      +2.650      +24.632     +27.522
-Setup, crossings            +6.223      +7.497      .           .
-Gating setup, least gate    +4.912      +6.803      +36.329     +38.220
-Gating hold, least gate     +2.162      +0.839      +2.162      +0.839
-Capacitance violations      2           0           2           0
-Slew violations             0           0           0           0
+Setup, core clock           +0.081      +4.821      +31.497     +36.238
+Hold, core clock            +0.181      +0.050      +0.181      +0.050
+Setup, clk_smp              +14.417     +16.583     .           .
+Hold, clk_smp               +0.240      +0.078      .           .
+Setup, least port group     +0.287      +2.469      +23.703     +27.212
+Hold, least port group      +0.553      +0.153      +0.140      +0.024
+Setup, crossings            +6.086      +7.428      .           .
+Gating setup, least gate    +4.982      +6.826      +36.400     +38.242
+Gating hold, least gate     +2.161      +0.895      +2.161      +0.895
+Capacitance violations      0           0           0           0
+Slew violations             1           0           1           0
 ==========================  ==========  ==========  ==========  ==========
 
-In shift mode the core clock is clk_scan. The least port group in the
-functional mode is the tap-seed input (seed_ready), and in shift mode the
-reset inputs. The two capacitance violations are the outputs of
-``bank_read_data[10]`` (351 fF) and ``bank_read_data[73]`` (312 fF) against
-300 fF. The timer also reports three nets above the fanout limit of 8,
-with 10, 12 and 16 loads. Their loads include 2, 5 and 9 antenna diodes,
-which sign-off leaves aside, and without them none exceeds 8.
+In shift mode the core clock is clk_scan. The least port group in setup is
+the tap-seed input (seed_ready) in the functional mode and the reset
+inputs in shift mode. The slew violation is the write address A_ADDR[2] of
+capture bank 1, which sign-off also reports (signoff/pending).
 
 The reports time the cells with the kit's Liberty files (revision 0.1.4),
 as the flow does. Sign-off times with the copy of the standard cell
 Liberty in the installed flow scripts (revision 0.1.3), and on the same
-SPEF it gives +0.188 ns of setup slack at the slow corner where the
-reports give -0.074 ns over three endpoints. The three paths start at
-``u_error.decision_i[1]`` and end at ``operand_a_i[9]`` and
-``operand_a_q[7]`` of lane 0 and at ``u_error.general_a1[6]``. On the
-nominal extraction the same cells give +0.228 ns.
+SPEF it gives +0.384 ns of setup slack at the slow corner where the reports
+give +0.081 ns.
 
 7 Changes after release
 =======================

@@ -226,6 +226,20 @@ regions (specification, section 10.10). The trunk arrives at 0.856 ns
 against its limit of 1.5 ns, so the far gates can move toward their sinks.
 Neither miss was fixed in this session.
 
+``make signoff`` then built the views on sign-off's SPEF and read them
+back, wrote the hand-off reports (+0.081 ns of setup at the slow corner and
++0.050 ns of hold at the fast corner with the kit's cell Liberty) and ran
+the project's checks. Every check passed and failed on its bad input,
+except the clock report:
+
+.. code-block:: text
+
+   FAIL   insertion, 6749 sinks                         2.631      <= 2.60
+   FAIL   skew                                          0.665      <= 0.50
+   PASS   scan_shift  8 chains, 1219 cycles
+   EQUIV PASS 1002384 cycles, 8721030 outputs compared, 67 output bits toggled
+   trunk widths: PASS
+
 A pipeline register on the CORDIC's operands was written and passed the
 testbench, and a run with it was stopped at detailed routing once close-2's
 setup was met without it. The RTL stays as frozen.

@@ -60,6 +60,14 @@ its rule's width; hold repair at global route that ends in minutes; the
 floorplan check, which now traces the eight scan chains; the hand-off
 views, their read-back and `make reports`.
 
+In the same `make signoff` the views were read back and the project's own
+checks ran on close-2's final database: the flow checks of both modes, the
+floorplan check with all eight chains traced, the shift simulation (8
+chains, 1,219 cycles), the four-state simulation of the RTL and the netlist
+(631 checks each), the lockstep simulation (1,002,384 cycles) and the trunk
+widths passed, and each check failed on its bad input. The clock report
+failed on skew and on the insertion target.
+
 Open, as listed in signoff/pending: the one write-address slew that the
 closing ECO leaves (electrical); the clock skew of 0.665 ns against 0.6 ns,
 with insertion above the design target of 2.6 ns; and the acquisition
@@ -71,7 +79,7 @@ a carrier offset, which the detection study does not cover; two surviving
 mutants and three control mutants whose changes, read from the RTL, do not
 reach an output, or only its timing (no test was added for them); and release 1.0,
 whose `signoff run --release` has not run to its end. The README's figures
-come from run close-2, signed off by `make signoff` at commit 447744e.
+come from run close-2, judged by `make signoff` at commit 447744e.
 
 ## Layout of the repository
 
