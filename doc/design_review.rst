@@ -126,8 +126,8 @@ as they stand, and the testbench runs named in the last column pass.
 =======================================
 
 The carrier start phase and the centre-tap window of section 4.5 of the
-specification were reviewed before their RTL was written, by a reviewer who
-had only the requirements and the changed sections. The findings are
+specification were reviewed before their RTL was written, with only the
+requirements and the changed sections as input. The findings are
 listed below with their outcome. Runs are named by their test plusarg.
 
 .. list-table::
