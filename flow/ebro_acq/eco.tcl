@@ -1,94 +1,216 @@
 # ============================================================================
-# eco.tcl    Ebro-ACQ timing repair on the routed database
+# eco.tcl    Ebro-ACQ repairs on the routed database
 # ============================================================================
+
+# final.tcl sources this file. eco_repair is the closing ECO on extracted
+# timing; eco_electrical is a second round that final.tcl runs only when
+# the ECO's result, extracted again, still breaks a slew, load or fanout
+# limit.
 
 set block [ord::get_db_block]
 
-# Cell masters and places before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+# The ECO's own buffers are sg13g2_buf_4 and larger. Its repairs judge a
+# rerouted net on global-route estimates, which run short of the routed
+# wire: in run close-2 a fanout repair put an sg13g2_buf_2 on 850 um of a
+# capture bank's write address, and the extracted slew was 0.768 ns against
+# 0.595 ns.
+set eco_dont_use_cells [concat $repair_dont_use_cells {sg13g2_buf_2}]
 
 # ----------------------------------------------------------------------------
-# Repair
+# Edit and reroute
 # ----------------------------------------------------------------------------
 
-# Unchanged cells are locked, so that only new and resized cells move when
-# the rows are legalized.
-remove_fillers
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+# Cell masters and places before an edit; fillers out; unchanged cells
+# locked, so that only new and resized cells move when the rows are
+# legalized.
+proc eco_begin {} {
+    set ::eco_before [dict create]
+    foreach inst [$::block getInsts] {
+        dict set ::eco_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
-}
-
-set_routing_layers -signal [join $signal_layers -] -clock Metal4-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -start_incremental
-set_dont_use $repair_dont_use_cells
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns $repair_tns_percent -max_buffer_percent 1
-unset_dont_use {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-repair_timing -hold -hold_margin 0.05
-
-# Hold buffers can leave a long net on a weak driver. On run close-2 one
-# such net reached a capture bank's write address at 0.77 ns of slew against
-# 0.60 ns, so slew and load are repaired again after hold.
-repair_design -slew_margin 10 -cap_margin 10
-
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        $inst setPlacementStatus PLACED
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# ----------------------------------------------------------------------------
-# Rerouting
-# ----------------------------------------------------------------------------
-
-# Every net on a new, resized or moved cell loses its wires and is routed
-# again. Clock nets keep theirs unless a pin on them changed.
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+    remove_fillers
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
         }
     }
+    set_routing_layers -signal [join $::signal_layers -] -clock Metal4-Metal5
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.50
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+    global_route -start_incremental
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+
+# Legalize, then give every net on a new, resized or moved cell new wires.
+# Clock nets keep theirs unless a pin on them changed.
+proc eco_finish {tag} {
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::eco_before $name] ||
+            [lindex [dict get $::eco_before $name] 0] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
+        }
     }
+    detailed_placement
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    set touched [dict create]
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {[dict exists $::eco_before $name] && [dict get $::eco_before $name] eq $now} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: $tag, [dict size $touched] nets routed again"
+
+    global_route -end_incremental
+    global_connect
+
+    # The trunk nets keep their non-default rule through this route. Their
+    # widths are read back from the final DEF by trunk_widths.py.
+    detailed_route \
+        -or_seed 42 -verbose 1 \
+        -output_drc $::build_dir/reports/9_final_drc_$tag.rpt
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
 }
-puts "eco: [dict size $touched] nets routed again"
 
-global_route -end_incremental
-global_connect
+# ----------------------------------------------------------------------------
+# Closing ECO
+# ----------------------------------------------------------------------------
 
-# The trunk nets keep their non-default rule through this route. Their
-# widths are read back from the final DEF by trunk_widths.py.
-set route_seed 42
-detailed_route \
-    -or_seed $route_seed -verbose 1 \
-    -output_drc $build_dir/reports/9_final_drc.rpt
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
+proc eco_repair {} {
+    eco_begin
+    set_dont_use $::eco_dont_use_cells
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -repair_tns $::repair_tns_percent -max_buffer_percent 1
+    unset_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+    repair_timing -hold -hold_margin 0.05
+
+    # Hold buffers can leave a long net on a weak driver, so slew and load
+    # are repaired again after hold, with the ECO's own buffers.
+    set_dont_use $::eco_dont_use_cells
+    repair_design -slew_margin 10 -cap_margin 10
+    eco_finish repair
+}
+
+# ----------------------------------------------------------------------------
+# Electrical round on extracted parasitics
+# ----------------------------------------------------------------------------
+
+# Pins over a slew, load or fanout limit at either corner, as
+# report_check_types lists them on the parasitics read. (OpenROAD's
+# max_fanout_violation_count crashed in this session on run close-2's
+# database, so the report is read instead.)
+proc limit_violations {} {
+    set names [dict create]
+    foreach corner {slow fast} {
+        utl::redirectStringBegin
+        report_check_types -max_slew -max_capacitance -max_fanout -violators -corner $corner
+        set text [utl::redirectStringEnd]
+        foreach line [split $text "\n"] {
+            if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(?:[-0-9.]+\s+)?\(VIOLATED\)} $line -> name]} {
+                dict set names $name 1
+            } elseif {[string match *VIOLATED* $line]} {
+                error "eco: unread line of the limit report: '$line'"
+            }
+        }
+    }
+    return [dict keys $names]
+}
+
+# Driver pins of the nets that break a slew, load or fanout limit
+proc electrical_drivers {} {
+    set drivers [dict create]
+    foreach name [limit_violations] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            error "eco: no pin '$name' from the limit report"
+        }
+        set net [$pin net]
+        if {$net eq "NULL"} {
+            error "eco: pin '$name' on no net"
+        }
+        set found 0
+        set pins [$net pin_iterator]
+        while {[$pins has_next]} {
+            set other [$pins next]
+            if {[$other is_driver]} {
+                dict set drivers [get_full_name $other] $other
+                set found 1
+            }
+        }
+        $pins finish
+        if {!$found} {
+            error "eco: no driver on the net of '$name'"
+        }
+    }
+    return [dict values $drivers]
+}
+
+# The strongest master of a driver's family (the same name up to its drive
+# suffix), or "" when the driver is the strongest already
+proc stronger_master {master} {
+    if {![regexp {^(.*)_(\d+)$} $master -> family drive]} {
+        return ""
+    }
+    set best ""
+    set best_drive $drive
+    foreach cell [get_lib_cells */${family}_*] {
+        set name [get_name $cell]
+        if {[regexp "^[string map {. \\.} $family]_(\\d+)\$" $name -> size] && $size > $best_drive &&
+            [lsearch -exact $::dont_use_cells $name] < 0} {
+            set best $name
+            set best_drive $size
+        }
+    }
+    return $best
+}
+
+# Each driver of a net that breaks a limit takes the strongest master of
+# its family. A hold delay cell keeps its master, since a buffer in its
+# place would lose the delay that it was put there for; such a net and a
+# driver that is already the strongest are reported and left.
+proc eco_electrical {} {
+    set drivers [electrical_drivers]
+    puts "eco: [llength $drivers] drivers on nets over a limit on extracted parasitics"
+    if {![llength $drivers]} {
+        return 0
+    }
+    eco_begin
+    set resized 0
+    foreach pin $drivers {
+        set inst [$pin instance]
+        set master [get_name [$inst cell]]
+        set stronger [expr {[string match sg13g2_dlygate* $master] ? "" : [stronger_master $master]}]
+        if {$stronger eq ""} {
+            puts "eco: [get_full_name $pin] ($master) left as it is"
+            continue
+        }
+        replace_cell [get_full_name $inst] $stronger
+        puts "eco: [get_full_name $inst] $master -> $stronger"
+        incr resized
+    }
+    if {$resized} {
+        eco_finish electrical
+    }
+    return $resized
+}

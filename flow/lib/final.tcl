@@ -39,8 +39,9 @@ read_spef -corner fast $build_dir/8_route_fast.spef
 # It runs only when the extracted timing misses.
 set setup_slack [worst_slack -max]
 set hold_slack  [expr {min([worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
-set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "final: setup %.3f ns, hold %.3f ns, %d slew and load misses on extracted parasitics" \
+source flow/ebro_acq/eco.tcl
+set electrical  [llength [limit_violations]]
+puts [format "final: setup %.3f ns, hold %.3f ns, %d slew, load and fanout misses on extracted parasitics" \
     $setup_slack $hold_slack $electrical]
 
 set trunk_nets 0
@@ -50,18 +51,35 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
-    source flow/ebro_acq/eco.tcl
+    eco_repair
 }
 
 # ----------------------------------------------------------------------------
 # Final database
 # ----------------------------------------------------------------------------
 
+proc write_final {} {
+    save_stage 9_final
+    write_def $::build_dir/9_final.def
+    write_verilog $::build_dir/9_final.v
+    exec env EXTRACT_STAGE=9_final openroad -no_init -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::build_dir/9_final_$corner.spef
+    }
+}
+
 report_design_area
-save_stage 9_final
-write_def $build_dir/9_final.def
-write_verilog $build_dir/9_final.v
+write_final
+
+# The ECO judged its rerouted nets on estimates. Extracted again, a net that
+# still breaks a slew, load or fanout limit gets a stronger driver, and the
+# database is written and extracted once more.
+if {[eco_electrical]} {
+    report_design_area
+    write_final
+}
+set electrical [llength [limit_violations]]
+puts [format "final: %d slew, load and fanout misses on the final extracted parasitics" $electrical]
+
 exec python3 flow/lib/trunk_widths.py $build_dir/9_final.def $trunk_nets \
     $build_dir/reports/9_final_trunk.txt >@ stdout 2>@ stderr
-
-exec env EXTRACT_STAGE=9_final openroad -no_init -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
