@@ -1264,11 +1264,21 @@ and one for the eastern half of its sinks, split at the median x. The
 ungated tap has its own strong buffer and tree in the same way. clk_smp gets
 one tree rooted at its multiplexer on the west edge.
 
-Shallow regions are padded with sg13g2_buf_8 cells between the gate and its
-strong buffers, never ahead of the gate, so the gate arrivals stay matched.
-Each region is padded up to the latest leaf of the deepest region. The trees
-are measured on a global route inside the tree stage, because leaf wires
-detour round the macros and the placed estimate does not see that.
+Early leaves are padded into a window of 0.35 ns below the deepest leaf,
+and the deepest leaf is never moved. A region whose earliest leaf lies below
+the window is padded as a whole, with sg13g2_buf_8 cells between the gate
+and its strong buffers (never ahead of the gate, so the gate arrivals stay
+matched), as long as the pad keeps its latest leaf inside the window. Then
+each leaf net whose earliest register or macro still lies below the window
+gets a pad of its own (sg13g2_buf_4 at the centre of its sinks, which takes
+over its registers and macros but not the tree buffers on the same net),
+one a round until none is left. The trees are measured on a global route
+inside the tree stage, because leaf wires detour round the macros and the
+placed estimate does not see that. Up to run close-2 each region was padded
+until its latest leaf met the deepest one; the capture region's leaves
+beside its banks read 0.38 ns later on global routes than once extracted,
+so that the other regions were padded too far and the capture region's
+early leaves, near its gate, stayed early (section 10.10).
 
 10.2 Trunk
 ----------

@@ -14,6 +14,9 @@ set tree_cluster_size 8
 set tree_cluster_um   100.0
 set tree_buffer_um    300.0
 set pad_step_ns       0.10
+set leaf_pad_buffer   sg13g2_buf_4
+set leaf_pad_step_ns  0.08
+set skew_window_ns    0.35
 
 # ----------------------------------------------------------------------------
 # Netlist edits
@@ -436,6 +439,7 @@ proc measure_regions {} {
     foreach region [dict keys $::leaf_nets] {
         lassign [region_arrivals $region] entry earliest latest
         dict set ::latest $region $latest
+        dict set ::earliest $region $earliest
         puts [format "clock: %-10s gate %.3f ns, leaves %.3f to %.3f ns" $region $entry $earliest $latest]
     }
 }
@@ -469,16 +473,25 @@ detailed_placement
 global_route -congestion_iterations 50
 estimate_parasitics -global_routing
 
-set latest [dict create]
+set latest     [dict create]
+set earliest   [dict create]
 set pad_counts [dict create]
 measure_regions
 set target [tcl::mathfunc::max {*}[dict values $latest]]
-puts [format "clock: deepest leaf %.3f ns" $target]
+set floor  [expr {$target - $skew_window_ns}]
+puts [format "clock: deepest leaf %.3f ns, window from %.3f ns" $target $floor]
 
-# Every region is padded after its gate up to the latest leaf of the
-# deepest region, one pad a round in each region that still falls short by
-# more than half a step. The first pad adds little, because it also unloads
-# the gate cell, so the step is measured again after each one.
+# Every leaf is brought into a window below the deepest leaf, without
+# moving that leaf. Run close-2 padded each region until its latest leaf met
+# the deepest one; the capture region's leaves near its banks read 0.38 ns
+# later on global routes than once extracted, so the other regions were
+# padded too far and the capture region's early leaves stayed early (skew
+# 0.665 ns, insertion 2.631 ns, extracted). Here a whole region is padded
+# after its gate while its earliest leaf lies below the window and the pad
+# keeps its latest leaf inside it; then each leaf net whose earliest sink
+# still lies below the window gets its own pad, one a round. The first pad
+# adds little, because it also unloads the gate cell, so the step is
+# measured again after each one.
 set pad_step [dict create]
 foreach region [dict keys $leaf_nets] {
     dict set pad_step $region $pad_step_ns
@@ -487,7 +500,9 @@ for {set round 1} {1} {incr round} {
     set padded {}
     global_route -start_incremental
     foreach region [dict keys $leaf_nets] {
-        if {$target - [dict get $latest $region] > [dict get $pad_step $region] / 2} {
+        set step [dict get $pad_step $region]
+        if {$floor - [dict get $earliest $region] > $step / 2 &&
+            [dict get $latest $region] + $step < $target + $step / 2} {
             add_pad $region
             lappend padded $region
         }
@@ -509,6 +524,98 @@ for {set round 1} {1} {incr round} {
 dict for {region count} $pad_counts {
     puts [format "clock: %-10s %d pads" $region $count]
 }
+
+# Leaf nets: the clock nets of the trees that reach a register or macro
+proc leaf_level_nets {net} {
+    set found {}
+    set direct 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[leaf_level_nets [$output getNet]]
+                }
+            }
+        } else {
+            set direct 1
+        }
+    }
+    if {$direct} {
+        lappend found $net
+    }
+    return $found
+}
+
+# A pad at the centre of a leaf net's register and macro clock pins, which takes
+# them over. Buffers of the tree on the same net stay where they are, so
+# that the subtree below them keeps its arrival.
+proc add_leaf_pad {net} {
+    set loads [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} continue
+        set iterm
+    }]
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            error "clock: no shape for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        lappend xs [ord::dbu_to_microns $x]
+        lappend ys [ord::dbu_to_microns $y]
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set name clock_leaf_pad_[incr ::leaf_pad_count]
+    lassign [add_buffer $name $::leaf_pad_buffer $x $y $net] cell out
+    foreach iterm $loads {
+        join_pin $iterm $out
+    }
+    return $out
+}
+
+set leaf_pad_count 0
+for {set round 1} {1} {incr round} {
+    sta::worst_slack_cmd max
+    set short {}
+    dict for {region roots} $leaf_nets {
+        foreach root $roots {
+            foreach net [leaf_level_nets $root] {
+                set times {}
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set inst [$iterm getInst]
+                    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+                    lappend times [clock_arrival [sta::find_pin [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]] max]
+                }
+                if {[tcl::mathfunc::min {*}$times] < $floor - $leaf_pad_step_ns / 2} {
+                    lappend short $net
+                }
+            }
+        }
+    }
+    puts [format "clock: round %d, %d leaf nets below the window" $round [llength $short]]
+    if {![llength $short]} {
+        break
+    }
+    if {$round > 12} {
+        error "clock: leaf padding has not converged after 12 rounds"
+    }
+    global_route -start_incremental
+    foreach net $short {
+        add_leaf_pad $net
+    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+puts "clock: $leaf_pad_count leaf pads"
+measure_regions
 
 # ----------------------------------------------------------------------------
 # clk_scan matching
