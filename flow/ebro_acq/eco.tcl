@@ -89,6 +89,27 @@ proc eco_finish {tag} {
     detailed_route \
         -or_seed 42 -verbose 1 \
         -output_drc $::build_dir/reports/9_final_drc_$tag.rpt
+
+    # Rerouted nets can break an antenna ratio again: in run close-3 one
+    # rerouted net reached 247 against 200 on Metal4. Each round adds diodes
+    # where the fillers were and routes again, as the routing stage does.
+    set rounds 6
+    for {set round 1} {1} {incr round} {
+        set violations [check_antennas -report_file $::build_dir/reports/9_final_antenna_${tag}_$round.rpt]
+        puts "eco: $tag, antenna round $round, $violations nets in violation"
+        if {$violations == 0} {
+            break
+        }
+        if {$round == $rounds} {
+            puts "eco: $tag, $violations nets left in antenna violation after $rounds rounds, for sign-off to list"
+            break
+        }
+        repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+        global_connect
+        detailed_route \
+            -or_seed 42 -verbose 1 \
+            -output_drc $::build_dir/reports/9_final_drc_$tag.rpt
+    }
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
 }
@@ -188,7 +209,9 @@ proc stronger_master {master} {
 # Each driver of a net that breaks a limit takes the strongest master of
 # its family. A hold delay cell keeps its master, since a buffer in its
 # place would lose the delay that it was put there for; such a net and a
-# driver that is already the strongest are reported and left.
+# driver that is already the strongest are reported and left. A fanout
+# miss (antenna diodes count as loads) is then mended by repair_design
+# with the ECO's own buffers.
 proc eco_electrical {} {
     set drivers [electrical_drivers]
     puts "eco: [llength $drivers] drivers on nets over a limit on extracted parasitics"
@@ -196,7 +219,6 @@ proc eco_electrical {} {
         return 0
     }
     eco_begin
-    set resized 0
     foreach pin $drivers {
         set inst [$pin instance]
         set master [get_name [$inst cell]]
@@ -207,10 +229,9 @@ proc eco_electrical {} {
         }
         replace_cell [get_full_name $inst] $stronger
         puts "eco: [get_full_name $inst] $master -> $stronger"
-        incr resized
     }
-    if {$resized} {
-        eco_finish electrical
-    }
-    return $resized
+    set_dont_use $::eco_dont_use_cells
+    repair_design -slew_margin 10 -cap_margin 10
+    eco_finish electrical
+    return 1
 }
