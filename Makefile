@@ -156,11 +156,19 @@ trunk-widths: $(BUILD)/9_final.odb
 trunk-widths-bad:
 	$(call must_fail,python3 flow/lib/trunk_widths.py tests/cases/narrow_trunk.def 3 $(BUILD)/reports/narrow_trunk.txt,bad_narrow_trunk)
 
+# Every net of the final extraction joined from its driver to each pin
+spef-opens: $(BUILD)/9_final.odb
+	python3 flow/lib/spef_opens.py $(BUILD)/9_final.spef $(BUILD)/reports/9_final_opens.txt
+
+spef-opens-bad:
+	@mkdir -p $(BUILD)/reports
+	$(call must_fail,python3 flow/lib/spef_opens.py tests/cases/open_net.spef $(BUILD)/reports/open_net.txt,bad_open_net)
+
 # The clock figures are read on the built tree. Give CLOCK_DB to read
 # another stage.
 CLOCK_DB ?= $(BUILD)/6_cts.odb
 
-.PHONY: groute clock-report clock-report-bad trunk-widths trunk-widths-bad
+.PHONY: groute clock-report clock-report-bad trunk-widths trunk-widths-bad spef-opens spef-opens-bad
 
 clock-report: $(CLOCK_DB)
 	CLOCK_DB=$< $(OPENROAD) flow/lib/clock_report.tcl
@@ -246,7 +254,7 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.key
 	$(call run,$(OPENROAD) flow/lib/detail_route.tcl,8_route)
 
 $(BUILD)/9_final.key: $(BUILD)/8_route.odb FORCE
-	$(call key,$@,$< $(SETUP) $(SDC) flow/lib/final.tcl flow/lib/extract.tcl flow/lib/timing.tcl flow/ebro_acq/eco.tcl)
+	$(call key,$@,$< $(SETUP) $(SDC) flow/lib/final.tcl flow/lib/extract.tcl flow/lib/timing.tcl flow/ebro_acq/eco.tcl flow/lib/spef_opens.py)
 
 $(BUILD)/9_final.odb: $(BUILD)/9_final.key
 	$(call run,$(OPENROAD) flow/lib/final.tcl,9_final)
@@ -321,8 +329,9 @@ signoff: gds
 
 # Every check runs even after one fails (-k), and make still fails then.
 signoff-checks:
-	$(MAKE) -k check-flow check-floorplan clock-report scan-sim fourstate equiv-sim trunk-widths \
-	    check-flow-bad check-floorplan-bad clock-report-bad scan-sim-bad fourstate-bad equiv-sim-bad trunk-widths-bad
+	$(MAKE) -k check-flow check-floorplan clock-report scan-sim fourstate equiv-sim trunk-widths spef-opens \
+	    check-flow-bad check-floorplan-bad clock-report-bad scan-sim-bad fourstate-bad equiv-sim-bad trunk-widths-bad \
+	    spef-opens-bad
 
 clean:
 	rm -rf $(BUILD)

@@ -17,6 +17,7 @@ set pad_step_ns       0.10
 set leaf_pad_buffer   sg13g2_buf_4
 set leaf_pad_step_ns  0.08
 set skew_window_ns    0.35
+set far_sink_um       200.0
 
 # ----------------------------------------------------------------------------
 # Netlist edits
@@ -550,15 +551,17 @@ proc leaf_level_nets {net} {
     return $found
 }
 
-# A pad at the centre of a leaf net's register and macro clock pins, which takes
-# them over. Buffers of the tree on the same net stay where they are, so
-# that the subtree below them keeps its arrival.
-proc add_leaf_pad {net} {
-    set loads [lmap iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} continue
-        set iterm
-    }]
+# A pad at the centre of a leaf net's register and macro clock pins (or of
+# the given ones), which takes them over. Buffers of the tree on the same
+# net stay where they are, so that the subtree below them keeps its arrival.
+proc add_leaf_pad {net {loads {}}} {
+    if {![llength $loads]} {
+        set loads [lmap iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} continue
+            set iterm
+        }]
+    }
     set xs {}
     set ys {}
     foreach iterm $loads {
@@ -580,6 +583,49 @@ proc add_leaf_pad {net} {
 }
 
 set leaf_pad_count 0
+
+# The tree builder can hang a register on an upper tree net, beside the
+# buffers of the next level, far from that net's driver. In run close-4 the
+# flop core_alive sat 780 um from its sg13g2_buf_16 and took the clock at
+# 161 ps of slew at the typical corner, against sign-off's 150 ps. Each such
+# register or macro farther than far_sink_um from the driver gets a pad of
+# its own beside it first.
+set far_pads 0
+global_route -start_incremental
+dict for {region roots} $leaf_nets {
+    foreach root $roots {
+        foreach net [leaf_level_nets $root] {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            lassign [$driver getAvgXY] found driver_x driver_y
+            set buffers 0
+            set far {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+                    incr buffers
+                    continue
+                }
+                lassign [$iterm getAvgXY] found x y
+                if {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $far_sink_um} {
+                    lappend far $iterm
+                }
+            }
+            if {$buffers} {
+                foreach iterm $far {
+                    add_leaf_pad $net [list $iterm]
+                    incr far_pads
+                }
+            }
+        }
+    }
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "clock: $far_pads pads for registers far out on upper tree nets"
 for {set round 1} {1} {incr round} {
     sta::worst_slack_cmd max
     set short {}

@@ -42,9 +42,10 @@ proc eco_begin {} {
     global_route -start_incremental
 }
 
-# Legalize, then give every net on a new, resized or moved cell new wires.
-# Clock nets keep theirs unless a pin on them changed.
-proc eco_finish {tag} {
+# Legalize, then give every net on a new, resized or moved cell new wires,
+# and the nets in extra too. Clock nets keep theirs unless a pin on them
+# changed or they are in extra.
+proc eco_finish {tag {extra {}}} {
     foreach inst [$::block getInsts] {
         set name [$inst getName]
         if {![dict exists $::eco_before $name] ||
@@ -72,6 +73,9 @@ proc eco_finish {tag} {
                 dict set touched [$net getName] $net
             }
         }
+    }
+    foreach net $extra {
+        dict set touched [$net getName] $net
     }
     dict for {name net} $touched {
         set wire [$net getWire]
@@ -234,4 +238,34 @@ proc eco_electrical {} {
     repair_design -slew_margin 10 -cap_margin 10
     eco_finish electrical
     return 1
+}
+
+# ----------------------------------------------------------------------------
+# Open nets
+# ----------------------------------------------------------------------------
+
+# Nets that the extraction of the ECO's result finds open lose their wires
+# and are routed again. In run close-4 the ECO's route left four trunk nets
+# open near the split point (clock_trunk_spine_1_out and three branch nets),
+# which sign-off's parasitics check found. Disconnecting and connecting one
+# load marks each net for the incremental global route, so that it gets new
+# guides.
+proc eco_reroute {names} {
+    eco_begin
+    set nets {}
+    foreach name $names {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: no net '$name' to route again"
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+                break
+            }
+        }
+        lappend nets $net
+    }
+    eco_finish reroute $nets
 }

@@ -81,5 +81,35 @@ if {[eco_electrical]} {
 set electrical [llength [limit_violations]]
 puts [format "final: %d slew, load and fanout misses on the final extracted parasitics" $electrical]
 
+# Every net's pins must be joined by its extracted wires. A net that the
+# router left open is routed again, up to twice.
+proc open_nets {} {
+    set report $::build_dir/reports/9_final_opens.txt
+    if {[catch {exec python3 flow/lib/spef_opens.py $::build_dir/9_final.spef $report} message options]} {
+        if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" ||
+            [lindex [dict get $options -errorcode] 2] != 1} {
+            error "final: spef_opens.py failed: $message"
+        }
+    }
+    set names {}
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+        if {$line ne "" && ![string match "#*" $line]} {
+            lappend names [lindex $line 0]
+        }
+    }
+    close $handle
+    return $names
+}
+for {set round 1} {1} {incr round} {
+    set opens [open_nets]
+    puts "final: [llength $opens] nets open on the extraction: [lrange $opens 0 9]"
+    if {![llength $opens] || $round > 2} {
+        break
+    }
+    eco_reroute $opens
+    write_final
+}
+
 exec python3 flow/lib/trunk_widths.py $build_dir/9_final.def $trunk_nets \
     $build_dir/reports/9_final_trunk.txt >@ stdout 2>@ stderr
