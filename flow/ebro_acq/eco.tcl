@@ -211,11 +211,14 @@ proc stronger_master {master} {
 }
 
 # Each driver of a net that breaks a limit takes the strongest master of
-# its family. A hold delay cell keeps its master, since a buffer in its
-# place would lose the delay that it was put there for; such a net and a
-# driver that is already the strongest are reported and left. A fanout
-# miss (antenna diodes count as loads) is then mended by repair_design
-# with the ECO's own buffers.
+# its family. A hold delay cell, or a driver that is the strongest already,
+# gets an sg13g2_buf_8 beside it that takes over its net instead: a buffer
+# in a delay cell's place would lose the delay that it was put there for,
+# and the delay cell then drives only the buffer's input. In run close-5 a
+# hold delay cell on a scan input beside capture bank 1 drove 0.33 pF of
+# routed wire against its limit of 0.30 pF. A fanout miss (antenna diodes
+# count as loads here) is then mended by repair_design with the ECO's own
+# buffers.
 proc eco_electrical {} {
     set drivers [electrical_drivers]
     puts "eco: [llength $drivers] drivers on nets over a limit on extracted parasitics"
@@ -223,16 +226,32 @@ proc eco_electrical {} {
         return 0
     }
     eco_begin
+    set added 0
     foreach pin $drivers {
         set inst [$pin instance]
         set master [get_name [$inst cell]]
         set stronger [expr {[string match sg13g2_dlygate* $master] ? "" : [stronger_master $master]}]
-        if {$stronger eq ""} {
-            puts "eco: [get_full_name $pin] ($master) left as it is"
+        if {$stronger ne ""} {
+            replace_cell [get_full_name $inst] $stronger
+            puts "eco: [get_full_name $inst] $master -> $stronger"
             continue
         }
-        replace_cell [get_full_name $inst] $stronger
-        puts "eco: [get_full_name $inst] $master -> $stronger"
+        set cell [$::block findInst [get_full_name $inst]]
+        set output [$cell findITerm [get_name [$pin port]]]
+        if {$cell eq "NULL" || $output eq "NULL"} {
+            error "eco: no database pin for [get_full_name $pin]"
+        }
+        set net [$output getNet]
+        set name eco_drive_[incr added]
+        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+        $buffer setLocation {*}[$cell getLocation]
+        $buffer setPlacementStatus PLACED
+        set inner [odb::dbNet_create $::block ${name}_in]
+        $output disconnect
+        $output connect $inner
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
+        puts "eco: [get_full_name $pin] ($master) now drives $name (sg13g2_buf_8)"
     }
     set_dont_use $::eco_dont_use_cells
     repair_design -slew_margin 10 -cap_margin 10
