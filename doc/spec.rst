@@ -1264,8 +1264,12 @@ and one for the eastern half of its sinks, split at the median x. The
 ungated tap has its own strong buffer and tree in the same way. clk_smp gets
 one tree rooted at its multiplexer on the west edge.
 
-Early leaves are padded into a window of 0.35 ns below the deepest leaf,
-and the deepest leaf is never moved. A region whose earliest leaf lies below
+The tree builder can hang a register on an upper tree net, beside the
+buffers of the next level; every register or macro that lies more than
+200 um from the driver of such a net first gets a pad of its own
+(sg13g2_buf_4) beside it, which keeps its clock slew short. Early leaves
+are then padded into a window of 0.35 ns below the deepest leaf, and the
+deepest leaf is never moved. A region whose earliest leaf lies below
 the window is padded as a whole, with sg13g2_buf_8 cells between the gate
 and its strong buffers (never ahead of the gate, so the gate arrivals stay
 matched), as long as the pad keeps its latest leaf inside the window. Then
@@ -1568,7 +1572,7 @@ by the sign-off run (section 11).
 10.10 Trunk plan
 ----------------
 
-This section gives the clk_core trunk of the closing run (run close-2,
+This section gives the clk_core trunk of the closing run (run close-5,
 ``make clock-report`` on its final database, slow corner with the
 extracted capacitance scaled by 1.12, and with ``CLOCK_CORNER=fast``). The
 root multiplexer and the trunk repeaters are listed below. Every net that
@@ -1603,50 +1607,58 @@ from the clk_core pin.
 =================  ==============  ==================  ========  ======  ======
 Gate               Master          Site (um)           Distance  Slow    Fast
 =================  ==============  ==================  ========  ======  ======
-capture read       sg13g2_slgcp_1  715.20, 257.04      1,894 um  0.856   0.397
-timing             sg13g2_slgcp_1  915.84, 457.38      1,894 um  0.845   0.386
-equalizer          sg13g2_slgcp_1  1,475.04, 1,013.04  1,898 um  0.848   0.393
-classifier         sg13g2_slgcp_1  988.32, 525.42      1,899 um  0.850   0.397
-sync               sg13g2_slgcp_1  1,195.20, 737.10    1,894 um  0.845   0.392
-ungated tap        sg13g2_buf_16   749.76, 888.30      1,298 um  0.817   0.368
+capture read       sg13g2_slgcp_1  715.20, 257.04      1,894 um  0.888   0.421
+timing             sg13g2_slgcp_1  915.84, 457.38      1,894 um  0.862   0.401
+equalizer          sg13g2_slgcp_1  1,475.04, 1,013.04  1,898 um  0.859   0.400
+classifier         sg13g2_slgcp_1  988.32, 525.42      1,899 um  0.857   0.401
+sync               sg13g2_slgcp_1  1,195.20, 737.10    1,894 um  0.868   0.403
+ungated tap        sg13g2_buf_16   749.76, 888.30      1,298 um  0.834   0.382
 =================  ==============  ==================  ========  ======  ======
 
-The spread over the five gates is 0.012 ns at the slow corner and
-0.011 ns at the fast corner, against 0.15 ns, and the latest arrival is
-0.856 ns against 1.5 ns. Each region's arrivals at its flops and SRAM clock
+The spread over the five gates is 0.031 ns at the slow corner and
+0.021 ns at the fast corner, against 0.15 ns, and the latest arrival is
+0.888 ns against 1.5 ns. Each region's arrivals at its flops and SRAM clock
 pins are listed below, in ns.
 
 ====================  =====  ==============  ==============  ==============
-Region                Sinks  Slow, earliest  Slow, latest    Fast, latest
-                             to latest       skew
+Region                Sinks  Slow, earliest  Slow, latest    Fast, earliest
+                             to latest       skew            to latest
 ====================  =====  ==============  ==============  ==============
-capture read          246    1.967 to 2.400  0.433           1.174
-timing                1,106  2.357 to 2.567  0.210           1.160
-equalizer             3,870  2.189 to 2.547  0.357           1.204
-classifier            525    2.394 to 2.593  0.198           1.181
-sync                  77     2.574 to 2.631  0.057           1.194
-ungated               925    2.300 to 2.543  0.243           1.158
-All                   6,749  1.967 to 2.631  0.665           1.204
+capture read          246    2.267 to 2.525  0.258           1.072 to 1.264
+timing                1,106  2.280 to 2.480  0.200           1.046 to 1.129
+equalizer             3,870  2.225 to 2.576  0.351           1.002 to 1.220
+classifier            525    2.338 to 2.631  0.293           1.062 to 1.189
+sync                  77     2.307 to 2.368  0.061           1.040 to 1.088
+ungated               925    2.302 to 2.526  0.224           1.049 to 1.168
+All                   6,749  2.225 to 2.631  0.406           1.002 to 1.264
 ====================  =====  ==============  ==============  ==============
 
 The insertion delay is 2.631 ns at the slow corner, within the
-specification's 2.7 ns but not within the design target of 2.6 ns, and the
-skew of 0.665 ns misses both the specification's 0.6 ns and the target of
-0.5 ns. The skew is set by the capture read region, whose flops near its
-gate at the south end of the capture column take the clock at 1.967 ns,
-and by the sync and classifier regions, whose sinks lie 0.4 to 0.9 mm
-beyond their gates and take it at up to 2.631 ns. Run route-3 gave 0.462 ns
-of skew with the kit flow's Metal5 capacitance, which the tree builder
-took for half its extracted figure. With the extracted figure (section
-11.4) the leaf trees of the far regions read slower, and they are. The
-trunk arrives 0.65 ns inside its limit, so the gates of the far regions can
-move toward their sinks on longer branches, and the capture region can take
-padding. Neither was done in this run.
+specification's 2.7 ns but 0.031 ns over the design target of 2.6 ns, and
+the skew of 0.406 ns meets the target of 0.5 ns and the specification's
+0.6 ns (0.262 ns at the fast corner). The earliest sink lies in the
+equalizer region, whose two trees span most of the core. The latest is the
+classifier's read register u_classifier.read_data[1], which the tree
+builder hung on an upper tree net more than 200 um from its driver and
+which therefore took a pad of its own before the window padding; that pad
+moved it from inside the window to 2.631 ns. The tree stage padded the
+early leaves into the window of section 10.1 on its global routes: the
+classifier, sync, timing and ungated regions took 4, 4, 4 and 2 pads after
+their gates, 5 registers far out on upper tree nets took a pad each, and
+then 65 leaf nets took a pad of their own. In run close-2, where every
+region was padded to the capture region's latest leaf, the capture read
+region's flops near its gate took the clock at 1.967 ns and the sync
+region's at up to 2.631 ns, which gave 0.665 ns of skew. Runs close-3 and
+close-4 read 0.370 ns of skew and 2.521 ns of insertion, but on
+extractions in which four trunk nets were open (runs/closure.rst,
+section 7.4), so their figures do not stand.
 
 The gating setup slack of each gate's enable, against that gate's own
-arrival, is 5.429 ns (capture read), 5.112 ns (timing), 4.982 ns
-(equalizer), 5.092 ns (classifier) and 5.102 ns (sync) at the slow corner,
-and 6.8 to 6.9 ns at the fast corner. 5,815 of the 6,739 clk_core flops
+arrival, is 5.567 ns (capture read), 5.133 ns (timing), 4.935 ns
+(equalizer), 4.953 ns (classifier) and 5.346 ns (sync) at the slow corner,
+and 6.81 to 6.98 ns at the fast corner. The registers on port paths lie
+0.207 ns from the mean sink at the slow corner and 0.141 ns at the fast
+corner, against 0.3 ns. 5,815 of the 6,739 clk_core flops
 (86.3%) sit behind a regional gate, the carrier start unit included.
 
 11 Routing and sign-off
@@ -1664,14 +1676,21 @@ finds a violation removes the fillers, adds diodes, puts the fillers back
 and routes again, up to six rounds. The final stage extracts the routed
 database with the IHP rules of the installed flow scripts, in a session of
 its own, because extraction leaves patches in the wires that the router
-cannot read again. Where setup or hold then misses, the closing ECO in
+cannot read again. Where setup, hold, slew, load or fanout then misses, the closing ECO in
 ``flow/ebro_acq/eco.tcl`` repairs it on the routed database: fillers out,
-unchanged cells locked, setup and hold repair, legalization, the wires of
-every net on a new, resized or moved cell removed, incremental global and
-detailed routing, and fillers back. The router rips up and rebuilds the
-trunk's non-default-rule wires near such an edit, and in runs route-1 and
-route-2 left three and four trunk nets open. The rule is therefore taken off
-the trunk nets for the ECO route and put back afterwards.
+unchanged cells locked, slew, load and fanout repair with buffers of
+sg13g2_buf_4 and larger, setup and hold repair, slew and load repair again,
+legalization, the wires of every net on a new, resized or moved cell
+removed, incremental global and detailed routing with the trunk's rule in
+place, up to six rounds of antenna diodes and routing, and fillers back.
+The result is extracted and judged again; a driver of a net that still
+breaks a slew, load or fanout limit at either corner takes the strongest
+master of its family, the fanout is repaired, and the database is routed,
+written and extracted once more. The stage counts antenna diodes as
+fanout, which sign-off sets aside, so it can run a round that sign-off
+would not need. Runs route-1 and route-2 took the trunk's rule off for the
+ECO route and left trunk nets open or at default width; the rule now stays,
+and the trunk's widths are read back from the final DEF (section 11.4).
 
 11.2 Views
 ----------
@@ -1755,31 +1774,37 @@ the other checks were not run on route-3.
 11.4 Closing run
 ----------------
 
-Run close-2 took the second frozen RTL (commit 26414d8) to GDS with the
-fixes of the closure record (runs/closure.rst): synthesis that keeps equal
-flops apart, the SRAM output registers in front of their pins, Metal5 at
-its extracted capacitance of 0.160 fF/um in every estimate, hold repair at
-global route on placement estimates with a second pass on the routes, and
-a closing ECO on sign-off's parasitic corners that keeps the trunk's rule.
-The sign-off command then passed every check but electrical, in both modes
-at every corner. Its main figures are listed below.
+Run close-5 took the second frozen RTL (commit 26414d8) to GDS with
+``make signoff`` at commit e09a649, in a fresh clone with an empty build
+folder, with the fixes of the closure record (runs/closure.rst): synthesis
+that keeps equal flops apart, the SRAM output registers in front of their
+pins, Metal5 at its extracted capacitance of 0.160 fF/um in every
+estimate, hold repair at global route on placement estimates with a second
+pass on the routes, leaf padding into a window (section 10.1), and a
+closing ECO on sign-off's parasitic corners that keeps the trunk's rule,
+repairs antennas, judges its result on extraction and routes open nets
+again. The sign-off command then passed every check but electrical, in
+both modes at every corner, and its verdict was SIGNOFF FAIL, since the
+electrical row had been taken off signoff/pending before the run. Its main
+figures are listed below.
 
 ==============================  ==========================================
 Figure                          Value
 ==============================  ==========================================
-Setup slack, func, slow         +0.384 ns
-Setup slack, shift, slow        +23.83 ns
-Hold slack, worst               +0.067 ns (fast corner, both modes)
-Port registers                  0.387 ns from the mean (shift mode)
-Clock slew at flops, typical    136 ps (limit 150 ps)
-Power, workload                 66.2 mW (30.2 mW of it clock)
-Static IR drop                  0.136% (1.6 mV)
+Setup slack, func, slow         +0.403 ns
+Setup slack, shift, slow        +24.16 ns
+Hold slack, worst               +0.056 ns (fast corner, both modes)
+Port registers                  0.235 ns from the mean (shift mode)
+Clock slew at flops, typical    65 ps (limit 150 ps)
+Power, workload                 66.5 mW (30.5 mW of it clock)
+Static IR drop                  0.138% (1.7 mV)
 DRC markers, router violations  0, 0
-Placed cells, cell area         72,311, 1.122 mm2
-Wire length, vias               3.78 m, 509,086
+Placed cells, cell area         72,383, 1.123 mm2
+Wire length, vias               3.78 m, 509,194
 ==============================  ==========================================
 
-The electrical check found one pin over its limit, the write address
-A_ADDR[2] of capture bank 1 at 0.768 ns of slew against 0.595 ns, on a net
-that the closing ECO left on a weak driver. The clock report of section
-10.10 misses the skew limit. Both are listed in signoff/pending.
+The electrical check found one pin over its limit: the hold delay cell
+hold31399 of the closing ECO, on a scan input beside capture bank 1,
+drives 331.5 fF against 300 fF at the slow corner. The clock report of
+section 10.10 meets skew and misses the insertion target of 2.6 ns by
+0.031 ns. Both are listed in signoff/pending.

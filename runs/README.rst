@@ -28,6 +28,9 @@ route-3  d5b4b61      9_final     +0.19    0         met   0         .    1.047 
 route-4  e1857e0      7_groute    -0.02    -11.6     -0.14 0         -    .          closure.rst
 close-1  75e091e      7_groute    -0.26    -3.49     met   0         -    .          closure.rst
 close-2  447744e (2)  9_final     +0.38    0         met   0         0    1.122      closure.rst
+close-3  f1b3252      9_final     met      0         met   0         .    .          closure.rst
+close-4  a4247d2      9_final     met      0         met   0         .    .          closure.rst
+close-5  e09a649      9_final     +0.40    0         met   0         0    1.123      closure.rst
 =======  ===========  ==========  =======  ========  ====  ========  ===  =========  ========================
 
 (1) place-1 ran on the RTL of the first integration before it was
@@ -40,6 +43,16 @@ GDS at 45fb57d, and ``make signoff`` ran at 447744e, whose stage inputs are
 those of 45fb57d. It was therefore not one ``make signoff`` from an empty
 folder.
 
+close-3 and close-4 each ran ``make signoff`` in a fresh clone with an
+empty build folder. Sign-off was stopped in both, at its antenna check
+(close-3) and at its parasitics and clocks checks (close-4), so their
+setup and hold are the final stage's own figures, DRC did not run, and
+their other checks are in closure.rst, section 7.
+
+close-5 is the closing run: ``make signoff`` at commit e09a649 in a fresh
+clone with an empty build folder, in one piece, which wrote
+runs/signoff.csv and runs/layout.png.
+
 Hold is repaired from gr-2 on, at both corners. A dot marks a figure that
 the run did not report. The route rows give the sign-off command's figures
 on extracted parasitics, over both modes and all three corners, and the
@@ -49,7 +62,7 @@ dot.
 route-4 ran the first frozen RTL to global route only, with the Metal5
 estimate and hold repair of closure.rst, and close-1 ran the second frozen
 RTL to global route, where the capture banks' read path missed setup.
-runs/signoff.csv holds the main figures of close-2, written by
+runs/signoff.csv holds the main figures of close-5, written by
 ``make signoff`` through ``signoff run signoff/ebro_acq.toml --record``.
 
 place-3 is place-2 with the scan chains stitched after global placement.

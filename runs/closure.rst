@@ -216,15 +216,17 @@ Placed cells, cell area                     66,478              72,311, 1.122 mm
 Power, workload                             62.7 mW             66.2 mW
 ==========================================  ==================  ====================
 
-Two misses remain. The closing ECO's hold repair left the write address
-A_ADDR[2] of capture bank 1 on an sg13g2_buf_2 that drives 850 um, at
-0.768 ns of slew against 0.595 ns, and a repair of slew and load after the
-hold repair did not change it, because the ECO judges a rerouted net on
-estimates. The clock report gives 0.665 ns of skew against 0.6 ns, set by
+Two misses remain. The closing ECO left the write address A_ADDR[2] of
+capture bank 1 on an sg13g2_buf_2 that drives 850 um, at 0.768 ns of slew
+against 0.595 ns, and a repair of slew and load after the hold repair did
+not change it, because the ECO judges a rerouted net on estimates. (This
+record first named the hold repair as the source of the buffer; section 7
+shows that the fanout repair put it there.) The clock report gives 0.665 ns of skew against 0.6 ns, set by
 the capture read region's early flops and the late sync and classifier
 regions (specification, section 10.10). The trunk arrives at 0.856 ns
 against its limit of 1.5 ns, so the far gates can move toward their sinks.
-Neither miss was fixed in this session.
+Neither miss was fixed in run close-2; section 7 gives the causes found
+afterwards and the fixes.
 
 ``make signoff`` then built the views on sign-off's SPEF and read them
 back, wrote the hand-off reports (+0.081 ns of setup at the slow corner and
@@ -243,3 +245,233 @@ except the clock report:
 A pipeline register on the CORDIC's operands was written and passed the
 testbench, and a run with it was stopped at detailed routing once close-2's
 setup was met without it. The RTL stays as frozen.
+
+7 Electrical and skew misses of close-2
+=======================================
+
+7.1 The write-address slew
+--------------------------
+
+The net in the routed database before the ECO (``8_route.odb``) and in the
+final one, read with the slow corner's SPEF:
+
+.. code-block:: text
+
+   8_route: wire30830 (sg13g2_buf_16 at 572, 637) drives 9 loads:
+            load_slew30829, place28624, A_ADDR[2] and six antenna diodes
+   9_final: fanout31674 (sg13g2_buf_2 at 764, 640) drives 8 of them,
+            3 near itself and 5 at 378, 1,075 to 1,113 (A_ADDR[2]);
+            wire30830 drives fanout31674 and one diode
+            u_capture_bank_1.u_macro/A_ADDR[2]  0.60  0.79  -0.19 (VIOLATED)
+
+The antenna repair after detailed routing had put six diodes on the net,
+so that it had 9 loads against the Liberty's fanout limit of 8. The ECO's
+first repair, on global-route estimates, mended the fanout with the
+smallest buffer that its estimate allowed, placed at the eastern group of
+loads, and that buffer then drove the 850 um to the bank. The final stage
+had counted slew and load misses before the ECO but not fanout, and it did
+not judge the ECO's result on extraction at all.
+
+The ECO now builds its buffers from sg13g2_buf_4 and larger, the final
+stage counts fanout as well (read from ``report_check_types``, because
+``sta::max_fanout_violation_count`` crashed on this database), and after
+the ECO the database is extracted and judged again: a driver of a net that
+still breaks a slew, load or fanout limit at either corner takes the
+strongest master of its family, and the database is routed, written and
+extracted once more. Run again on close-2's routed database, the stage
+inserted the same 33 hold buffers, routed 74 nets again, and ended with
+
+.. code-block:: text
+
+   eco: 0 drivers on nets over a limit on extracted parasitics
+   final: 0 slew, load and fanout misses on the final extracted parasitics
+
+with setup and hold met at both corners, so the second round did not run.
+
+7.2 Clock skew
+--------------
+
+The tree stage of close-2 padded every region until its latest leaf met
+the deepest leaf, which on the stage's global routes was the capture
+region's, beside its banks (2.776 ns). Those leaves read 0.26 to 0.38 ns
+later on global routes than once extracted, where other regions' leaves
+read 0.10 to 0.17 ns later, so the other regions were padded too far. The
+capture region's own early leaves, near its gate, were never padded:
+
+.. code-block:: text
+
+   region            global route (7_groute)   extracted (9_final)
+   capture           2.124 .. 2.681            1.967 .. 2.400
+   classifier        2.590 .. 2.797            2.394 .. 2.593
+   sync              2.708 .. 2.750            2.596 .. 2.631
+   equalizer         2.288 .. 2.765            2.189 .. 2.547
+
+The leaves are now padded into a window of 0.35 ns below the deepest leaf,
+which is never moved: a region is padded as a whole while its latest leaf
+stays inside the window, and then each leaf net whose earliest register
+or macro clock pin lies below the window gets a pad of its own
+(specification, section 10.1). On close-2's placement the tree stage put
+65 leaf pads, and the clock report at global route read 0.377 ns of skew
+(was 0.673 ns) and 2.734 ns of insertion (was 2.797 ns).
+
+7.3 Run close-3
+---------------
+
+Run close-3 was ``make signoff`` at commit f1b3252, with both fixes above,
+in a fresh clone with an empty build folder. The tree stage put the same 65
+leaf pads as on close-2's placement, and on the final database the clock
+report passed every figure (0.370 ns of skew, 2.521 ns of insertion), but
+on parasitics in which four trunk nets were open (section 7.4), so those
+figures do not stand. The ECO inserted 24 hold buffers and routed 58 nets again, and the stage ended
+with no slew, load or fanout miss on its extraction. Sign-off's antenna
+check then failed on one of the rerouted nets:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 105 s
+         fail nets: 1 nets break an antenna rule: net31664 on Metal4 at
+         _150123_/A (ratio 247.11, at most 200.00)
+
+OpenROAD's ``check_antennas`` finds the same net on that database; the
+ECO had routed again without checking antennas. The run was stopped, and
+the ECO's route now checks antennas and adds diodes in up to six rounds, as
+the routing stage does (commit a4247d2). Run again on close-3's routed
+database, the ECO mended the net in its second round. Its diode gave the
+net of fanout31665, a buffer of the ECO's repair, a ninth load, so the
+electrical round gave fanout31665 the strongest master (sg13g2_buf_16), and
+its repair split the loads onto a new buffer, fanout31691; the round routed
+3 nets again, and its own antenna repair added a diode to fanout31691's
+net, which so has 9 loads, one of them a diode. ``signoff run --only
+electrical,antenna`` on that database passed both (19 of 19 electrical
+items; "antenna diodes count as capacitance, and not as fanout").
+
+The final stage counts antenna diodes as fanout, where sign-off sets them
+aside, so its last line reported one fanout miss (fanout31691, 9 loads, one
+of them a diode) that sign-off passes, and the ECO ran a round for it. The
+count was left as it is, since it errs on the strict side.
+
+7.4 Run close-4
+---------------
+
+Run close-4 was ``make signoff`` at commit a4247d2 in a fresh clone with an
+empty build folder. Every stage up to the final one gave the same figures
+as close-3, and the final stage took the path of section 7.3 (58 nets
+routed again, two antenna rounds, one electrical round). Sign-off passed
+antenna, electrical, slack, equiv, crossings, bench, coverage and the
+other checks that had ended, and failed two:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed, 188 s
+         fail slow_1p08V_125C: 4 of 72368 loaded nets have no or partial
+         parasitics (unrouted or open?): clock_trunk_spine_1_out,
+         clock_trunk_capture_0_out, clock_trunk_sync_0_out,
+         clock_trunk_classifier_1_out
+   FAIL  clocks       11 of 13 items passed, 340 s
+         fail slew/func/typ_1p20V_25C: 161.44 ps (at most 150),
+         core_alive$_DFF_PN0_/CLK; 1 of 6826 pins over
+
+The run was stopped there. Walking each net of the final extraction from
+its driver over its resistors (flow/lib/spef_opens.py) gives the same four
+nets, with the pins left out:
+
+.. code-block:: text
+
+   clock_trunk_spine_1_out 7 clock_trunk_classifier_0:A clock_trunk_capture_0:A
+                             clock_trunk_equalizer_0:A clock_trunk_sync_0:A
+   clock_trunk_capture_0_out 2 clock_trunk_capture_1:A
+   clock_trunk_sync_0_out 2 clock_trunk_sync_1:A
+   clock_trunk_classifier_1_out 3 u_gate_classifier.u_cell:CLK ANTENNA_122:A
+
+The extraction of the routed database before the ECO has no open net, and
+close-3's final database, with one ECO route, has the same four, so the
+ECO's detailed route breaks trunk wires that it rips up near the split
+point; close-2's ECO had not. The final stage now walks its extraction the
+same way and routes every open net again (its wires removed, one load
+disconnected and connected again so that the incremental global route
+gives it new guides), up to twice. On close-4's final database one such
+round joined all four nets (0 open of 72,368). The walk fails on
+tests/cases/open_net.spef, and ``make signoff`` runs it on the final
+extraction (``make spef-opens``).
+
+The flop core_alive hangs on an upper net of the ungated tree, beside four
+tree buffers, 780 um from that net's sg13g2_buf_16; the tree builder put it
+there in close-2 as well. The tree stage now gives every register or macro
+that lies more than 200 um from the driver of such a net a pad beside it,
+before the window padding (5 pads on this placement).
+
+7.5 Run close-5, the closing run
+--------------------------------
+
+Run close-5 was ``make signoff`` at commit e09a649 in a fresh clone with an
+empty build folder, in one piece. The tree stage put 5 pads for registers
+far out on upper tree nets, then the region pads and 65 leaf pads. The
+final stage's ECO inserted hold buffers and routed 76 nets again; its
+electrical round found one driver over a limit on the extraction, the
+hold delay cell hold31399, and left it, as the round then left delay
+cells; its open-net round found clock_trunk_spine_1_out open again and
+routed it, after which the extraction had no open net. Sign-off:
+
+.. code-block:: text
+
+   PASS  parasitics, antenna, routing (0 of 72427 signal nets open),
+         clocks (clock slew at typical 65 ps), slack, drc (862 rules),
+         lvs, rtl, equiv, gatesim, mutants, coverage, bench, ir, power,
+         macros, grid, crossings, placement, structure, size, corners,
+         sdc, constrained, exceptions, design, lock, goals
+   FAIL  electrical   17 of 19 items passed, 210 s
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+         hold31399/X 331.5 fF (at most 300)
+   SIGNOFF FAIL ebro_acq (not signed off): 28 passed; failed: electrical
+
+The verdict is FAIL and not OPEN because the electrical row had been taken
+off signoff/pending before close-3. hold31399 is a hold delay cell
+(sg13g2_dlygate4sd3_1) on the scan input of bank_read_data[64], which
+stands in front of capture bank 1's pin at the west edge; the routed wire
+to it detours round the bank. The electrical round now gives such a cell
+an sg13g2_buf_8 of its own (commit 380e8c4). Applied by a script to
+close-5's final database, the round routed 2 nets again and the new
+extraction had no slew, load or fanout miss; its route opened three trunk
+nets, which the final stage's open-net round routes again but the script
+did not. No full run has used the fix.
+
+The clock report on the final database:
+
+.. code-block:: text
+
+   PASS   trunk arrival, latest gate                    0.888      <= 1.50
+   PASS   trunk spread over the gates                   0.031      <= 0.15
+   FAIL   insertion, 6749 sinks                         2.631      <= 2.60
+   PASS   skew                                          0.406      <= 0.50
+   PASS   flops behind a gate, 5815 of 6739             0.863      >= 0.85
+   PASS   gating setup, least                           4.935         >= 0
+   PASS   port registers, 106, from mean               +0.207      <= 0.30
+
+The latest sink is u_classifier.read_data[1], behind clock_leaf_pad_1,
+the first of the 5 pads for registers far out on upper tree nets; the pad
+is put before the window padding and is not held inside the window, so it
+moved that register 0.03 ns past the design target. Skew met its target
+with 0.094 ns to spare. Close-3 and close-4 had read 2.521 ns of insertion
+on extractions with open trunk nets, which made the trunk look 0.08 ns
+faster.
+
+The figures of close-5 against close-2:
+
+==========================================  ==================  ====================
+Figure                                      close-2             close-5
+==========================================  ==================  ====================
+Setup, func, slow                           +0.384              +0.403
+Hold, worst                                 +0.067 (fast)       +0.056 (fast)
+Electrical                                  1 slew              1 load
+Clock skew (clock report, extracted)        0.665               0.406
+Clock insertion (clock report, extracted)   2.631               2.631
+Clock slew at flops, typical                136 ps              65 ps
+Placed cells, cell area                     72,311, 1.122 mm2   72,383, 1.123 mm2
+Power, workload                             66.2 mW             66.5 mW
+DRC markers                                 0                   0
+==========================================  ==================  ====================
+
+In the same ``make signoff`` the views were built on sign-off's SPEF and
+read back, the hand-off reports were written, and the project's checks ran
+on the final database; every check passed and failed on its bad input
+except the clock report, which failed on the insertion target.

@@ -8,7 +8,7 @@ C) or equalizer lock (Annex B), and sends the converged taps to the
 demodulator lane. It is one flat block, `ebro_acq`, in IHP SG13G2 at 120 MHz,
 with nine SRAM macros and two equalizer lanes.
 
-![Routed block, run close-2](runs/layout.png)
+![Routed block, run close-5](runs/layout.png)
 
 ## Status
 
@@ -16,17 +16,26 @@ The design is not signed off. The RTL is frozen at commit 26414d8, which
 added the fourth-power carrier start and the centre-tap window of the
 acquisition-rate change, on the outline fixed at the first freeze (core
 2,310.72 x 1,443.96 um, die 2,330.88 x 1,466.64 um, 3,418,562 um2), where it
-starts at 54.7% utilization. The closing run, close-2, is recorded in
-runs/closure.rst: the flow took the frozen RTL to GDS (its stages built at
-the commits that runs/README.rst lists), and `make signoff` at commit
-447744e ran `signoff run signoff/ebro_acq.toml` in both modes at every
-corner, then the views, the reports and the project's own checks. The
-command's verdict was SIGNOFF OPEN: 28 checks passed, DRC, LVS and rtl among
-them, and the electrical check stayed open on one SRAM input's slew, which
-signoff/pending lists.
+starts at 54.7% utilization. The closing run, close-5, is recorded in
+runs/closure.rst: `make signoff` at commit e09a649, in a fresh clone with an
+empty build folder, took the frozen RTL to GDS, ran `signoff run
+signoff/ebro_acq.toml --record` in both modes at every corner, then the
+views, the reports and the project's own checks. The command's verdict was
+SIGNOFF FAIL: 28 checks passed, DRC, LVS, parasitics, antenna, clocks and
+rtl among them, and the electrical check failed on one pin, the load of a
+hold delay cell that the closing ECO put on a scan input (331.5 fF against
+300 fF). The row had been taken off signoff/pending before the run and is
+listed there again. The flow's fix (commit 380e8c4) was applied to
+close-5's final database by a script and left no miss, but has not been
+through a full run.
+
+Release 1.0 is the design of commit e09a649, as close-5 built it; the later
+commits change the closing ECO's electrical round (380e8c4, not yet run in
+full) and documents. `signoff run signoff/ebro_acq.toml --release` ran once
+on close-5's database; its verdict is given under Release 1.0 below.
 
 The table below holds the specification's targets against the measured
-figures of close-2 (runs/signoff.csv, written by that run), unless the last
+figures of close-5 (runs/signoff.csv, written by that run), unless the last
 column names another source.
 
 | Target | Limit | Measured | Source |
@@ -37,49 +46,55 @@ column names another source.
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | signoff coverage |
 | Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | signoff mutants |
 | Acquisition, 64 and 256-QAM of each annex | 90% right order, 90% confirmed | 87 to 98% right order, 60 to 98% confirmed (model, 100 channels a row) | specification section 4.9 |
-| Size | about 32,000 instances (estimate) | 59,767 logic cells synthesized, 72,311 placed | signoff size, placement |
+| Size | about 32,000 instances (estimate) | 59,767 logic cells synthesized, 72,383 placed | signoff size, placement |
 | Outline | 53% at the first freeze, then fixed | 3,418,562 um2; 54.7% starting utilization at the second freeze | floorplan check, signoff goals |
-| Setup, both modes, every clock, slow corner | met | +0.384 ns (func), +23.8 ns (shift) | signoff slack |
-| Hold, both modes, every clock, all corners | met | +0.067 ns worst (fast corner) | signoff slack |
-| clk_core insertion delay | at most 2.7 ns | 2.631 ns | clock report, extracted |
-| clk_core skew, flops and SRAM clock pins | at most 0.6 ns | **0.665 ns, missed** | clock report, extracted |
-| Trunk arrival at the five gates, spread | at most 1.5 ns, 0.15 ns | 0.856 ns latest, 0.012 ns | clock report, extracted |
-| Gate enables, gating setup | met, no exceptions | least slack +4.98 ns | clock report |
+| Setup, both modes, every clock, slow corner | met | +0.403 ns (func), +24.2 ns (shift) | signoff slack |
+| Hold, both modes, every clock, all corners | met | +0.056 ns worst (fast corner) | signoff slack |
+| clk_core insertion delay | at most 2.7 ns (design target 2.6 ns) | 2.631 ns: specification met, **target missed by 0.031 ns** | clock report, extracted |
+| clk_core skew, flops and SRAM clock pins | at most 0.6 ns (design target 0.5 ns) | 0.406 ns | clock report, extracted |
+| Trunk arrival at the five gates, spread | at most 1.5 ns, 0.15 ns | 0.888 ns latest, 0.031 ns | clock report, extracted |
+| Gate enables, gating setup | met, no exceptions | least slack +4.94 ns | clock report |
 | clk_core flops behind a regional gate | at least 85% | 86.3% (5,815 of 6,739) | clock report |
-| Static IR drop per rail | at most 3% (36 mV) | 0.136% (1.6 mV) | signoff ir |
-| DRC, LVS, antennas | clean | clean, 0 markers | signoff drc, lvs, antenna |
-| Slew, load, fanout | within the limits | **1 SRAM input at 0.768 ns against 0.595 ns** | signoff electrical |
+| Clock slew at flops, typical corner | at most 150 ps | 65 ps | signoff clocks |
+| Static IR drop per rail | at most 3% (36 mV) | 0.138% (1.7 mV) | signoff ir |
+| DRC, LVS, antennas, opens | clean | clean, 0 markers | signoff drc, lvs, antenna, routing, parasitics |
+| Slew, load, fanout | within the limits | **1 delay cell output at 331.5 fF against 300 fF** | signoff electrical |
 
 Closed: the acquisition-rate change (specification section 4.5), its review
 (doc/design_review.rst, section 3), model, RTL and testbench; the rtl check,
 whose failures came from the flow's synthesis merging equal flops and not
 from the command; the capture banks' read path, by placing every SRAM
 output register in front of its pin; the flow's Metal5 capacitance, which
-was half its extracted figure; a closing ECO that keeps the clock trunk at
-its rule's width; hold repair at global route that ends in minutes; the
-floorplan check, which now traces the eight scan chains; the hand-off
-views, their read-back and `make reports`.
+was half its extracted figure; the write-address slew of close-2, whose
+buffer came from a fanout repair on estimates; the clock skew (0.665 ns in
+close-2, 0.406 ns now), by padding early leaves into a window below the
+deepest leaf; a closing ECO that keeps the clock trunk at its rule's width,
+repairs antennas after its route, judges its result on extraction and
+routes again the nets that its route leaves open; hold repair at global
+route that ends in minutes; the floorplan check, which traces the eight
+scan chains; the hand-off views, their read-back and `make reports`.
 
 In the same `make signoff` the views were read back and the project's own
-checks ran on close-2's final database: the flow checks of both modes, the
-floorplan check with all eight chains traced, the shift simulation (8
-chains, 1,219 cycles), the four-state simulation of the RTL and the netlist
-(631 checks each), the lockstep simulation (1,002,384 cycles) and the trunk
-widths passed, and each check failed on its bad input. The clock report
-failed on skew and on the insertion target.
+checks ran on close-5's final database: the flow checks of both modes, the
+floorplan check with all eight chains traced, the shift simulation, the
+four-state simulation of the RTL and the netlist, the lockstep simulation,
+the trunk widths and the open-net walk of the extraction passed, and each
+check failed on its bad input. The clock report failed on the insertion
+target (2.631 ns against 2.6 ns) and passed every other figure.
 
-Open, as listed in signoff/pending: the one write-address slew that the
-closing ECO leaves (electrical); the clock skew of 0.665 ns against 0.6 ns,
-with insertion above the design target of 2.6 ns; and the acquisition
-rates, which reach the specification's 90% only for B 64-QAM. C 64-QAM is
-bound by the sync bytes that one capture holds, and 256-QAM by the
-decision-directed loop's convergence (specification section 4.9). Also
+Open, as listed in signoff/pending: the delay cell's load (electrical),
+whose fix is in the flow but not yet through a full run; the clock
+insertion target, missed by 0.031 ns because a register that the tree
+builder hung far out on an upper tree net took a pad of its own; and the
+acquisition rates, which reach the specification's 90% only for B 64-QAM.
+C 64-QAM is bound by the sync bytes that one capture holds, and 256-QAM by
+the decision-directed loop's convergence (specification section 4.9). Also
 open: the start phase's clip, which no test reaches; the start phase under
 a carrier offset, which the detection study does not cover; two surviving
 mutants and three control mutants whose changes, read from the RTL, do not
-reach an output, or only its timing (no test was added for them); and release 1.0,
-whose `signoff run --release` has not run to its end. The README's figures
-come from run close-2, judged by `make signoff` at commit 447744e.
+reach an output, or only its timing (no test was added for them). The
+README's figures come from run close-5, judged by `make signoff` at commit
+e09a649.
 
 ## Layout of the repository
 
@@ -106,8 +121,9 @@ the installed OpenROAD flow scripts (`$FLOW_HOME`), read where they lie.
 Only SIGNOFF PASS from `signoff run signoff/ebro_acq.toml` signs the design
 off. The project's own checks cover what the command does not: the shift
 simulation through every chain, the four-state simulation, the clock report,
-the floorplan and flow checks, the trunk widths, and a lockstep simulation
-of the RTL against the synthesized netlist.
+the floorplan and flow checks, the trunk widths, the open-net walk of the
+final extraction, and a lockstep simulation of the RTL against the
+synthesized netlist.
 
 ## Use
 
@@ -117,7 +133,7 @@ of the RTL against the synthesized netlist.
 | `make place` | Synthesis, floorplan, grid, global placement with scan stitching, and detailed placement under build/ebro_acq/ |
 | `make cts groute route final` | Clock trunk and trees, global routing with repairs, detailed routing, and the final database with the closing ECO |
 | `make gds views reports` | The GDS, the hand-off views read back once, and the timing reports at both corners in both modes |
-| `make clock-report scan-sim fourstate equiv-sim trunk-widths` | Clock figures against their limits, shift simulation through every chain, four-state simulation, RTL against the netlist, and the trunk's wire widths |
+| `make clock-report scan-sim fourstate equiv-sim trunk-widths spef-opens` | Clock figures against their limits, shift simulation through every chain, four-state simulation, RTL against the netlist, the trunk's wire widths, and every net of the final extraction joined to its pins |
 | `make signoff` | Everything from the sources to the GDS, then `signoff run --record` in both modes, the views and reports on its parasitics, the layout picture and the project's own checks; about three hours here |
 | `python3 model/detection.py --captures 100 --seed 1 --workers 6` | The detection study of specification section 4.9 |
 | `python3 model/cases.py` | Regenerates the test cases |
