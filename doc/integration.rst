@@ -314,8 +314,9 @@ The points below were not checked, or rest on estimates.
 - The Liberty views list VDD and VSS as plain inputs, and the abstract
   obstructs the whole outline on Metal1 to TopMetal1, so the chip reaches
   the pins only at the outline's edge.
-- ``signoff run --release`` ran once on close-5's database; its verdict is
-  in the README (section Release 1.0).
+- ``signoff run --release`` ran once on close-5's database (release 1.0,
+  commit e09a649) and failed on the electrical check's one pin; the README
+  gives the verdict (section Release 1.0).
 - The final stage of the flow counts antenna diodes as fanout, as the
   hand-off reports do, where sign-off sets them aside, so the stage may
   repair a net that sign-off would pass.

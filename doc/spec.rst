@@ -1808,3 +1808,8 @@ hold31399 of the closing ECO, on a scan input beside capture bank 1,
 drives 331.5 fF against 300 fF at the slow corner. The clock report of
 section 10.10 meets skew and misses the insertion target of 2.6 ns by
 0.031 ns. Both are listed in signoff/pending.
+
+Release 1.0 is the design of commit e09a649 as run close-5 built it.
+``signoff run signoff/ebro_acq.toml --release`` on its database passed 29
+checks and failed electrical on the same pin, so the release is not signed
+off; its open items are the rows of signoff/pending.

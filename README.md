@@ -96,6 +96,22 @@ reach an output, or only its timing (no test was added for them). The
 README's figures come from run close-5, judged by `make signoff` at commit
 e09a649.
 
+## Release 1.0
+
+Release 1.0 is the design of commit e09a649 (RTL frozen at 26414d8), as run
+close-5 built it with `make signoff` in a fresh clone from an empty build
+folder; this README's figures are that run's. `signoff run
+signoff/ebro_acq.toml --release` ran once on close-5's database, and its
+verdict was SIGNOFF FAIL: 29 checks passed and electrical failed on
+hold31399/X (331.5 fF against 300 fF), as in the recorded run
+(runs/release_1.0.txt). The release is therefore not signed off. Its open
+items are the rows of signoff/pending: electrical (that pin; the flow's fix
+in commit 380e8c4 has not been through a full run), clock_insertion
+(2.631 ns against the design target of 2.6 ns), detection_rate,
+sync_short_capture and false_sync. The commits after e09a649 change the
+closing ECO's electrical round and documents only; no run has rebuilt the
+release from them.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -134,6 +150,6 @@ synthesized netlist.
 | `make cts groute route final` | Clock trunk and trees, global routing with repairs, detailed routing, and the final database with the closing ECO |
 | `make gds views reports` | The GDS, the hand-off views read back once, and the timing reports at both corners in both modes |
 | `make clock-report scan-sim fourstate equiv-sim trunk-widths spef-opens` | Clock figures against their limits, shift simulation through every chain, four-state simulation, RTL against the netlist, the trunk's wire widths, and every net of the final extraction joined to its pins |
-| `make signoff` | Everything from the sources to the GDS, then `signoff run --record` in both modes, the views and reports on its parasitics, the layout picture and the project's own checks; about three hours here |
+| `make signoff` | Everything from the sources to the GDS, then `signoff run --record` in both modes, the views and reports on its parasitics, the layout picture and the project's own checks; 2 h 12 min in run close-5 |
 | `python3 model/detection.py --captures 100 --seed 1 --workers 6` | The detection study of specification section 4.9 |
 | `python3 model/cases.py` | Regenerates the test cases |
