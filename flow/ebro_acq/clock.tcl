@@ -590,6 +590,22 @@ set leaf_pad_count 0
 # 161 ps of slew at the typical corner, against sign-off's 150 ps. Each such
 # register or macro farther than far_sink_um from the driver gets a pad of
 # its own beside it first.
+#
+# Only a buffer that drives a net makes the net an upper one. The tree
+# builder's dummy loads (clkload*, an inverter with no output net) sit on
+# leaf nets: in run close-5 one of them made a classifier leaf net count as
+# upper, its register 294 um from the leaf buffer got a pad, and that pad's
+# register was the latest sink of the block (2.631 ns extracted, against the
+# target of 2.6 ns).
+proc drives_net {inst} {
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set far_pads 0
 global_route -start_incremental
 dict for {region roots} $leaf_nets {
@@ -605,7 +621,9 @@ dict for {region roots} $leaf_nets {
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
-                    incr buffers
+                    if {[drives_net [$iterm getInst]]} {
+                        incr buffers
+                    }
                     continue
                 }
                 lassign [$iterm getAvgXY] found x y
