@@ -194,3 +194,57 @@ listed below with their outcome. Runs are named by their test plusarg.
      - low
      - Fixed. The study runs at the reset values of the register table.
      - Specification section 4.9.
+
+4 Findings of the closing runs
+==============================
+
+The sign-off misses of the routed runs and the clock targets of the
+closure were traced to their causes in the closure record (runs/closure.rst,
+named by section below). Each is listed with its outcome and the run or
+check that covers it. Run close-6 is ``make signoff`` at commit da43f4e
+from an empty build folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 30
+
+   * - ID
+     - Finding
+     - Severity
+     - Outcome
+     - Cover
+   * - K1
+     - The rtl check reported registers as differing or unmatched on route-2: the flow's synthesis merged flops of one D input, joined array elements into wide words and folded the sine tables' registers into their ROM cells (section 1).
+     - high
+     - Fixed in the synthesis script; equal flops are kept apart.
+     - Sign-off rtl check, run close-6: pass. make equiv-sim (lockstep, 1,002,384 cycles): pass, fails on a netlist with one flop input tied low.
+   * - K2
+     - bank_read_data flops drove up to 350 fF against 300 fF (route-2 and route-3): the flow estimated Metal5 at half its extracted capacitance, so repair never saw the loads (section 2).
+     - high
+     - Fixed. Every estimate uses Metal5 at 0.160 fF/um, and the closing ECO repairs loads and slews judged on extraction.
+     - Sign-off electrical check, run close-6: 19 of 19 items pass.
+   * - K3
+     - The closing ECO's route left trunk nets open, or at default width once their rule was taken off (sections 3 and 7.4).
+     - high
+     - Fixed. The ECO keeps the rule, and the final stage routes open nets again.
+     - make trunk-widths (15 of 15 trunk nets at the rule's width) and make spef-opens (0 of 72,377 nets open) in run close-6, each seen to fail on its bad input; sign-off routing, lvs and parasitics: pass.
+   * - K4
+     - A hold delay cell of the ECO drove 331.5 fF against 300 fF in run close-5 (section 7.5).
+     - medium
+     - Fixed in the flow (commit 380e8c4): such a cell gets a buffer of its own.
+     - Applied by a script to close-5's database: no miss. Run close-6 had no such cell, so the change was not exercised there.
+   * - K5
+     - The clock skew was 0.665 ns in close-2: every region was padded to a leaf that global routes read 0.38 ns late (section 7.2).
+     - medium
+     - Fixed. Leaves are padded into a 0.35 ns window below the deepest leaf (specification section 10.1).
+     - make clock-report on close-6's extraction: 0.354 ns against 0.5 ns.
+   * - K6
+     - The insertion delay was 2.631 ns in close-5 against the target of 2.6 ns: a dummy load of the tree builder made a leaf net count as upper, and its far register took a pad (section 7.6).
+     - medium
+     - Fixed (commit da43f4e). Only a buffer that drives a net makes a net upper.
+     - make clock-report on close-6's extraction: 2.552 ns.
+   * - K7
+     - The floorplan check reported the scan chains as OPEN and exited 0.
+     - medium
+     - Fixed. The check traces the eight chains in the placed database and fails on any break.
+     - make check-floorplan-bad fails on a broken chain; run close-6 traced all eight chains.

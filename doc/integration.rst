@@ -43,14 +43,14 @@ interface document (Ebro-ACQ interface, section 5).
 The block's clock trees start at its pins, so the chip balances to the
 block's insertion delay. The arrivals below are the earliest, mean and
 latest rise at the registers' clock pins, from the block's pin, on the
-hand-off reports of run close-5 (section 6.4), in ns.
+hand-off reports of run close-6 (section 6.4), in ns.
 
 ==========  =========  ======================  ======================  ======================
 Clock       Mode       Slow, 1.08 V, 125 C     Typical, 1.2 V, 25 C    Fast, 1.32 V, -40 C
 ==========  =========  ======================  ======================  ======================
-clk_core    func       2.220 (2.225 to 2.631)  1.442                   1.004 (1.002 to 1.264)
-clk_smp     func       0.855                   0.550                   0.377
-clk_scan    shift      3.272                   2.129                   1.493
+clk_core    func       2.204 (2.198 to 2.552)  1.432                   0.997 (0.992 to 1.240)
+clk_smp     func       0.856                   0.551                   0.377
+clk_scan    shift      3.236                   2.101                   1.471
 ==========  =========  ======================  ======================  ======================
 
 The first figure of each entry is the mean arrival that the sign-off
@@ -126,9 +126,9 @@ The block's supply pins are its vertical TopMetal1 straps, VDD and VSS,
 which the chip joins from TopMetal2. TopMetal2 is left to the chip. The
 specification allows a static drop of 3% (36 mV) per rail. That limit covers
 the block and the chip grid above it together, since their drops add.
-Run close-5 drew 66.5 mW over the testbench's sustained workload (30.5 mW
-of it in the clock network), and the block's own static drop was 0.138%
-(1.7 mV) per rail from the TopMetal1 pins, so the chip grid may take the
+Run close-6 drew 66.5 mW over the testbench's sustained workload (30.5 mW
+of it in the clock network), and the block's own static drop was 0.137%
+(1.6 mV) per rail from the TopMetal1 pins, so the chip grid may take the
 rest of the 3%.
 
 6 Hand-off views
@@ -188,7 +188,7 @@ Given ``SIGNOFF_OUT``, the output folder of a sign-off run that checked the
 parasitics, ``make views`` takes that run's own SPEF of each corner. Without
 it, the views extract the final database themselves and scale it in the
 same way, and each SPEF then carries the line ``// Estimate.`` under its
-header. The views of run close-5 were built from sign-off's SPEF.
+header. The views of run close-6 were built from sign-off's SPEF.
 
 6.3 Read-back
 -------------
@@ -218,7 +218,7 @@ Netlist, SPEF and SDC           Linked with the kit's Liberty at the slow
 ==============================  ==============================================
 
 Load cells of the clock tree and unused SRAM outputs drive no net, so the
-SPEF has no parasitics for them (365 drivers on run close-5), and
+SPEF has no parasitics for them (365 drivers on run close-6), and
 the check counts only drivers with a load. ``make views-bad`` cuts the slow
 Liberty in half and gives the slow SPEF another design name, and each
 read-back fails on its damaged view.
@@ -239,38 +239,40 @@ The port paths are grouped as the SDC groups them (sample port,
 configuration in and out, tap-seed in and out, scan in and out, resets),
 and the functional mode also has a group for each direction between
 clk_core and clk_smp. The other paths stay in the group of their capture
-clock. The worst figures of run close-5, on sign-off's SPEF of each corner,
+clock. The worst figures of run close-6, on sign-off's SPEF of each corner,
 are listed below, in ns.
 
 ==========================  ==========  ==========  ==========  ==========
 Figure                      func slow   func fast   shift slow  shift fast
 ==========================  ==========  ==========  ==========  ==========
-Setup, core clock           +0.135      +4.815      +31.553     +36.232
-Hold, core clock            +0.132      +0.050      +0.040      +0.038
-Setup, clk_smp              +14.395     +16.579     .           .
-Hold, clk_smp               +0.252      +0.040      .           .
-Setup, least port group     +0.317      +2.473      +24.026     +27.320
-Hold, least port group      +0.557      +0.139      +0.136      +0.033
-Setup, crossings            +6.321      +7.512      .           .
-Gating setup, least gate    +4.935      +6.814      +36.352     +38.231
-Gating hold, least gate     +2.029      +0.833      +2.029      +0.833
-Capacitance violations      1           0           1           0
+Setup, core clock           +0.150      +4.821      +31.567     +36.238
+Hold, core clock            +0.118      +0.050      +0.006      +0.002
+Setup, clk_smp              +14.383     +16.575     .           .
+Hold, clk_smp               +0.006      +0.002      .           .
+Setup, least port group     +0.304      +2.470      +24.037     +27.322
+Hold, least port group      +0.563      +0.158      +0.096      +0.007
+Setup, crossings            +6.329      +7.512      .           .
+Gating setup, least gate    +4.946      +6.814      +36.363     +38.231
+Gating hold, least gate     +2.045      +0.844      +2.045      +0.844
+Capacitance violations      0           0           0           0
 Slew violations             0           0           0           0
+Fanout violations (diodes)  1           1           1           1
 ==========================  ==========  ==========  ==========  ==========
 
 In shift mode the core clock is clk_scan. The least port group in setup is
 the tap-seed input (seed_ready) in the functional mode and the reset
 inputs in shift mode, and in hold the configuration output in the
 functional mode at the slow corner and the scan inputs elsewhere. The
-capacitance violation is the output of the hold delay cell hold31399 on a
-scan input beside capture bank 1, which sign-off also reports
-(signoff/pending).
+fanout violation is fanout31696/X, whose net has 8 loads and 2 antenna
+diodes against a limit of 8; the reports count the diodes, as the flow's
+final stage does, and sign-off's electrical check counts them as
+capacitance only and passes the net.
 
 The reports time the cells with the kit's Liberty files (revision 0.1.4),
 as the flow does. Sign-off times with the copy of the standard cell
 Liberty in the installed flow scripts (revision 0.1.3), and on the same
-SPEF it gives +0.403 ns of setup slack at the slow corner where the reports
-give +0.135 ns.
+SPEF it gives +0.418 ns of setup slack at the slow corner where the reports
+give +0.150 ns.
 
 7 Changes after release
 =======================
@@ -291,13 +293,11 @@ table that lists what it may change. The closing ECO of the flow
 
 The points below were not checked, or rest on estimates.
 
-- The design is not signed off. Run close-5 left one hold delay cell of
-  the closing ECO over its load limit (331.5 fF against 300 fF, sign-off's
-  electrical check), and the clock report measured 2.631 ns of clk_core
-  insertion against the design target of 2.6 ns (the specification's
-  2.7 ns is met). signoff/pending lists both with their figures. The
-  flow's fix for the first was applied to close-5's database by a script
-  only.
+- The block is signed off by run close-6 (SIGNOFF PASS); the clock
+  report met every target (2.552 ns of insertion, 0.354 ns of skew). The
+  ECO's buffer after a hold delay cell over a limit (commit 380e8c4) found
+  no such cell in close-6 and was tried only by a script on close-5's
+  database.
 - The acquisition rates of specification section 4.9 are below the
   specification's 90% for five of the six listed signals. Two of the bounds
   lie in the capture length and the sync rule, not in the RTL.
@@ -314,9 +314,12 @@ The points below were not checked, or rest on estimates.
 - The Liberty views list VDD and VSS as plain inputs, and the abstract
   obstructs the whole outline on Metal1 to TopMetal1, so the chip reaches
   the pins only at the outline's edge.
-- ``signoff run --release`` ran once on close-5's database (release 1.0,
-  commit e09a649) and failed on the electrical check's one pin; the README
-  gives the verdict (section Release 1.0).
+- ``signoff run --release`` ran once on close-6's database (release 1.1,
+  commit da43f4e) and passed. Its DRC left out the kit's extra rules,
+  which the command runs for a release only below 10,000 cells; neither
+  the release run nor close-6's run checked density, and the block draws
+  no metal or Activ fill, which is left to the chip. The SRAMs are black
+  boxes to sign-off's DRC and LVS.
 - The final stage of the flow counts antenna diodes as fanout, as the
   hand-off reports do, where sign-off sets them aside, so the stage may
   repair a net that sign-off would pass.

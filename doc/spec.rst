@@ -1267,7 +1267,12 @@ one tree rooted at its multiplexer on the west edge.
 The tree builder can hang a register on an upper tree net, beside the
 buffers of the next level; every register or macro that lies more than
 200 um from the driver of such a net first gets a pad of its own
-(sg13g2_buf_4) beside it, which keeps its clock slew short. Early leaves
+(sg13g2_buf_4) beside it, which keeps its clock slew short. A net counts
+as upper only where one of its buffers drives a net: the tree builder's
+dummy loads (an inverter with no output net) also sit on leaf nets, and in
+run close-5 one of them made a classifier leaf net count as upper, so that
+a register 294 um from its leaf buffer took a pad and became the latest
+sink of the block (section 10.10). Early leaves
 are then padded into a window of 0.35 ns below the deepest leaf, and the
 deepest leaf is never moved. A region whose earliest leaf lies below
 the window is padded as a whole, with sg13g2_buf_8 cells between the gate
@@ -1572,7 +1577,7 @@ by the sign-off run (section 11).
 10.10 Trunk plan
 ----------------
 
-This section gives the clk_core trunk of the closing run (run close-5,
+This section gives the clk_core trunk of the closing run (run close-6,
 ``make clock-report`` on its final database, slow corner with the
 extracted capacitance scaled by 1.12, and with ``CLOCK_CORNER=fast``). The
 root multiplexer and the trunk repeaters are listed below. Every net that
@@ -1607,45 +1612,47 @@ from the clk_core pin.
 =================  ==============  ==================  ========  ======  ======
 Gate               Master          Site (um)           Distance  Slow    Fast
 =================  ==============  ==================  ========  ======  ======
-capture read       sg13g2_slgcp_1  715.20, 257.04      1,894 um  0.888   0.421
-timing             sg13g2_slgcp_1  915.84, 457.38      1,894 um  0.862   0.401
-equalizer          sg13g2_slgcp_1  1,475.04, 1,013.04  1,898 um  0.859   0.400
-classifier         sg13g2_slgcp_1  988.32, 525.42      1,899 um  0.857   0.401
-sync               sg13g2_slgcp_1  1,195.20, 737.10    1,894 um  0.868   0.403
-ungated tap        sg13g2_buf_16   749.76, 888.30      1,298 um  0.834   0.382
+capture read       sg13g2_slgcp_1  715.20, 257.04      1,894 um  0.876   0.411
+timing             sg13g2_slgcp_1  915.84, 457.38      1,894 um  0.863   0.402
+equalizer          sg13g2_slgcp_1  1,475.04, 1,013.04  1,898 um  0.844   0.393
+classifier         sg13g2_slgcp_1  988.32, 525.42      1,899 um  0.851   0.396
+sync               sg13g2_slgcp_1  1,195.20, 737.10    1,894 um  0.854   0.399
+ungated tap        sg13g2_buf_16   749.76, 888.30      1,298 um  0.833   0.381
 =================  ==============  ==================  ========  ======  ======
 
-The spread over the five gates is 0.031 ns at the slow corner and
-0.021 ns at the fast corner, against 0.15 ns, and the latest arrival is
-0.888 ns against 1.5 ns. Each region's arrivals at its flops and SRAM clock
+The spread over the five gates is 0.033 ns at the slow corner and
+0.018 ns at the fast corner, against 0.15 ns, and the latest arrival is
+0.876 ns against 1.5 ns. Each region's arrivals at its flops and SRAM clock
 pins are listed below, in ns.
 
 ====================  =====  ==============  ==============  ==============
 Region                Sinks  Slow, earliest  Slow, latest    Fast, earliest
                              to latest       skew            to latest
 ====================  =====  ==============  ==============  ==============
-capture read          246    2.267 to 2.525  0.258           1.072 to 1.264
-timing                1,106  2.280 to 2.480  0.200           1.046 to 1.129
-equalizer             3,870  2.225 to 2.576  0.351           1.002 to 1.220
-classifier            525    2.338 to 2.631  0.293           1.062 to 1.189
-sync                  77     2.307 to 2.368  0.061           1.040 to 1.088
-ungated               925    2.302 to 2.526  0.224           1.049 to 1.168
-All                   6,749  2.225 to 2.631  0.406           1.002 to 1.264
+capture read          246    2.262 to 2.493  0.231           1.056 to 1.240
+timing                1,106  2.275 to 2.480  0.205           1.043 to 1.130
+equalizer             3,870  2.198 to 2.552  0.354           0.992 to 1.211
+classifier            525    2.327 to 2.514  0.187           1.054 to 1.148
+sync                  77     2.293 to 2.358  0.065           1.037 to 1.086
+ungated               925    2.299 to 2.538  0.239           1.047 to 1.175
+All                   6,749  2.198 to 2.552  0.354           0.992 to 1.240
 ====================  =====  ==============  ==============  ==============
 
-The insertion delay is 2.631 ns at the slow corner, within the
-specification's 2.7 ns but 0.031 ns over the design target of 2.6 ns, and
-the skew of 0.406 ns meets the target of 0.5 ns and the specification's
-0.6 ns (0.262 ns at the fast corner). The earliest sink lies in the
-equalizer region, whose two trees span most of the core. The latest is the
-classifier's read register u_classifier.read_data[1], which the tree
-builder hung on an upper tree net more than 200 um from its driver and
-which therefore took a pad of its own before the window padding; that pad
-moved it from inside the window to 2.631 ns. The tree stage padded the
-early leaves into the window of section 10.1 on its global routes: the
-classifier, sync, timing and ungated regions took 4, 4, 4 and 2 pads after
-their gates, 5 registers far out on upper tree nets took a pad each, and
-then 65 leaf nets took a pad of their own. In run close-2, where every
+The insertion delay is 2.552 ns at the slow corner, 0.048 ns within the
+design target of 2.6 ns and within the specification's 2.7 ns, and the
+skew of 0.354 ns meets the target of 0.5 ns and the specification's
+0.6 ns (1.240 ns and 0.248 ns at the fast corner). The earliest and the
+latest sink both lie in the equalizer region, whose two trees span most
+of the core: its latest leaves are the seed port and tap-bank read
+registers at the east end, 1,000 um from the gate, behind five levels of
+sg13g2_buf_16. The tree stage padded the early leaves into the window of
+section 10.1 on its global routes: the classifier, sync, timing and
+ungated regions took 4, 4, 4 and 2 pads after their gates, 4 registers
+far out on upper tree nets took a pad each, and then 65 leaf nets took a
+pad of their own. In run close-5 a fifth far pad, on a classifier leaf
+net that a dummy load of the tree builder made look like an upper net,
+put u_classifier.read_data[1] at 2.631 ns, 0.031 ns over the target; no
+pad goes on a leaf net now (section 10.1). In run close-2, where every
 region was padded to the capture region's latest leaf, the capture read
 region's flops near its gate took the clock at 1.967 ns and the sync
 region's at up to 2.631 ns, which gave 0.665 ns of skew. Runs close-3 and
@@ -1654,10 +1661,10 @@ extractions in which four trunk nets were open (runs/closure.rst,
 section 7.4), so their figures do not stand.
 
 The gating setup slack of each gate's enable, against that gate's own
-arrival, is 5.567 ns (capture read), 5.133 ns (timing), 4.935 ns
-(equalizer), 4.953 ns (classifier) and 5.346 ns (sync) at the slow corner,
-and 6.81 to 6.98 ns at the fast corner. The registers on port paths lie
-0.207 ns from the mean sink at the slow corner and 0.141 ns at the fast
+arrival, is 5.552 ns (capture read), 5.134 ns (timing), 4.998 ns
+(equalizer), 4.946 ns (classifier) and 5.335 ns (sync) at the slow corner,
+and 6.81 to 6.97 ns at the fast corner. The registers on port paths lie
+0.201 ns from the mean sink at the slow corner and 0.140 ns at the fast
 corner, against 0.3 ns. 5,815 of the 6,739 clk_core flops
 (86.3%) sit behind a regional gate, the carrier start unit included.
 
@@ -1774,42 +1781,49 @@ the other checks were not run on route-3.
 11.4 Closing run
 ----------------
 
-Run close-5 took the second frozen RTL (commit 26414d8) to GDS with
-``make signoff`` at commit e09a649, in a fresh clone with an empty build
-folder, with the fixes of the closure record (runs/closure.rst): synthesis
-that keeps equal flops apart, the SRAM output registers in front of their
-pins, Metal5 at its extracted capacitance of 0.160 fF/um in every
-estimate, hold repair at global route on placement estimates with a second
-pass on the routes, leaf padding into a window (section 10.1), and a
+Run close-6 took the second frozen RTL (commit 26414d8) to GDS with
+``make signoff`` at commit da43f4e, in a fresh clone with an empty build
+folder, in one piece, with the fixes of the closure record
+(runs/closure.rst): synthesis that keeps equal flops apart, the SRAM output
+registers in front of their pins, Metal5 at its extracted capacitance of
+0.160 fF/um in every estimate, hold repair at global route on placement
+estimates with a second pass on the routes, leaf padding into a window
+with pads for far registers only on upper tree nets (section 10.1), and a
 closing ECO on sign-off's parasitic corners that keeps the trunk's rule,
-repairs antennas, judges its result on extraction and routes open nets
-again. The sign-off command then passed every check but electrical, in
-both modes at every corner, and its verdict was SIGNOFF FAIL, since the
-electrical row had been taken off signoff/pending before the run. Its main
-figures are listed below.
+repairs antennas, judges its result on extraction, buffers or upsizes
+drivers over a limit and routes open nets again. The sign-off command
+passed all 29 checks that apply, in both modes at every corner, and its
+verdict was SIGNOFF PASS. Its main figures are listed below.
 
 ==============================  ==========================================
 Figure                          Value
 ==============================  ==========================================
-Setup slack, func, slow         +0.403 ns
-Setup slack, shift, slow        +24.16 ns
-Hold slack, worst               +0.056 ns (fast corner, both modes)
-Port registers                  0.235 ns from the mean (shift mode)
+Setup slack, func, slow         +0.418 ns
+Setup slack, shift, slow        +24.17 ns
+Hold slack, worst               +0.026 ns (fast corner, both modes)
+Port registers                  0.267 ns from the mean (shift mode, limit
+                                1.2 ns); 0.185 ns in func (limit 0.5 ns)
 Clock slew at flops, typical    65 ps (limit 150 ps)
 Power, workload                 66.5 mW (30.5 mW of it clock)
-Static IR drop                  0.138% (1.7 mV)
+Static IR drop                  0.137% (1.6 mV)
 DRC markers, router violations  0, 0
-Placed cells, cell area         72,383, 1.123 mm2
-Wire length, vias               3.78 m, 509,194
+Placed cells, cell area         72,377, 1.123 mm2
+Wire length, vias               3.78 m, 509,327
 ==============================  ==========================================
 
-The electrical check found one pin over its limit: the hold delay cell
-hold31399 of the closing ECO, on a scan input beside capture bank 1,
-drives 331.5 fF against 300 fF at the slow corner. The clock report of
-section 10.10 meets skew and misses the insertion target of 2.6 ns by
-0.031 ns. Both are listed in signoff/pending.
+The clock report of section 10.10 meets every target on the extracted
+final database: 2.552 ns of insertion (target 2.6 ns) and 0.354 ns of skew
+(target 0.5 ns). Run close-5 (commit e09a649), the run before, had failed
+sign-off's electrical check on one hold delay cell (331.5 fF against
+300 fF) and missed the insertion target by 0.031 ns (runs/closure.rst,
+section 7.5).
 
-Release 1.0 is the design of commit e09a649 as run close-5 built it.
-``signoff run signoff/ebro_acq.toml --release`` on its database passed 29
-checks and failed electrical on the same pin, so the release is not signed
-off; its open items are the rows of signoff/pending.
+Release 1.1 is the design of commit da43f4e as run close-6 built it.
+``signoff run signoff/ebro_acq.toml --release`` on its database passed 30
+checks (frozen, rebuilt, levels and faults do not apply), and its verdict
+was SIGNOFF PASS. Its DRC left out the kit's extra rules, which the
+command runs for a release only below 10,000 cells, and density was not
+checked. The open items are the project's own rows of signoff/pending:
+the acquisition rates of section 4.9, 16-QAM sync at short captures and
+false sync confirmations. Release 1.0 (commit e09a649, run close-5) failed
+electrical on one pin and is replaced.

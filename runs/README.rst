@@ -13,25 +13,26 @@ cells' without the macros. A dash means that the stage was not reached, so
 the figure does not exist yet. The record named in the last column gives the
 tool's lines, the diagnosis and the fix.
 
-=======  ===========  ==========  =======  ========  ====  ========  ===  =========  ========================
-Run      Commit       Stage       WNS      TNS       Hold  Overflow  DRC  Area mm2   Record
-=======  ===========  ==========  =======  ========  ====  ========  ===  =========  ========================
-place-1  none (1)     5_place     -2.65    -2,282    -     -         -    0.957      placement_timing.rst
-place-2  332dc2f      5_place     +0.02    0         -     -         -    0.957      placement_timing.rst
-place-3  25f35c3      5_place     -0.10    -0.149    -     -         -    0.969      spec section 9.6
-cts-1    92667ed      6_cts       -0.19    -0.36     -     -         -    1.031      spec section 10.7
-cts-1    92667ed      7_groute    -0.73    -137.2    -     0         -    .          spec section 10.7
-gr-2     d48f1fb      7_groute    -0.65    -1.93     met   0         -    1.036      spec section 10.8
-route-1  24aa247      9_final     +0.16    0         -0.50 0         6    1.039      routing.rst
-route-2  d7177ba      9_final     +0.15    0         met   0         7    1.042      routing.rst
-route-3  d5b4b61      9_final     +0.19    0         met   0         .    1.047      routing.rst
-route-4  e1857e0      7_groute    -0.02    -11.6     -0.14 0         -    .          closure.rst
-close-1  75e091e      7_groute    -0.26    -3.49     met   0         -    .          closure.rst
-close-2  447744e (2)  9_final     +0.38    0         met   0         0    1.122      closure.rst
-close-3  f1b3252      9_final     met      0         met   0         .    .          closure.rst
-close-4  a4247d2      9_final     met      0         met   0         .    .          closure.rst
-close-5  e09a649      9_final     +0.40    0         met   0         0    1.123      closure.rst
-=======  ===========  ==========  =======  ========  ====  ========  ===  =========  ========================
+=======  ===========  ==========  =======  ========  =====  ========  ===  =========  ========================
+Run      Commit       Stage       WNS      TNS       Hold   Overflow  DRC  Area mm2   Record
+=======  ===========  ==========  =======  ========  =====  ========  ===  =========  ========================
+place-1  none (1)     5_place     -2.65    -2,282    -      -         -    0.957      placement_timing.rst
+place-2  332dc2f      5_place     +0.02    0         -      -         -    0.957      placement_timing.rst
+place-3  25f35c3      5_place     -0.10    -0.149    -      -         -    0.969      spec section 9.6
+cts-1    92667ed      6_cts       -0.19    -0.36     -      -         -    1.031      spec section 10.7
+cts-1    92667ed      7_groute    -0.73    -137.2    -      0         -    .          spec section 10.7
+gr-2     d48f1fb      7_groute    -0.65    -1.93     met    0         -    1.036      spec section 10.8
+route-1  24aa247      9_final     +0.16    0         -0.50  0         6    1.039      routing.rst
+route-2  d7177ba      9_final     +0.15    0         met    0         7    1.042      routing.rst
+route-3  d5b4b61      9_final     +0.19    0         met    0         .    1.047      routing.rst
+route-4  e1857e0      7_groute    -0.02    -11.6     -0.14  0         -    .          closure.rst
+close-1  75e091e      7_groute    -0.26    -3.49     met    0         -    .          closure.rst
+close-2  447744e (2)  9_final     +0.38    0         met    0         0    1.122      closure.rst
+close-3  f1b3252      9_final     met      0         met    0         .    .          closure.rst
+close-4  a4247d2      9_final     met      0         met    0         .    .          closure.rst
+close-5  e09a649      9_final     +0.40    0         met    0         0    1.123      closure.rst
+close-6  da43f4e      9_final     +0.42    0         met    0         0    1.123      closure.rst
+=======  ===========  ==========  =======  ========  =====  ========  ===  =========  ========================
 
 (1) place-1 ran on the RTL of the first integration before it was
 committed, with the flow settings that the placement record lists as before.
@@ -49,9 +50,11 @@ empty build folder. Sign-off was stopped in both, at its antenna check
 setup and hold are the final stage's own figures, DRC did not run, and
 their other checks are in closure.rst, section 7.
 
-close-5 is the closing run: ``make signoff`` at commit e09a649 in a fresh
-clone with an empty build folder, in one piece, which wrote
-runs/signoff.csv and runs/layout.png.
+close-5 ran ``make signoff`` at commit e09a649 in a fresh clone with an
+empty build folder, in one piece; sign-off failed its electrical check on
+one pin. close-6 is the closing run: ``make signoff`` at commit da43f4e in
+a fresh clone with an empty build folder, in one piece, which gave SIGNOFF
+PASS and wrote runs/signoff.csv and runs/layout.png.
 
 Hold is repaired from gr-2 on, at both corners. A dot marks a figure that
 the run did not report. The route rows give the sign-off command's figures
@@ -62,7 +65,7 @@ dot.
 route-4 ran the first frozen RTL to global route only, with the Metal5
 estimate and hold repair of closure.rst, and close-1 ran the second frozen
 RTL to global route, where the capture banks' read path missed setup.
-runs/signoff.csv holds the main figures of close-5, written by
+runs/signoff.csv holds the main figures of close-6, written by
 ``make signoff`` through ``signoff run signoff/ebro_acq.toml --record``.
 
 place-3 is place-2 with the scan chains stitched after global placement.

@@ -2,9 +2,9 @@
 .. closure.rst    Sign-off misses of run route-3 and their fixes
 .. ============================================================================
 
-=====================================
+=========================================
 Closure of the route-2 and route-3 misses
-=====================================
+=========================================
 
 Runs route-2 and route-3 (routing.rst) left the sign-off checks rtl,
 electrical, routing, lvs, parasitics and drc open. Each class below gives
@@ -200,21 +200,21 @@ rule's width. The first sign-off of its database, at commit e1db1aa, and
 ``make signoff`` at 447744e judged the same layout. The figures are listed
 below.
 
-==========================================  ==================  ====================
+==========================================  ===================  ====================
 Figure                                      route-2 and route-3  close-2
-==========================================  ==================  ====================
-Setup, func, slow                           +0.154, +0.188      +0.384
-Hold, worst                                 +0.056, +0.059      +0.067 (fast)
-rtl                                         fail (1,799 regs)   pass, 7 of 7
-routing, lvs, parasitics                    fail, pass          pass
-DRC markers                                 7, not run          0
-Antenna                                     1 net, pass         pass
-Electrical                                  4 misses, 2 loads   1 slew
-Trunk segments at default width             0, 8,055 um         0
-Clock skew (clock report, extracted)        0.59, 0.46          0.665
-Placed cells, cell area                     66,478              72,311, 1.122 mm2
-Power, workload                             62.7 mW             66.2 mW
-==========================================  ==================  ====================
+==========================================  ===================  ====================
+Setup, func, slow                           +0.154, +0.188       +0.384
+Hold, worst                                 +0.056, +0.059       +0.067 (fast)
+rtl                                         fail (1,799 regs)    pass, 7 of 7
+routing, lvs, parasitics                    fail, pass           pass
+DRC markers                                 7, not run           0
+Antenna                                     1 net, pass          pass
+Electrical                                  4 misses, 2 loads    1 slew
+Trunk segments at default width             0, 8,055 um          0
+Clock skew (clock report, extracted)        0.59, 0.46           0.665
+Placed cells, cell area                     66,478               72,311, 1.122 mm2
+Power, workload                             62.7 mW              66.2 mW
+==========================================  ===================  ====================
 
 Two misses remain. The closing ECO left the write address A_ADDR[2] of
 capture bank 1 on an sg13g2_buf_2 that drives 850 um, at 0.768 ns of slew
@@ -475,3 +475,93 @@ In the same ``make signoff`` the views were built on sign-off's SPEF and
 read back, the hand-off reports were written, and the project's checks ran
 on the final database; every check passed and failed on its bad input
 except the clock report, which failed on the insertion target.
+
+7.6 Run close-6, the closing run
+--------------------------------
+
+The latest sink of close-5 was traced in its tree-stage database. The far
+register pads of section 10.1 of the specification count a net as upper
+when one of its loads is a buffer or inverter; the net of
+u_classifier.read_data[1] was a leaf net of six registers whose seventh
+load was clkload170, a dummy load of the tree builder (an sg13g2_inv_2
+with no output net). The register lay 294 um from its sg13g2_buf_16, so
+it took clock_leaf_pad_1, and the pad's delay set the insertion of the
+block. The other four far pads of close-5 sit on true upper nets of the
+ungated tree (369 to 817 um out). The fix (commit da43f4e) counts only a
+buffer that drives a net. Rerun from the placed database of close-5, the
+tree stage put 4 far pads, and the classifier's latest leaf on its global
+routes fell from 2.789 ns to 2.674 ns, below the deepest leaf (2.776 ns);
+every other line of the stage's log was unchanged.
+
+Run close-6 was ``make signoff`` at commit da43f4e in a fresh clone with
+an empty build folder, in one piece, and took 9,375 s. Its placed
+database equals close-5's byte for byte. The tree stage put 4 far pads,
+14 region pads and 65 leaf-net pads. The final stage's ECO inserted 5
+buffers for slew and fanout and 27 hold buffers and routed 64 nets again;
+its electrical round found three drivers over a limit on the extraction
+and upsized them (two buffers to sg13g2_buf_16, one flop to
+sg13g2_sdfrbpq_2), and found no hold delay cell over a limit, so the
+buffer after such a cell (commit 380e8c4) was not used in this run. Its
+open-net round found clock_trunk_spine_1_out and clock_trunk_sync_0_out
+open and routed them again, after which the extraction had no open net
+and every trunk net kept its rule's width. Sign-off:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, placement, bench, crossings,
+         antenna, grid, equiv, coverage, parasitics, electrical (19 of 19),
+         corners, slack, constrained, clocks, exceptions, sdc, power,
+         routing, ir, lvs, macros, gatesim, rtl, mutants, drc, goals
+   N/A   frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ebro_acq: 29 passed; not applicable: frozen, rebuilt,
+         levels, faults, record
+
+The electrical check notes that it counts antenna diodes as capacitance
+and not as fanout. The flow's final report and the hand-off reports count
+them, and list one fanout miss, fanout31696/X with 8 loads and 2 diodes
+against 8.
+
+The clock report on the final database:
+
+.. code-block:: text
+
+   PASS   trunk arrival, latest gate                    0.876      <= 1.50
+   PASS   trunk spread over the gates                   0.033      <= 0.15
+   PASS   insertion, 6749 sinks                         2.552      <= 2.60
+   PASS   skew                                          0.354      <= 0.50
+   PASS   flops behind a gate, 5815 of 6739             0.863      >= 0.85
+   PASS   gating setup, least                           4.946         >= 0
+   PASS   port registers, 106, from mean               +0.201      <= 0.30
+
+The latest and earliest sinks both lie in the equalizer region
+(seed_data[10] at 2.552 ns, an equalizer lane register at 2.198 ns); the
+classifier's latest sink is now 2.514 ns.
+
+The figures of close-6 against close-5:
+
+==========================================  ==================  ====================
+Figure                                      close-5             close-6
+==========================================  ==================  ====================
+Sign-off verdict                            FAIL (electrical)   PASS
+Setup, func, slow                           +0.403              +0.418
+Hold, worst                                 +0.056 (fast)       +0.026 (fast)
+Electrical                                  1 load              none
+Clock skew (clock report, extracted)        0.406               0.354
+Clock insertion (clock report, extracted)   2.631               2.552
+Clock slew at flops, typical                65 ps               65 ps
+Placed cells, cell area                     72,383, 1.123 mm2   72,377, 1.123 mm2
+Power, workload                             66.5 mW             66.5 mW
+DRC markers                                 0                   0
+==========================================  ==================  ====================
+
+In the same ``make signoff`` the views were built on sign-off's SPEF and
+read back, the hand-off reports were written, the layout picture was
+drawn, and the project's checks ran on the final database: the flow
+checks of both modes, the floorplan check with all eight chains traced,
+the clock report, the shift simulation through the eight chains (1,219
+cycles), the four-state simulation of the RTL and the placed netlist (631
+checks each), the lockstep simulation (1,002,384 core cycles), the
+trunk widths (15 of 15 nets)
+and the open-net walk (0 of 72,377 nets open) passed, and each of the 14
+bad inputs was detected. make signoff exited 0.
+

@@ -2,9 +2,9 @@
 .. routing.rst    First routed runs and their sign-off findings
 .. ============================================================================
 
-=============================
+==============================
 Routing and the first sign-off
-=============================
+==============================
 
 Run route-1
 ===========
