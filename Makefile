@@ -275,7 +275,7 @@ READ_VIEWS     := $(OPENROAD) flow/lib/read_views.tcl
 # several corners loaded the fast view takes the slow clock-to-output. The
 # views are then read back in fresh sessions, the typical one through the
 # netlist with supply pins.
-$(BUILD)/views/read_back.txt: $(BUILD)/9_final.odb $(SETUP) $(SDC) flow/lib/views.tcl flow/lib/read_views.tcl $(SIGNOFF_SPEF)
+$(BUILD)/views/read_back.txt: $(BUILD)/9_final.odb $(SETUP) $(SDC) flow/lib/views.tcl flow/lib/read_views.tcl flow/lib/strap_access.tcl $(SIGNOFF_SPEF)
 	@mkdir -p $(BUILD)/reports
 	@rm -f $@
 	$(call run,CORNER=slow $(HANDOFF_ENV) $(OPENROAD) flow/lib/views.tcl,views_slow)
@@ -290,12 +290,15 @@ $(BUILD)/views/read_back.txt: $(BUILD)/9_final.odb $(SETUP) $(SDC) flow/lib/view
 	@mv $@.new $@
 
 # The read-back must fail on views with a pin on the wrong layer, metal on
-# TopMetal2, a cut Liberty, a sourced file in the SDC, and a SPEF of
-# another design that misses a net.
+# TopMetal2, a cut Liberty, supply pins given as plain inputs, a sourced
+# file in the SDC and a SPEF of another design that misses a net, and on an
+# abstract that covers the supply straps on TopMetal1.
 views-bad: $(BUILD)/views/read_back.txt
 	tests/cases/damaged_views.sh $(BUILD)/views $(BUILD)/views_damaged
 	$(call must_fail,VIEWS_DIR=$(BUILD)/views_damaged VIEW_CHECK=abstract $(READ_VIEWS),bad_abstract_liberty)
 	$(call must_fail,VIEWS_DIR=$(BUILD)/views_damaged VIEW_CHECK=timing CORNER=slow MODE=func $(READ_VIEWS),bad_sdc_spef)
+	tests/cases/covered_straps.sh $(BUILD)/views $(BUILD)/views_covered
+	$(call must_fail,VIEWS_DIR=$(BUILD)/views_covered VIEW_CHECK=abstract $(READ_VIEWS),bad_covered_straps)
 
 # Timing reports at both corners in both modes, a session each, under
 # reports/handoff

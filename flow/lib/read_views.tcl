@@ -35,11 +35,11 @@ proc finish {} {
     exit 0
 }
 
-#                corner   cells             SRAMs
+#                corner   cells             SRAMs             VDD
 set corner_table {
-    slow     {  slow_1p08V_125C   slow_1p08V_125C  }
-    typ      {  typ_1p20V_25C     typ_1p20V_25C    }
-    fast     {  fast_1p32V_m40C   fast_1p32V_m55C  }
+    slow     {  slow_1p08V_125C   slow_1p08V_125C   1.08  }
+    typ      {  typ_1p20V_25C     typ_1p20V_25C     1.20  }
+    fast     {  fast_1p32V_m40C   fast_1p32V_m55C   1.32  }
 }
 
 if {$check eq "abstract"} {
@@ -79,10 +79,11 @@ if {$check eq "abstract"} {
     set height [$master getHeight]
 
     set signal_pins {}
-    set abstract_pins {}
+    set supply_pins {}
+    set supply_kinds {}
+    set supply_shapes {}
     foreach mterm [$master getMTerms] {
         set name [$mterm getName]
-        lappend abstract_pins $name
         set boxes {}
         foreach mpin [$mterm getMPins] {
             lappend boxes {*}[$mpin getGeometry]
@@ -94,8 +95,13 @@ if {$check eq "abstract"} {
 
         # Supply pins on the TopMetal1 straps
         if {[$mterm getSigType] in {POWER GROUND}} {
+            lappend supply_pins $name
+            lappend supply_kinds $name:[string tolower [$mterm getSigType]]
             set layers [lsort -unique [lmap box $boxes {[$box getTechLayer] getName}]]
             verdict [expr {$layers eq "TopMetal1"}] "abstract supply pin $name on $layers"
+            foreach box $boxes {
+                lappend supply_shapes [list $name [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
             continue
         }
         lappend signal_pins $name
@@ -140,15 +146,45 @@ if {$check eq "abstract"} {
     }
     puts "abstract: [format %.2f [expr {$width / 1000.0}]] x [format %.2f [expr {$height / 1000.0}]] um, obstructions on $found"
 
+    # Supply pin shapes clear of obstructions on their own layer
+    verdict [expr {[lsort $supply_pins] eq {VDD VSS}}] "abstract supply pins VDD and VSS, found ([lsort $supply_pins])"
+    foreach name $supply_pins {
+        set covered {}
+        set shapes 0
+        foreach shape $supply_shapes {
+            lassign $shape pin layer x_low y_low x_high y_high
+            if {$pin ne $name} {
+                continue
+            }
+            incr shapes
+            foreach box [$master getObstructions] {
+                if {[$box getTechLayer] eq $layer
+                    && [$box xMin] < $x_high && [$box xMax] > $x_low
+                    && [$box yMin] < $y_high && [$box yMax] > $y_low} {
+                    lappend covered "[$layer getName] ([expr {$x_low / 1000.0}] [expr {$y_low / 1000.0}])"
+                    break
+                }
+            }
+        }
+        verdict [expr {$shapes > 0 && ![llength $covered]}] \
+            "abstract $name pin shapes clear of obstructions ([llength $covered] of $shapes covered) [lrange $covered 0 1]"
+    }
+
+    # ------------------------------------------------------------------------
+    # Straps joined from TopMetal2
+    # ------------------------------------------------------------------------
+
+    source flow/lib/strap_access.tcl
+
     # ------------------------------------------------------------------------
     # Liberty
     # ------------------------------------------------------------------------
 
-    # Each corner's model is read, its pins must be the abstract's and it
-    # must hold timing arcs. The model writer gives the supply pins as plain
-    # inputs, so they count with the others.
+    # Each corner's model is read. Its signal pins must be the abstract's,
+    # VDD and VSS must be supply pins on the corner's voltage map, and it
+    # must hold timing arcs.
     foreach corner [dict keys $corner_table] {
-        set cell_corner [lindex [dict get $corner_table $corner] 0]
+        lassign [dict get $corner_table $corner] cell_corner macro_corner supply_voltage
         set lib $views_dir/${design_name}_$cell_corner.lib
         if {![read_or_fail "liberty $lib" {read_liberty $lib}]} {
             continue
@@ -160,15 +196,40 @@ if {$check eq "abstract"} {
         }
         set lib_pins {}
         foreach pin [get_lib_pins -quiet ${design_name}_$cell_corner/$design_name/*] {
-            if {![$pin is_bus]} {
+            if {![$pin is_bus] && ![$pin is_pwr_gnd]} {
                 lappend lib_pins [get_name $pin]
             }
         }
-        set missing [lmap pin $abstract_pins {if {$pin in $lib_pins} continue; set pin}]
-        set extra   [lmap pin $lib_pins {if {$pin in $abstract_pins} continue; set pin}]
+
+        # Supply pins are left out of get_lib_pins.
+        set lib_supplies {}
+        set ports [$cell liberty_port_iterator]
+        while {[$ports has_next]} {
+            set port [$ports next]
+            if {[$port is_pwr_gnd]} {
+                lappend lib_supplies [get_name $port]:[sta::liberty_port_direction $port]
+            }
+        }
+        $ports finish
+        set missing [lmap pin $signal_pins {if {$pin in $lib_pins} continue; set pin}]
+        set extra   [lmap pin $lib_pins {if {$pin in $signal_pins} continue; set pin}]
         verdict [expr {![llength $missing] && ![llength $extra]}] \
-            "liberty $cell_corner pins equal the abstract's ([llength $lib_pins]; missing [lrange $missing 0 3], extra [lrange $extra 0 3])"
-        set arcs [regexp -all {\mtiming\s*\(\s*\)} [read [set handle [open $lib]]]][close $handle]
+            "liberty $cell_corner signal pins equal the abstract's ([llength $lib_pins]; missing [lrange $missing 0 3], extra [lrange $extra 0 3])"
+        verdict [expr {[lsort $lib_supplies] eq [lsort $supply_kinds]}] \
+            "liberty $cell_corner supply pins equal the abstract's ([join [lsort $supply_kinds]]), found ([join [lsort $lib_supplies]])"
+
+        set lib_text [read [set handle [open $lib]]][close $handle]
+        set voltages {}
+        foreach net {VDD VSS} {
+            if {[regexp "\\mvoltage_map\\s*\\(\\s*$net\\s*,\\s*(\[-0-9.eE+\]+)\\s*\\)" $lib_text -> volts]} {
+                lappend voltages $net $volts
+            }
+        }
+        set map_right [expr {[dict size $voltages] == 2
+                             && abs([dict get $voltages VDD] - $supply_voltage) < 1e-6
+                             && abs([dict get $voltages VSS]) < 1e-6}]
+        verdict $map_right "liberty $cell_corner voltage map VDD $supply_voltage VSS 0, found ($voltages)"
+        set arcs [regexp -all {\mtiming\s*\(\s*\)} $lib_text]
         verdict [expr {$arcs > 0}] "liberty $cell_corner holds $arcs timing groups"
     }
     finish

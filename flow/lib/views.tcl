@@ -23,11 +23,11 @@ file mkdir $views_dir
 # The kit flow's extraction rules hold one nominal model. Sign-off scales
 # that extraction's capacitance by 1.12 at the slow corner and 0.88 at the
 # fast corner and keeps its resistance, and the estimate below does the same.
-#                      cells             SRAMs             capacitance
+#                      cells             SRAMs             capacitance   VDD
 set corner_table {
-    slow            {  slow_1p08V_125C   slow_1p08V_125C   1.12  }
-    typ             {  typ_1p20V_25C     typ_1p20V_25C     1.00  }
-    fast            {  fast_1p32V_m40C   fast_1p32V_m55C   0.88  }
+    slow            {  slow_1p08V_125C   slow_1p08V_125C   1.12          1.08  }
+    typ             {  typ_1p20V_25C     typ_1p20V_25C     1.00          1.20  }
+    fast            {  fast_1p32V_m40C   fast_1p32V_m55C   0.88          1.32  }
 }
 if {![dict exists $corner_table $corner]} {
     error "views: CORNER must be one of [dict keys $corner_table], not '$corner'"
@@ -35,7 +35,7 @@ if {![dict exists $corner_table $corner]} {
 if {$mode ni {func shift}} {
     error "views: MODE must be func or shift, not '$mode'"
 }
-lassign [dict get $corner_table $corner] cell_corner macro_corner capacitance_scale
+lassign [dict get $corner_table $corner] cell_corner macro_corner capacitance_scale supply_voltage
 
 read_db $final_db
 read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
@@ -101,9 +101,28 @@ read_spef $spef
 # Timing model
 # ----------------------------------------------------------------------------
 
+# The model writer lists VDD and VSS as plain inputs, which a chip timer
+# takes for two unconstrained ports. They are rewritten as supply pins on a
+# voltage map of this corner.
 if {$mode eq "func"} {
-    write_timing_model -library_name ${design_name}_$cell_corner -cell_name $design_name \
-        $views_dir/${design_name}_$cell_corner.lib
+    set lib $views_dir/${design_name}_$cell_corner.lib
+    write_timing_model -library_name ${design_name}_$cell_corner -cell_name $design_name $lib
+    set lib_text [read [set handle [open $lib]]][close $handle]
+
+    set voltage_map "  voltage_map (VDD, $supply_voltage);\n  voltage_map (VSS, 0.0);"
+    if {![regsub {\n(\s*nom_voltage\s*:[^\n]*)\n} $lib_text "\n\\1\n$voltage_map\n" lib_text]} {
+        error "views: no nom_voltage line in $lib"
+    }
+    foreach {net pg_type} {VDD primary_power VSS primary_ground} {
+        set pg_pin "\\1pg_pin(\"$net\") {\n\\1  voltage_name : $net;\n\\1  pg_type : $pg_type;\n\\1}"
+        if {![regsub "\n( *)pin\\(\"?$net\"?\\) \\{\[^{}\]*\\}" $lib_text "\n$pg_pin" lib_text]} {
+            error "views: no plain pin $net in $lib"
+        }
+    }
+
+    set handle [open $lib w]
+    puts -nonewline $handle $lib_text
+    close $handle
 }
 
 # ----------------------------------------------------------------------------
@@ -121,5 +140,98 @@ write_sdc -no_timestamp -digits 4 $views_dir/$design_name.$mode.sdc
 if {$mode eq "func"} {
     write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $views_dir/$design_name.v
     write_verilog -include_pwr_gnd $views_dir/${design_name}_power.v
-    write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
+    write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.abstract.lef
 }
+
+# ----------------------------------------------------------------------------
+# TopMetal1 straps left open
+# ----------------------------------------------------------------------------
+
+# The abstract writer obstructs every occupied layer over the whole
+# outline, which would hide the supply straps from the chip's TopVia2. On
+# TopMetal1 the obstruction is redrawn as the outline less every supply pin
+# shape grown by the layer's spacing, so the chip can drop vias anywhere
+# along a strap and no chip metal comes closer to it than the rule.
+if {$mode ne "func"} {
+    exit
+}
+set block     [ord::get_db_block]
+set die       [$block getDieArea]
+set top_layer [[ord::get_db_tech] findLayer TopMetal1]
+set spacing   [$top_layer getSpacing]
+set width     [expr {[$die xMax] - [$die xMin]}]
+set height    [expr {[$die yMax] - [$die yMin]}]
+
+set keep_out {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box getTechLayer] ne $top_layer} {
+                continue
+            }
+            lappend keep_out [list \
+                [expr {max(0, [$box xMin] - [$die xMin] - $spacing)}] \
+                [expr {max(0, [$box yMin] - [$die yMin] - $spacing)}] \
+                [expr {min($width, [$box xMax] - [$die xMin] + $spacing)}] \
+                [expr {min($height, [$box yMax] - [$die yMin] + $spacing)}]]
+        }
+    }
+}
+if {![llength $keep_out]} {
+    error "views: no supply pin shape on TopMetal1"
+}
+
+# Outline less the grown straps, one column at a time
+set columns [list 0 $width]
+foreach box $keep_out {
+    lappend columns [lindex $box 0] [lindex $box 2]
+}
+set columns [lsort -integer -unique $columns]
+set obstruction {}
+foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+    set spans {}
+    foreach box $keep_out {
+        lassign $box x_low y_low x_high y_high
+        if {$x_low <= $left && $x_high >= $right} {
+            lappend spans [list $y_low $y_high]
+        }
+    }
+    set bottom 0
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span y_low y_high
+        if {$y_low > $bottom} {
+            lappend obstruction [list $left $bottom $right $y_low]
+        }
+        set bottom [expr {max($bottom, $y_high)}]
+    }
+    if {$bottom < $height} {
+        lappend obstruction [list $left $bottom $right $height]
+    }
+}
+
+# Abstract with its TopMetal1 obstruction replaced
+set source_handle [open $views_dir/$design_name.abstract.lef r]
+set lef_handle    [open $views_dir/$design_name.lef w]
+set section ""
+while {[gets $source_handle line] >= 0} {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+        set section obstruction
+    } elseif {$section ne "" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        set section [expr {$layer eq "TopMetal1" ? "skip" : "obstruction"}]
+    } elseif {$section ne "" && [regexp {^\s*END\s*$} $line]} {
+        puts $lef_handle "    LAYER TopMetal1 ;"
+        foreach box $obstruction {
+            puts $lef_handle "     RECT  [join [lmap value $box {format %.3f [ord::dbu_to_microns $value]}]] ;"
+        }
+        set section ""
+    }
+    if {$section ne "skip"} {
+        puts $lef_handle $line
+    }
+}
+close $source_handle
+close $lef_handle
+file delete $views_dir/$design_name.abstract.lef
