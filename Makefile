@@ -61,7 +61,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.key
 	$(call run,yosys -c flow/lib/synth.tcl,1_synth)
 
 $(BUILD)/2_floorplan.key: $(BUILD)/1_synth.v FORCE
-	$(call key,$@,$< $(SETUP) $(SDC) flow/lib/floorplan.tcl flow/ebro_acq/floorplan.tcl flow/ebro_acq/pins.tcl)
+	$(call key,$@,$< $(SETUP) $(SDC) flow/lib/floorplan.tcl flow/ebro_acq/floorplan.tcl flow/ebro_acq/pins.tcl flow/ebro_acq/spares.tcl)
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.key
 	$(call run,$(OPENROAD) flow/lib/floorplan.tcl,2_floorplan)
@@ -147,6 +147,8 @@ check-floorplan-bad: $(CHECK_DB)
 	$(call must_fail,CHECK_DB=$(BUILD)/floorplan_bad.odb $(OPENROAD) flow/ebro_acq/check_floorplan.tcl,bad_floorplan)
 	CHECK_DB=$< BAD_DB=$(BUILD)/broken_chain.odb $(OPENROAD) tests/cases/broken_chain.tcl > /dev/null
 	$(call must_fail,CHECK_DB=$(BUILD)/broken_chain.odb $(OPENROAD) flow/ebro_acq/check_floorplan.tcl,bad_broken_chain)
+	CHECK_DB=$< BAD_DB=$(BUILD)/spares_bad.odb $(OPENROAD) tests/cases/spares_bad.tcl > /dev/null
+	$(call must_fail,CHECK_DB=$(BUILD)/spares_bad.odb $(OPENROAD) flow/ebro_acq/check_floorplan.tcl,bad_spares)
 
 # The trunk's widths in the final DEF, and a DEF with a narrow, a missing and
 # an unrouted trunk net

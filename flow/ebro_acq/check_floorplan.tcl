@@ -46,6 +46,11 @@ set plan_channels    {capture 120.0 tap 80.0 north_strip 40.0}
 set plan_top_layer   Metal5
 set plan_trunk_reach 1900.0
 set plan_root_reach  50.0
+set plan_spare_grid     {11 7}
+set plan_spare_clusters 62
+set plan_spare_move     50.0
+set plan_spare_width    40.0
+set plan_tie_fanout     8
 
 # ----------------------------------------------------------------------------
 # Utilization and outline
@@ -274,7 +279,7 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_sdf* $master]} {
         lappend scan_flops $inst
-    } elseif {[string match sg13g2_df* $master]} {
+    } elseif {[string match sg13g2_df* $master] && ![string match spare* [$inst getName]]} {
         lappend plain [$inst getName]
     }
 }
@@ -577,6 +582,181 @@ foreach strip [lsort -real -index 1 $strips] {
     set west $strip
 }
 findings chain_order $found "departures from the scan_in pin order of the clk_core strips"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+set planned [dict create]
+foreach {kind master count} $spare_cells {
+    for {set index 0} {$index < $count} {incr index} {
+        dict set planned ${kind}_$index $master
+    }
+}
+
+# Spare instances by cluster, and anything else named spare
+set clusters [dict create]
+set found_count {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare* $name]} {
+        continue
+    }
+    if {[regexp {^spare_(\d+)_(\d+)_(\w+)$} $name -> column row member]} {
+        dict lappend clusters [list $column $row] [list $member $inst]
+    } else {
+        lappend found_count "$name is named outside the spare_COLUMN_ROW_MEMBER pattern"
+    }
+}
+
+# Count and mix
+
+set gates 0
+set ties  0
+if {$spare_grid ne $plan_spare_grid || $spare_clusters != $plan_spare_clusters ||
+    $spare_move_um != $plan_spare_move || $spare_tie_fanout != $plan_tie_fanout} {
+    lappend found_count "flow settings give a grid of $spare_grid, $spare_clusters clusters, a move of $spare_move_um um and a tie fanout of $spare_tie_fanout"
+}
+if {[dict size $clusters] != $plan_spare_clusters} {
+    lappend found_count "[dict size $clusters] clusters, not $plan_spare_clusters"
+}
+dict for {position members} $clusters {
+    set prefix spare_[join $position _]
+    set names [lmap member $members {lindex $member 0}]
+    dict for {name master} $planned {
+        set index [lsearch -exact -index 0 $members $name]
+        if {$index < 0} {
+            lappend found_count "${prefix}_$name is missing"
+        } elseif {[[[lindex $members $index 1] getMaster] getName] ne $master} {
+            lappend found_count "${prefix}_$name is [[[lindex $members $index 1] getMaster] getName], not $master"
+        } else {
+            incr gates
+        }
+    }
+    foreach member $members {
+        lassign $member name inst
+        if {[dict exists $planned $name]} {
+            continue
+        }
+        if {[regexp {^tie(lo|hi)_\d+$} $name -> level] && [[$inst getMaster] getName] eq "sg13g2_tie$level"} {
+            incr ties
+        } else {
+            lappend found_count "${prefix}_$name ([[$inst getMaster] getName]) is not in the planned mix"
+        }
+    }
+}
+findings spare_count $found_count "departures from $plan_spare_clusters clusters of [dict size $planned] gates, with $gates gates and $ties ties found"
+
+# Ties and open outputs
+
+# Every input of a spare gate sits on the net of one spare tie cell, which
+# drives at most plan_tie_fanout spare inputs. An output on a net is a
+# spare in use, and one that reaches a scan pin is in a scan chain.
+set found_tie   {}
+set found_scan  {}
+dict for {position members} $clusters {
+    foreach member $members {
+        lassign $member name inst
+        set is_tie [string match tie* $name]
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            lappend found_scan "[$inst getName] is a scan flop"
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[$iterm isOutputSignal]} {
+                if {$is_tie} {
+                    if {$net eq "NULL"} {
+                        continue
+                    }
+                    set loads [lmap load [$net getITerms] {
+                        if {![$load isInputSignal]} continue
+                        set load
+                    }]
+                    if {[llength $loads] > $plan_tie_fanout} {
+                        lappend found_tie "[$inst getName] drives [llength $loads] loads"
+                    }
+                    foreach load $loads {
+                        if {![string match spare* [[$load getInst] getName]]} {
+                            lappend found_tie "[$inst getName] also drives [[$load getInst] getName]"
+                        }
+                    }
+                } elseif {$net ne "NULL"} {
+                    set scan_loads [lmap load [$net getITerms] {
+                        if {[[$load getMTerm] getName] ni {SCD SCE}} continue
+                        set load
+                    }]
+                    if {[llength $scan_loads]} {
+                        lappend found_scan "$pin drives [[[lindex $scan_loads 0] getInst] getName]/[[[lindex $scan_loads 0] getMTerm] getName]"
+                    } else {
+                        lappend found_tie "$pin drives [$net getName]"
+                    }
+                }
+                continue
+            }
+            if {$is_tie} {
+                continue
+            }
+            if {$net eq "NULL"} {
+                lappend found_tie "$pin is open"
+                continue
+            }
+            set drivers [drivers_of $net]
+            if {[llength $drivers] != 1 || ![string match spare* [[lindex $drivers 0] getName]] ||
+                [[[lindex $drivers 0] getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+                lappend found_tie "$pin is on [$net getName], not on a spare tie cell"
+            }
+            if {[string match *scan* [$net getName]] || [llength [$net getBTerms]]} {
+                lappend found_scan "$pin is on [$net getName]"
+            }
+        }
+    }
+}
+findings spare_ties $found_tie "spare pins off their own ties, ties over $plan_tie_fanout loads, or outputs in use"
+findings spare_scan $found_scan "spares in a scan chain or on a scan net"
+
+# Placement
+
+# Each cluster is FIRM and no wider than plan_spare_width, in two rows, with
+# its centre within the move of its grid point (the centre of its cell of
+# the grid), with half a row and half a site for the snap to the rows.
+set found {}
+lassign $plan_spare_grid columns grid_rows
+set pitch_x [expr {($core_right - $core_left) / $columns}]
+set pitch_y [expr {($core_top - $core_bottom) / $grid_rows}]
+dict for {position members} $clusters {
+    lassign $position column grid_row
+    set prefix spare_${column}_$grid_row
+    set boxes {}
+    foreach member $members {
+        set inst [lindex $member 1]
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+            lappend found "[$inst getName] is [$inst getPlacementStatus], not FIRM"
+        }
+        lappend boxes [inst_box $inst]
+    }
+    set left   [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set bottom [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set right  [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set top    [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    if {$column >= $columns || $grid_row >= $grid_rows} {
+        lappend found "$prefix lies outside the $columns by $grid_rows grid"
+        continue
+    }
+    if {$right - $left > $plan_spare_width + 0.01 || $top - $bottom > 2 * $row_height + 0.01} {
+        lappend found [format "%s spans %.1f x %.1f um" $prefix [expr {$right - $left}] [expr {$top - $bottom}]]
+    }
+    set grid_x [expr {$core_left + ($column + 0.5) * $pitch_x}]
+    set grid_y [expr {$core_bottom + ($grid_row + 0.5) * $pitch_y}]
+    set offset [expr {abs(($left + $right) / 2 - $grid_x) + abs(($bottom + $top) / 2 - $grid_y)}]
+    if {$offset > $plan_spare_move + ($row_height + $site_width) / 2 + 0.01} {
+        lappend found [format "%s centre is %.1f um from its grid point (%.1f, %.1f)" $prefix $offset $grid_x $grid_y]
+    }
+}
+findings spare_sites $found "departures from FIRM clusters at their grid points"
 
 # ----------------------------------------------------------------------------
 # Layers

@@ -38,14 +38,29 @@ proc move_gate {gate x y} {
     puts [format "gates: %-28s at (%7.1f, %7.1f) um, %5.0f um from clk_core" [$gate getName] $x $y [manhattan $x $y]]
 }
 
-# Candidate sites every 10 um, outside the macros and their halos
+# Candidate sites every 10 um, outside the macros and their halos, and
+# 10 um clear of every spare cell, which stands FIRM
 set keep_outs {}
+set spare_boxes [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
+    lassign [inst_box $inst] left bottom right top
     if {[[$inst getMaster] isBlock]} {
-        lassign [inst_box $inst] left bottom right top
         lappend keep_outs [list [expr {$left - $macro_halo}] [expr {$bottom - $macro_halo}] \
                                 [expr {$right + $macro_halo}] [expr {$top + $macro_halo}]]
+    } elseif {[regexp {^(spare_\d+_\d+)_} [$inst getName] -> cluster]} {
+        if {[dict exists $spare_boxes $cluster]} {
+            lassign [dict get $spare_boxes $cluster] cluster_left cluster_bottom cluster_right cluster_top
+            set left   [expr {min($left, $cluster_left)}]
+            set bottom [expr {min($bottom, $cluster_bottom)}]
+            set right  [expr {max($right, $cluster_right)}]
+            set top    [expr {max($top, $cluster_top)}]
+        }
+        dict set spare_boxes $cluster [list $left $bottom $right $top]
     }
+}
+dict for {cluster box} $spare_boxes {
+    lassign $box left bottom right top
+    lappend keep_outs [list [expr {$left - 10.0}] [expr {$bottom - 10.0}] [expr {$right + 10.0}] [expr {$top + 10.0}]]
 }
 set sites {}
 for {set x [expr {$core_left + 5.0}]} {$x < $core_right - 5.0} {set x [expr {$x + 10.0}]} {

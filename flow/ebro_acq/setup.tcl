@@ -81,6 +81,28 @@ set pin_layer_vertical   Metal2
 set pin_layer_horizontal Metal3
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One cluster at the centre of each cell of an 11 by 7 grid over the core.
+# A cluster whose site is blocked moves by at most spare_move_um, and else
+# is left out, so the count of clusters is planned here as well.
+set spare_grid           {11 7}
+set spare_move_um        50.0
+set spare_clusters       62
+set spare_tie_fanout     8
+set spare_cells {
+    inv    sg13g2_inv_2     2
+    nand2  sg13g2_nand2_2   2
+    nor2   sg13g2_nor2_2    2
+    aoi21  sg13g2_a21oi_2   1
+    oai21  sg13g2_o21ai_1   1
+    mux2   sg13g2_mux2_2    1
+    buf    sg13g2_buf_4     1
+    dff    sg13g2_dfrbpq_1  2
+}
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 

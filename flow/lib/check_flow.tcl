@@ -39,12 +39,16 @@ foreach line $complaints {
 # Unconstrained endpoints
 # ----------------------------------------------------------------------------
 
-# Scan pins that no chain drives yet are left out and counted.
+# Scan pins that no chain drives yet are left out and counted. The clock
+# pins of the spare flops are tied low, so they are left out and counted
+# as well.
 utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 set setup_log [utl::redirectStringEnd]
 
 set open_scan_pins 0
+set spare_clock_pins 0
+set unclocked_pins 0
 set unconstrained {}
 set unparsed {}
 foreach line [split $setup_log "\n"] {
@@ -52,6 +56,13 @@ foreach line [split $setup_log "\n"] {
         continue
     }
     if {[regexp {^Warning: There (?:are|is) \d+ unconstrained endpoints?\.$} $line]} {
+        continue
+    }
+    if {[regexp {^Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.$} $line -> unclocked_pins]} {
+        continue
+    }
+    if {[regexp {^  spare_\d+_\d+_dff_\d+/CLK$} $line]} {
+        incr spare_clock_pins
         continue
     }
     if {[regexp {^  (\S+)/(SCD|SCE)$} $line -> inst_name pin_name]} {
@@ -70,8 +81,11 @@ foreach line [split $setup_log "\n"] {
     }
     lappend unparsed $line
 }
+if {$unclocked_pins != $spare_clock_pins} {
+    lappend unparsed "$unclocked_pins unclocked register pins, of which $spare_clock_pins are spare flop clocks"
+}
 verdict endpoints/$mode [expr {![llength $unconstrained] && ![llength $unparsed]}] \
-    "[llength $unconstrained] unconstrained, [llength $unparsed] other findings, $open_scan_pins scan pins not stitched yet"
+    "[llength $unconstrained] unconstrained, [llength $unparsed] other findings, $open_scan_pins scan pins not stitched yet, $spare_clock_pins spare flop clocks tied"
 foreach line [concat [lrange $unconstrained 0 19] $unparsed] {
     puts "       $line"
 }

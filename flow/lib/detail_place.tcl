@@ -14,14 +14,16 @@ set_dont_use $repair_dont_use_cells
 # the reset pins of flops without a reset. Once the loads are placed, the
 # ties within one square of the grid below share a cell, up to the fanout
 # limit. The netlist is edited before the first timing update of the
-# session, because the resizer keeps stale pins of deleted nets.
+# session, because the resizer keeps stale pins of deleted nets. Spare
+# cells keep their own ties, so that a metal-only change finds them as the
+# floorplan left them.
 set tie_square_um  30.0
 set tie_max_fanout 8
 set block [ord::get_db_block]
 foreach {master port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
     set squares [dict create]
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $master} {
+        if {[[$inst getMaster] getName] ne $master || [string match spare* [$inst getName]]} {
             continue
         }
         set net [[$inst findITerm $port] getNet]

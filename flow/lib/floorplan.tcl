@@ -94,4 +94,12 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 
 source flow/ebro_acq/floorplan.tcl
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The spares come after scan replacement and the starting cell area, so that
+# neither counts them, and they stand FIRM before any placement.
+source flow/ebro_acq/spares.tcl
+
 save_stage 2_floorplan
