@@ -312,9 +312,12 @@ reports: $(BUILD)/9_final.odb $(SETUP) $(SDC) flow/lib/reports.tcl $(SIGNOFF_SPE
 	$(call run,CORNER=fast MODE=shift $(HANDOFF_ENV) $(OPENROAD) flow/lib/reports.tcl,reports_shift_fast)
 	@cat $(BUILD)/reports/handoff/*_summary.txt
 
-# The README's picture of the routed block, committed under runs/
+# The README's picture of the routed block, committed under runs/. RUN names
+# the run in its title line (make picture RUN=close-7).
+RUN ?=
+
 picture: $(BUILD)/9_final.odb
-	$(PYTHON) flow/lib/layout_picture.py $(BUILD)/9_final.def runs/layout.png
+	$(PYTHON) flow/lib/layout_picture.py $(BUILD)/9_final.def runs/layout.png $(if $(RUN),--label "run $(RUN)")
 
 # ----------------------------------------------------------------------------
 # Sign-off
