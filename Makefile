@@ -222,6 +222,32 @@ equiv-sim-bad: $(BUILD)/1_synth.v
 	$(call must_fail,tests/equiv/lockstep.sh $(BUILD)/stuck_histogram_count.v $(SIM_BUILD)/equiv_bad,bad_stuck_histogram_count)
 
 # ----------------------------------------------------------------------------
+# Mutant proofs
+# ----------------------------------------------------------------------------
+
+# Survivors of the sign-off mutant check that no sequence at the ports tells
+# apart from the RTL are proved equivalent to it, from reset. Each proof is
+# also run on a changed mutant, which it must reject.
+.PHONY: mutant-proofs mutant-proofs-bad
+
+PROVE_MUTANT := tests/mutants/prove.sh
+MUTANT_WORK  := $(BUILD)/mutants
+
+mutant-proofs:
+	$(PROVE_MUTANT) seed_port   tests/mutants/seed_channel.patch        $(MUTANT_WORK)/seed_channel
+	$(PROVE_MUTANT) sync_detect tests/mutants/sync_counter_read.patch   $(MUTANT_WORK)/sync_counter_read
+	$(PROVE_MUTANT) tap_banks   tests/mutants/tap_bank_read.patch       $(MUTANT_WORK)/tap_bank_read
+	$(PROVE_MUTANT) equalizer   tests/mutants/record_enable_drain.patch $(MUTANT_WORK)/output_window
+	$(PROVE_MUTANT) sequencer   tests/mutants/record_enable_drain.patch $(MUTANT_WORK)/record_enable_drain
+
+mutant-proofs-bad:
+	$(call must_fail,$(PROVE_MUTANT) seed_port tests/cases/seed_channel_every_cycle.patch $(MUTANT_WORK)/bad_seed_channel,bad_seed_channel_every_cycle)
+	$(call must_fail,$(PROVE_MUTANT) sync_detect tests/cases/sync_counter_no_read.patch $(MUTANT_WORK)/bad_sync_counter,bad_sync_counter_no_read)
+	$(call must_fail,$(PROVE_MUTANT) tap_banks tests/cases/tap_bank_late_register.patch $(MUTANT_WORK)/bad_tap_bank,bad_tap_bank_late_register)
+	$(call must_fail,$(PROVE_MUTANT) equalizer tests/cases/equalizer_early_pass_done.patch $(MUTANT_WORK)/bad_output_window,bad_equalizer_early_pass_done)
+	$(call must_fail,$(PROVE_MUTANT) sequencer tests/cases/record_enable_outside_pass.patch $(MUTANT_WORK)/bad_record_enable,bad_record_enable_outside_pass)
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -338,8 +364,8 @@ signoff: gds
 # Every check runs even after one fails (-k), and make still fails then.
 signoff-checks:
 	$(MAKE) -k check-flow check-floorplan clock-report scan-sim fourstate equiv-sim trunk-widths spef-opens \
-	    check-flow-bad check-floorplan-bad clock-report-bad scan-sim-bad fourstate-bad equiv-sim-bad trunk-widths-bad \
-	    spef-opens-bad
+	    mutant-proofs check-flow-bad check-floorplan-bad clock-report-bad scan-sim-bad fourstate-bad equiv-sim-bad \
+	    trunk-widths-bad spef-opens-bad mutant-proofs-bad
 
 clean:
 	rm -rf $(BUILD)

@@ -248,3 +248,91 @@ from an empty build folder.
      - medium
      - Fixed. The check traces the eight chains in the placed database and fails on any break.
      - make check-floorplan-bad fails on a broken chain; run close-6 traced all eight chains.
+
+5 Surviving mutants
+===================
+
+The sign-off mutant check (``signoff run signoff/ebro_acq.toml --only
+bench,mutants`` at commit 22fe5e4, draw of the default seed) caught 28 of
+30 general mutants and 17 of 20 control mutants, so it passed, and left the
+five survivors below. Each was traced through the RTL. Where no sequence at
+the ports tells a survivor apart from the design, its equivalence to the
+RTL is proved from reset by ``make mutant-proofs``, and each proof is also
+seen to reject a changed mutant by ``make mutant-proofs-bad``. A proof runs
+on the RTL files of its units with the mutation applied to a copy. On
+commit 22fe5e4 with the proofs added, the five proofs passed and the five
+changed mutants were rejected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 34 34
+
+   * - Mutant
+     - Mutation
+     - Outcome
+     - Cover
+   * - 24
+     - Sync counter memory (``sram_1p_256x16``, line 20): ``~write`` stuck
+       at 1, so the macro's read register also loads on a write.
+     - Not visible at the ports. The detector takes a counter word only
+       in the cycle after the wrapper's output register loads it, and a
+       write reaches the macro's read register one edge later. Sync
+       confirmation, phase and offset are unchanged.
+     - Proof ``sync_detect``: outputs and macro pins equal in every cycle,
+       with the detector's own two assertions taken as assumptions (a
+       clear starts only outside a pass with no counter update in
+       progress, and no sync byte arrives during a clear or an update).
+       Rejects a wrapper whose macro is never read.
+   * - 31
+     - Clock pin of the classifier's regional gate cell inverted.
+     - Timing only. The classifier region is clocked on the falling
+       edge, so the histogram clear and the classification end one core
+       cycle earlier and every result is the same. The specification
+       states no phase length in cycles, so no test written from it can
+       tell the mutant apart, and no equivalence holds.
+     - Open. Run test=constant on the mutant gives the same results, with
+       one acquisition measured at 51,393 instead of 51,440 cycles at the
+       testbench's polling step.
+   * - 105
+     - ``record_enable`` (sequencer, line 580): ``upcoming_state ==
+       CMA_DRAIN`` inverted, so recording is off in the last CMA drain and
+       on in the tap load and histogram clear.
+     - Not visible at the ports. The classifier takes ``record_enable``
+       only together with ``output_valid``, and the equalizer gives no
+       output outside a pass, so the changed cycles never meet an output.
+     - Proof ``equalizer``: ``output_valid`` and ``pass_done`` only inside
+       a pass, given one ``pass_start`` a pass and the equalizer's own rule
+       on its start pulses. Proof ``sequencer``: with that rule assumed,
+       every sequencer output and the recorded product equal, and one
+       ``pass_start`` a pass. They reject a ``pass_done`` raised while the
+       pass runs and recording outside the CMA pass.
+   * - 107
+     - Tap bank 0 (``sram_1p_256x32``, line 20): ``~write`` stuck at 1, as
+       for mutant 24.
+     - Not visible at the ports. The seed port, the configuration port and
+       the lanes take a read word only in the cycle after the output
+       register loads it.
+     - Proof ``tap_banks``: arbiter and both banks, bank 1 unchanged.
+       Grants, read valids and macro pins equal in every cycle, and read
+       words equal in the cycle that each user takes them. Rejects an
+       output register that loads only on an access.
+   * - 108
+     - Seed port (line 80): ``packet_channel`` loaded in every idle cycle
+       instead of at ``seed_start``.
+     - Not visible at the ports. The channel is read only outside the idle
+       state, and the load at ``seed_start`` is the same.
+     - Proof ``seed_port``: every output equal in every cycle, for any
+       inputs. Rejects a channel loaded in every cycle.
+
+The proofs use ``abc pdr`` through SymbiYosys and fail on any status other
+than a pass, a time-out included. Flops start at zero in both designs, as
+after the testbench's reset, and the resets stay free afterwards. In the
+memory proofs the macro array is left out: a read returns any value, the
+same in both designs, and the macro pins are compared so that both arrays
+see the same writes. Three weaknesses remain. The proofs of 24 and 105 rest
+on RTL assertions that only the testbench runs check. The two proofs of
+105 take the equalizer's gated clock as running through a pass, which is
+read from the sequencer's gate enable and not proved. The rule that each
+user takes a tap word only in the cycle after its output register loads
+(mutant 107) is read from the equalizer, seed port and configuration RTL,
+not proved with them. Mutant 31 has no test.

@@ -1,0 +1,39 @@
+# ============================================================================
+# equalizer.sby    Equalizer outputs only inside a pass, from reset
+# ============================================================================
+
+# The equalizer's rule on its start pulses, asserted in its RTL, becomes an
+# assumption. Its other assertions are left out.
+
+[options]
+mode prove
+timeout 900
+vcd off
+
+[engines]
+abc pdr
+
+[script]
+read_verilog read_models.v
+read_slang --top equalizer_window gate/rtl/sine_table.sv gate/rtl/carrier_loop.sv gate/rtl/cordic_atan.sv gate/rtl/carrier_start.sv gate/rtl/slicer.sv gate/rtl/equalizer_error.sv gate/rtl/equalizer_lane.sv gate/rtl/tap_bank_port.sv gate/rtl/sram_1p_256x32.sv gate/rtl/equalizer.sv equalizer_window.sv
+hierarchy -top equalizer_window
+proc
+flatten
+chformal -assert2assume c:u_equalizer.control_check
+chformal -assert -remove c:u_equalizer.*
+opt_clean
+setundef -init -zero
+
+[files]
+read_models.v                read_models.v
+equalizer_window.sv          equalizer_window.sv
+gate/rtl/sine_table.sv       gate/rtl/sine_table.sv
+gate/rtl/carrier_loop.sv     gate/rtl/carrier_loop.sv
+gate/rtl/cordic_atan.sv      gate/rtl/cordic_atan.sv
+gate/rtl/carrier_start.sv    gate/rtl/carrier_start.sv
+gate/rtl/slicer.sv           gate/rtl/slicer.sv
+gate/rtl/equalizer_error.sv  gate/rtl/equalizer_error.sv
+gate/rtl/equalizer_lane.sv   gate/rtl/equalizer_lane.sv
+gate/rtl/tap_bank_port.sv    gate/rtl/tap_bank_port.sv
+gate/rtl/sram_1p_256x32.sv   gate/rtl/sram_1p_256x32.sv
+gate/rtl/equalizer.sv        gate/rtl/equalizer.sv
