@@ -109,7 +109,7 @@ set spare_cells {
 set rail_width           0.44
 set strap_width          2.2
 set strap_pitch          75.6
-set strap_offset         13.6
+set strap_offset         2.0
 set macro_strap_width    2.0
 set macro_strap_pitch    16.0
 set macro_strap_offset   4.0

@@ -82,6 +82,7 @@ if {$check eq "abstract"} {
     set supply_pins {}
     set supply_kinds {}
     set supply_shapes {}
+    set signal_shapes {}
     foreach mterm [$master getMTerms] {
         set name [$mterm getName]
         set boxes {}
@@ -105,6 +106,9 @@ if {$check eq "abstract"} {
             continue
         }
         lappend signal_pins $name
+        foreach box $boxes {
+            lappend signal_shapes [list $name [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
 
         set side ""
         foreach {pattern edge layer} $pin_sides {
@@ -146,14 +150,14 @@ if {$check eq "abstract"} {
     }
     puts "abstract: [format %.2f [expr {$width / 1000.0}]] x [format %.2f [expr {$height / 1000.0}]] um, obstructions on $found"
 
-    # Supply pin shapes clear of obstructions on their own layer
+    # Pin shapes clear of obstructions on their own layer
     verdict [expr {[lsort $supply_pins] eq {VDD VSS}}] "abstract supply pins VDD and VSS, found ([lsort $supply_pins])"
-    foreach name $supply_pins {
+    foreach name [concat $supply_pins [list signal]] {
         set covered {}
         set shapes 0
-        foreach shape $supply_shapes {
+        foreach shape [expr {$name eq "signal" ? $signal_shapes : $supply_shapes}] {
             lassign $shape pin layer x_low y_low x_high y_high
-            if {$pin ne $name} {
+            if {$name ne "signal" && $pin ne $name} {
                 continue
             }
             incr shapes
@@ -161,7 +165,7 @@ if {$check eq "abstract"} {
                 if {[$box getTechLayer] eq $layer
                     && [$box xMin] < $x_high && [$box xMax] > $x_low
                     && [$box yMin] < $y_high && [$box yMax] > $y_low} {
-                    lappend covered "[$layer getName] ([expr {$x_low / 1000.0}] [expr {$y_low / 1000.0}])"
+                    lappend covered "$pin [$layer getName] ([expr {$x_low / 1000.0}] [expr {$y_low / 1000.0}])"
                     break
                 }
             }

@@ -98,8 +98,12 @@ foreach net_name {VDD VSS} {
     }
 }
 
+# Each strap must take a cut at least every 302.4 um and within 151.2 um of
+# each end, the feed pitch that the block's drop budget assumes.
+set feed_pitch [ord::microns_to_dbu 302.4]
 foreach name $supply_pins {
     set bare {}
+    set gaps {}
     set shapes 0
     set total 0
     set under 0
@@ -110,6 +114,7 @@ foreach name $supply_pins {
         }
         incr shapes
         set landed 0
+        set heights {}
         foreach cut $cuts {
             lassign $cut net_name x y count blocked
             if {$net_name ne $name || $x < $x_low || $x > $x_high || $y < $y_low || $y > $y_high} {
@@ -119,13 +124,26 @@ foreach name $supply_pins {
                 incr under $count
             } else {
                 incr landed $count
+                lappend heights $y
             }
         }
         incr total $landed
         if {!$landed} {
             lappend bare [format "x %.2f" [ord::dbu_to_microns $x_low]]
+            lappend gaps [format "x %.2f" [ord::dbu_to_microns $x_low]]
+            continue
+        }
+        set heights [lsort -integer $heights]
+        set widest [expr {2 * max([lindex $heights 0] - $y_low, $y_high - [lindex $heights end])}]
+        foreach lower [lrange $heights 0 end-1] upper [lrange $heights 1 end] {
+            set widest [expr {max($widest, $upper - $lower)}]
+        }
+        if {$widest > $feed_pitch} {
+            lappend gaps [format "x %.2f" [ord::dbu_to_microns $x_low]]
         }
     }
     verdict [expr {$shapes > 0 && ![llength $bare]}] \
         "test top $name straps reached from TopMetal2 ($total TopVia2 cuts on $shapes straps, $under more under an obstruction, [llength $bare] without) [lrange $bare 0 2]"
+    verdict [expr {$shapes > 0 && ![llength $gaps]}] \
+        "test top $name straps fed at most 302.4 um apart and 151.2 um from each end ([llength $gaps] not) [lrange $gaps 0 2]"
 }

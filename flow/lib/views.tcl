@@ -144,35 +144,35 @@ if {$mode eq "func"} {
 }
 
 # ----------------------------------------------------------------------------
-# TopMetal1 straps left open
+# Pins left open
 # ----------------------------------------------------------------------------
 
 # The abstract writer obstructs every occupied layer over the whole
-# outline, which would hide the supply straps from the chip's TopVia2. On
-# TopMetal1 the obstruction is redrawn as the outline less every supply pin
-# shape grown by the layer's spacing, so the chip can drop vias anywhere
-# along a strap and no chip metal comes closer to it than the rule.
+# outline, over the pins too, which hides the supply straps from the chip's
+# TopVia2 and leaves the edge pins to how each chip router reads an
+# overlap. On each layer the obstruction is redrawn as the outline less
+# every pin shape on that layer grown by the layer's spacing, so the chip
+# can drop vias anywhere along a strap, reach each signal pin from outside
+# the edge, and no chip metal comes closer to a pin than the rule.
 if {$mode ne "func"} {
     exit
 }
-set block     [ord::get_db_block]
-set die       [$block getDieArea]
-set top_layer [[ord::get_db_tech] findLayer TopMetal1]
-set spacing   [$top_layer getSpacing]
-set width     [expr {[$die xMax] - [$die xMin]}]
-set height    [expr {[$die yMax] - [$die yMin]}]
+set block  [ord::get_db_block]
+set die    [$block getDieArea]
+set width  [expr {[$die xMax] - [$die xMin]}]
+set height [expr {[$die yMax] - [$die yMin]}]
+set obstruction_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
 
-set keep_out {}
+set keep_out [dict create]
 foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND}} {
-        continue
-    }
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            if {[$box getTechLayer] ne $top_layer} {
+            set layer [$box getTechLayer]
+            if {[$layer getName] ni $obstruction_layers} {
                 continue
             }
-            lappend keep_out [list \
+            set spacing [$layer getSpacing]
+            dict lappend keep_out [$layer getName] [list \
                 [expr {max(0, [$box xMin] - [$die xMin] - $spacing)}] \
                 [expr {max(0, [$box yMin] - [$die yMin] - $spacing)}] \
                 [expr {min($width, [$box xMax] - [$die xMin] + $spacing)}] \
@@ -180,39 +180,44 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-if {![llength $keep_out]} {
-    error "views: no supply pin shape on TopMetal1"
-}
-
-# Outline less the grown straps, one column at a time
-set columns [list 0 $width]
-foreach box $keep_out {
-    lappend columns [lindex $box 0] [lindex $box 2]
-}
-set columns [lsort -integer -unique $columns]
-set obstruction {}
-foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
-    set spans {}
-    foreach box $keep_out {
-        lassign $box x_low y_low x_high y_high
-        if {$x_low <= $left && $x_high >= $right} {
-            lappend spans [list $y_low $y_high]
-        }
-    }
-    set bottom 0
-    foreach span [lsort -integer -index 0 $spans] {
-        lassign $span y_low y_high
-        if {$y_low > $bottom} {
-            lappend obstruction [list $left $bottom $right $y_low]
-        }
-        set bottom [expr {max($bottom, $y_high)}]
-    }
-    if {$bottom < $height} {
-        lappend obstruction [list $left $bottom $right $height]
+foreach layer {TopMetal1 Metal2 Metal3} {
+    if {![dict exists $keep_out $layer]} {
+        error "views: no pin shape on $layer"
     }
 }
 
-# Abstract with its TopMetal1 obstruction replaced
+# Outline less the grown pins, one column at a time
+proc outline_less {boxes} {
+    set columns [list 0 $::width]
+    foreach box $boxes {
+        lappend columns [lindex $box 0] [lindex $box 2]
+    }
+    set columns [lsort -integer -unique $columns]
+    set obstruction {}
+    foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+        set spans {}
+        foreach box $boxes {
+            lassign $box x_low y_low x_high y_high
+            if {$x_low <= $left && $x_high >= $right} {
+                lappend spans [list $y_low $y_high]
+            }
+        }
+        set bottom 0
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span y_low y_high
+            if {$y_low > $bottom} {
+                lappend obstruction [list $left $bottom $right $y_low]
+            }
+            set bottom [expr {max($bottom, $y_high)}]
+        }
+        if {$bottom < $::height} {
+            lappend obstruction [list $left $bottom $right $::height]
+        }
+    }
+    return $obstruction
+}
+
+# Abstract with its obstructions replaced
 set source_handle [open $views_dir/$design_name.abstract.lef r]
 set lef_handle    [open $views_dir/$design_name.lef w]
 set section ""
@@ -220,11 +225,14 @@ while {[gets $source_handle line] >= 0} {
     if {[regexp {^\s*OBS\s*$} $line]} {
         set section obstruction
     } elseif {$section ne "" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-        set section [expr {$layer eq "TopMetal1" ? "skip" : "obstruction"}]
+        set section [expr {$layer in $obstruction_layers ? "skip" : "obstruction"}]
     } elseif {$section ne "" && [regexp {^\s*END\s*$} $line]} {
-        puts $lef_handle "    LAYER TopMetal1 ;"
-        foreach box $obstruction {
-            puts $lef_handle "     RECT  [join [lmap value $box {format %.3f [ord::dbu_to_microns $value]}]] ;"
+        foreach layer $obstruction_layers {
+            puts $lef_handle "    LAYER $layer ;"
+            set boxes [expr {[dict exists $keep_out $layer] ? [dict get $keep_out $layer] : {}}]
+            foreach box [outline_less $boxes] {
+                puts $lef_handle "     RECT  [join [lmap value $box {format %.3f [ord::dbu_to_microns $value]}]] ;"
+            }
         }
         set section ""
     }

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# covered_straps.sh    Views whose abstract covers the supply straps
+# covered_straps.sh    Views whose abstract covers its pins
 # ============================================================================
 set -euo pipefail
 
@@ -15,14 +15,18 @@ for view in "$views"/*; do
 done
 rm "$damaged/$design.lef"
 
-# TopMetal1 obstructed over the whole outline, as release 1.1 wrote it
+# Metal1 to TopMetal1 obstructed over the whole outline, pins and straps
+# included, as release 1.1 wrote it
 awk '
   /^  SIZE / { width = $2; height = $4 }
   /^  OBS$/ { obstruction = 1 }
-  obstruction && /^    LAYER / { skip = ($2 == "TopMetal1") }
+  obstruction && /^    LAYER / { skip = 1 }
   obstruction && /^  END$/ {
-    print "    LAYER TopMetal1 ;"
-    print "     RECT  0 0 " width " " height " ;"
+    split("Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1", layers, " ")
+    for (i = 1; i <= 6; i++) {
+      print "    LAYER " layers[i] " ;"
+      print "     RECT  0 0 " width " " height " ;"
+    }
     obstruction = 0; skip = 0
   }
   !skip
