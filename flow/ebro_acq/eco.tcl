@@ -39,6 +39,7 @@ proc eco_begin {} {
     set_global_routing_layer_adjustment Metal3 0.50
     set_global_routing_layer_adjustment Metal4 0.15
     set_global_routing_layer_adjustment Metal5 0.15
+    hold_trunk_wires
     global_route -start_incremental
 }
 
@@ -87,12 +88,14 @@ proc eco_finish {tag {extra {}}} {
 
     global_route -end_incremental
     global_connect
+    restore_trunk_wires "$tag, global route" $touched
 
     # The trunk nets keep their non-default rule through this route. Their
     # widths are read back from the final DEF by trunk_widths.py.
     detailed_route \
         -or_seed 42 -verbose 1 \
         -output_drc $::build_dir/reports/9_final_drc_$tag.rpt
+    report_unwired_nets $tag
 
     # Rerouted nets can break an antenna ratio again: in run close-3 one
     # rerouted net reached 247 against 200 on Metal4. Each round adds diodes
@@ -108,14 +111,66 @@ proc eco_finish {tag {extra {}}} {
             puts "eco: $tag, $violations nets left in antenna violation after $rounds rounds, for sign-off to list"
             break
         }
+        hold_trunk_wires
         repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
         global_connect
+        restore_trunk_wires "$tag, antenna round $round"
         detailed_route \
             -or_seed 42 -verbose 1 \
             -output_drc $::build_dir/reports/9_final_drc_$tag.rpt
+        report_unwired_nets "$tag, antenna round $round"
     }
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
+}
+
+# ----------------------------------------------------------------------------
+# Trunk wires
+# ----------------------------------------------------------------------------
+
+# Each trunk net's wires are copied before an incremental global route and
+# put back after it where the route dropped them although the net kept its
+# pins. The global router drops the detailed wires of every net that it
+# marks dirty, and a new cell beside a pin marks that pin's net dirty.
+proc hold_trunk_wires {} {
+    set ::trunk_holds [dict create]
+    foreach net [$::block getNets] {
+        if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set copy [odb::dbWire_create $::block]
+        $copy append [$net getWire]
+        dict set ::trunk_holds [$net getName] [list $copy [$net getITermCount]]
+    }
+}
+
+proc restore_trunk_wires {step {changed {}}} {
+    set restored {}
+    dict for {name hold} $::trunk_holds {
+        lassign $hold copy pins
+        set net [$::block findNet $name]
+        if {$net ne "NULL" && [$net getWire] eq "NULL" && [$net getITermCount] == $pins &&
+            ![dict exists $changed $name]} {
+            [odb::dbWire_create $net] append $copy
+            lappend restored $name
+        }
+        odb::dbWire_destroy $copy
+    }
+    set ::trunk_holds [dict create]
+    puts "eco: $step, [llength $restored] trunk nets given back their wires: $restored"
+}
+
+# Nets with two or more pins and no wires after a detailed route
+proc report_unwired_nets {step} {
+    set names {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL" ||
+            [$net getITermCount] + [$net getBTermCount] < 2} {
+            continue
+        }
+        lappend names [$net getName]
+    }
+    puts "eco: $step, [llength $names] nets without wires after the detailed route: [lrange $names 0 9]"
 }
 
 # ----------------------------------------------------------------------------
