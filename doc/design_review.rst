@@ -336,3 +336,63 @@ read from the sequencer's gate enable and not proved. The rule that each
 user takes a tap word only in the cycle after its output register loads
 (mutant 107) is read from the equalizer, seed port and configuration RTL,
 not proved with them. Mutant 31 has no test.
+
+6 Review of the release 1.2 floorplan and grid
+==============================================
+
+The spare cells, the derived power grid and the open abstract of release
+1.2 change the plan's floorplan and grid (specification, sections 8.4,
+8.9 and 11.2), so the changed sections were reviewed against the
+requirements alone. The findings below were each worked through with the
+plan's own figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - The drop budget counted only rail spans between straps. With the
+       first strap 13.6 um inside the core, the VDD rails ran 51.4 um
+       (west) and 66.9 um (east) beyond their last via stack. At the peak
+       estimate the east end gave 3.7 mV on the rail, 7.6 mV in the stack
+       and 1.7 mV in the strap, 13.0 mV against the block's 9 mV.
+     - medium
+     - Fixed. The first strap is centred 2 um inside the core, so 62
+       straps (31 a net) cover both edges and no rail runs more than
+       41 um beyond a stack of its net.
+     - Grid stage of run close-7; sign-off ir of close-7.
+   * - G2
+     - The strap term of the budget assumes a chip feed every 302.4 um
+       along each strap, which neither the integration notes nor the
+       read-back required. A single end feed gives 17.5 mV at the
+       workload.
+     - medium
+     - Fixed. The integration notes require a TopVia2 landing at most
+       302.4 um apart and within 151.2 um of each strap end, and the test
+       top of the read-back fails on a strap fed less often.
+     - make views and views-bad in run close-7.
+   * - G3
+     - The doubled pitch of section 8.4.6 was given 15.7 mV at the peak,
+       which leaves out the strap term. Redone it gives 18.1 mV.
+     - low
+     - Corrected. The conclusion stands.
+     - Specification, section 8.4.6.
+   * - G4
+     - The abstract obstructed Metal1 to Metal5 over the whole outline,
+       over the signal pins on their own layers too, and the read-back
+       checked only the supply pins against the obstructions.
+     - medium
+     - Fixed. Every pin shape is left open by its layer's spacing, and
+       the read-back fails on any covered pin.
+     - make views and views-bad in run close-7.
+   * - G5
+     - Gates and ties together were given as 1.4% of the placed block,
+       which does not follow from the counts (992 of 62,837 is 1.6%).
+     - low
+     - Corrected to 1.6% by count.
+     - Specification, section 8.9.

@@ -115,21 +115,34 @@ east and west edges. clk_core enters 20 um from the northwest corner of the
 core on the north edge, the sample port and clk_smp on the west edge between
 capture banks 1 and 2, the configuration and scan ports on the south edge
 east of the sync counters, and the tap-seed port on the east edge within the
-tap banks' channel. The abstract obstructs Metal1 to Metal5 and TopMetal1
-over the whole outline, and the chip may route over the block only on
-TopMetal2.
+tap banks' channel. The abstract obstructs Metal1 to Metal5 over the whole
+outline, and TopMetal1 everywhere except at the supply straps (section
+6.1). The chip may route over the block only on TopMetal2.
 
 5 Power
 =======
 
-The block's supply pins are its vertical TopMetal1 straps, VDD and VSS,
-which the chip joins from TopMetal2. TopMetal2 is left to the chip. The
-specification allows a static drop of 3% (36 mV) per rail. That limit covers
-the block and the chip grid above it together, since their drops add.
-Run close-6 drew 66.5 mW over the testbench's sustained workload (30.5 mW
-of it in the clock network), and the block's own static drop was 0.137%
-(1.6 mV) per rail from the TopMetal1 pins, so the chip grid may take the
-rest of the 3%.
+The block's supply pins are its vertical TopMetal1 straps, 2.2 um wide,
+VDD and VSS alternating every 37.8 um (75.6 um per net). The chip feeds
+them from horizontal TopMetal2 straps that cross the block at a pitch of at
+most 302.4 um per net, the first and last within 151.2 um of the straps'
+ends, with a TopVia2 at every crossing of a strap of the same net. One TopVia2 fits a 2.2 um strap, and at that pitch no via carries
+more than 2.4 mA at the block's peak estimate. Fed only at the north and
+south edges, a strap would drop 4.4 mV at the workload and up to 27 mV in
+a busy column at the peak, so edge feeding alone is not enough. The
+specification's limit of 3% (36 mV) per rail covers the block and the chip
+together, since their drops add. The block takes 9 mV (0.75%) of it,
+including its straps between the chip's feed points, and the chip may take
+27 mV (2.25%) from the supply pads to the TopMetal1 pins. Run close-6 drew
+66.5 mW over the testbench's sustained workload (30.5 mW of it in the clock
+network), 55.4 mA at 1.2 V, and the block's own drop from its pins was
+1.6 mV (0.137%). The peak is estimated at 173 mA (specification, section
+8.4).
+
+The straps are open in the abstract along their whole length, so the chip
+can land a TopVia2 on a strap wherever one of its TopMetal2 straps crosses
+it. A TopVia2 cut of 0.9 um with the kit's enclosure of 0.5 um fits within
+the 2.2 um strap.
 
 6 Hand-off views
 ================
@@ -162,10 +175,43 @@ abstract and both SDC files come from the slow corner's session.
 
 The abstract places the signal pins on Metal2 on the north and south edges
 and on Metal3 on the east and west edges, as in section 8.3 of the
-specification. VDD and VSS are the TopMetal1 straps. Metal1 to Metal5 and
-TopMetal1 are obstructed over the whole outline, and TopMetal2 carries
-nothing. The timing models list VDD and VSS as plain inputs without
-timing arcs, because the model writer gives supply pins no other form.
+specification. VDD and VSS are the vertical TopMetal1 straps, 62 shapes in
+all (31 VDD, 31 VSS), 2.2 um wide and 37.8 um apart. The obstructions of
+the abstract are listed below.
+
+=================  ===========================================================
+Layer              Obstruction
+=================  ===========================================================
+Metal1, 4 and 5    The whole outline
+Metal2 and Metal3  The outline less each signal pin grown by the layer's
+                   spacing (0.21 um), so that each pin is reached from
+                   outside its edge
+TopMetal1          The outline less each supply strap grown by 1.64 um
+TopMetal2          None
+=================  ===========================================================
+
+The openings are built from the final database's pin shapes, not from the
+grid or pin settings, with the spacing of each layer from the kit's
+technology LEF. Each strap thus lies in an opening 5.48 um wide that runs
+1.64 um past both of its ends, and between two straps 32.32 um of
+TopMetal1 stay obstructed. The abstract writer of the installed OpenROAD
+obstructs every occupied layer over the whole outline, over the pins too,
+so its obstructions are replaced by these when the views are written.
+
+Each timing model carries VDD and VSS as supply pins (``pg_pin``, primary
+power and primary ground), with a ``voltage_map`` at the library level for
+the corner's supply, as listed below. The model writer gives them as plain
+inputs, and they are rewritten when the model is written, so a chip timer
+does not take them for two unconstrained inputs. The supply pins carry no
+timing arcs, and the signal pins name no related supply pin.
+
+==================  ==========  ==========
+Model               VDD         VSS
+==================  ==========  ==========
+slow_1p08V_125C     1.08 V      0 V
+typ_1p20V_25C       1.20 V      0 V
+fast_1p32V_m40C     1.32 V      0 V
+==================  ==========  ==========
 
 The SDC files are written by the timer from the constraints as it holds
 them, so they source no file. Every port budget is a number, counted from
@@ -203,9 +249,21 @@ View                            Check
 Abstract                        Read into an empty database. Every pin on its
                                 edge and layer, supply pins on TopMetal1,
                                 obstructions on Metal1 to Metal5 and
-                                TopMetal1, nothing on TopVia2 or TopMetal2
-Liberty                         Each corner read, its pins equal to the
-                                abstract's, timing arcs present
+                                TopMetal1, nothing on TopVia2 or TopMetal2,
+                                no supply pin shape covered by an
+                                obstruction on its layer
+Abstract in a test top          The block placed in a die 50 um larger on
+                                every side, TopMetal2 stripes (6 um wide at
+                                100 um pitch) across it, and a macro grid for
+                                the block that allows only TopVia2 from
+                                TopMetal1 to TopMetal2, built by pdngen. At
+                                least one TopVia2 cut clear of the
+                                abstract's obstructions on every VDD and VSS
+                                strap
+Liberty                         Each corner read, its signal pins equal to
+                                the abstract's, VDD and VSS supply pins of
+                                the abstract's type, a voltage map of the
+                                corner's supply, timing arcs present
 SDC                             No ``source``, no installed path and no
                                 arrival procedure, port delays as numbers,
                                 read without a warning
@@ -219,9 +277,18 @@ Netlist, SPEF and SDC           Linked with the kit's Liberty at the slow
 
 Load cells of the clock tree and unused SRAM outputs drive no net, so the
 SPEF has no parasitics for them (365 drivers on run close-6), and
-the check counts only drivers with a load. ``make views-bad`` cuts the slow
-Liberty in half and gives the slow SPEF another design name, and each
-read-back fails on its damaged view.
+the check counts only drivers with a load.
+
+The grid generator lands TopVia2 on a strap even where the abstract
+obstructs TopMetal1, so the test top counts a cut only where its landing is
+clear of the abstract's TopMetal1 obstruction.
+
+``make views-bad`` cuts the slow Liberty in half, turns the supply pins of
+the typical Liberty back into plain inputs, and gives the slow SPEF another
+design name, and each read-back fails on its damaged view. It also writes
+the abstract with TopMetal1 obstructed over the whole outline, as release
+1.1 had it. The read-back fails there because every strap is covered and
+no strap of the test top has a cut clear of the obstruction.
 
 6.4 Timing reports
 ------------------
@@ -274,7 +341,76 @@ Liberty in the installed flow scripts (revision 0.1.3), and on the same
 SPEF it gives +0.418 ns of setup slack at the slow corner where the reports
 give +0.150 ns.
 
-7 Changes after release
+7 Spare cells
+=============
+
+7.1 Spare map
+-------------
+
+The block holds 62 clusters of spare cells on a grid of 11 columns and 7
+rows over the core, as the specification's section on spare cells sets out.
+Column c and row r, counted from 0 at the southwest, have their grid point
+at (10.08 + (c + 0.5) x 210.07, 11.34 + (r + 0.5) x 206.28) um from the die
+origin, and the cluster's centre lies on that point within half a row and
+half a site. The floorplan stage writes every position, moved or not, to
+``reports/spare_map.txt`` in the build folder. The grid points that differ
+from that rule are listed below.
+
+=======================  ===========================================================
+Grid points              Placement
+=======================  ===========================================================
+columns 0 to 2, rows     None, on the capture banks
+0, 2, 4 and 6
+columns 3 to 5, row 0    None, on the histogram and the sync counters
+column 6, row 0          Lower left 1,359.36, 151.20 um, moved 41.6 um north of the
+                         sync counters' halo
+columns 9 and 10, row 5  Lower left 1,989.60 and 2,199.84, 1,107.54 um, moved 34.0 um
+                         south of tap bank 1's halo
+columns 9 and 10, row 6  Lower left 1,989.60 and 2,199.84, 1,307.88 um, moved 41.6 um
+                         into the tap channel
+=======================  ===========================================================
+
+Each cluster holds two sg13g2_dfrbpq_1 flops, two sg13g2_inv_2, two
+sg13g2_nand2_2, two sg13g2_nor2_2, one sg13g2_a21oi_2, one sg13g2_o21ai_1,
+one sg13g2_mux2_2 and one sg13g2_buf_4, with three sg13g2_tielo and one
+sg13g2_tiehi. Instances are named spare_COLUMN_ROW_MEMBER (for example
+spare_3_5_nand2_0).
+
+7.2 Metal-only change
+---------------------
+
+A change made with spares leaves every cell in place, so it alters only
+Metal1 to Metal5 and Via1 to Via4. Activ, GatPoly, the implants, Cont and
+the TopMetal layers stay as they are. The change is an ECO script on the
+final database, and its steps are listed below.
+
+=====  ====================================================================
+Step   Action
+=====  ====================================================================
+1      Choose the nearest cluster with free members from the spare map.
+2      Clear dont_touch on the spare gates, their tie cells and tie nets
+       that change (dbInst and dbNet setDoNotTouch 0), since the database
+       refuses a connection to a dont_touch instance.
+3      Start incremental global routing (global_route -start_incremental).
+4      Disconnect each used input from its tie net and connect it to the
+       logic, and connect the spare's output to the pins that it drives.
+5      Destroy the wires of every touched net (odb::dbWire_destroy), end
+       incremental routing (global_route -end_incremental) and run
+       detailed_route. No placement step runs, and the fillers stay.
+6      Extract, and run sign-off with the ECO's own configuration, whose
+       frozen table lists ``spare*`` under except.
+=====  ====================================================================
+
+A spare flop that takes a register's place joins the leaf net of the
+register that it mends, on its clock and reset nets, and the change of
+load on that net is judged by the ECO's timing. Because every spare flop
+resets to 0, a register that must reset to 1 takes an inverter ahead of D
+and another after Q. A spare flop is not a scan flop, so a register moved
+onto it leaves its chain. The ECO then keeps the old scan flop in the chain,
+and that bit loses its scan coverage. A tie cell whose last load is taken
+stays in place with its net open.
+
+8 Changes after release
 =======================
 
 A change to the released block is made as an ECO on the release database,
@@ -288,7 +424,7 @@ its own sign-off configuration, with the same limits and a ``[frozen]``
 table that lists what it may change. The closing ECO of the flow
 (``flow/ebro_acq/eco.tcl``) shows the steps on the routed database.
 
-8 What was not checked
+9 What was not checked
 ======================
 
 The points below were not checked, or rest on estimates.
@@ -311,9 +447,6 @@ The points below were not checked, or rest on estimates.
 - The start phase is the block's mean carrier phase, so a carrier offset of
   about 1.8 kHz or more at 6.952 Msym/s starts the loop beyond its capture
   range. The detection study has no offset rows.
-- The Liberty views list VDD and VSS as plain inputs, and the abstract
-  obstructs the whole outline on Metal1 to TopMetal1, so the chip reaches
-  the pins only at the outline's edge.
 - ``signoff run --release`` ran once on close-6's database (release 1.1,
   commit da43f4e) and passed. Its DRC left out the kit's extra rules,
   which the command runs for a release only below 10,000 cells; neither

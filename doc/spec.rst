@@ -768,22 +768,202 @@ Within its span, each pin is placed next to the logic that it reaches.
 8.4 Power grid
 --------------
 
-The grid is built before placement. VDD!, VDDARRAY! and VSS! of the macros
-join VDD and VSS. The layers of the grid are listed below.
+The grid is built before placement from three layers of straps. Metal1
+rails run along every row boundary and carry the cells' supply pins. Vertical
+TopMetal1 straps, VDD and VSS alternating, are the block's supply pins and
+drop to the rails through a via stack at every crossing with a rail of their
+own net. Over the macros, horizontal Metal5 straps cross the macros' Metal4
+pins and rise to the TopMetal1 straps above them. VDD!, VDDARRAY! and VSS!
+of the macros join VDD and VSS. The layers are listed below, with the pitch
+of one net.
 
-==========  =========================  ========  ========  ==========================
-Layer       Use                        Width     Pitch     Connection
-==========  =========================  ========  ========  ==========================
-Metal1      Rails along the rows       0.44 um   3.78 um   Cell supply pins
-TopMetal1   Vertical straps, pins      2.2 um    75.6 um   Stacked vias to Metal1
-Metal5      Horizontal over macros     2.0 um    16 um     Macro Metal4 pins, TopMetal1
-==========  =========================  ========  ========  ==========================
+==========  ===========================  ========  ========  ==============================
+Layer       Use                          Width     Pitch     Connection
+==========  ===========================  ========  ========  ==============================
+Metal1      Rails on every row boundary  0.44 um   7.56 um   Cell supply pins
+TopMetal1   Vertical straps, block pins  2.2 um    75.6 um   Via stack to every Metal1 rail
+Metal5      Horizontal, over macros      2.0 um    16 um     Macro Metal4 pins, TopMetal1
+==========  ===========================  ========  ========  ==============================
 
-The pitches are those of one net, with VDD and VSS straps alternating at
-half the pitch. Over each macro the Metal5 straps start 4 um above its
-lower edge, so that the VDD! pins (the 39 to 47 um next to the signal pins)
-and the VDDARRAY! pins beyond them are each crossed by at least one VDD
-strap. TopMetal2 carries nothing.
+The rails of the two nets alternate every row (3.78 um), and the straps of
+the two nets alternate every 37.8 um. The first VSS strap is centred 2 um
+east of the core's west edge, which gives 31 VSS and 31 VDD straps, each
+running the full core height of 1,444 um, with the last VDD strap 2 um
+inside the east edge. A rail therefore runs at most 41 um beyond the last
+stack of its net at either edge, about the 37.8 um that an inner rail runs
+from a stack, so the rail ends drop no more than the inner spans below.
+Release 1.1 started the straps 13.6 um inside the core, with 61 straps,
+which left the VDD rails 51 um (west) and 67 um (east) beyond their last
+stack (section 8.4.2). Over each macro the Metal5 straps start
+4 um above its lower edge, so that the VDD! pins (the 39 to 47 um next to
+the signal pins) and the VDDARRAY! pins beyond them are each crossed by at
+least one VDD strap. TopMetal2 carries nothing.
+
+Each via stack holds five cuts of Via1 to Via4 in a row along the rail
+(0.41 um pitch) and two TopVia1 cuts, and its landing pads are 1.84 to
+1.93 um long along the rail. The grid database of release 1.1 held 4,001
+stacks on VDD and 4,047 on VSS, with 61 straps.
+
+8.4.1 Supply current
+~~~~~~~~~~~~~~~~~~~~
+
+The workload figure is the power that sign-off measured over the
+testbench's sustained workload on release 1.1 (run close-6) at the typical
+corner. The peak is an activity bound and an estimate: every net of the
+placed database toggling in half of the cycles with every regional gate
+open and every macro accessed, which OpenROAD's report_power gives as
+177 mW at the typical corner, plus the 30.5 mW that sign-off measured in
+the clock network, which the placed database does not yet contain. No phase
+of the block reaches this bound, because the capture, rate sweep,
+equalizer and sync phases run one after the other. The currents are listed
+below.
+
+================  ========  ===============  ================  ==================================
+Case              Power     Current, 1.2 V   Current, 1.08 V   Source
+================  ========  ===============  ================  ==================================
+Workload          66.5 mW   55.4 mA          49.9 mA           Sign-off power check, close-6
+Peak (estimate)   208 mW    173 mA           156 mA            Activity bound, see above
+================  ========  ===============  ================  ==================================
+
+At 1.08 V the same switched charge per cycle gives 0.9 times the current.
+report_power at the slow corner (1.08 V, 125 C) gives 0.77 to 0.94 times
+the typical corner's current for the same activity, and its leakage is
+0.07 mW, so the slow corner never draws more than the figures above.
+
+8.4.2 Drop budget
+~~~~~~~~~~~~~~~~~
+
+The specification's limit of 3% (36 mV) per rail covers the block and the
+chip together, because their drops add. The block takes 9 mV (0.75%) and
+leaves 27 mV (2.25%) to the chip, from the supply pads to the block's
+TopMetal1 pins. The block's share includes the drop along its own straps
+between the chip's feed points, because sign-off's ir check feeds each
+strap over its whole length and so does not see it. The parts of the
+block's drop are listed below at the worst corner resistance (kit maximum
+sheet and via resistance, metal at 125 C). Each estimate assumes a locally
+raised current. The workload column uses three times the mean current of a
+rail, and the peak column seven times, which is the 99.9th percentile of
+the via-stack currents in the check on the placed database below.
+
+=====================================  ============  ===============  =========================
+Part                                   Workload      Peak (estimate)  Formula
+=====================================  ============  ===============  =========================
+Metal1 rail, midway between straps     0.16 mV       1.19 mV          i r L^2 / 8, L = 75.6 um
+Via stack, Metal1 to TopMetal1         0.76 mV       5.50 mV          18 ohm x i L
+TopMetal1 strap between chip feeds     0.19 mV       1.19 mV          i r S^2 / 8, S = 302.4 um
+Total (estimate)                       1.1 mV        7.9 mV           .
+Sign-off ir, close-6                   1.6 mV        .                Strap fed over its length
+=====================================  ============  ===============  =========================
+
+Here i is the current per um of a rail or strap, r the resistance per um,
+0.411 ohm/um for a rail and 0.0131 ohm/um for a strap. The Metal1 rail
+current per um comes from the 300 mm of VDD rail in the grid database, and
+a strap carries the current of its 75.6 um column, 1.85 mA at the workload
+and 11.5 mA at twice the mean column current at the peak. The stack's
+18 ohm is four levels of five Via1 to Via4 cuts at 20 ohm and two TopVia1
+cuts at 4 ohm. The resistances come from the SG13G2 Process Specification
+(Rev. 1.2), section 2.13 for the sheet resistance and its temperature
+coefficient and section 2.14 for the via resistance, taking the maximum of
+each. Sign-off's 1.6 mV scaled to the peak gives 5.0 mV, so both ways the
+block stays within its 9 mV.
+
+The table holds for an inner span. At a core edge the rail runs beyond the
+last stack of its net and is fed from one end, which drops i r a^2 / 2 over
+an overhang of length a, and its stack carries the overhang's current as
+well. With the 41 um overhang of this grid the edge gives 1.40 mV on the
+rail, 5.73 mV in the stack (318 uA) and 1.24 mV in the strap at the peak,
+8.4 mV in all. The 67 um overhang of release 1.1's grid gave 13.0 mV, over
+the block's share, which is why the straps were moved (Ebro-ACQ design
+review, section 6, finding G1). The strap term assumes that the chip lands
+a TopVia2 on every strap at most 302.4 um apart and within 151.2 um of
+each end. A single feed at one end would drop 17.5 mV at the workload, so
+the integration notes make that pitch a condition of the chip grid, and
+the read-back's test top checks it.
+
+OpenROAD's analyze_power_grid was run on a copy of the placed database
+with every net at activity 0.5 (177 mW at the typical corner, fed from the
+TopMetal1 pins). Half of the cells' supply pins see less than 0.87 mV of
+drop and 99% less than 2.2 mV. The worst point, 42 mV at the clk_core root
+multiplexer, is an effect of the placed database, in which that cell drives
+the whole clock net before the tree is built. The via stacks carry 31 uA
+in the median, 94 uA at the 99th and 213 uA at the 99.9th percentile.
+
+8.4.3 Electromigration
+~~~~~~~~~~~~~~~~~~~~~~
+
+The current density limits of the SG13G2 Process Specification (Rev. 1.2),
+section 2.15, hold for a lifetime of 11 years at 105 C, and are the same as
+the technology LEF's DCCURRENTDENSITY values. The kit gives no limit at
+125 C. The limits below are therefore halved, which keeps the same
+lifetime at 125 C under Black's equation with a current exponent of 2 and
+an activation energy of 0.9 eV (an estimate). The worst currents are
+compared with them below.
+
+===========================  ================  ===========  ==================  ===============
+Element                      Limit at 105 C    At 125 C     Peak (estimate)     Workload
+===========================  ================  ===========  ==================  ===============
+Metal1 rail, 0.44 um         1 mA/um, 0.44 mA  0.22 mA      0.153 mA (69%)      0.021 mA (10%)
+Via1 to Via4, 5 cuts         0.4 mA per cut    1.0 mA       0.305 mA (31%)      0.042 mA (4%)
+TopVia1, 2 cuts              1.4 mA per cut    1.4 mA       0.305 mA (22%)      0.042 mA (3%)
+TopMetal1 strap, 2.2 um      15 mA/um          16.5 mA      11.5 mA (70%)       1.85 mA (11%)
+===========================  ================  ===========  ==================  ===============
+
+The peak column uses the same raised currents as the drop budget, and the
+strap carries its whole column's current only when the chip feeds it from
+one end. Electromigration follows the average current, which is the
+workload's, so the peak column is a bound.
+
+8.4.4 Routing tracks
+~~~~~~~~~~~~~~~~~~~~
+
+Every via stack leaves a landing pad on Metal2 to Metal5 at the rail's
+height. A signal wire of minimum width must keep 0.21 um from a pad, and
+0.24 um from the 0.62 um Metal5 pad, so each stack blocks the tracks below
+(routing pitch 0.48 um across and 0.42 um up, rails on a Metal3 and Metal5
+track). The tracks were counted on the straps of the grid database.
+
+=======  ==========  ======================================  ==========================
+Layer    Direction   Tracks blocked at each strap            Share of the core
+=======  ==========  ======================================  ==========================
+Metal2   vertical    5, over the strap's length in the rows  305 of 4,814 tracks, 6.3%
+Metal3   horizontal  1, the rail's, for 2.6 um               0.26% of track length
+Metal4   vertical    5, over the strap's length in the rows  305 of 4,814 tracks, 6.3%
+Metal5   horizontal  3, for 2.6 um                           0.79% of track length
+=======  ==========  ======================================  ==========================
+
+A vertical wire cannot pass between the pads of one strap, which lie
+7.56 um apart, so the Metal2 and Metal4 tracks under a strap are lost
+wherever there are rows. The horizontal tracks are only broken at each
+strap of their net. Over the macros each Metal5 strap takes 6 tracks, 12 of
+the 38 tracks in 16 um (32%). Every routed run of the block had no global
+routing overflow with this grid.
+
+8.4.5 Layers
+~~~~~~~~~~~~
+
+The straps of the grid lie on Metal5 and TopMetal1 only. Metal1 carries the
+rails that the cell rows need, and Metal2 to Metal4 carry only the landing
+pads of the stacks, so no signal layer below Metal5 holds a strap.
+TopMetal2 is left to the chip, and sign-off's routing check holds the
+supply to TopMetal1 and the signals to Metal5.
+
+The TopMetal1 straps are the block's supply pins and are open to the chip
+along their whole length. The abstract obstructs Metal1 to Metal5 over the
+whole outline, and TopMetal1 only where it lies at the kit's TopMetal1
+spacing (1.64 um) or more from a strap, so that a TopVia2 can land anywhere
+on a strap.
+
+8.4.6 Choice of pitch
+~~~~~~~~~~~~~~~~~~~~~
+
+The strap pitch sets both the drop and the tracks lost under the stacks.
+Doubling it to 151.2 um per net would halve the lost Metal2 and Metal4
+tracks (3.2%), but it doubles the current of each stack and the length of
+each rail span. The peak drop would rise to about 18.1 mV against the
+block's 9 mV, and the peak rail current to 0.305 mA against 0.22 mA. A
+narrower strap frees no signal track, because no signal uses TopMetal1, and
+the routed runs were never short of tracks. The widths and pitches above
+therefore stand.
 
 8.5 Clock roots and gate sites
 ------------------------------
@@ -918,6 +1098,105 @@ On this machine, shared with other jobs, synthesis took 89 s, the
 floorplan 9 s, the grid 4 s, global placement with repair 200 s and setup
 repair with legalization 22 s, 5 min 25 s in all. ``make ci-flow`` takes
 about 5 min 30 s with every stage run again, of which the checks take 28 s.
+
+8.9 Spare cells
+---------------
+
+Spare cells let a fault found after tape-out be mended by a change of the
+metal and via masks alone. They are placed in clusters on a regular grid
+over the core at the floorplan, before any placement, and stand FIRM, so
+that global placement, legalization and the clock tree work round them.
+
+The grid divides the core into 11 columns and 7 rows of 210.07 x 206.28 um,
+so that each grid cell is nearly square and holds about 900 of the block's
+placed cells. One cluster is placed with its centre on the centre of each
+grid cell, so that a spare's output wire to any cell of its grid cell is at
+most about 210 um long (Manhattan). A
+cluster whose footprint would fall on a macro or its 20 um halo, within
+10 um of a clock root multiplexer, or off the rows moves in steps of five
+sites and one row to the nearest free footprint within 50 um. A cluster
+that finds none within 50 um is left out. Of the 77 grid points, 57 take a
+cluster in place, 5 take one moved by 34 to 42 um, and 15 lie on the
+capture banks, the histogram or the sync counters and take none. Every
+capture channel still holds three clusters. On the placed database of run
+spare-1 (5_place), the mean distance (Manhattan) from a placed cell to the
+nearest cluster centre is 104 um, and only six cells lie beyond 250 um, the
+farthest being the clk_core root multiplexer at 386 um in the northwest
+corner.
+
+The mix is set by the fixes that a block of this kind takes. A changed
+reset value of a register needs a flop with an inverter on each side,
+because every spare flop resets to 0. An inverted or gated control bit
+needs an inverter, a NAND2 or NOR2, or a one-level AND-OR. A delayed enable
+needs one flop. A cluster covers about two such fixes. Its members are
+listed below.
+
+==============  ===============  =======  ==========================================
+Member          Kit cell         Count    Inputs tied
+==============  ===============  =======  ==========================================
+inv             sg13g2_inv_2     2        low
+nand2           sg13g2_nand2_2   2        high
+nor2            sg13g2_nor2_2    2        low
+aoi21           sg13g2_a21oi_2   1        high
+oai21           sg13g2_o21ai_1   1        low
+mux2            sg13g2_mux2_2    1        low
+buf             sg13g2_buf_4     1        low
+dff             sg13g2_dfrbpq_1  2        low (D, CLK and RESET_B)
+tielo           sg13g2_tielo     3        .
+tiehi           sg13g2_tiehi     1        .
+==============  ===============  =======  ==========================================
+
+The 62 clusters hold 744 spare gates and 248 tie cells. The gates are 1.2%
+of the 59,778 cells of the synthesized netlist without buffers, and gates
+and ties together are 1.6% of the placed block by count. The cluster is 32.16 um
+wide and two rows (7.56 um) high.
+
+Each input of a spare gate is tied. One tielo holds the six inputs of the
+two flops, so that each flop is held in reset with its clock low and its
+output at 0. One tiehi holds the NAND2 and AOI inputs, and two tielo cells
+hold the rest. No tie drives more than 8 inputs, the kit's fanout limit.
+Outputs are left open. A spare flop has no clock, so the tree builder never
+takes it as a sink, and it is not a scan flop, so scan stitching never
+takes it. Scan replacement runs earlier in the floorplan stage than the
+spares are added. The starting cell area of section 8.1 is taken before
+the spares are added, so it does not count them.
+
+Every spare gate, every tie cell other than the flops' own, and every tie
+net other than the flops' own carry dont_touch, so that no repair resizes,
+removes or buffers them. The spare flops and their tie carry none, because
+the tree builder stops on a dont_touch flop. A dont_touch cell takes no new
+connection, so the spares' supply pins are joined to VDD and VSS as the
+spares are placed, ahead of the grid's own global connection. The shared tie
+step of section 8.7 leaves the spare ties alone, and the regional gate sites
+keep 10 um clear of every cluster.
+
+The spare flops' clock pins are tied low, so the timer lists them as
+unclocked register pins. The flow's constraint check counts them apart from
+the unconstrained endpoints and fails if any other register pin is
+unclocked.
+
+Instances are named spare_COLUMN_ROW_MEMBER, counted from 0 at the
+southwest, for example spare_3_5_nand2_0 or spare_3_5_tiehi_0. Tie nets
+are named spare_COLUMN_ROW_lo_N and spare_COLUMN_ROW_hi_N. A frozen table
+of a later ECO can therefore except ``spare*``.
+
+``make ci-flow`` fails on any departure listed below.
+
+===============  ====================================================================
+Check            Departure
+===============  ====================================================================
+spare_count      Other than 62 clusters, a missing member, a member of another
+                 kit cell, or a cell named spare outside the pattern
+spare_ties       A spare input open or not on a spare tie net, a tie with more than
+                 8 loads or with a load outside the spares, a spare output in use
+spare_scan       A spare that is a scan flop, drives an SCD or SCE pin, or is tied
+                 to a scan net or a port
+spare_sites      A spare cell not FIRM, a cluster wider than 40 um or taller than two
+                 rows, or a cluster centre more than 52.1 um from its grid point
+===============  ====================================================================
+
+The 52.1 um are the 50 um move with half a row and half a site of snapping
+to the rows.
 
 9 Scan
 ======
@@ -1712,8 +1991,13 @@ a fresh session. Given a sign-off run's folder (``SIGNOFF_OUT``), the views
 take that run's SPEF of each corner, and otherwise they extract the final
 database and scale the capacitance by 1.12 and 0.88 as sign-off does. Both
 are estimates of the corners, since the extraction rules hold one nominal
-model. ``make reports`` writes the hand-off timing reports (Ebro-ACQ
-integration notes, section 6).
+model. The timing models give VDD and VSS as supply pins on a voltage map
+of their corner. The read-back places the abstract in a test top, joins
+the straps from TopMetal2 with the grid generator as a chip would, and
+fails on a strap that no TopVia2 cut reaches outside an obstruction, on a
+supply pin shape that an obstruction covers, and on a Liberty model that
+gives VDD or VSS as a plain pin. ``make reports`` writes the hand-off
+timing reports (Ebro-ACQ integration notes, section 6).
 
 11.3 Sign-off results
 ---------------------

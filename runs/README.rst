@@ -32,10 +32,19 @@ close-3  f1b3252      9_final     met      0         met    0         .    .    
 close-4  a4247d2      9_final     met      0         met    0         .    .          closure.rst
 close-5  e09a649      9_final     +0.40    0         met    0         0    1.123      closure.rst
 close-6  da43f4e      9_final     +0.42    0         met    0         0    1.123      closure.rst
+base-1   22fe5e4      8_route     -0.18    -2.73     met    0         0    .          release_1.2.rst
+spare-1  2f48166      7_groute    -0.29    -7.76     met    0         -    .          release_1.2.rst
+eco-1    a0c4ae9      9_final     .        .         .      0         .    .          release_1.2.rst
+eco-2    a0c4ae9 (3)  9_final     -        -         -      -         -    -          release_1.2.rst
 =======  ===========  ==========  =======  ========  =====  ========  ===  =========  ========================
 
 (1) place-1 ran on the RTL of the first integration before it was
 committed, with the flow settings that the placement record lists as before.
+
+(3) eco-2 ran the final stage of commit a0c4ae9 with the trunk held as
+special wires through each detailed route, a change to the ECO script that
+was not committed (release_1.2.rst, section 1). It stopped in its first
+detailed route.
 
 (2) close-2 is the closing run on the second frozen RTL, in one build
 folder. make built synthesis to the grid at commit 75e091e, placement at
@@ -65,6 +74,12 @@ dot.
 route-4 ran the first frozen RTL to global route only, with the Metal5
 estimate and hold repair of closure.rst, and close-1 ran the second frozen
 RTL to global route, where the capture banks' read path missed setup.
+base-1 routed the flow of release 1.1 from an empty folder, for the study
+of the trunk nets that the closing ECO opens, and eco-1 and eco-2 ran the
+final stage on its routed database. Their WNS and hold are those of the
+stage before extraction; eco-1 was stopped after its repair round, whose
+extraction was checked for open nets. spare-1 took the flow with the spare
+cells (commit 2f48166) to global routing.
 runs/signoff.csv holds the main figures of close-6, written by
 ``make signoff`` through ``signoff run signoff/ebro_acq.toml --record``.
 
