@@ -39,7 +39,6 @@ proc eco_begin {} {
     set_global_routing_layer_adjustment Metal3 0.50
     set_global_routing_layer_adjustment Metal4 0.15
     set_global_routing_layer_adjustment Metal5 0.15
-    hold_trunk_wires
     global_route -start_incremental
 }
 
@@ -88,7 +87,6 @@ proc eco_finish {tag {extra {}}} {
 
     global_route -end_incremental
     global_connect
-    restore_trunk_wires "$tag, global route" $touched
 
     # The trunk nets keep their non-default rule through this route. Their
     # widths are read back from the final DEF by trunk_widths.py.
@@ -111,10 +109,8 @@ proc eco_finish {tag {extra {}}} {
             puts "eco: $tag, $violations nets left in antenna violation after $rounds rounds, for sign-off to list"
             break
         }
-        hold_trunk_wires
         repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
         global_connect
-        restore_trunk_wires "$tag, antenna round $round"
         detailed_route \
             -or_seed 42 -verbose 1 \
             -output_drc $::build_dir/reports/9_final_drc_$tag.rpt
@@ -125,40 +121,8 @@ proc eco_finish {tag {extra {}}} {
 }
 
 # ----------------------------------------------------------------------------
-# Trunk wires
+# Route checks
 # ----------------------------------------------------------------------------
-
-# Each trunk net's wires are copied before an incremental global route and
-# put back after it where the route dropped them although the net kept its
-# pins. The global router drops the detailed wires of every net that it
-# marks dirty, and a new cell beside a pin marks that pin's net dirty.
-proc hold_trunk_wires {} {
-    set ::trunk_holds [dict create]
-    foreach net [$::block getNets] {
-        if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
-            continue
-        }
-        set copy [odb::dbWire_create $::block]
-        $copy append [$net getWire]
-        dict set ::trunk_holds [$net getName] [list $copy [$net getITermCount]]
-    }
-}
-
-proc restore_trunk_wires {step {changed {}}} {
-    set restored {}
-    dict for {name hold} $::trunk_holds {
-        lassign $hold copy pins
-        set net [$::block findNet $name]
-        if {$net ne "NULL" && [$net getWire] eq "NULL" && [$net getITermCount] == $pins &&
-            ![dict exists $changed $name]} {
-            [odb::dbWire_create $net] append $copy
-            lappend restored $name
-        }
-        odb::dbWire_destroy $copy
-    }
-    set ::trunk_holds [dict create]
-    puts "eco: $step, [llength $restored] trunk nets given back their wires: $restored"
-}
 
 # Nets with two or more pins and no wires after a detailed route
 proc report_unwired_nets {step} {
