@@ -255,7 +255,8 @@ from an empty build folder.
 The sign-off mutant check (``signoff run signoff/ebro_acq.toml --only
 bench,mutants`` at commit 22fe5e4, draw of the default seed) caught 28 of
 30 general mutants and 17 of 20 control mutants, so it passed, and left the
-five survivors below. Each was traced through the RTL. Where no sequence at
+five survivors below, numbered as the check of run close-8 prints them.
+Each was traced through the RTL. Where no sequence at
 the ports tells a survivor apart from the design, its equivalence to the
 RTL is proved from reset by ``make mutant-proofs``, and each proof is also
 seen to reject a changed mutant by ``make mutant-proofs-bad``. A proof runs
@@ -293,7 +294,7 @@ changed mutants were rejected.
      - Open. Run test=constant on the mutant gives the same results, with
        one acquisition measured at 51,393 instead of 51,440 cycles at the
        testbench's polling step.
-   * - 105
+   * - 106
      - ``record_enable`` (sequencer, line 580): ``upcoming_state ==
        CMA_DRAIN`` inverted, so recording is off in the last CMA drain and
        on in the tap load and histogram clear.
@@ -306,7 +307,7 @@ changed mutants were rejected.
        every sequencer output and the recorded product equal, and one
        ``pass_start`` a pass. They reject a ``pass_done`` raised while the
        pass runs and recording outside the CMA pass.
-   * - 107
+   * - 108
      - Tap bank 0 (``sram_1p_256x32``, line 20): ``~write`` stuck at 1, as
        for mutant 24.
      - Not visible at the ports. The seed port, the configuration port and
@@ -316,7 +317,7 @@ changed mutants were rejected.
        Grants, read valids and macro pins equal in every cycle, and read
        words equal in the cycle that each user takes them. Rejects an
        output register that loads only on an access.
-   * - 108
+   * - 109
      - Seed port (line 80): ``packet_channel`` loaded in every idle cycle
        instead of at ``seed_start``.
      - Not visible at the ports. The channel is read only outside the idle
@@ -329,12 +330,12 @@ than a pass, a time-out included. Flops start at zero in both designs, as
 after the testbench's reset, and the resets stay free afterwards. In the
 memory proofs the macro array is left out: a read returns any value, the
 same in both designs, and the macro pins are compared so that both arrays
-see the same writes. Three weaknesses remain. The proofs of 24 and 105 rest
+see the same writes. Three weaknesses remain. The proofs of 24 and 106 rest
 on RTL assertions that only the testbench runs check. The two proofs of
-105 take the equalizer's gated clock as running through a pass, which is
+106 take the equalizer's gated clock as running through a pass, which is
 read from the sequencer's gate enable and not proved. The rule that each
 user takes a tap word only in the cycle after its output register loads
-(mutant 107) is read from the equalizer, seed port and configuration RTL,
+(mutant 108) is read from the equalizer, seed port and configuration RTL,
 not proved with them. Mutant 31 has no test.
 
 6 Review of the release 1.2 floorplan and grid

@@ -250,8 +250,8 @@ Abstract                        Read into an empty database. Every pin on its
                                 edge and layer, supply pins on TopMetal1,
                                 obstructions on Metal1 to Metal5 and
                                 TopMetal1, nothing on TopVia2 or TopMetal2,
-                                no supply pin shape covered by an
-                                obstruction on its layer
+                                no pin shape, signal or supply, covered by
+                                an obstruction on its layer
 Abstract in a test top          The block placed in a die 50 um larger on
                                 every side, TopMetal2 stripes (6 um wide at
                                 100 um pitch) across it, and a macro grid for
@@ -259,7 +259,8 @@ Abstract in a test top          The block placed in a die 50 um larger on
                                 TopMetal1 to TopMetal2, built by pdngen. At
                                 least one TopVia2 cut clear of the
                                 abstract's obstructions on every VDD and VSS
-                                strap
+                                strap, and cuts at most 302.4 um apart and
+                                within 151.2 um of each end
 Liberty                         Each corner read, its signal pins equal to
                                 the abstract's, VDD and VSS supply pins of
                                 the abstract's type, a voltage map of the
@@ -281,7 +282,9 @@ the check counts only drivers with a load.
 
 The grid generator lands TopVia2 on a strap even where the abstract
 obstructs TopMetal1, so the test top counts a cut only where its landing is
-clear of the abstract's TopMetal1 obstruction.
+clear of the abstract's TopMetal1 obstruction. In the views of run close-8
+every strap was reached (1,395 cuts on the 31 VDD straps and 1,302 on the
+31 VSS straps, none under an obstruction), and no pin shape was covered.
 
 ``make views-bad`` cuts the slow Liberty in half, turns the supply pins of
 the typical Liberty back into plain inputs, and gives the slow SPEF another
@@ -429,11 +432,24 @@ table that lists what it may change. The closing ECO of the flow
 
 The points below were not checked, or rest on estimates.
 
-- The block is signed off by run close-6 (SIGNOFF PASS); the clock
-  report met every target (2.552 ns of insertion, 0.354 ns of skew). The
-  ECO's buffer after a hold delay cell over a limit (commit 380e8c4) found
-  no such cell in close-6 and was tried only by a script on close-5's
-  database.
+- Release 1.2 is signed off by run close-8 (SIGNOFF PASS), and its clock
+  report met every target (2.575 ns of insertion, 0.351 ns of skew). Run
+  close-8 ran ``make signoff`` in the build folder of run close-7, from the
+  final stage on, so release 1.2 has not been built by one ``make signoff``
+  from an empty folder.
+- The closing ECO's detailed route opens trunk nets, which the final
+  stage's open-net round routes again before the final extraction. The
+  ECO's buffer after a hold delay cell over a limit (commit 380e8c4) has
+  not been needed in a full run and was tried only by a script on
+  close-5's database.
+- The spare cells have been placed, tied and checked, and no metal-only
+  change has been made with them. The steps of section 7.2 have not been
+  run.
+- The straps' feed rule of section 5 and the test top of the read-back
+  were tried only with OpenROAD's grid generator and timer, and the drop
+  and electromigration figures of specification section 8.4 beyond the
+  sign-off command's static drop are hand calculations with a peak current
+  that is an estimate.
 - The acquisition rates of specification section 4.9 are below the
   specification's 90% for five of the six listed signals. Two of the bounds
   lie in the capture length and the sync rule, not in the RTL.
@@ -447,12 +463,12 @@ The points below were not checked, or rest on estimates.
 - The start phase is the block's mean carrier phase, so a carrier offset of
   about 1.8 kHz or more at 6.952 Msym/s starts the loop beyond its capture
   range. The detection study has no offset rows.
-- ``signoff run --release`` ran once on close-6's database (release 1.1,
-  commit da43f4e) and passed. Its DRC left out the kit's extra rules,
-  which the command runs for a release only below 10,000 cells; neither
-  the release run nor close-6's run checked density, and the block draws
-  no metal or Activ fill, which is left to the chip. The SRAMs are black
-  boxes to sign-off's DRC and LVS.
+- ``signoff run --release`` ran once on close-8's database (release 1.2,
+  commit c4dd789) and passed with 30 checks. The DRC of a release run leaves out the kit's extra
+  rules, which the command runs for a release only below 10,000 cells;
+  density is not checked, and the block draws no metal or Activ fill,
+  which is left to the chip. The SRAMs are black boxes to sign-off's DRC
+  and LVS.
 - The final stage of the flow counts antenna diodes as fanout, as the
   hand-off reports do, where sign-off sets them aside, so the stage may
   repair a net that sign-off would pass.

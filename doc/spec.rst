@@ -865,7 +865,9 @@ cuts at 4 ohm. The resistances come from the SG13G2 Process Specification
 (Rev. 1.2), section 2.13 for the sheet resistance and its temperature
 coefficient and section 2.14 for the via resistance, taking the maximum of
 each. Sign-off's 1.6 mV scaled to the peak gives 5.0 mV, so both ways the
-block stays within its 9 mV.
+block stays within its 9 mV. With the grid of this release, sign-off
+measured 1.98 mV (0.165%) in run close-8, at 67.2 mW (56 mA), which
+scales to 6.1 mV at the peak.
 
 The table holds for an inner span. At a core edge the rail runs beyond the
 last stack of its net and is fed from one end, which drops i r a^2 / 2 over
@@ -2111,3 +2113,22 @@ checked. The open items are the project's own rows of signoff/pending:
 the acquisition rates of section 4.9, 16-QAM sync at short captures and
 false sync confirmations. Release 1.0 (commit e09a649, run close-5) failed
 electrical on one pin and is replaced.
+
+11.5 Release 1.2
+----------------
+
+Release 1.2 adds to the block of release 1.1 the spare cells of section
+8.9, the grid of section 8.4 with a strap of each net at both core edges,
+and hand-off views whose abstract leaves the supply straps and signal pins
+open and whose timing models give VDD and VSS as supply pins (section
+11.2). The RTL is unchanged. Run close-8 built it with ``make signoff`` at
+commit c4dd789, on the stages up to detailed routing of run close-7
+(commit a0c4ae9, from an empty build folder), whose inputs commit c4dd789
+leaves unchanged (runs/release_1.2.rst, sections 4 and 5). Sign-off passed every check that applies, with +0.570 ns of setup and
++0.067 ns of hold, and the clock report met every target of section 10
+(2.575 ns of insertion, 0.351 ns of skew, trunk arrivals within 0.029 ns
+at 0.885 ns at the latest). ``signoff run signoff/ebro_acq.toml --release`` on close-8's
+database passed 30 checks (frozen, rebuilt, levels and faults do not apply),
+and its verdict was SIGNOFF PASS. The open items are the project's own rows
+of signoff/pending, as for release 1.1. Release 1.1 stays buildable at
+commit da43f4e.

@@ -36,6 +36,8 @@ base-1   22fe5e4      8_route     -0.18    -2.73     met    0         0    .    
 spare-1  2f48166      7_groute    -0.29    -7.76     met    0         -    .          release_1.2.rst
 eco-1    a0c4ae9      9_final     .        .         .      0         .    .          release_1.2.rst
 eco-2    a0c4ae9 (3)  9_final     -        -         -      -         -    -          release_1.2.rst
+close-7  a0c4ae9      9_final     +0.24    0         -0.06  0         -    .          release_1.2.rst
+close-8  c4dd789 (4)  9_final     +0.57    0         met    0         0    1.140      release_1.2.rst
 =======  ===========  ==========  =======  ========  =====  ========  ===  =========  ========================
 
 (1) place-1 ran on the RTL of the first integration before it was
@@ -45,6 +47,13 @@ committed, with the flow settings that the placement record lists as before.
 special wires through each detailed route, a change to the ECO script that
 was not committed (release_1.2.rst, section 1). It stopped in its first
 detailed route.
+
+(4) close-8 ran ``make signoff`` at commit c4dd789 in close-7's build
+folder. Commit c4dd789 changes only the final stage's ECO script, so make
+kept close-7's stages up to detailed routing, built from an empty folder at
+a0c4ae9, and ran the final stage and everything after it. close-7's row
+gives the final stage's figures before its ECO; it was stopped in the
+final stage's second open-net round.
 
 (2) close-2 is the closing run on the second frozen RTL, in one build
 folder. make built synthesis to the grid at commit 75e091e, placement at
@@ -80,7 +89,7 @@ final stage on its routed database. Their WNS and hold are those of the
 stage before extraction; eco-1 was stopped after its repair round, whose
 extraction was checked for open nets. spare-1 took the flow with the spare
 cells (commit 2f48166) to global routing.
-runs/signoff.csv holds the main figures of close-6, written by
+runs/signoff.csv holds the main figures of close-8, written by
 ``make signoff`` through ``signoff run signoff/ebro_acq.toml --record``.
 
 place-3 is place-2 with the scan chains stitched after global placement.

@@ -76,3 +76,219 @@ the DEF, with the rerouted nets' wiring spliced back into the database, was
 not tried. The trunk nets that the ECO opens are therefore still routed
 again by the final stage's open-net round, which the extraction of every
 closing run checks, and the flaw stays open (README, open items).
+
+2 Spare cells
+=============
+
+Run spare-1 took the flow with the spare cells of commit 2f48166 from an
+empty folder to global routing. The floorplan stage placed 62 clusters
+(744 gates and 248 ties) FIRM before any placement:
+
+.. code-block:: text
+
+   spares: 62 clusters of 12 gates and 4 ties, 32.2 x 7.6 um
+
+The first build of that stage left 1,612 supply pins of the spares open,
+which the flow check caught: the spares' dont_touch flag bars any later
+connection, so the grid's global connection could not reach them. The
+spares now take their supply pins as they are placed. The flow check then
+reported the 124 spare flops' tied clock pins as unclocked register pins,
+and it now counts those apart and fails on any other. The floorplan check
+failed on the bad input spares_bad.tcl (a missing NAND2, an open input, a
+tie with 13 loads, a spare flop in a chain, a spare left PLACED and a
+cluster moved 120 um) and passed on the placed database. Sign-off's
+structure, equiv, crossings and rtl checks, run on spare-1's placed
+database, passed with no entry for the spares (rtl 7 of 7 items; equiv
+6,830 of 6,830 registers). The tree stage left the spare flops alone, and
+the regional gate sites were those of base-1. The placed timing against
+base-1 is listed below, at the slow corner with ideal clocks.
+
+==============================  ====================  ====================
+Figure                          base-1                spare-1
+==============================  ====================  ====================
+4_global WNS, TNS, failing      -0.794, -16.92, 43    -0.660, -12.24, 35
+5_place WNS                     0.000                 0.000
+7_groute WNS, TNS, failing      -0.183, -2.73, 38     -0.287, -7.76, 65
+Design area at 5_place          1,867,811 um2         1,883,411 um2
+==============================  ====================  ====================
+
+Run spare-1 was stopped in detailed routing, to free the machine for the
+closing run.
+
+3 Grid and abstract
+===================
+
+The review of the changed floorplan and grid (Ebro-ACQ design review,
+section 6) found that the straps of release 1.1, starting 13.6 um inside
+the core, left the VDD rails 51 um (west) and 67 um (east) beyond their
+last via stack, which at the peak estimate breaks the block's 9 mV share
+of the drop (finding G1). Centred 2 um inside the core, the straps give 31
+of each net, and a grid stage on spare-1's floorplan gave:
+
+.. code-block:: text
+
+   VDD 31 straps first 48.78 last 2316.78
+   VSS 31 straps first 10.98 last 2278.98
+
+The abstract of release 1.1 obstructed Metal1 to TopMetal1 over the whole
+outline, over every strap and signal pin. The views now leave every pin
+shape open by its layer's spacing. Written from a copy of base-1's placed
+database, the new abstract passed the read-back and the release 1.1 form
+of it failed:
+
+.. code-block:: text
+
+   PASS   abstract signal pin shapes clear of obstructions (0 of 150 covered)
+   PASS   test top VDD straps reached from TopMetal2 (1350 TopVia2 cuts on 30 straps, ...)
+   FAIL   abstract VSS pin shapes clear of obstructions (31 of 31 covered)
+   FAIL   abstract signal pin shapes clear of obstructions (150 of 150 covered)
+   FAIL   test top VDD straps reached from TopMetal2 (0 TopVia2 cuts on 30 straps, 1350 more under an obstruction, 30 without)
+
+4 Run close-7
+=============
+
+Run close-7 was ``make signoff`` at commit a0c4ae9 in a fresh clone with
+an empty build folder. Every stage up to detailed routing ran in one piece
+(1_synth 172 s, 4_global 402 s, 6_cts 384 s, 7_groute 582 s, 8_route
+3,072 s, on a machine shared with other runs). The routing stage left no
+router violation and no net without wires, and the final stage's ECO
+found no electrical miss after its repair round. Its extraction found four
+trunk nets open, and the open-net round routed them again without joining
+them:
+
+.. code-block:: text
+
+   final: 4 nets open on the extraction: clock_trunk_capture_0_out clock_trunk_spine_1_out
+          clock_trunk_ungated_1_out clock_trunk_timing_0_out
+   eco: reroute, 4 nets routed again
+   final: 4 nets open on the extraction: clock_trunk_capture_0_out clock_trunk_spine_1_out
+          clock_trunk_ungated_1_out clock_trunk_timing_0_out
+
+In each open net a Metal4 segment between two Metal4 to Metal5 vias was
+missing (clock_trunk_capture_0_out, for example, has its vias at
+x 771.2 um, y 854.6 and 1,083.5 um, and no wire between them). In close-6
+the same round had joined both of its open nets at the first try. The ECO
+script differs from close-6's only in the copy and return of the trunk's
+wires of commit a0c4ae9, whose copies were made and destroyed between
+detailed routes of one session. The router keeps its own database of the
+routes in a session and follows the database's changes through callbacks,
+and the log carries 45 warnings of the form
+
+.. code-block:: text
+
+   [WARNING ODB-0062] This wire has no net
+
+at the points where the copies were destroyed. Since the copy never
+returned a wire in eco-1 or close-7, it was taken out (commit c4dd789),
+and the run was stopped in its second open-net round, before sign-off.
+Whether the copies or the changed layout kept the round from joining the
+nets is decided by run close-8 (section 5), which runs the final stage
+again without them.
+
+5 Run close-8, the closing run
+==============================
+
+Run close-8 was ``make signoff`` at commit c4dd789 in the build folder of
+close-7. Commit c4dd789 changes only the final stage's ECO script against
+a0c4ae9, so make kept close-7's stages from synthesis to detailed routing,
+whose inputs are unchanged, and ran the final stage, the GDS, sign-off, the
+views, the reports, the picture and the project's own checks. It is
+therefore not one ``make signoff`` from an empty folder: its stages up to
+routing come from close-7's run at a0c4ae9 (section 4). The final stage
+took 2,947 s. Its ECO inserted 7 buffers for slew and load and 30 hold
+buffers, routed 74 nets again and added 2 antenna diodes, and its
+extraction then had no slew, load or fanout miss. It opened the same four
+trunk nets as close-7's, and this time the open-net round joined them at
+the first try:
+
+.. code-block:: text
+
+   final: 4 nets open on the extraction: clock_trunk_capture_0_out clock_trunk_spine_1_out
+          clock_trunk_ungated_1_out clock_trunk_timing_0_out
+   eco: reroute, 4 nets routed again
+   final: 0 nets open on the extraction:
+   trunk widths: PASS
+
+So the copies of commit a0c4ae9 had kept close-7's round from joining the
+nets, and without them the round works as in close-6.
+
+Sign-off on close-8's database, in the clone of the build, gave:
+
+.. code-block:: text
+
+   PASS  design, size, structure, placement, bench, crossings, antenna,
+         equiv, grid, coverage, parasitics, electrical (19 of 19), slack,
+         corners, constrained, clocks, exceptions, sdc, power, routing,
+         lvs, rtl, ir, gatesim, macros, mutants, drc, goals
+   N/A   lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ebro_acq: 28 passed; not applicable: lock, frozen,
+         rebuilt, levels, faults, record
+
+The lock check had nothing to compare in the clone's folder, which has no
+locked limits beside it; the release run of section 6, from the project's
+own folder, compared them. The clock report on the extracted final
+database met every target:
+
+.. code-block:: text
+
+   PASS   trunk arrival u_gate_capture.u_cell           0.885      <= 1.50
+   PASS   trunk spread over the gates                   0.029      <= 0.15
+   PASS   insertion, 6749 sinks                         2.575      <= 2.60
+   PASS   skew                                          0.351      <= 0.50
+   PASS   flops behind a gate, 5815 of 6739             0.863      >= 0.85
+   PASS   gating setup u_gate_classifier.u_cell         5.149         >= 0
+   PASS   port registers, 106, from mean               +0.245      <= 0.30
+
+The figures of close-8 against close-6, the closing run of release 1.1,
+are listed below.
+
+==========================================  ==================  ====================
+Figure                                      close-6             close-8
+==========================================  ==================  ====================
+Sign-off verdict                            PASS                PASS
+Placed cells                                72,377              73,336 (992 spares)
+Cell area, utilization                      1.123 mm2, 58.8%    1.140 mm2, 59.3%
+Setup, func, slow                           +0.418 ns           +0.570 ns
+Setup, shift, slow                          +24.17 ns           +23.79 ns
+Hold, worst                                 +0.026 ns (fast)    +0.067 ns (fast)
+Clock skew (clock report, extracted)        0.354 ns            0.351 ns
+Clock insertion (clock report, extracted)   2.552 ns            2.575 ns
+Clock slew at flops, typical                65 ps               115 ps
+Power, workload                             66.5 mW             67.2 mW
+Static IR drop                              0.137% (1.6 mV)     0.165% (1.98 mV)
+TopMetal1 straps                            61                  62
+DRC markers, router violations              0, 0                0, 0
+Trunk nets opened by the ECO                2                   4, joined again
+make signoff                                9,375 s             5,721 + 9,694 s (1)
+==========================================  ==================  ====================
+
+(1) close-7's stages up to routing, then close-8's ``make signoff`` from
+the final stage on, on a machine shared with other runs.
+
+The clock slew at the flops rose from 65 ps to 115 ps against the limit of
+150 ps, and the static drop from 1.6 mV to 1.98 mV, within the block's
+9 mV share (specification, section 8.4.2). Neither rise was traced in this
+release.
+
+In the same ``make signoff`` the views were built on sign-off's SPEF and
+read back, every strap was reached from the test top's TopMetal2 (1,395
+TopVia2 cuts on the 31 VDD straps and 1,302 on the 31 VSS straps) and no
+pin was covered, and the project's checks passed on the final database:
+the flow checks of both modes, the floorplan check with its spare cells
+(62 clusters, 744 gates and 248 ties) and all eight chains traced, the
+clock report, the shift simulation through the eight chains, the
+four-state simulation of the RTL and the netlist, the lockstep simulation
+(1,002,384 cycles), the trunk widths (15 of 15), the open-net walk (0 of
+72,544 nets open) and the five mutant proofs. Each of the 21 bad inputs was
+detected. ``make signoff`` exited 0 after 2 h 42 min.
+
+6 Release 1.2
+=============
+
+``signoff run signoff/ebro_acq.toml --release -j 8`` ran once on close-8's
+database, from the project's own folder, where the locked limits lie
+beside it. It took 2,301 s, and its verdict was SIGNOFF PASS: 30 checks
+passed, the lock and the record of runs/signoff.csv among them, and
+frozen, rebuilt, levels and faults do not apply (runs/release_1.2.txt). Its
+DRC left out the kit's extra rules, as the command does for a release of
+over 10,000 cells, and density was not checked.

@@ -8,23 +8,43 @@ C) or equalizer lock (Annex B), and sends the converged taps to the
 demodulator lane. It is one flat block, `ebro_acq`, in IHP SG13G2 at 120 MHz,
 with nine SRAM macros and two equalizer lanes.
 
-![Routed block, run close-6](runs/layout.png)
+![Routed block, run close-8: macros, cell density, clock trunk and its five gates, spare clusters, pins by side](runs/layout.png)
 
 ## Status
 
-The block passes sign-off: run close-6, `make signoff` at commit da43f4e in a
-fresh clone with an empty build folder, in one piece, took the frozen RTL
-to GDS and ran `signoff run signoff/ebro_acq.toml --record` in both modes
-at every corner, and the command's verdict was SIGNOFF PASS (29 checks
-passed; frozen, rebuilt, levels, faults and record do not apply). The same
-`make signoff` built the views and read them back, wrote the hand-off
-reports and the layout picture, and ran the project's own checks, which all
-passed and each failed on its bad input. The run is recorded in
-runs/closure.rst, section 7.6. The RTL is frozen at commit 26414d8, which
-added the fourth-power carrier start and the centre-tap window of the
-acquisition-rate change, on the outline fixed at the first freeze (core
-2,310.72 x 1,443.96 um, die 2,330.88 x 1,466.64 um, 3,418,562 um2), where it
-starts at 54.7% utilization.
+Release 1.2 is the design of commit c4dd789, as run close-8 built it.
+`make signoff` at that commit ran `signoff run signoff/ebro_acq.toml
+--record` in both modes at every corner on the final database, and the
+command's verdict was SIGNOFF PASS (28 checks passed; lock, frozen,
+rebuilt, levels, faults and record do not apply in the clone's folder).
+The same `make signoff` built the views and read them back, wrote the
+hand-off reports and the layout picture, and ran the project's own checks
+and the mutant proofs, which all passed and each failed on its bad input.
+The clock report on the extracted final database met every target (2.575
+ns of insertion, 0.351 ns of skew). `signoff run signoff/ebro_acq.toml
+--release` from the project's folder on close-8's database gave SIGNOFF
+PASS with 30 checks, the locked limits and the record of runs/signoff.csv
+among them. Close-8 is not one `make signoff` from an empty folder: it ran in the build
+folder of run close-7 (commit a0c4ae9, from an empty folder), whose stages
+up to detailed routing make kept because commit c4dd789 changes only the
+final stage's ECO script. The runs are recorded in runs/release_1.2.rst,
+sections 4 to 6. The RTL is frozen at commit 26414d8, on the outline fixed at the first
+freeze (core 2,310.72 x 1,443.96 um, die 2,330.88 x 1,466.64 um,
+3,418,562 um2), where it starts at 54.7% utilization before the spare
+cells.
+
+Release 1.2 changes the implementation of release 1.1 in four ways. The
+abstract leaves the TopMetal1 supply straps open to the chip's TopVia2
+along their whole length, and every signal pin open at its edge, and the
+timing models give VDD and VSS as supply pins; the read-back joins the
+straps from TopMetal2 in a test top and fails on a covered pin or strap.
+62 clusters of spare cells (744 gates, 1.2% of the logic cells, and 248
+ties) stand FIRM on an 11 by 7 grid from the floorplan on, tied, out of the
+chains and named `spare*`, and the floorplan check counts them. The grid's
+widths and pitches are derived in the specification (section 8.4), and the
+straps now cover both core edges with 31 of each net. The README's picture
+shows the macros, the cells, the trunk and its gates, the spares and the
+pin sides.
 
 Not met: the acquisition rates of specification section 4.9 reach the
 specification's 90% only for B 64-QAM, and two further acquisition items
@@ -32,13 +52,8 @@ stand open. They are the project's own rows of signoff/pending
 (detection_rate, sync_short_capture, false_sync), which the sign-off
 command does not judge.
 
-Release 1.1 is the design of commit da43f4e, as close-6 built it; `signoff
-run signoff/ebro_acq.toml --release` on close-6's database gave SIGNOFF PASS
-(section Release 1.1 below). The commits after da43f4e change documents
-and records only.
-
 The table below holds the specification's targets against the measured
-figures of close-6 (runs/signoff.csv, written by that run), unless the last
+figures of close-8 (runs/signoff.csv, written by that run), unless the last
 column names another source.
 
 | Target | Limit | Measured | Source |
@@ -47,75 +62,86 @@ column names another source.
 | Equalizer lanes | 1 to 3 | 2 | bench, ID register |
 | Function against the model | every case | every case of 12 bench runs matches bit for bit, on the RTL and on both netlists | signoff bench, gatesim |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | signoff coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20 | signoff mutants |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20; four survivors proved equal to the RTL | signoff mutants, make mutant-proofs |
 | Acquisition, 64 and 256-QAM of each annex | 90% right order, 90% confirmed | **87 to 98% right order, 60 to 98% confirmed** (model, 100 channels a row) | specification section 4.9 |
-| Size | about 32,000 instances (estimate) | 59,767 logic cells synthesized, 72,377 placed | signoff size, placement |
+| Size | about 32,000 instances (estimate) | 59,767 logic cells synthesized, 73,336 placed | signoff size, placement |
+| Spare cells | 1 to 2% of the logic cells | 744 gates (1.2%) and 248 ties in 62 clusters | floorplan check |
 | Outline | 53% at the first freeze, then fixed | 3,418,562 um2; 54.7% starting utilization at the second freeze | floorplan check, signoff goals |
-| Setup, both modes, every clock, slow corner | met | +0.418 ns (func), +24.2 ns (shift) | signoff slack |
-| Hold, both modes, every clock, all corners | met | +0.026 ns worst (fast corner) | signoff slack |
-| clk_core insertion delay | at most 2.7 ns (design target 2.6 ns) | 2.552 ns | clock report, extracted |
-| clk_core skew, flops and SRAM clock pins | at most 0.6 ns (design target 0.5 ns) | 0.354 ns | clock report, extracted |
-| Trunk arrival at the five gates, spread | at most 1.5 ns, 0.15 ns | 0.876 ns latest, 0.033 ns | clock report, extracted |
-| Gate enables, gating setup | met, no exceptions | least slack +4.95 ns | clock report |
+| Setup, both modes, every clock, slow corner | met | +0.570 ns (func), +23.8 ns (shift) | signoff slack |
+| Hold, both modes, every clock, all corners | met | +0.067 ns worst (fast corner) | signoff slack |
+| clk_core insertion delay | at most 2.7 ns (design target 2.6 ns) | 2.575 ns | clock report, extracted |
+| clk_core skew, flops and SRAM clock pins | at most 0.6 ns (design target 0.5 ns) | 0.351 ns | clock report, extracted |
+| Trunk arrival at the five gates, spread | at most 1.5 ns, 0.15 ns | 0.885 ns latest, 0.029 ns | clock report, extracted |
+| Gate enables, gating setup | met, no exceptions | least slack +5.15 ns | clock report |
 | clk_core flops behind a regional gate | at least 85% | 86.3% (5,815 of 6,739) | clock report |
-| Clock slew at flops, typical corner | at most 150 ps | 65 ps | signoff clocks |
-| Static IR drop per rail | at most 3% (36 mV) | 0.137% (1.6 mV) | signoff ir |
+| Clock slew at flops, typical corner | at most 150 ps | 115 ps | signoff clocks |
+| Static IR drop per rail | at most 3% (36 mV) | 0.165% (1.98 mV), fed over every strap | signoff ir |
+| Supply straps open to TopMetal2 | every strap | all 62 (31 VDD, 31 VSS), 2,697 TopVia2 cuts clear of obstructions; no pin covered | view read-back, test top |
 | DRC, LVS, antennas, opens | clean | clean, 0 markers | signoff drc, lvs, antenna, routing, parasitics |
 | Slew, load, fanout | within the limits | within them | signoff electrical |
 
-Closed: the acquisition-rate change (specification section 4.5), its review
-(doc/design_review.rst, section 3), model, RTL and testbench; the rtl check,
-whose failures came from the flow's synthesis merging equal flops and not
-from the command; the capture banks' read path, by placing every SRAM
-output register in front of its pin; the flow's Metal5 capacitance, which
-was half its extracted figure; the write-address slew of close-2, whose
-buffer came from a fanout repair on estimates; the clock skew (0.665 ns in
-close-2, 0.354 ns now), by padding early leaves into a window below the
-deepest leaf; the insertion target (2.631 ns in close-5, 2.552 ns now), by
-padding far registers only on upper tree nets; the hold delay cell's load
-of close-5; a closing ECO that keeps the clock trunk at its rule's width,
-repairs antennas after its route, judges its result on extraction and
-routes again the nets that its route leaves open; hold repair at global
-route that ends in minutes; the floorplan check, which traces the eight
-scan chains; the hand-off views, their read-back and `make reports`.
+Closed in release 1.2: supply straps and signal pins that the chip can
+reach in the abstract, with their read-back and bad inputs; supply pins in
+the timing models; the spare cells and their checks; the grid's derivation
+and the edge straps that it called for; the review of those changes
+(doc/design_review.rst, section 6, findings G1 to G5); the layout picture;
+equivalence proofs from reset for the surviving mutants 24, 106, 108 and
+109 (as close-8's mutant check numbers them), which no port sequence tells apart from the design (make
+mutant-proofs, doc/design_review.rst, section 5).
 
-In the same `make signoff` the views were read back and the project's own
-checks ran on close-6's final database: the flow checks of both modes, the
-floorplan check with all eight chains traced, the clock report, the shift
-simulation through the eight chains, the four-state simulation of the RTL
-and the netlist, the lockstep simulation, the trunk widths and the
-open-net walk of the extraction passed, and each check failed on its bad
-input.
+Not done: one `make signoff` of release 1.2 from an empty build folder in
+one piece. Close-7 was that run at a0c4ae9 and was stopped in its final
+stage, where a change of that commit kept the open-net round from joining
+four trunk nets (runs/release_1.2.rst, section 4).
 
-Open, as listed in signoff/pending: the acquisition rates, which reach the
-specification's 90% only for B 64-QAM. C 64-QAM is bound by the sync bytes
-that one capture holds, and 256-QAM by the decision-directed loop's
-convergence (specification section 4.9); 16-QAM sync at short captures;
-false sync confirmations. Also open: the start phase's clip, which no test
-reaches; the start phase under a carrier offset, which the detection study
-does not cover; two surviving mutants and three control mutants whose
-changes, read from the RTL, do not reach an output, or only its timing (no
-test was added for them); the ECO's buffer after an overloaded hold delay
-cell (commit 380e8c4), which close-6 did not need and which was tried only
-by a script on close-5's database; and the flow's final stage and hand-off
-reports, which count antenna diodes as fanout where sign-off does not and
-list one such net (fanout31696/X, 8 loads and 2 diodes). The README's
-figures come from run close-6, judged by `make signoff` at commit da43f4e.
+Open: the acquisition rates, which reach the specification's 90% only for
+B 64-QAM. C 64-QAM is bound by the sync bytes that one capture holds, and
+256-QAM by the decision-directed loop's convergence (specification section
+4.9); 16-QAM sync at short captures; false sync confirmations. These are
+the rows of signoff/pending. Also open: the closing ECO's detailed route
+still opens trunk nets (four in close-8, two in close-6), which the final stage's open-net
+round routes again before the final extraction; the cause is the router's
+rip-up of trunk segments near the ECO's edits, not wires dropped by the
+global router, and holding the trunk as special wires in the ECO's session
+stopped the router (runs/release_1.2.rst, section 1);
+the surviving mutant 31 (the classifier gate's clock inverted), which
+changes only the cycle in which classification ends, a length that the
+specification does not state, and has no test; the start phase's clip,
+which no test reaches; the start phase under a carrier offset, which the
+detection study does not cover; the ECO's buffer after an overloaded hold
+delay cell (commit 380e8c4), which close-8 did not need and which was tried only by a script on close-5's database; and the flow's final stage and
+hand-off reports, which count antenna diodes as fanout where sign-off does
+not. The README's figures come from run close-8, judged by `make signoff`
+at commit c4dd789; the commits after it change documents and records
+only.
+
+## Release 1.2
+
+Release 1.2 is the design of commit c4dd789 (RTL frozen at 26414d8), as
+run close-8 built it; this README's figures are that run's. `signoff run
+signoff/ebro_acq.toml --release` ran once on close-8's database from the
+project's folder, and its verdict was SIGNOFF PASS: 30 checks passed, the lock and
+the record among them, and frozen, rebuilt, levels and faults do not apply
+(runs/release_1.2.txt).
+Under the release bars the command's DRC leaves out the kit's extra rules,
+which it runs only below 10,000 cells; close-8's own sign-off run did run
+them and found no marker. Neither run checked density, and the block draws
+no fill. The SRAMs are black boxes to DRC and LVS. The release's open
+items are the project's own rows of signoff/pending (detection_rate,
+sync_short_capture, false_sync), which the command does not judge, and the
+points under Open above. `make signoff` at commit c4dd789 rebuilds the
+release; that it does so from an empty folder in one piece has not been
+run (see Not done above).
 
 ## Release 1.1
 
 Release 1.1 is the design of commit da43f4e (RTL frozen at 26414d8), as run
 close-6 built it with `make signoff` in a fresh clone from an empty build
-folder; this README's figures are that run's. `signoff run
-signoff/ebro_acq.toml --release` ran once on close-6's database, and its
-verdict was SIGNOFF PASS: 30 checks passed, the record of runs/signoff.csv
-among them, and frozen, rebuilt, levels and faults do not apply
-(runs/release_1.1.txt). Under the release bars the command's DRC left out
-the kit's extra rules, which it runs only below 10,000 cells, and neither
-run checked density; no fill is drawn in the block. The SRAMs are black
-boxes to DRC and LVS. The release's open items are the project's own rows
-of signoff/pending (detection_rate, sync_short_capture, false_sync), which
-the command does not judge.
+folder. `signoff run signoff/ebro_acq.toml --release` on close-6's database
+gave SIGNOFF PASS with 30 checks (runs/release_1.1.txt). `make signoff` at
+da43f4e still rebuilds it. Its abstract obstructs TopMetal1 over every
+supply strap, its timing models give VDD and VSS as plain inputs, and it
+has no spare cells; release 1.2 replaces it.
 
 Release 1.0, the design of commit e09a649 as run close-5 built it, failed
 the release bars on one pin of the electrical check (runs/release_1.0.txt)
@@ -139,16 +165,18 @@ and is replaced by release 1.1.
 
 The project needs the installed sign-off command `signoff` (version 1.6),
 which judges the design, and Yosys with read_slang, OpenROAD, OpenSTA,
-Verilator 5, Icarus Verilog, Python 3.11 with NumPy and pytest, the IHP
+Verilator 5, Icarus Verilog, SymbiYosys with yosys-abc for the mutant
+proofs, Python 3.11 with NumPy and pytest, the IHP
 SG13G2 kit in `$PDK_ROOT`, KLayout's Python module (`$PYTHON_EXE`) for the
 GDS and the layout picture, and the extraction rules of the IHP platform of
 the installed OpenROAD flow scripts (`$FLOW_HOME`), read where they lie.
 Only SIGNOFF PASS from `signoff run signoff/ebro_acq.toml` signs the design
 off. The project's own checks cover what the command does not: the shift
 simulation through every chain, the four-state simulation, the clock report,
-the floorplan and flow checks, the trunk widths, the open-net walk of the
-final extraction, and a lockstep simulation of the RTL against the
-synthesized netlist.
+the floorplan and flow checks with the spare cells, the trunk widths, the
+open-net walk of the final extraction, the read-back of the hand-off views
+with its test top, a lockstep simulation of the RTL against the
+synthesized netlist, and the proofs of the surviving mutants.
 
 ## Use
 
@@ -159,6 +187,7 @@ synthesized netlist.
 | `make cts groute route final` | Clock trunk and trees, global routing with repairs, detailed routing, and the final database with the closing ECO |
 | `make gds views reports` | The GDS, the hand-off views read back once, and the timing reports at both corners in both modes |
 | `make clock-report scan-sim fourstate equiv-sim trunk-widths spef-opens` | Clock figures against their limits, shift simulation through every chain, four-state simulation, RTL against the netlist, the trunk's wire widths, and every net of the final extraction joined to its pins |
-| `make signoff` | Everything from the sources to the GDS, then `signoff run --record` in both modes, the views and reports on its parasitics, the layout picture and the project's own checks; 2 h 36 min in run close-6 |
+| `make mutant-proofs mutant-proofs-bad` | Equivalence proofs from reset of the surviving mutants that no port sequence tells apart from the design (SymbiYosys, abc pdr), and each proof against a changed mutant that it must reject; about 4 minutes |
+| `make signoff` | Everything from the sources to the GDS, then `signoff run --record` in both modes, the views and reports on its parasitics, the layout picture and the project's own checks, the mutant proofs among them; 2 h 42 min in run close-8 from the final stage on, after 1 h 35 min of close-7's stages up to routing |
 | `python3 model/detection.py --captures 100 --seed 1 --workers 6` | The detection study of specification section 4.9 |
 | `python3 model/cases.py` | Regenerates the test cases |
