@@ -51,8 +51,8 @@ each net. The router's first pass over the ECO reported 207 violations, 42
 of them Metal4 and Metal5 spacing, and it rips up every net in a region
 that holds one, the trunk's wide wires included. The cause is the detailed router's own rip-up of trunk segments in a
 repaired region, not wires that the global router dropped. The copy and
-restore of commit a0c4ae9 therefore does not prevent it, and it stays in
-the flow only as a guard and for its log lines.
+restore of commit a0c4ae9 therefore does not prevent it, and it
+was later found to do harm and taken out (section 4).
 
 Run eco-2 repeated eco-1 with each unchanged trunk net held out of the
 router: before each detailed route of the ECO its wires were written as
