@@ -300,16 +300,20 @@ HANDOFF_ENV    := FINAL_DB=$(BUILD)/9_final.odb SIGNOFF_OUT=$(SIGNOFF_OUT)
 READ_VIEWS     := $(OPENROAD) flow/lib/read_views.tcl
 
 # Each corner's timing view is written in a session of its own, since with
-# several corners loaded the fast view takes the slow clock-to-output. The
+# several corners loaded the fast view takes the slow clock-to-output, and
+# from the SDC without its driving cells, which the model writer would count
+# into every arc. The constraints, netlists and abstract follow in sessions
+# of their own. The
 # views are then read back in fresh sessions, the typical one through the
 # netlist with supply pins.
 $(BUILD)/views/read_back.txt: $(BUILD)/9_final.odb $(SETUP) $(SDC) flow/lib/views.tcl flow/lib/read_views.tcl flow/lib/strap_access.tcl $(SIGNOFF_SPEF)
 	@mkdir -p $(BUILD)/reports
 	@rm -f $@
-	$(call run,CORNER=slow $(HANDOFF_ENV) $(OPENROAD) flow/lib/views.tcl,views_slow)
-	$(call run,CORNER=typ $(HANDOFF_ENV) $(OPENROAD) flow/lib/views.tcl,views_typ)
-	$(call run,CORNER=fast $(HANDOFF_ENV) $(OPENROAD) flow/lib/views.tcl,views_fast)
-	$(call run,CORNER=slow MODE=shift $(HANDOFF_ENV) $(OPENROAD) flow/lib/views.tcl,views_shift)
+	$(call run,VIEW=model CORNER=slow $(HANDOFF_ENV) $(OPENROAD) flow/lib/views.tcl,views_slow)
+	$(call run,VIEW=model CORNER=typ $(HANDOFF_ENV) $(OPENROAD) flow/lib/views.tcl,views_typ)
+	$(call run,VIEW=model CORNER=fast $(HANDOFF_ENV) $(OPENROAD) flow/lib/views.tcl,views_fast)
+	$(call run,VIEW=handoff CORNER=slow MODE=func $(HANDOFF_ENV) $(OPENROAD) flow/lib/views.tcl,views_handoff)
+	$(call run,VIEW=handoff CORNER=slow MODE=shift $(HANDOFF_ENV) $(OPENROAD) flow/lib/views.tcl,views_shift)
 	$(call run,VIEW_CHECK=abstract $(READ_VIEWS),read_views_abstract)
 	$(call run,VIEW_CHECK=timing CORNER=slow MODE=func $(READ_VIEWS),read_views_slow)
 	$(call run,VIEW_CHECK=timing CORNER=typ MODE=func NETLIST=$(BUILD)/views/$(DESIGN)_power.v $(READ_VIEWS),read_views_typ)

@@ -170,8 +170,15 @@ File                            Content
 Each corner is written in an OpenROAD session of its own, because with
 several corners loaded the fast model would take the slow corner's
 clock-to-output delays and hide hold misses at the chip level. The timing
-models are written with the functional constraints. The netlists, the
-abstract and both SDC files come from the slow corner's session.
+models are written with the functional constraints less their
+``set_driving_cell`` lines: the model writer counts an input's driving
+cell into every arc from that input, the clock ports' arcs too, so a chip
+that drives the ports with its own cells would count a driver twice. At
+the fast corner the sg13g2_buf_4 on clk_core added 8 ps to each
+clock-to-output arc (both kinds of model written from run close-8's
+database and compared). The netlists, the abstract and both SDC files come from slow
+corner sessions of their own, and the SDC files keep the driving cells for
+timing the block on its own.
 
 The abstract places the signal pins on Metal2 on the north and south edges
 and on Metal3 on the east and west edges, as in section 8.3 of the

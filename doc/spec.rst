@@ -1994,7 +1994,8 @@ take that run's SPEF of each corner, and otherwise they extract the final
 database and scale the capacitance by 1.12 and 0.88 as sign-off does. Both
 are estimates of the corners, since the extraction rules hold one nominal
 model. The timing models give VDD and VSS as supply pins on a voltage map
-of their corner. The read-back places the abstract in a test top, joins
+of their corner, and are written without the SDC's driving cells, which
+the model writer would count into every arc from an input. The read-back places the abstract in a test top, joins
 the straps from TopMetal2 with the grid generator as a chip would, and
 fails on a strap that no TopVia2 cut reaches outside an obstruction, on a
 supply pin shape that an obstruction covers, and on a Liberty model that

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 
 set corner      [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set mode        [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set view        [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : "model"}]
 set final_db    [expr {[info exists ::env(FINAL_DB)] ? $::env(FINAL_DB) : "$build_dir/9_final.odb"}]
 set signoff_out [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : ""}]
 set views_dir   [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views"}]
@@ -35,6 +36,13 @@ if {![dict exists $corner_table $corner]} {
 if {$mode ni {func shift}} {
     error "views: MODE must be func or shift, not '$mode'"
 }
+
+# A session writes either one corner's timing model (VIEW=model, functional
+# mode, the SPEF of that corner too) or the slow corner's constraints and,
+# in functional mode, the netlists and the abstract (VIEW=handoff).
+if {$view eq "model" && $mode ne "func" || $view eq "handoff" && $corner ne "slow" || $view ni {model handoff}} {
+    error "views: VIEW=model needs MODE=func and VIEW=handoff needs CORNER=slow, not VIEW=$view MODE=$mode CORNER=$corner"
+}
 lassign [dict get $corner_table $corner] cell_corner macro_corner capacitance_scale supply_voltage
 
 read_db $final_db
@@ -52,7 +60,7 @@ foreach master $macro_masters {
 # flow's extraction stage and scaled as above, and the file says that it is
 # an estimate. The shift-mode run reads the SPEF of the functional run.
 set spef $views_dir/${design_name}_$cell_corner.spef
-if {$mode eq "func"} {
+if {$view eq "model"} {
     file delete -force $spef
     if {$signoff_out ne ""} {
         set extracted $signoff_out/parasitics/$cell_corner.spef
@@ -90,7 +98,26 @@ if {$mode eq "func"} {
         file delete $extracted
     }
 }
+if {![file exists $spef]} {
+    error "views: $spef not found, write the model of corner $corner first"
+}
 read_spef $spef
+
+# The model writer counts an input's driving cell into every arc from that
+# input, the clock port's too, so a chip that drives the port with its own
+# cell would count a driver twice and read hold from the model about 25 ps
+# better than flat timing. The model's session reads the SDC without its
+# set_driving_cell lines; the hand-off SDC keeps them for the block on its
+# own.
+if {$view eq "model"} {
+    set ::dropped_drivers 0
+    foreach command {::set_driving_cell ::sta::set_driving_cell} {
+        rename $command ${command}_of_sdc
+        proc $command {args} {
+            incr ::dropped_drivers
+        }
+    }
+}
 
 # The SDC places its port budgets against the extracted clock arrival. A
 # load that it sets is timed only once the SPEF is read again.
@@ -104,7 +131,18 @@ read_spef $spef
 # The model writer lists VDD and VSS as plain inputs, which a chip timer
 # takes for two unconstrained ports. They are rewritten as supply pins on a
 # voltage map of this corner.
-if {$mode eq "func"} {
+if {$view eq "model"} {
+    if {$::dropped_drivers == 0} {
+        error "views: the SDC set no driving cell that the model's session could leave out"
+    }
+    set held $views_dir/${design_name}_$cell_corner.model.sdc
+    write_sdc -no_timestamp $held
+    set held_text [read [set handle [open $held]]][close $handle]
+    file delete $held
+    if {[regexp -line {^.*set_driving_cell.*$} $held_text line]} {
+        error "views: the model's session still holds a driving cell: $line"
+    }
+    puts "views: model of $cell_corner without the SDC's $::dropped_drivers set_driving_cell commands"
     set lib $views_dir/${design_name}_$cell_corner.lib
     write_timing_model -library_name ${design_name}_$cell_corner -cell_name $design_name $lib
     set lib_text [read [set handle [open $lib]]][close $handle]
@@ -123,6 +161,7 @@ if {$mode eq "func"} {
     set handle [open $lib w]
     puts -nonewline $handle $lib_text
     close $handle
+    exit
 }
 
 # ----------------------------------------------------------------------------
@@ -132,9 +171,6 @@ if {$mode eq "func"} {
 # These come from the slow corner, at which the block is signed off. The
 # SDC is written as the timer holds it, so the port budgets are numbers
 # against a reference register and nothing is sourced.
-if {$corner ne "slow"} {
-    exit
-}
 write_sdc -no_timestamp -digits 4 $views_dir/$design_name.$mode.sdc
 
 if {$mode eq "func"} {
