@@ -77,6 +77,34 @@ proc eco_finish {tag {extra {}}} {
     foreach net $extra {
         dict set touched [$net getName] $net
     }
+
+    # The clock trunk is routed again in every round, from new guides. Held
+    # as the routing stage left them, its wires were ripped up by this
+    # route wherever a repaired region held a violation and routed again
+    # in pieces that were not joined: two to four trunk nets open after
+    # every closing ECO of runs close-4 to close-8, which the open-net
+    # round had to route again. Routed afresh in the same session as the
+    # repairs, the trunk nets of that round were joined at once. Moving one
+    # load off each net and back marks it for the incremental global route.
+    set trunk 0
+    foreach net [$::block getNets] {
+        if {[$net getNonDefaultRule] eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+                break
+            }
+        }
+        dict set touched [$net getName] $net
+        incr trunk
+    }
+    if {$trunk == 0} {
+        error "eco: $tag, no trunk net with its non-default rule to route again"
+    }
+    puts "eco: $tag, $trunk trunk nets routed again from new guides"
     dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
