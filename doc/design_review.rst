@@ -287,13 +287,15 @@ changed mutants were rejected.
    * - 31
      - Clock pin of the classifier's regional gate cell inverted.
      - Timing only. The classifier region is clocked on the falling
-       edge, so the histogram clear and the classification end one core
-       cycle earlier and every result is the same. The specification
-       states no phase length in cycles, so no test written from it can
-       tell the mutant apart, and no equivalence holds.
-     - Open. Run test=constant on the mutant gives the same results, with
-       one acquisition measured at 51,393 instead of 51,440 cycles at the
-       testbench's polling step.
+       edge, so the histogram clear and the classification end earlier
+       and every result is the same. The specification states no phase
+       length in cycles, and no equivalence holds.
+     - Bench case ``schedule`` in run test=constant: a zero-sample capture
+       with NOTIFY_EN set must notify exactly 39,091 core cycles after
+       its START request is queued, the RTL's own count at commit
+       26414d8, not a figure of the specification. The mutant notifies
+       after 39,089 cycles and fails it; the RTL passes from three random
+       starts.
    * - 106
      - ``record_enable`` (sequencer, line 580): ``upcoming_state ==
        CMA_DRAIN`` inverted, so recording is off in the last CMA drain and
@@ -336,7 +338,9 @@ on RTL assertions that only the testbench runs check. The two proofs of
 read from the sequencer's gate enable and not proved. The rule that each
 user takes a tap word only in the cycle after its output register loads
 (mutant 108) is read from the equalizer, seed port and configuration RTL,
-not proved with them. Mutant 31 has no test.
+not proved with them. The case that catches mutant 31 checks the RTL's
+own cycle count, so any change of a phase's length fails it until the
+count is measured again.
 
 6 Review of the release 1.2 floorplan and grid
 ==============================================

@@ -2250,8 +2250,38 @@ module ebro_acq_tb;
       $display("case %s: start accumulator 0x%06h from saturated outputs", case_name, start);
     endtask
 
+    // The engine's schedule, cycle for cycle. A zero-sample capture with
+    // NOTIFY_EN set runs the same phases for the same number of cycles in
+    // every run, since nothing in it waits for the bench once the samples
+    // are in: the notification must come SCHEDULE_CYCLES core cycles after
+    // the START request was queued. The count is the RTL's own (commit
+    // 26414d8, this case as written), not a figure of the specification,
+    // so a change of any phase's length by one cycle fails it, as does a
+    // regional clock that runs on the wrong edge (histogram clear and
+    // classification early: 39,089 cycles).
+    localparam longint SCHEDULE_CYCLES = 39_091;
+
+    static task test_schedule();
+      longint cycles;
+
+      constant_case("schedule", 7, 24'h0, 32'h0003_F101);
+      control_value = control_value | 32'h200;
+      add_case_register(ADDRESS_CONTROL, control_value);
+      run_constant_case();
+      if (notifications.size() != notify_count_before + 1) begin
+        fail($sformatf("case %s: no notification, so the schedule was not timed", case_name));
+        return;
+      end
+      cycles = notifications[$].cycle - acquisition_start;
+      if (cycles != SCHEDULE_CYCLES)
+        fail($sformatf("case %s: notification %0d core cycles after START was queued, expected %0d", case_name,
+                       cycles, SCHEDULE_CYCLES));
+      $display("case %s: notification %0d core cycles after START was queued", case_name, cycles);
+    endtask
+
     static task run_constant();
       test_start_phase();
+      test_schedule();
       test_start_saturated();
       test_centre_window("window_half_4", 2, 24'h064_FC4, 32'h0004_F102);
       test_centre_window("window_half_13", 3, 24'h064_FC4, 32'h000D_1102);
