@@ -7,6 +7,13 @@ mode prove
 timeout 1800
 
 [engines]
+# Three runs of the same engine, the first to decide ends the proof. ABC's
+# pdr gives each output a wall-clock budget in turn, so its run time on one
+# model varies from run to run: the sequencer proof took 148 s in run
+# close-8 and passed its time-out of 1,800 s in run rel-12, and 141 s and
+# 206 s in two later runs of the same model.
+abc pdr
+abc pdr
 abc pdr
 
 [script]
