@@ -262,7 +262,12 @@ RTL is proved from reset by ``make mutant-proofs``, and each proof is also
 seen to reject a changed mutant by ``make mutant-proofs-bad``. A proof runs
 on the RTL files of its units with the mutation applied to a copy. On
 commit 22fe5e4 with the proofs added, the five proofs passed and the five
-changed mutants were rejected.
+changed mutants were rejected. Mutant 31 is told apart by a bench case
+instead: with the case ``schedule`` added to run test=constant (commit
+2d7f1e3), the check (run fn-1, ``--only design,bench,gatesim,coverage,mutants``)
+caught it in that run and caught 29 of 30 general and 17 of 20 control
+mutants, leaving the four survivors 24, 106, 108 and 109, each with its
+proof.
 
 .. list-table::
    :header-rows: 1
@@ -327,8 +332,12 @@ changed mutants were rejected.
      - Proof ``seed_port``: every output equal in every cycle, for any
        inputs. Rejects a channel loaded in every cycle.
 
-The proofs use ``abc pdr`` through SymbiYosys and fail on any status other
-than a pass, a time-out included. Flops start at zero in both designs, as
+The proofs use ``abc pdr`` through SymbiYosys, three engines of it side by
+side with the first to decide ending the proof (commit 6638848), and fail
+on any status other than a pass, a time-out included. A single pdr engine
+ended the sequencer proof at its 30-minute time-out in run rel-12, on the
+model that it had proved in 148 s in run close-8, since pdr's course
+depends on wall-clock budgets. Flops start at zero in both designs, as
 after the testbench's reset, and the resets stay free afterwards. In the
 memory proofs the macro array is left out: a read returns any value, the
 same in both designs, and the macro pins are compared so that both arrays

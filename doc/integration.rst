@@ -43,19 +43,20 @@ interface document (Ebro-ACQ interface, section 5).
 The block's clock trees start at its pins, so the chip balances to the
 block's insertion delay. The arrivals below are the earliest, mean and
 latest rise at the registers' clock pins, from the block's pin, on the
-hand-off reports of run close-6 (section 6.4), in ns.
+sign-off run and clock report of run rel-12 (release 1.2), in ns.
 
 ==========  =========  ======================  ======================  ======================
 Clock       Mode       Slow, 1.08 V, 125 C     Typical, 1.2 V, 25 C    Fast, 1.32 V, -40 C
 ==========  =========  ======================  ======================  ======================
-clk_core    func       2.204 (2.198 to 2.552)  1.432                   0.997 (0.992 to 1.240)
-clk_smp     func       0.856                   0.551                   0.377
-clk_scan    shift      3.236                   2.101                   1.471
+clk_core    func       2.177 (2.227 to 2.565)  1.422                   0.995 (1.014 to 1.218)
+clk_smp     func       1.109                   0.702                   0.474
+clk_scan    shift      3.200                   2.087                   1.467
 ==========  =========  ======================  ======================  ======================
 
-The first figure of each entry is the mean arrival that the sign-off
-command reports, and the range in parentheses the earliest and latest
-clk_core sink of the clock report (specification, section 10.10). The
+The first figure of each entry is the mean arrival at the port registers
+that the sign-off command reports, and the range in parentheses the
+earliest and latest clk_core sink of the clock report (specification,
+section 10.10). The
 slow and fast figures take the extracted capacitance scaled by 1.12 and
 0.88. The port budgets of section 3 count from the mean arrival.
 
@@ -133,10 +134,11 @@ a busy column at the peak, so edge feeding alone is not enough. The
 specification's limit of 3% (36 mV) per rail covers the block and the chip
 together, since their drops add. The block takes 9 mV (0.75%) of it,
 including its straps between the chip's feed points, and the chip may take
-27 mV (2.25%) from the supply pads to the TopMetal1 pins. Run close-6 drew
-66.5 mW over the testbench's sustained workload (30.5 mW of it in the clock
-network), 55.4 mA at 1.2 V, and the block's own drop from its pins was
-1.6 mV (0.137%). The peak is estimated at 173 mA (specification, section
+27 mV (2.25%) from the supply pads to the TopMetal1 pins. Run rel-12
+(release 1.2) drew 67.2 mW over the testbench's sustained workload, 56.0 mA
+at 1.2 V, and the block's own drop from its pins was 2.00 mV (0.166%) on
+VDD and 1.33 mV on VSS; release 1.1 (run close-6) drew 66.5 mW, 30.5 mW of
+it in the clock network. The peak is estimated at 173 mA (specification, section
 8.4).
 
 The straps are open in the abstract along their whole length, so the chip
@@ -241,7 +243,7 @@ Given ``SIGNOFF_OUT``, the output folder of a sign-off run that checked the
 parasitics, ``make views`` takes that run's own SPEF of each corner. Without
 it, the views extract the final database themselves and scale it in the
 same way, and each SPEF then carries the line ``// Estimate.`` under its
-header. The views of run close-6 were built from sign-off's SPEF.
+header. The views of run rel-12 were built from sign-off's SPEF.
 
 6.3 Read-back
 -------------
@@ -284,12 +286,13 @@ Netlist, SPEF and SDC           Linked with the kit's Liberty at the slow
 ==============================  ==============================================
 
 Load cells of the clock tree and unused SRAM outputs drive no net, so the
-SPEF has no parasitics for them (365 drivers on run close-6), and
+SPEF has no parasitics for them (1,167 drivers at the slow corner on
+run rel-12), and
 the check counts only drivers with a load.
 
 The grid generator lands TopVia2 on a strap even where the abstract
 obstructs TopMetal1, so the test top counts a cut only where its landing is
-clear of the abstract's TopMetal1 obstruction. In the views of run close-8
+clear of the abstract's TopMetal1 obstruction. In the views of run rel-12
 every strap was reached (1,395 cuts on the 31 VDD straps and 1,302 on the
 31 VSS straps, none under an obstruction), and no pin shape was covered.
 
@@ -316,40 +319,39 @@ The port paths are grouped as the SDC groups them (sample port,
 configuration in and out, tap-seed in and out, scan in and out, resets),
 and the functional mode also has a group for each direction between
 clk_core and clk_smp. The other paths stay in the group of their capture
-clock. The worst figures of run close-6, on sign-off's SPEF of each corner,
-are listed below, in ns.
+clock. The worst figures of run rel-12 (release 1.2), on sign-off's SPEF of
+each corner, are listed below, in ns.
 
 ==========================  ==========  ==========  ==========  ==========
 Figure                      func slow   func fast   shift slow  shift fast
 ==========================  ==========  ==========  ==========  ==========
-Setup, core clock           +0.150      +4.821      +31.567     +36.238
-Hold, core clock            +0.118      +0.050      +0.006      +0.002
-Setup, clk_smp              +14.383     +16.575     .           .
-Hold, clk_smp               +0.006      +0.002      .           .
-Setup, least port group     +0.304      +2.470      +24.037     +27.322
-Hold, least port group      +0.563      +0.158      +0.096      +0.007
-Setup, crossings            +6.329      +7.512      .           .
-Gating setup, least gate    +4.946      +6.814      +36.363     +38.231
-Gating hold, least gate     +2.045      +0.844      +2.045      +0.844
+Setup, core clock           +0.239      +4.823      +31.656     +36.240
+Hold, core clock            +0.153      +0.050      +0.095      +0.050
+Setup, clk_smp              +14.151     +16.539     .           .
+Hold, clk_smp               +0.095      +0.055      .           .
+Setup, least port group     +0.546      +2.572      +23.661     +27.201
+Hold, least port group      +0.529      +0.180      +0.504      +0.121
+Setup, crossings            +6.159      +7.487      .           .
+Gating setup, least gate    +5.153      +6.900      +36.571     +38.317
+Gating hold, least gate     +2.034      +0.820      +2.034      +0.820
 Capacitance violations      0           0           0           0
 Slew violations             0           0           0           0
-Fanout violations (diodes)  1           1           1           1
+Fanout violations (diodes)  0           0           0           0
 ==========================  ==========  ==========  ==========  ==========
 
 In shift mode the core clock is clk_scan. The least port group in setup is
 the tap-seed input (seed_ready) in the functional mode and the reset
 inputs in shift mode, and in hold the configuration output in the
-functional mode at the slow corner and the scan inputs elsewhere. The
-fanout violation is fanout31696/X, whose net has 8 loads and 2 antenna
-diodes against a limit of 8; the reports count the diodes, as the flow's
-final stage does, and sign-off's electrical check counts them as
-capacitance only and passes the net.
+functional mode at the slow corner, the reset inputs in shift mode at the
+slow corner and the scan inputs at the fast corner. The reports count
+antenna diodes as fanout, as the flow's final stage does; in rel-12 no net
+is over the limit of 8 with them (release 1.1's close-6 had one).
 
 The reports time the cells with the kit's Liberty files (revision 0.1.4),
 as the flow does. Sign-off times with the copy of the standard cell
 Liberty in the installed flow scripts (revision 0.1.3), and on the same
-SPEF it gives +0.418 ns of setup slack at the slow corner where the reports
-give +0.150 ns.
+SPEF it gives +0.570 ns of setup slack at the slow corner where the reports
+give +0.239 ns.
 
 7 Spare cells
 =============
@@ -439,15 +441,17 @@ table that lists what it may change. The closing ECO of the flow
 
 The points below were not checked, or rest on estimates.
 
-- Release 1.2 is signed off by run close-8 (SIGNOFF PASS), and its clock
-  report met every target (2.575 ns of insertion, 0.351 ns of skew). Run
-  close-8 ran ``make signoff`` in the build folder of run close-7, from the
-  final stage on, so release 1.2 has not been built by one ``make signoff``
-  from an empty folder.
-- The closing ECO's detailed route opens trunk nets, which the final
-  stage's open-net round routes again before the final extraction. The
-  ECO's buffer after a hold delay cell over a limit (commit 380e8c4) has
-  not been needed in a full run and was tried only by a script on
+- Release 1.2 is signed off by run rel-12 (SIGNOFF PASS), one ``make
+  signoff`` at commit 2d7f1e3 from an empty build folder, and its clock
+  report met every target (2.565 ns of insertion, 0.338 ns of skew). That
+  ``make signoff`` exited with an error because one mutant proof, which no
+  hand-off view depends on, ended at its time-out; the proofs passed at
+  commit 6638848, which only adds pdr engines to them.
+- The closing ECO routes the clock trunk afresh in every round. In rel-12
+  and in eco-3 it opened no net, so the final stage's open-net round, which
+  stays as a check, has not routed a net since; it last did so in close-8.
+  The ECO's buffer after a hold delay cell over a limit (commit 380e8c4)
+  has not been needed in a full run and was tried only by a script on
   close-5's database.
 - The spare cells have been placed, tied and checked, and no metal-only
   change has been made with them. The steps of section 7.2 have not been
@@ -470,8 +474,9 @@ The points below were not checked, or rest on estimates.
 - The start phase is the block's mean carrier phase, so a carrier offset of
   about 1.8 kHz or more at 6.952 Msym/s starts the loop beyond its capture
   range. The detection study has no offset rows.
-- ``signoff run --release`` ran once on close-8's database (release 1.2,
-  commit c4dd789) and passed with 30 checks. The DRC of a release run leaves out the kit's extra
+- ``signoff run --release`` ran once on rel-12's database (release 1.2,
+  commit 2d7f1e3): SIGNOFF PASS with 30 checks, the lock and the
+  record among them. The DRC of a release run leaves out the kit's extra
   rules, which the command runs for a release only below 10,000 cells;
   density is not checked, and the block draws no metal or Activ fill,
   which is left to the chip. The SRAMs are black boxes to sign-off's DRC
@@ -479,6 +484,9 @@ The points below were not checked, or rest on estimates.
 - The final stage of the flow counts antenna diodes as fanout, as the
   hand-off reports do, where sign-off sets them aside, so the stage may
   repair a net that sign-off would pass.
+- The timing models are written without the SDC's driving cells, and the
+  read-back checks their pins, supply pins and voltage maps, not their
+  arcs: no chip-level timing against the models was run.
 - Views of each corner are written in sessions of their own. The flow's
   own final stage and extraction reports load both corners in one session;
   the block has no divided or generated clock, whose latency that would

@@ -866,8 +866,8 @@ cuts at 4 ohm. The resistances come from the SG13G2 Process Specification
 coefficient and section 2.14 for the via resistance, taking the maximum of
 each. Sign-off's 1.6 mV scaled to the peak gives 5.0 mV, so both ways the
 block stays within its 9 mV. With the grid of this release, sign-off
-measured 1.98 mV (0.165%) in run close-8, at 67.2 mW (56 mA), which
-scales to 6.1 mV at the peak.
+measured 1.98 mV (0.165%) in run close-8 and 2.00 mV (0.166%) in run
+rel-12, at 67.2 mW (56 mA), which scales to 6.2 mV at the peak.
 
 The table holds for an inner span. At a core edge the rail runs beyond the
 last stack of its net and is fed from one end, which drops i r a^2 / 2 over
@@ -1858,13 +1858,14 @@ by the sign-off run (section 11).
 10.10 Trunk plan
 ----------------
 
-This section gives the clk_core trunk of the closing run (run close-6,
-``make clock-report`` on its final database, slow corner with the
-extracted capacitance scaled by 1.12, and with ``CLOCK_CORNER=fast``). The
-root multiplexer and the trunk repeaters are listed below. Every net that
-they drive carries the rule clock_trunk, which routes Metal4 and Metal5 at
-twice the minimum width and spacing (0.40 um wide, 0.42 um apart). Sites
-are the lower-left corners from the die origin.
+This section gives the clk_core trunk of the closing run of release 1.2
+(run rel-12, commit 2d7f1e3, ``flow/lib/clock_report.tcl`` on its final
+database, slow corner with the extracted capacitance scaled by 1.12, and
+with ``CLOCK_CORNER=fast``). The root multiplexer and the trunk repeaters
+are listed below. Every net that they drive carries the rule clock_trunk,
+which routes Metal4 and Metal5 at twice the minimum width and spacing
+(0.40 um wide, 0.42 um apart). Sites are the lower-left corners from the
+die origin.
 
 =========================  ==============  ====================  ================
 Cell                       Master          Site (um)             Output rule
@@ -1873,17 +1874,17 @@ u_root_mux_core.u_cell     sg13g2_mux2_2   30.24, 1,443.96       clock_trunk
 clock_trunk_spine_0        sg13g2_buf_16   30.24, 1,440.18       clock_trunk
 clock_trunk_spine_1        sg13g2_buf_16   372.96, 1,443.96      clock_trunk
 clock_trunk_capture_0      sg13g2_buf_16   703.68, 1,440.18      clock_trunk
-clock_trunk_capture_1      sg13g2_buf_16   715.68, 854.28        clock_trunk
+clock_trunk_capture_1      sg13g2_buf_16   715.68, 850.50        clock_trunk
 clock_trunk_timing_0       sg13g2_buf_16   691.68, 1,443.96      clock_trunk
-clock_trunk_timing_1       sg13g2_buf_16   715.68, 861.84        clock_trunk
+clock_trunk_timing_1       sg13g2_buf_16   727.68, 858.06        clock_trunk
 clock_trunk_equalizer_0    sg13g2_buf_16   703.68, 1,436.40      clock_trunk
-clock_trunk_equalizer_1    sg13g2_buf_16   879.84, 1,016.82      clock_trunk
+clock_trunk_equalizer_1    sg13g2_buf_16   884.16, 1,016.82      clock_trunk
 clock_trunk_classifier_0   sg13g2_buf_16   703.68, 1,447.74      clock_trunk
-clock_trunk_classifier_1   sg13g2_buf_16   715.68, 846.72        clock_trunk
+clock_trunk_classifier_1   sg13g2_buf_16   715.68, 858.06        clock_trunk
 clock_trunk_sync_0         sg13g2_buf_16   703.68, 1,451.52      clock_trunk
-clock_trunk_sync_1         sg13g2_buf_16   715.68, 842.94        clock_trunk
+clock_trunk_sync_1         sg13g2_buf_16   715.68, 839.16        clock_trunk
 clock_trunk_ungated_0      sg13g2_buf_16   691.68, 1,440.18      clock_trunk
-clock_trunk_ungated_1      sg13g2_buf_16   749.76, 888.30        clock_trunk
+clock_trunk_ungated_1      sg13g2_buf_16   782.40, 918.54        clock_trunk
 =========================  ==============  ====================  ================
 
 The five regional gates and the ungated tap are listed below with the trunk
@@ -1893,44 +1894,44 @@ from the clk_core pin.
 =================  ==============  ==================  ========  ======  ======
 Gate               Master          Site (um)           Distance  Slow    Fast
 =================  ==============  ==================  ========  ======  ======
-capture read       sg13g2_slgcp_1  715.20, 257.04      1,894 um  0.876   0.411
-timing             sg13g2_slgcp_1  915.84, 457.38      1,894 um  0.863   0.402
-equalizer          sg13g2_slgcp_1  1,475.04, 1,013.04  1,898 um  0.844   0.393
-classifier         sg13g2_slgcp_1  988.32, 525.42      1,899 um  0.851   0.396
-sync               sg13g2_slgcp_1  1,195.20, 737.10    1,894 um  0.854   0.399
-ungated tap        sg13g2_buf_16   749.76, 888.30      1,298 um  0.833   0.381
+capture read       sg13g2_slgcp_1  715.20, 257.04      1,894 um  0.895   0.428
+timing             sg13g2_slgcp_1  911.52, 457.38      1,890 um  0.862   0.407
+equalizer          sg13g2_slgcp_1  1,474.08, 1,016.82  1,893 um  0.854   0.407
+classifier         sg13g2_slgcp_1  984.96, 525.42      1,896 um  0.875   0.418
+sync               sg13g2_slgcp_1  1,195.20, 733.32    1,898 um  0.867   0.413
+ungated tap        sg13g2_buf_16   782.40, 918.54      1,300 um  0.844   0.393
 =================  ==============  ==================  ========  ======  ======
 
-The spread over the five gates is 0.033 ns at the slow corner and
-0.018 ns at the fast corner, against 0.15 ns, and the latest arrival is
-0.876 ns against 1.5 ns. Each region's arrivals at its flops and SRAM clock
+The spread over the five gates is 0.040 ns at the slow corner and
+0.020 ns at the fast corner, against 0.15 ns, and the latest arrival is
+0.895 ns against 1.5 ns. Each region's arrivals at its flops and SRAM clock
 pins are listed below, in ns.
 
 ====================  =====  ==============  ==============  ==============
 Region                Sinks  Slow, earliest  Slow, latest    Fast, earliest
-                             to latest       skew            to latest
+                             to latest       less earliest   to latest
 ====================  =====  ==============  ==============  ==============
-capture read          246    2.262 to 2.493  0.231           1.056 to 1.240
-timing                1,106  2.275 to 2.480  0.205           1.043 to 1.130
-equalizer             3,870  2.198 to 2.552  0.354           0.992 to 1.211
-classifier            525    2.327 to 2.514  0.187           1.054 to 1.148
-sync                  77     2.293 to 2.358  0.065           1.037 to 1.086
-ungated               925    2.299 to 2.538  0.239           1.047 to 1.175
-All                   6,749  2.198 to 2.552  0.354           0.992 to 1.240
+capture read          246    2.259 to 2.465  0.206           1.055 to 1.198
+timing                1,106  2.249 to 2.357  0.108           1.023 to 1.100
+equalizer             3,870  2.227 to 2.565  0.338           1.014 to 1.218
+classifier            525    2.302 to 2.427  0.125           1.049 to 1.131
+sync                  77     2.267 to 2.326  0.059           1.035 to 1.076
+ungated               925    2.232 to 2.486  0.254           1.034 to 1.165
+All                   6,749  2.227 to 2.565  0.338           1.014 to 1.218
 ====================  =====  ==============  ==============  ==============
 
-The insertion delay is 2.552 ns at the slow corner, 0.048 ns within the
+The insertion delay is 2.565 ns at the slow corner, 0.035 ns within the
 design target of 2.6 ns and within the specification's 2.7 ns, and the
-skew of 0.354 ns meets the target of 0.5 ns and the specification's
-0.6 ns (1.240 ns and 0.248 ns at the fast corner). The earliest and the
+skew of 0.338 ns meets the target of 0.5 ns and the specification's
+0.6 ns (1.218 ns and 0.203 ns at the fast corner). The earliest and the
 latest sink both lie in the equalizer region, whose two trees span most
-of the core: its latest leaves are the seed port and tap-bank read
-registers at the east end, 1,000 um from the gate, behind five levels of
-sg13g2_buf_16. The tree stage padded the early leaves into the window of
-section 10.1 on its global routes: the classifier, sync, timing and
-ungated regions took 4, 4, 4 and 2 pads after their gates, 4 registers
-far out on upper tree nets took a pad each, and then 65 leaf nets took a
-pad of their own. In run close-5 a fifth far pad, on a classifier leaf
+of the core: its latest leaves are the tap-bank read registers at the east
+end, about 1,000 um from the gate. The tree stage of run rel-12 padded the
+early leaves into the window of section 10.1 on its global routes: the
+classifier, sync, timing and ungated regions took 3, 4, 3 and 3 pads after
+their gates, 2 registers far out on upper tree nets took a pad each, and
+then 24 leaf nets took a pad of their own (run close-6, release 1.1: 4, 4,
+4 and 2, then 4 and 65). In run close-5 a fifth far pad, on a classifier leaf
 net that a dummy load of the tree builder made look like an upper net,
 put u_classifier.read_data[1] at 2.631 ns, 0.031 ns over the target; no
 pad goes on a leaf net now (section 10.1). In run close-2, where every
@@ -1942,10 +1943,10 @@ extractions in which four trunk nets were open (runs/closure.rst,
 section 7.4), so their figures do not stand.
 
 The gating setup slack of each gate's enable, against that gate's own
-arrival, is 5.552 ns (capture read), 5.134 ns (timing), 4.998 ns
-(equalizer), 4.946 ns (classifier) and 5.335 ns (sync) at the slow corner,
-and 6.81 to 6.97 ns at the fast corner. The registers on port paths lie
-0.201 ns from the mean sink at the slow corner and 0.140 ns at the fast
+arrival, is 5.561 ns (capture read), 5.202 ns (timing), 5.208 ns
+(equalizer), 5.153 ns (classifier) and 5.291 ns (sync) at the slow corner,
+and 6.90 to 6.99 ns at the fast corner. The registers on port paths lie
+0.237 ns from the mean sink at the slow corner and 0.144 ns at the fast
 corner, against 0.3 ns. 5,815 of the 6,739 clk_core flops
 (86.3%) sit behind a regional gate, the carrier start unit included.
 
@@ -2121,15 +2122,20 @@ electrical on one pin and is replaced.
 Release 1.2 adds to the block of release 1.1 the spare cells of section
 8.9, the grid of section 8.4 with a strap of each net at both core edges,
 and hand-off views whose abstract leaves the supply straps and signal pins
-open and whose timing models give VDD and VSS as supply pins (section
-11.2). The RTL is unchanged. Run close-8 built it with ``make signoff`` at
-commit c4dd789, on the stages up to detailed routing of run close-7
-(commit a0c4ae9, from an empty build folder), whose inputs commit c4dd789
-leaves unchanged (runs/release_1.2.rst, sections 4 and 5). Sign-off passed every check that applies, with +0.570 ns of setup and
+open and whose timing models give VDD and VSS as supply pins and leave out
+the SDC's driving cells (section 11.2). Its closing ECO routes the clock
+trunk afresh in every round, so that no trunk net is left open. The RTL is
+unchanged. Run rel-12 built it with one ``make signoff`` at commit 2d7f1e3
+in a fresh clone with an empty build folder (runs/release_1.2.rst, section
+7); that run's make exited with an error only because one mutant proof
+ended at its time-out, and the proofs passed at commit 6638848. Sign-off passed every check that applies, with +0.570 ns of setup and
 +0.067 ns of hold, and the clock report met every target of section 10
-(2.575 ns of insertion, 0.351 ns of skew, trunk arrivals within 0.029 ns
-at 0.885 ns at the latest). ``signoff run signoff/ebro_acq.toml --release`` on close-8's
-database passed 30 checks (frozen, rebuilt, levels and faults do not apply),
-and its verdict was SIGNOFF PASS. The open items are the project's own rows
-of signoff/pending, as for release 1.1. Release 1.1 stays buildable at
-commit da43f4e.
+(2.565 ns of insertion, 0.338 ns of skew, trunk arrivals within 0.040 ns
+at 0.895 ns at the latest). ``signoff run signoff/ebro_acq.toml --release`` on
+rel-12's database passed 30 checks (frozen, rebuilt, levels and faults do
+not apply), and its verdict was SIGNOFF PASS. The open items are the
+project's own rows of signoff/pending, as for release 1.1. An earlier
+build, run close-8 at commit c4dd789 on the routed stages of run close-7,
+also passed sign-off and the release check, but opened four trunk nets in
+its ECO that its open-net round joined again (runs/release_1.2.rst,
+sections 4 to 6). Release 1.1 stays buildable at commit da43f4e.

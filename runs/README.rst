@@ -38,6 +38,8 @@ eco-1    a0c4ae9      9_final     .        .         .      0         .    .    
 eco-2    a0c4ae9 (3)  9_final     -        -         -      -         -    -          release_1.2.rst
 close-7  a0c4ae9      9_final     +0.24    0         -0.06  0         -    .          release_1.2.rst
 close-8  c4dd789 (4)  9_final     +0.57    0         met    0         0    1.140      release_1.2.rst
+eco-3    c368ab1 (5)  9_final     met      0         met    0         .    .          release_1.2.rst
+rel-12   2d7f1e3      9_final     +0.57    0         met    0         0    1.140      release_1.2.rst
 =======  ===========  ==========  =======  ========  =====  ========  ===  =========  ========================
 
 (1) place-1 ran on the RTL of the first integration before it was
@@ -54,6 +56,10 @@ kept close-7's stages up to detailed routing, built from an empty folder at
 a0c4ae9, and ran the final stage and everything after it. close-7's row
 gives the final stage's figures before its ECO; it was stopped in the
 final stage's second open-net round.
+
+(5) eco-3 ran the final stage of commit c368ab1, which routes the clock
+trunk afresh in every ECO round, on close-7's routed database; the final
+stage's own timing report shows no failing endpoint. It ran no sign-off.
 
 (2) close-2 is the closing run on the second frozen RTL, in one build
 folder. make built synthesis to the grid at commit 75e091e, placement at
@@ -89,8 +95,13 @@ final stage on its routed database. Their WNS and hold are those of the
 stage before extraction; eco-1 was stopped after its repair round, whose
 extraction was checked for open nets. spare-1 took the flow with the spare
 cells (commit 2f48166) to global routing.
-runs/signoff.csv holds the main figures of close-8, written by
-``make signoff`` through ``signoff run signoff/ebro_acq.toml --record``.
+rel-12 is the closing run of release 1.2: ``make signoff`` at commit
+2d7f1e3 in a fresh clone with an empty build folder, in one piece, which
+gave SIGNOFF PASS and wrote runs/signoff.csv; make exited with an error
+only because one mutant proof ended at its time-out (release_1.2.rst,
+section 7). runs/signoff.csv holds the main figures of rel-12, written by
+``make signoff`` through ``signoff run signoff/ebro_acq.toml --record``,
+and runs/layout.png is rel-12's final database.
 
 place-3 is place-2 with the scan chains stitched after global placement.
 cts-1 builds the clock trunk and trees and routes globally on the database

@@ -73,9 +73,45 @@ The router keeps no pin access for the pins of special nets in a session
 that made them special after reading the database, so this way of holding
 the trunk does not serve. Holding the trunk in a scratch session read from
 the DEF, with the rerouted nets' wiring spliced back into the database, was
-not tried. The trunk nets that the ECO opens are therefore still routed
-again by the final stage's open-net round, which the extraction of every
-closing run checks, and the flaw stays open (README, open items).
+not tried.
+
+What served was the opposite: the open-net round of every closing run had
+routed its trunk nets afresh, in the same session and from new guides, and
+joined them (close-6, close-8). Run eco-3 is the final stage of commit
+c368ab1 on close-7's routed database, the database on which close-8's ECO
+opened four trunk nets. Each ECO round now moves one load of every trunk
+net off it and back, which marks the net for the incremental global route,
+and destroys its wires with those of the repaired nets, so that the
+detailed router builds the whole trunk in the session of the repair:
+
+.. code-block:: text
+
+   eco: repair, 15 trunk nets routed again from new guides
+   eco: repair, 89 nets routed again
+   eco: repair, 0 nets without wires after the detailed route:
+   eco: repair, antenna round 2, 0 nets in violation
+   final: 0 slew, load and fanout misses on the final extracted parasitics
+   final: 0 nets open on the extraction:
+   trunk widths: PASS
+
+The ECO made the same edits as close-8's (7 buffers for slew and load, 30
+hold buffers, 2 antenna diodes). No trunk net was open on the extraction,
+so no open-net round ran, and the final stage took 2,060 s against close-8's
+2,947 s. The trunk lies where the routing stage's guides put it: 3,442 um
+on Metal5 and 32 um on Metal3, against 2,439 um and 1,024 um in close-8,
+whose open-net round had routed four trunk nets again on Metal3. The clock
+report on eco-3's extracted database:
+
+.. code-block:: text
+
+   PASS   trunk spread over the gates                   0.040      <= 0.15
+   PASS   insertion, 6749 sinks                         2.565      <= 2.60
+   PASS   skew                                          0.338      <= 0.50
+   PASS   flops behind a gate, 5815 of 6739             0.863      >= 0.85
+   PASS   gating setup u_gate_classifier.u_cell         5.153         >= 0
+
+The open-net round and the open-net walk stay, as a check that now finds
+nothing to route. Run rel-12 (section 7) confirms the fix in a full run.
 
 2 Spare cells
 =============
@@ -282,13 +318,197 @@ four-state simulation of the RTL and the netlist, the lockstep simulation
 72,544 nets open) and the five mutant proofs. Each of the 21 bad inputs was
 detected. ``make signoff`` exited 0 after 2 h 42 min.
 
-6 Release 1.2
-=============
+6 Release check on close-8
+==========================
 
 ``signoff run signoff/ebro_acq.toml --release -j 8`` ran once on close-8's
 database, from the project's own folder, where the locked limits lie
 beside it. It took 2,301 s, and its verdict was SIGNOFF PASS: 30 checks
 passed, the lock and the record of runs/signoff.csv among them, and
-frozen, rebuilt, levels and faults do not apply (runs/release_1.2.txt). Its
+frozen, rebuilt, levels and faults do not apply (runs/release_1.2.txt as
+of commit 90d7604; the file now holds rel-12's release check). Its
 DRC left out the kit's extra rules, as the command does for a release of
 over 10,000 cells, and density was not checked.
+This database is not the release's: release 1.2 is the build of run
+rel-12 (sections 7 and 8).
+
+7 Run rel-12, the closing run
+=============================
+
+Run rel-12 was ``make signoff`` at commit 2d7f1e3 in a fresh clone with an
+empty build folder, in one piece. Against close-8's commit, 2d7f1e3 routes
+the clock trunk afresh in every ECO round (section 1), writes each timing
+model from the SDC without its driving cells (section 9), and adds the
+bench case that catches mutant 31 (section 10). The stages took:
+
+.. code-block:: text
+
+   1_synth 149 s, 2_floorplan 12 s, 3_grid 7 s, 4_global 304 s, 5_place 66 s,
+   6_cts 318 s, 7_shift 922 s, 7_groute 533 s, 8_route 2,969 s, 9_final 1,771 s,
+   9_gds 14 s
+
+The routing stage ended with no router violation. Its database and the
+final stage's extraction before the ECO equal close-7's (setup +0.239 ns,
+hold -0.060 ns, 7 slew, load and fanout misses), so the ECO made the same
+edits as in eco-3: 7 buffers for slew and load, 30 hold buffers and 2
+antenna diodes, with 89 nets routed again, the 15 trunk nets among them.
+No net was open on the extraction and no open-net round ran:
+
+.. code-block:: text
+
+   eco: repair, 15 trunk nets routed again from new guides
+   eco: repair, 0 nets without wires after the detailed route:
+   final: 0 slew, load and fanout misses on the final extracted parasitics
+   final: 0 nets open on the extraction:
+   trunk widths: PASS
+
+Sign-off in the clone, with --record, gave:
+
+.. code-block:: text
+
+   PASS  design, size, structure, placement, bench, crossings, antenna,
+         equiv, grid, coverage, parasitics, electrical (19 of 19), slack,
+         corners, exceptions, constrained, clocks, sdc, power, routing,
+         macros, lvs, ir, rtl, gatesim, mutants, drc, goals
+   N/A   frozen, rebuilt, lock, levels, faults, record
+   SIGNOFF PASS ebro_acq: 28 passed; not applicable: lock, frozen,
+         rebuilt, levels, faults, record
+
+The DRC ran the kit's extra rules (862 KLayout rules, 3,891 s) and found no
+marker. The mutant check caught mutant 31 in run test=constant and left the
+survivors 24, 106, 108 and 109, each of which has its proof. The clock
+report on the extracted final database met every target:
+
+.. code-block:: text
+
+   PASS   trunk arrival u_gate_capture.u_cell           0.895      <= 1.50
+   PASS   trunk spread over the gates                   0.040      <= 0.15
+   PASS   insertion, 6749 sinks                         2.565      <= 2.60
+   PASS   skew                                          0.338      <= 0.50
+   PASS   flops behind a gate, 5815 of 6739             0.863      >= 0.85
+   PASS   gating setup u_gate_classifier.u_cell         5.153         >= 0
+   PASS   port registers, 106, from mean               +0.237      <= 0.30
+
+The figures of rel-12 against close-6, the closing run of release 1.1, and
+close-8 are listed below. Setup in shift mode is the least of the setup,
+recovery and output checks, here the recovery of rst_core_n.
+
+==========================================  ==================  ====================  ====================
+Figure                                      close-6             close-8               rel-12
+==========================================  ==================  ====================  ====================
+Sign-off verdict                            PASS                PASS                  PASS
+Placed cells                                72,377              73,336 (992 spares)   73,336 (992 spares)
+Cell area, utilization                      1.123 mm2, 58.8%    1.140 mm2, 59.3%      1.140 mm2, 59.3%
+Setup, func, slow                           +0.418 ns           +0.570 ns             +0.570 ns
+Setup, shift, slow                          +24.17 ns           +23.79 ns             +23.78 ns
+Hold, worst                                 +0.026 ns (fast)    +0.067 ns (fast)      +0.067 ns (fast)
+Clock skew (clock report, extracted)        0.354 ns            0.351 ns              0.338 ns
+Clock insertion (clock report, extracted)   2.552 ns            2.575 ns              2.565 ns
+Clock slew at flops, typical                65 ps               115 ps                115 ps
+Power, workload                             66.5 mW             67.2 mW               67.2 mW
+Static IR drop                              0.137% (1.6 mV)     0.165% (1.98 mV)      0.166% (2.00 mV)
+TopMetal1 straps                            61                  62                    62
+DRC markers, router violations              0, 0                0, 0                  0, 0
+Trunk nets opened by the ECO                2                   4, joined again       0
+Final stage                                 .                   2,947 s               1,771 s
+make signoff                                9,375 s             5,721 + 9,694 s (1)   14,619 s (2)
+==========================================  ==================  ====================  ====================
+
+(1) close-7's stages up to routing, then close-8's ``make signoff`` from
+the final stage on, on a machine shared with other runs.
+
+(2) From an empty folder, on a machine shared with other runs, with the
+sequencer proof's 1,800 s time-out; make exited with an error (below).
+
+The clock slew at the flops (114.67 ps, limit 150 ps) is that of
+u_capture_write.tag_seen, a clk_smp flop at x 993 um on the leaf net
+clknet_4_15__leaf_clk_smp_root_regs, whose sg13g2_buf_16 sits at x 160 um
+beside the other five loads of the net, which lie at x 520 to 580 um: the
+net carries 0.149 pF of wire (read on close-8's database with the typical
+corner's SPEF of its sign-off run). In close-6 the same small clk_smp tree
+was built on a placement without the spare clusters; the clusters were not
+shown to be the cause. The worst static drop (2.00 mV on VDD) lies at the
+trunk's split point in the top row, at clock_scan_core_4 and
+clock_trunk_capture_0 (x 710 um, y 1,444 um), where the five trunk
+repeaters of the first branch level and the scan clock's buffer abut and
+switch in every cycle; the nearest VDD strap lies 19.5 um east of it. Where
+close-6's worst point lay was not compared.
+
+In the same ``make signoff`` the views were built on sign-off's SPEF and
+read back, every strap was reached from the test top's TopMetal2 (1,395
+TopVia2 cuts on the 31 VDD straps and 1,302 on the 31 VSS straps) and no
+pin was covered; the hand-off reports, the layout picture and the
+project's checks ran on the final database. Every own check passed except
+one: the flow checks of both modes, the floorplan check with its spare
+cells, the clock report, the shift simulation through the eight chains,
+the four-state simulation, the lockstep simulation, the trunk widths (15 of
+15), the open-net walk, and four of the five mutant proofs passed, and each
+bad input was detected. The fifth proof, ``sequencer`` (mutant 106),
+ended at its time-out:
+
+.. code-block:: text
+
+   [sequencer] summary: Elapsed clock time [H:MM:SS (secs)]: 0:30:01 (1801)
+   [sequencer] DONE (TIMEOUT, rc=8)
+   FAIL   mutant_proof  sequencer record_enable_drain: status TIMEOUT
+
+The model that ABC's pdr read was the same file as close-8's, byte for
+byte, where the proof passed in 148 s. Two later runs of pdr on that file
+proved it in 141 s and 206 s, each with other clause counts from the first
+frame on: pdr gives each of the model's outputs a wall-clock budget in
+turn, so its course and run time change from run to run. Because of this
+proof, ``make signoff`` exited with an error after 14,619 s. Commit
+6638848 runs three pdr engines on each proof, the first to decide ending
+it; it changes only the proof files, which no stage of the flow reads.
+``make mutant-proofs mutant-proofs-bad`` at that commit passed all five
+proofs and rejected all five changed mutants in 173 s, and the
+sequencer proof with three engines passed in 143 s. A ``make signoff`` at
+that commit in one piece was not run.
+
+8 Release 1.2
+=============
+
+``signoff run signoff/ebro_acq.toml --release -j 8 --out build/signoff_release``
+ran once on rel-12's database, from the project's own folder with its build
+folder linked to the clone's, where the locked limits lie beside it and
+runs/signoff.csv holds rel-12's record. It took 1,846 s, and its verdict was
+SIGNOFF PASS: 30 checks passed, the lock (2 of 2 items) and the record (18
+of 18) among them, and frozen, rebuilt, levels and faults do not apply
+(runs/release_1.2.txt). Its DRC left out the kit's extra rules, as the
+command does for a release of over 10,000 cells, and density was not
+checked; rel-12's own sign-off run had run the extra rules. Release 1.2 is
+commit 2d7f1e3 as rel-12 built it.
+
+9 Timing models without driving cells
+=====================================
+
+The views of close-8 wrote each corner's timing model from the functional
+SDC as read, whose ``set_driving_cell -lib_cell sg13g2_buf_4`` on every
+input the model writer counts into every arc from that input, the clock
+ports' arcs too. A chip that drives the ports with its own cells would
+count a driver twice and read hold from the model better than flat timing
+does. Each model is now written in a session that reads the SDC with its
+``set_driving_cell`` commands left out, and that fails if the timer still
+holds a driving cell; the hand-off SDC, netlists and abstract come from
+slow-corner sessions of their own and keep the driving cells. Written both
+ways from close-8's database, the fast model's arcs moved by -9 to +8 ps,
+the clock-to-output arc of cfg_out_valid by -8 ps (1.336 to 1.328 ns at the
+smallest load). The SDC and the abstract written by the new sessions equal
+close-8's, and the read-back passed on them.
+
+10 Mutant 31
+============
+
+Mutant 31 inverts the clock pin of the classifier's regional gate cell, so
+the classifier region runs on the falling edge and its phases end earlier
+with the same results. The bench case ``schedule`` of run test=constant
+times a zero-sample capture with NOTIFY_EN set from the queuing of its
+START request to its notification: 39,091 core cycles on the RTL, from
+Verilator's seeds 1 to 3 and random starts, and 39,089 on the mutant,
+which fails the case. Sign-off's mutant check at commit 2d7f1e3 (run fn-1,
+``--only design,bench,gatesim,coverage,mutants``) caught the mutant in that
+run, 29 of 30 general and 17 of 20 control mutants in all, and gatesim
+passed with the case on both netlists (24 of 24 items). The count is the
+RTL's own, not a figure of the specification (Ebro-ACQ design review,
+section 5).
+

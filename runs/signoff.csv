@@ -10,8 +10,8 @@ ebro_acq,exceptions,12
 ebro_acq,hold_slack_ns,0.067123
 ebro_acq,max_delays_ns,26.851
 ebro_acq,period_ns,8.333
-ebro_acq,power_mw,67.1631
-ebro_acq,setup_slack_ns,0.570276
+ebro_acq,power_mw,67.1599
+ebro_acq,setup_slack_ns,0.570277
 ebro_acq,synth_cells,125635
 ebro_acq,timed_endpoints,33252
-ebro_acq,wire_length_um,3.77117e+06
+ebro_acq,wire_length_um,3.77119e+06

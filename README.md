@@ -8,43 +8,47 @@ C) or equalizer lock (Annex B), and sends the converged taps to the
 demodulator lane. It is one flat block, `ebro_acq`, in IHP SG13G2 at 120 MHz,
 with nine SRAM macros and two equalizer lanes.
 
-![Routed block, run close-8: macros, cell density, clock trunk and its five gates, spare clusters, pins by side](runs/layout.png)
+![Routed block, run rel-12: macros, cell density, clock trunk and its five gates, spare clusters, pin sides](runs/layout.png)
 
 ## Status
 
-Release 1.2 is the design of commit c4dd789, as run close-8 built it.
-`make signoff` at that commit ran `signoff run signoff/ebro_acq.toml
---record` in both modes at every corner on the final database, and the
-command's verdict was SIGNOFF PASS (28 checks passed; lock, frozen,
-rebuilt, levels, faults and record do not apply in the clone's folder).
-The same `make signoff` built the views and read them back, wrote the
-hand-off reports and the layout picture, and ran the project's own checks
-and the mutant proofs, which all passed and each failed on its bad input.
-The clock report on the extracted final database met every target (2.575
-ns of insertion, 0.351 ns of skew). `signoff run signoff/ebro_acq.toml
---release` from the project's folder on close-8's database gave SIGNOFF
-PASS with 30 checks, the locked limits and the record of runs/signoff.csv
-among them. Close-8 is not one `make signoff` from an empty folder: it ran in the build
-folder of run close-7 (commit a0c4ae9, from an empty folder), whose stages
-up to detailed routing make kept because commit c4dd789 changes only the
-final stage's ECO script. The runs are recorded in runs/release_1.2.rst,
-sections 4 to 6. The RTL is frozen at commit 26414d8, on the outline fixed at the first
-freeze (core 2,310.72 x 1,443.96 um, die 2,330.88 x 1,466.64 um,
+Release 1.2 is the design of commit 2d7f1e3, as run rel-12 built it with
+one `make signoff` in a fresh clone from an empty build folder. That run
+ran `signoff run signoff/ebro_acq.toml --record` in both modes at every
+corner on the final database, and the command's verdict was SIGNOFF PASS
+(28 checks passed; lock, frozen, rebuilt, levels, faults and record do not
+apply in the clone's folder). The same `make signoff` built the views and
+read them back, wrote the hand-off reports and the layout picture, and ran
+the project's own checks and the mutant proofs. Every own check passed and
+each failed on its bad input, except one: the mutant proof `sequencer` ran
+into its 30-minute time-out, on the model that it had proved in 148 s in
+run close-8, so `make signoff` exited with an error (14,619 s, 4 h 04 min on a machine shared with other runs). ABC's
+pdr gives each output a wall-clock budget, so its run time varies from run
+to run; commit 6638848 runs three pdr engines on each proof, and `make
+mutant-proofs mutant-proofs-bad` there passed every proof and rejected
+every changed mutant in 173 s. That commit changes only the proof files,
+which no stage reads; a `make signoff` of it in one piece was not run. The clock report on the extracted
+final database met every target (2.565 ns of insertion, 0.338 ns of skew).
+`signoff run signoff/ebro_acq.toml --release` from the project's folder on rel-12's database gave SIGNOFF PASS with 30 checks, the locked limits and the record of runs/signoff.csv among them (runs/release_1.2.txt, 1,846 s). The runs are recorded in runs/release_1.2.rst, sections 7
+and 8. The RTL is frozen at commit 26414d8, on the outline fixed at the
+first freeze (core 2,310.72 x 1,443.96 um, die 2,330.88 x 1,466.64 um,
 3,418,562 um2), where it starts at 54.7% utilization before the spare
 cells.
 
-Release 1.2 changes the implementation of release 1.1 in four ways. The
+Release 1.2 changes the implementation of release 1.1 in these ways. The
 abstract leaves the TopMetal1 supply straps open to the chip's TopVia2
-along their whole length, and every signal pin open at its edge, and the
-timing models give VDD and VSS as supply pins; the read-back joins the
-straps from TopMetal2 in a test top and fails on a covered pin or strap.
-62 clusters of spare cells (744 gates, 1.2% of the logic cells, and 248
-ties) stand FIRM on an 11 by 7 grid from the floorplan on, tied, out of the
+along their whole length, and every signal pin open at its edge; the timing
+models give VDD and VSS as supply pins and are written, one corner a
+session, from the SDC without its driving cells; the read-back joins the
+straps from TopMetal2 in a test top and fails on a covered pin or strap. 62
+clusters of spare cells (744 gates, 1.2% of the logic cells, and 248 ties)
+stand FIRM on an 11 by 7 grid from the floorplan on, tied, out of the
 chains and named `spare*`, and the floorplan check counts them. The grid's
 widths and pitches are derived in the specification (section 8.4), and the
-straps now cover both core edges with 31 of each net. The README's picture
-shows the macros, the cells, the trunk and its gates, the spares and the
-pin sides.
+straps now cover both core edges with 31 of each net. The closing ECO
+routes the clock trunk afresh in every round, and no longer opens trunk
+nets. The README's picture shows the macros, the cells, the trunk and its
+gates, the spares and the pin sides.
 
 Not met: the acquisition rates of specification section 4.9 reach the
 specification's 90% only for B 64-QAM, and two further acquisition items
@@ -53,7 +57,7 @@ stand open. They are the project's own rows of signoff/pending
 command does not judge.
 
 The table below holds the specification's targets against the measured
-figures of close-8 (runs/signoff.csv, written by that run), unless the last
+figures of rel-12 (runs/signoff.csv, written by that run), unless the last
 column names another source.
 
 | Target | Limit | Measured | Source |
@@ -62,76 +66,81 @@ column names another source.
 | Equalizer lanes | 1 to 3 | 2 | bench, ID register |
 | Function against the model | every case | every case of 12 bench runs matches bit for bit, on the RTL and on both netlists | signoff bench, gatesim |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | signoff coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 17 of 20; four survivors proved equal to the RTL | signoff mutants, make mutant-proofs |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 17 of 20; the four survivors proved equal to the RTL | signoff mutants, make mutant-proofs |
 | Acquisition, 64 and 256-QAM of each annex | 90% right order, 90% confirmed | **87 to 98% right order, 60 to 98% confirmed** (model, 100 channels a row) | specification section 4.9 |
 | Size | about 32,000 instances (estimate) | 59,767 logic cells synthesized, 73,336 placed | signoff size, placement |
 | Spare cells | 1 to 2% of the logic cells | 744 gates (1.2%) and 248 ties in 62 clusters | floorplan check |
 | Outline | 53% at the first freeze, then fixed | 3,418,562 um2; 54.7% starting utilization at the second freeze | floorplan check, signoff goals |
-| Setup, both modes, every clock, slow corner | met | +0.570 ns (func), +23.8 ns (shift) | signoff slack |
+| Setup, both modes, every clock, slow corner | met | +0.570 ns (func), +23.78 ns (shift) | signoff slack |
 | Hold, both modes, every clock, all corners | met | +0.067 ns worst (fast corner) | signoff slack |
-| clk_core insertion delay | at most 2.7 ns (design target 2.6 ns) | 2.575 ns | clock report, extracted |
-| clk_core skew, flops and SRAM clock pins | at most 0.6 ns (design target 0.5 ns) | 0.351 ns | clock report, extracted |
-| Trunk arrival at the five gates, spread | at most 1.5 ns, 0.15 ns | 0.885 ns latest, 0.029 ns | clock report, extracted |
+| clk_core insertion delay | at most 2.7 ns (design target 2.6 ns) | 2.565 ns | clock report, extracted |
+| clk_core skew, flops and SRAM clock pins | at most 0.6 ns (design target 0.5 ns) | 0.338 ns | clock report, extracted |
+| Trunk arrival at the five gates, spread | at most 1.5 ns, 0.15 ns | 0.895 ns latest, 0.040 ns | clock report, extracted |
 | Gate enables, gating setup | met, no exceptions | least slack +5.15 ns | clock report |
 | clk_core flops behind a regional gate | at least 85% | 86.3% (5,815 of 6,739) | clock report |
 | Clock slew at flops, typical corner | at most 150 ps | 115 ps | signoff clocks |
-| Static IR drop per rail | at most 3% (36 mV) | 0.165% (1.98 mV), fed over every strap | signoff ir |
+| Static IR drop per rail | at most 3% (36 mV) | 0.166% (2.00 mV), fed over every strap | signoff ir |
 | Supply straps open to TopMetal2 | every strap | all 62 (31 VDD, 31 VSS), 2,697 TopVia2 cuts clear of obstructions; no pin covered | view read-back, test top |
 | DRC, LVS, antennas, opens | clean | clean, 0 markers | signoff drc, lvs, antenna, routing, parasitics |
 | Slew, load, fanout | within the limits | within them | signoff electrical |
 
 Closed in release 1.2: supply straps and signal pins that the chip can
 reach in the abstract, with their read-back and bad inputs; supply pins in
-the timing models; the spare cells and their checks; the grid's derivation
-and the edge straps that it called for; the review of those changes
+the timing models, and models written without the SDC's driving cells;
+the spare cells and their checks; the grid's derivation and the edge
+straps that it called for; the review of those changes
 (doc/design_review.rst, section 6, findings G1 to G5); the layout picture;
 equivalence proofs from reset for the surviving mutants 24, 106, 108 and
-109 (as close-8's mutant check numbers them), which no port sequence tells apart from the design (make
-mutant-proofs, doc/design_review.rst, section 5).
-
-Not done: one `make signoff` of release 1.2 from an empty build folder in
-one piece. Close-7 was that run at a0c4ae9 and was stopped in its final
-stage, where a change of that commit kept the open-net round from joining
-four trunk nets (runs/release_1.2.rst, section 4).
+109, which no port sequence tells apart from the design (make
+mutant-proofs), and a bench case that catches mutant 31 by the engine's
+cycle count (doc/design_review.rst, section 5); the trunk nets that the
+closing ECO opened, now routed afresh in each ECO round, so that rel-12's
+extraction found none open and no open-net round ran (runs/release_1.2.rst,
+section 1); one `make signoff` of the release from an empty build folder,
+which gave SIGNOFF PASS and met every clock target, with the one mutant
+proof's time-out above.
 
 Open: the acquisition rates, which reach the specification's 90% only for
 B 64-QAM. C 64-QAM is bound by the sync bytes that one capture holds, and
 256-QAM by the decision-directed loop's convergence (specification section
 4.9); 16-QAM sync at short captures; false sync confirmations. These are
-the rows of signoff/pending. Also open: the closing ECO's detailed route
-still opens trunk nets (four in close-8, two in close-6), which the final stage's open-net
-round routes again before the final extraction; the cause is the router's
-rip-up of trunk segments near the ECO's edits, not wires dropped by the
-global router, and holding the trunk as special wires in the ECO's session
-stopped the router (runs/release_1.2.rst, section 1);
-the surviving mutant 31 (the classifier gate's clock inverted), which
-changes only the cycle in which classification ends, a length that the
-specification does not state, and has no test; the start phase's clip,
-which no test reaches; the start phase under a carrier offset, which the
-detection study does not cover; the ECO's buffer after an overloaded hold
-delay cell (commit 380e8c4), which close-8 did not need and which was tried only by a script on close-5's database; and the flow's final stage and
-hand-off reports, which count antenna diodes as fanout where sign-off does
-not. The README's figures come from run close-8, judged by `make signoff`
-at commit c4dd789; the commits after it change documents and records
-only.
+the rows of signoff/pending. Also open: a `make signoff` in one piece that
+exits without error, at commit 6638848 or later (rel-12 at 2d7f1e3 exited
+with the sequencer proof's time-out); the case that catches mutant 31
+checks the RTL's own cycle count, which no figure of the specification
+states, so any change of a phase's length fails it until the count is
+measured again; the start phase's clip, which no test reaches; the start
+phase under a carrier offset, which the detection study does not cover;
+the ECO's buffer after an overloaded hold delay cell (commit 380e8c4),
+which rel-12 did not need and which was tried only by a script on
+close-5's database; and the flow's final stage and hand-off reports, which
+count antenna diodes as fanout where sign-off does not. The README's
+figures come from run rel-12, `make signoff` at commit 2d7f1e3; the
+commits after it change the mutant proofs' engines (6638848), documents and
+records only.
 
 ## Release 1.2
 
-Release 1.2 is the design of commit c4dd789 (RTL frozen at 26414d8), as
-run close-8 built it; this README's figures are that run's. `signoff run
-signoff/ebro_acq.toml --release` ran once on close-8's database from the
-project's folder, and its verdict was SIGNOFF PASS: 30 checks passed, the lock and
-the record among them, and frozen, rebuilt, levels and faults do not apply
-(runs/release_1.2.txt).
+Release 1.2 is the design of commit 2d7f1e3 (RTL frozen at 26414d8), as
+run rel-12 built it with one `make signoff` from an empty build folder;
+this README's figures are that run's. `signoff run signoff/ebro_acq.toml --release` ran once on rel-12's database from the project's folder, and its verdict was SIGNOFF PASS: 30 checks passed, the lock and the record among them, and frozen, rebuilt, levels and faults do not apply (runs/release_1.2.txt).
 Under the release bars the command's DRC leaves out the kit's extra rules,
-which it runs only below 10,000 cells; close-8's own sign-off run did run
+which it runs only below 10,000 cells; rel-12's own sign-off run did run
 them and found no marker. Neither run checked density, and the block draws
 no fill. The SRAMs are black boxes to DRC and LVS. The release's open
 items are the project's own rows of signoff/pending (detection_rate,
 sync_short_capture, false_sync), which the command does not judge, and the
-points under Open above. `make signoff` at commit c4dd789 rebuilds the
-release; that it does so from an empty folder in one piece has not been
-run (see Not done above).
+points under Open above. `make signoff` at commit 2d7f1e3 rebuilds the
+release's database; at that commit its sequencer mutant proof may end at
+its time-out as in rel-12, which commit 6638848 mends.
+
+An earlier build, run close-8 at commit c4dd789 (before the trunk and view
+changes of this release, in the build folder of run close-7, not from an
+empty folder), also gave
+SIGNOFF PASS and passed the release check (runs/release_1.2.rst, section
+6); its closing ECO opened four trunk nets, which
+its open-net round joined again. Release 1.2 is rel-12's build, not
+close-8's.
 
 ## Release 1.1
 
@@ -187,7 +196,7 @@ synthesized netlist, and the proofs of the surviving mutants.
 | `make cts groute route final` | Clock trunk and trees, global routing with repairs, detailed routing, and the final database with the closing ECO |
 | `make gds views reports` | The GDS, the hand-off views read back once, and the timing reports at both corners in both modes |
 | `make clock-report scan-sim fourstate equiv-sim trunk-widths spef-opens` | Clock figures against their limits, shift simulation through every chain, four-state simulation, RTL against the netlist, the trunk's wire widths, and every net of the final extraction joined to its pins |
-| `make mutant-proofs mutant-proofs-bad` | Equivalence proofs from reset of the surviving mutants that no port sequence tells apart from the design (SymbiYosys, abc pdr), and each proof against a changed mutant that it must reject; about 4 minutes |
-| `make signoff` | Everything from the sources to the GDS, then `signoff run --record` in both modes, the views and reports on its parasitics, the layout picture and the project's own checks, the mutant proofs among them; 2 h 42 min in run close-8 from the final stage on, after 1 h 35 min of close-7's stages up to routing |
+| `make mutant-proofs mutant-proofs-bad` | Equivalence proofs from reset of the surviving mutants that no port sequence tells apart from the design (SymbiYosys, three abc pdr engines a proof), and each proof against a changed mutant that it must reject; 173 s at commit 6638848 |
+| `make signoff` | Everything from the sources to the GDS, then `signoff run --record` in both modes, the views and reports on its parasitics, the layout picture and the project's own checks, the mutant proofs among them; 4 h 04 min in run rel-12 from an empty build folder, on a machine shared with other runs and with 30 min of one proof's time-out |
 | `python3 model/detection.py --captures 100 --seed 1 --workers 6` | The detection study of specification section 4.9 |
 | `python3 model/cases.py` | Regenerates the test cases |
