@@ -96,17 +96,17 @@ mutant-proofs), and a bench case that catches mutant 31 by the engine's
 cycle count (doc/design_review.rst, section 5); the trunk nets that the
 closing ECO opened, now routed afresh in each ECO round, so that rel-12's
 extraction found none open and no open-net round ran (runs/release_1.2.rst,
-section 1); one `make signoff` of the release from an empty build folder,
-which gave SIGNOFF PASS and met every clock target, with the one mutant
-proof's time-out above.
+section 1).
 
 Open: the acquisition rates, which reach the specification's 90% only for
 B 64-QAM. C 64-QAM is bound by the sync bytes that one capture holds, and
 256-QAM by the decision-directed loop's convergence (specification section
 4.9); 16-QAM sync at short captures; false sync confirmations. These are
 the rows of signoff/pending. Also open: a `make signoff` in one piece that
-exits without error, at commit 6638848 or later (rel-12 at 2d7f1e3 exited
-with the sequencer proof's time-out); the case that catches mutant 31
+exits without error. Rel-12 at 2d7f1e3 was one `make signoff` from an
+empty folder with SIGNOFF PASS and every clock target met, but it exited
+with the sequencer proof's time-out; no such run at commit 6638848 or later
+has been made; the case that catches mutant 31
 checks the RTL's own cycle count, which no figure of the specification
 states, so any change of a phase's length fails it until the count is
 measured again; the start phase's clip, which no test reaches; the start
