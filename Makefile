@@ -323,14 +323,17 @@ $(BUILD)/views/read_back.txt: $(BUILD)/9_final.odb $(SETUP) $(SDC) flow/lib/view
 
 # The read-back must fail on views with a pin on the wrong layer, metal on
 # TopMetal2, a cut Liberty, supply pins given as plain inputs, a sourced
-# file in the SDC and a SPEF of another design that misses a net, and on an
-# abstract that covers the supply straps on TopMetal1.
+# file in the SDC and a SPEF of another design that misses a net, on an
+# abstract that covers the supply straps on TopMetal1, and on one whose
+# first input and output pins have no antenna values.
 views-bad: $(BUILD)/views/read_back.txt
 	tests/cases/damaged_views.sh $(BUILD)/views $(BUILD)/views_damaged
 	$(call must_fail,VIEWS_DIR=$(BUILD)/views_damaged VIEW_CHECK=abstract $(READ_VIEWS),bad_abstract_liberty)
 	$(call must_fail,VIEWS_DIR=$(BUILD)/views_damaged VIEW_CHECK=timing CORNER=slow MODE=func $(READ_VIEWS),bad_sdc_spef)
 	tests/cases/covered_straps.sh $(BUILD)/views $(BUILD)/views_covered
 	$(call must_fail,VIEWS_DIR=$(BUILD)/views_covered VIEW_CHECK=abstract $(READ_VIEWS),bad_covered_straps)
+	tests/cases/no_antenna.sh $(BUILD)/views $(BUILD)/views_no_antenna
+	$(call must_fail,VIEWS_DIR=$(BUILD)/views_no_antenna VIEW_CHECK=abstract $(READ_VIEWS),bad_no_antenna)
 
 # Timing reports at both corners in both modes, a session each, under
 # reports/handoff

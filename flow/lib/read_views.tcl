@@ -62,6 +62,7 @@ if {$check eq "abstract"} {
         scan_*         south   Metal2
         seed_*         east    Metal3
     }
+    set clock_pins         {clk_core clk_smp clk_scan}
     set obstruction_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
     set chip_layers        {TopVia2 TopMetal2}
 
@@ -106,6 +107,10 @@ if {$check eq "abstract"} {
             continue
         }
         lappend signal_pins $name
+        set use [expr {$name in $clock_pins ? "CLOCK" : "SIGNAL"}]
+        if {[$mterm getSigType] ne $use} {
+            verdict 0 "abstract pin $name is USE [$mterm getSigType], expected $use"
+        }
         foreach box $boxes {
             lappend signal_shapes [list $name [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
@@ -135,6 +140,43 @@ if {$check eq "abstract"} {
         }
     }
     verdict [expr {[llength $signal_pins] > 0}] "abstract signal pins on their edges and layers, [llength $signal_pins] checked"
+    verdict [expr {[llength [lmap pin $clock_pins {expr {$pin in $signal_pins ? $pin : [continue]}}]] == [llength $clock_pins]}] \
+        "abstract clock pins ([join $clock_pins {, }]) present"
+
+    # Antenna values: a gate area on every input and a diffusion area on
+    # every output, read from the abstract's text, since the reader keeps
+    # them where the session cannot list them. A pin whose values the
+    # reader did not take fails too.
+    set lef_antenna [dict create]
+    set lef_pin ""
+    set handle [open $lef r]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> lef_pin]} {
+        } elseif {$lef_pin ne "" && [regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $lef_pin} {
+            set lef_pin ""
+        } elseif {$lef_pin ne "" && [regexp {^\s*ANTENNA(GATE|DIFF|PARTIALMETAL)AREA\s+(\S+)} $line -> kind value]} {
+            if {![string is double -strict $value] || $value <= 0} {
+                verdict 0 "abstract pin $lef_pin: ANTENNA${kind}AREA '$value' is not a positive number"
+                continue
+            }
+            dict lappend lef_antenna $lef_pin $kind
+        }
+    }
+    close $handle
+    set missing {}
+    foreach mterm [$master getMTerms] {
+        set name [$mterm getName]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set kinds [expr {[dict exists $lef_antenna $name] ? [dict get $lef_antenna $name] : {}}]
+        set needed [dict get {INPUT GATE OUTPUT DIFF INOUT GATE} [$mterm getIoType]]
+        if {$needed ni $kinds || $needed eq "GATE" && ![$mterm hasDefaultAntennaModel]} {
+            lappend missing "$name ([string tolower [$mterm getIoType]], no [string tolower $needed] area)"
+        }
+    }
+    verdict [expr {[llength $signal_pins] > 0 && ![llength $missing]}] \
+        "abstract antenna values on every signal pin ([llength $missing] of [llength $signal_pins] missing) [lrange $missing 0 1]"
 
     # Obstructions on the block's layers, none on the chip's
     set found {}

@@ -253,11 +253,146 @@ proc outline_less {boxes} {
     return $obstruction
 }
 
-# Abstract with its obstructions replaced
+# ----------------------------------------------------------------------------
+# Antenna values of the pins
+# ----------------------------------------------------------------------------
+
+# The abstract writer gives the pins no antenna values, so a chip's antenna
+# check and repair see no gate behind an input and no diffusion behind an
+# output, and a long chip net into the block can break the rule in the GDS
+# while the check passes. Each signal pin gets, in the kit's own terms:
+#   ANTENNAGATEAREA           the gate area of every cell input on its net
+#   ANTENNADIFFAREA           the diffusion of every cell output on its net,
+#                             the block's antenna diodes included
+#   ANTENNAPARTIALMETALAREA   the block's own wire on its net, a layer each
+# Gate and diffusion areas come from the kit's cell and SRAM abstracts. The
+# partial metal areas add up the wire segments' rectangles, so where two
+# overlap at a bend their overlap counts twice (the figure errs high). The
+# cut areas of the block's vias are not written.
+proc value_or_zero {table args} {
+    return [expr {[dict exists $table {*}$args] ? [dict get $table {*}$args] : 0.0}]
+}
+proc kit_pin_antenna {files} {
+    set table [dict create]
+    foreach file $files {
+        set handle [open $file r]
+        set macro ""
+        set pin ""
+        while {[gets $handle line] >= 0} {
+            if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+                set pin ""
+            } elseif {$macro ne "" && [regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+            } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+                set pin ""
+            } elseif {$pin ne "" && [regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+([0-9.eE+-]+)} $line -> kind value]} {
+                dict set table $macro/$pin $kind [expr {[value_or_zero $table $macro/$pin $kind] + $value}]
+            }
+        }
+        close $handle
+    }
+    if {![dict size $table]} {
+        error "views: no antenna values in $files"
+    }
+    return $table
+}
+set kit_antenna [kit_pin_antenna [concat [list $cell_lef] $macro_lefs]]
+
+set pin_antenna [dict create]
+set antenna_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        error "views: port [$bterm getName] has no net"
+    }
+    set gate 0.0
+    set diffusion 0.0
+    foreach iterm [$net getITerms] {
+        set mterm [$iterm getMTerm]
+        set key [[$mterm getMaster] getName]/[$mterm getName]
+        if {![dict exists $kit_antenna $key]} {
+            error "views: the kit gives $key, on the net of port [$bterm getName], no antenna value"
+        }
+        set values [dict get $kit_antenna $key]
+        set gate      [expr {$gate + [value_or_zero $values GATE]}]
+        set diffusion [expr {$diffusion + [value_or_zero $values DIFF]}]
+    }
+    set metal [dict create]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set paths  [odb::dbWirePathItr]
+        set path   [odb::dbWirePath]
+        set step   [odb::dbWirePathShape]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $step]} {
+                set shape [$step cget -shape]
+                if {[$shape isVia]} {
+                    continue
+                }
+                set layer [[$step cget -layer] getName]
+                dict set metal $layer [expr {[value_or_zero $metal $layer] + \
+                    [ord::dbu_to_microns [$shape getDX]] * [ord::dbu_to_microns [$shape getDY]]}]
+            }
+        }
+    }
+    set lines {}
+    foreach layer [lsort [dict keys $metal]] {
+        lappend lines [format "    ANTENNAPARTIALMETALAREA %.4f LAYER %s ;" [dict get $metal $layer] $layer]
+    }
+    if {$diffusion > 0} {
+        lappend lines [format "    ANTENNADIFFAREA %.4f ;" $diffusion]
+    }
+    if {$gate > 0} {
+        lappend lines "    ANTENNAMODEL OXIDE1 ;"
+        lappend lines [format "      ANTENNAGATEAREA %.4f ;" $gate]
+    }
+    set direction [$bterm getIoType]
+    if {$direction eq "INPUT" && $gate <= 0 || $direction eq "OUTPUT" && $diffusion <= 0} {
+        error "views: port [$bterm getName] ($direction) has no [expr {$direction eq "INPUT" ? "gate" : "diffusion"}] on its net"
+    }
+    dict set pin_antenna [$bterm getName] $lines
+    incr antenna_pins
+}
+puts "views: antenna values for $antenna_pins signal pins"
+
+# Ports that source a clock of the SDC are written USE CLOCK, so that a
+# chip's tools treat them as clock pins without the SDC.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {[llength [get_ports -quiet [get_full_name $source]]]} {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+}
+if {![llength $clock_ports]} {
+    error "views: no clock of the SDC has a port for its source"
+}
+puts "views: clock pins [lsort -unique $clock_ports]"
+
+# Abstract with its obstructions replaced and the pins' antenna values added
 set source_handle [open $views_dir/$design_name.abstract.lef r]
 set lef_handle    [open $views_dir/$design_name.lef w]
 set section ""
+set lef_pin ""
+set antenna_written 0
 while {[gets $source_handle line] >= 0} {
+    if {[regexp {^  PIN\s+(\S+)\s*$} $line -> lef_pin]} {
+    } elseif {$lef_pin ne "" && [regexp {^\s*USE\s+SIGNAL\s*;} $line] && [dict exists $pin_antenna $lef_pin]} {
+        if {$lef_pin in $clock_ports} {
+            regsub {SIGNAL} $line CLOCK line
+        }
+        puts $lef_handle $line
+        foreach antenna_line [dict get $pin_antenna $lef_pin] {
+            puts $lef_handle $antenna_line
+        }
+        incr antenna_written
+        set lef_pin ""
+        continue
+    }
     if {[regexp {^\s*OBS\s*$} $line]} {
         set section obstruction
     } elseif {$section ne "" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
@@ -278,4 +413,7 @@ while {[gets $source_handle line] >= 0} {
 }
 close $source_handle
 close $lef_handle
+if {$antenna_written != $antenna_pins} {
+    error "views: antenna values written for $antenna_written of $antenna_pins signal pins"
+}
 file delete $views_dir/$design_name.abstract.lef
