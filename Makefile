@@ -170,7 +170,7 @@ spef-opens-bad:
 # another stage.
 CLOCK_DB ?= $(BUILD)/6_cts.odb
 
-.PHONY: groute clock-report clock-report-bad trunk-widths trunk-widths-bad spef-opens spef-opens-bad
+.PHONY: antenna-strict groute clock-report clock-report-bad trunk-widths trunk-widths-bad spef-opens spef-opens-bad
 
 clock-report: $(CLOCK_DB)
 	CLOCK_DB=$< $(OPENROAD) flow/lib/clock_report.tcl
@@ -290,6 +290,23 @@ $(BUILD)/9_final.odb: $(BUILD)/9_final.key
 
 $(BUILD)/9_final.gds: $(BUILD)/9_final.odb flow/lib/gds.py
 	$(call run,$(PYTHON) flow/lib/gds.py $(BUILD)/9_final.def $@ $(DESIGN),9_gds)
+
+# The stricter antenna deck: the kit's antenna deck, rewritten at run time
+# so that a driver's diffusion no longer protects a gate (the kit's deck
+# counts a driver that only a higher metal joins). Sign-off and the kit's
+# deck do not judge this reading, and it is not part of make signoff: it
+# fails on the final GDS of the release (two nets into SRAM inputs, see the
+# README), and stands as a listed miss. About 30 minutes on one thread.
+KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+antenna-strict: $(BUILD)/9_final.gds flow/lib/antenna_strict.py
+	@mkdir -p $(BUILD)/reports
+	@test -f $(KIT_ANTENNA_DECK) || { echo "antenna-strict: $(KIT_ANTENNA_DECK) not found"; exit 1; }
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(dir $(KIT_ANTENNA_DECK))'|" $(KIT_ANTENNA_DECK) > $(BUILD)/antenna_strict.drc
+	@if cmp -s $(KIT_ANTENNA_DECK) $(BUILD)/antenna_strict.drc; then echo "antenna-strict: the kit's deck was not rewritten"; exit 1; fi
+	@rm -f $(BUILD)/reports/antenna_strict.lyrdb
+	$(call run,klayout -b -r $(BUILD)/antenna_strict.drc -rd input=$(BUILD)/9_final.gds -rd topcell=$(DESIGN) -rd report=$(BUILD)/reports/antenna_strict.lyrdb,antenna_strict)
+	python3 flow/lib/antenna_strict.py $(BUILD)/reports/antenna_strict.lyrdb $(BUILD)/reports/antenna_strict.txt
 
 # Give SIGNOFF_OUT, the --out folder of a sign-off run that checked the
 # parasitics, to take its SPEF of each corner. Without it the views extract

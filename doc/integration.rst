@@ -207,6 +207,39 @@ TopMetal1 stay obstructed. The abstract writer of the installed OpenROAD
 obstructs every occupied layer over the whole outline, over the pins too,
 so its obstructions are replaced by these when the views are written.
 
+Every signal pin of the abstract carries antenna values in the kit's own
+terms, which the abstract writer of the installed OpenROAD leaves out:
+
+=============================  ================================================
+Statement                      Value
+=============================  ================================================
+``ANTENNAGATEAREA``            Gate area of every cell input on the pin's net
+                               inside the block (inputs), under
+                               ``ANTENNAMODEL OXIDE1``
+``ANTENNADIFFAREA``            Diffusion area of every cell output on the
+                               pin's net, antenna diodes included (outputs)
+``ANTENNAPARTIALMETALAREA``    The block's own wire on the pin's net, one
+                               statement for each layer that it uses
+=============================  ================================================
+
+The gate and diffusion areas are summed from the kit's cell and SRAM
+abstracts. The partial metal areas add up the rectangles of the wire's
+segments, so where two overlap at a bend the overlap counts twice and the
+figure errs high. The block's via cut areas are not written. The clock
+pins clk_core, clk_smp and clk_scan, the ports that source the SDC's
+clocks, are written ``USE CLOCK``; every other signal pin is ``USE
+SIGNAL``.
+
+In the views of run rel-12's database, no input pin has an antenna diode
+inside the block, and 69 of the 75 inputs have 0.1092 um2 of gate (the
+largest, 2.9016 um2). With the kit's cumulative metal ratio of 200
+(ANTENNACUMAREARATIO of Metal1 to Metal5 in the kit's technology abstract),
+a chip net into a pin with 0.1092 um2 of gate may carry about 21.8 um2 of
+metal, less the block's own wire already on that net (12.8 um2 at most
+on the inputs but scan_en, which has 109.9 um2 over 0.4264 um2 of gate),
+so the chip places an antenna diode (sg13g2_antennanp) beside each input
+pin or lets its antenna repair read these values.
+
 Each timing model carries VDD and VSS as supply pins (``pg_pin``, primary
 power and primary ground), with a ``voltage_map`` at the library level for
 the corner's supply, as listed below. The model writer gives them as plain
@@ -260,7 +293,11 @@ Abstract                        Read into an empty database. Every pin on its
                                 obstructions on Metal1 to Metal5 and
                                 TopMetal1, nothing on TopVia2 or TopMetal2,
                                 no pin shape, signal or supply, covered by
-                                an obstruction on its layer
+                                an obstruction on its layer. A gate area on
+                                every input and a diffusion area on every
+                                output, each a positive number; clk_core,
+                                clk_smp and clk_scan ``USE CLOCK``, every
+                                other signal pin ``USE SIGNAL``
 Abstract in a test top          The block placed in a die 50 um larger on
                                 every side, TopMetal2 stripes (6 um wide at
                                 100 um pitch) across it, and a macro grid for
@@ -302,6 +339,11 @@ design name, and each read-back fails on its damaged view. It also writes
 the abstract with TopMetal1 obstructed over the whole outline, as release
 1.1 had it. The read-back fails there because every strap is covered and
 no strap of the test top has a cut clear of the obstruction.
+Last, it removes the antenna values of the first input pin and the first
+output pin of the abstract, and the read-back fails on those two pins. The
+abstract of run rel-12, written before the pins had antenna values, fails
+the same check on all 150 signal pins and the clock check on its three
+clock pins (read-back of commit 84cb8ca run on rel-12's views).
 
 6.4 Timing reports
 ------------------

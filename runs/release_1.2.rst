@@ -512,3 +512,39 @@ passed with the case on both netlists (24 of 24 items). The count is the
 RTL's own, not a figure of the specification (Ebro-ACQ design review,
 section 5).
 
+
+11 Antenna values and clock pins in the abstract
+================================================
+
+The abstract writer of the installed OpenROAD gives the block's pins no
+antenna values, so a chip's antenna check sees no gate behind an input
+and can pass a long chip net into the block that breaks the rule in the
+GDS. From commit 84cb8ca the hand-off session writes, on each signal pin,
+the gate area of the cell inputs on its net (ANTENNAGATEAREA), the
+diffusion of its drivers and antenna diodes (ANTENNADIFFAREA) and the
+block's own wire a layer each (ANTENNAPARTIALMETALAREA), and writes the
+three clock ports USE CLOCK. The read-back fails on an input without gate
+area, an output without diffusion area or a clock pin given as a signal.
+The session and read-back of that commit, run on rel-12's final database
+and views, gave:
+
+.. code-block:: text
+
+   views: antenna values for 150 signal pins
+   views: clock pins clk_core clk_scan clk_smp
+   PASS   abstract clock pins (clk_core, clk_smp, clk_scan) present
+   PASS   abstract antenna values on every signal pin (0 of 150 missing)
+   read_views abstract: every view read back
+
+All 75 inputs got a gate area (69 of them 0.1092 um2, the largest
+2.9016 um2) and all 75 outputs a diffusion area (1.4136 um2 each); no input
+has an antenna diode inside the block. rel-12's own abstract fails the new
+checks on every pin, and the new bad input (``views-bad``: the values of
+the first input and the first output pin removed) fails on those two:
+
+.. code-block:: text
+
+   FAIL   abstract pin clk_core is USE SIGNAL, expected CLOCK
+   FAIL   abstract antenna values on every signal pin (150 of 150 missing) ...
+   FAIL   abstract antenna values on every signal pin (2 of 150 missing)
+          {cfg_in_data[0] (input, no gate area)} {cfg_in_ready (output, no diff area)}
