@@ -296,9 +296,11 @@ $(BUILD)/9_final.gds: $(BUILD)/9_final.odb flow/lib/gds.py
 # counts a driver that only a higher metal joins). Sign-off and the kit's
 # deck do not judge this reading, and it is not part of make signoff: it
 # fails on the final GDS of the release (two nets into SRAM inputs, see the
-# README), and stands as a listed miss. About 30 minutes on one thread.
+# README), and stands as a listed miss. It reads the GDS that make gds
+# built, and builds nothing itself. About 30 minutes on one thread.
 KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
-antenna-strict: $(BUILD)/9_final.gds flow/lib/antenna_strict.py
+antenna-strict:
+	@test -f $(BUILD)/9_final.gds || { echo "antenna-strict: $(BUILD)/9_final.gds not found, run make gds first"; exit 1; }
 	@mkdir -p $(BUILD)/reports
 	@test -f $(KIT_ANTENNA_DECK) || { echo "antenna-strict: $(KIT_ANTENNA_DECK) not found"; exit 1; }
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \

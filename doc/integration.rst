@@ -43,7 +43,8 @@ interface document (Ebro-ACQ interface, section 5).
 The block's clock trees start at its pins, so the chip balances to the
 block's insertion delay. The arrivals below are the earliest, mean and
 latest rise at the registers' clock pins, from the block's pin, on the
-sign-off run and clock report of run rel-12 (release 1.2), in ns.
+sign-off run and clock report of run rel-12, whose final database release
+1.2's run rel-13 rebuilt byte for byte, in ns.
 
 ==========  =========  ======================  ======================  ======================
 Clock       Mode       Slow, 1.08 V, 125 C     Typical, 1.2 V, 25 C    Fast, 1.32 V, -40 C
@@ -230,7 +231,7 @@ pins clk_core, clk_smp and clk_scan, the ports that source the SDC's
 clocks, are written ``USE CLOCK``; every other signal pin is ``USE
 SIGNAL``.
 
-In the views of run rel-12's database, no input pin has an antenna diode
+In the views of release 1.2 (run rel-13), no input pin has an antenna diode
 inside the block, and 69 of the 75 inputs have 0.1092 um2 of gate (the
 largest, 2.9016 um2). With the kit's cumulative metal ratio of 200
 (ANTENNACUMAREARATIO of Metal1 to Metal5 in the kit's technology abstract),
@@ -361,8 +362,8 @@ The port paths are grouped as the SDC groups them (sample port,
 configuration in and out, tap-seed in and out, scan in and out, resets),
 and the functional mode also has a group for each direction between
 clk_core and clk_smp. The other paths stay in the group of their capture
-clock. The worst figures of run rel-12 (release 1.2), on sign-off's SPEF of
-each corner, are listed below, in ns.
+clock. The worst figures of run rel-12 (the database of release 1.2), on
+sign-off's SPEF of each corner, are listed below, in ns.
 
 ==========================  ==========  ==========  ==========  ==========
 Figure                      func slow   func fast   shift slow  shift fast
@@ -483,12 +484,16 @@ table that lists what it may change. The closing ECO of the flow
 
 The points below were not checked, or rest on estimates.
 
-- Release 1.2 is signed off by run rel-12 (SIGNOFF PASS), one ``make
-  signoff`` at commit 2d7f1e3 from an empty build folder, and its clock
-  report met every target (2.565 ns of insertion, 0.338 ns of skew). That
-  ``make signoff`` exited with an error because one mutant proof, which no
-  hand-off view depends on, ended at its time-out; the proofs passed at
-  commit 6638848, which only adds pdr engines to them.
+- Release 1.2 is signed off by run rel-13 (SIGNOFF PASS), one ``make
+  signoff`` at commit 84cb8ca from an empty build folder, which exited 0,
+  and its clock report met every target (2.565 ns of insertion, 0.338 ns
+  of skew). Its databases equal those of run rel-12 (commit 2d7f1e3), whose
+  figures this document quotes where it names rel-12.
+- The stricter antenna reading (``make antenna-strict``: the kit's deck
+  without a driver's protection) marks two nets into SRAM pins over the
+  cumulative ratio of 200, B_ADDR[2] of u_capture_bank_1's SRAM at 252.3
+  and the clk_smp leaf net into A_CLK of u_capture_bank_2's and 3's at
+  215.7. Sign-off and the kit's deck pass them; no diode has been added.
 - The closing ECO routes the clock trunk afresh in every round. In rel-12
   and in eco-3 it opened no net, so the final stage's open-net round, which
   stays as a check, has not routed a net since; it last did so in close-8.
@@ -516,8 +521,8 @@ The points below were not checked, or rest on estimates.
 - The start phase is the block's mean carrier phase, so a carrier offset of
   about 1.8 kHz or more at 6.952 Msym/s starts the loop beyond its capture
   range. The detection study has no offset rows.
-- ``signoff run --release`` ran once on rel-12's database (release 1.2,
-  commit 2d7f1e3): SIGNOFF PASS with 30 checks, the lock and the
+- ``signoff run --release`` ran once on rel-13's database (release 1.2,
+  commit 84cb8ca): SIGNOFF PASS with 30 checks, the lock and the
   record among them. The DRC of a release run leaves out the kit's extra
   rules, which the command runs for a release only below 10,000 cells;
   density is not checked, and the block draws no metal or Activ fill,

@@ -2125,16 +2125,22 @@ and hand-off views whose abstract leaves the supply straps and signal pins
 open and whose timing models give VDD and VSS as supply pins and leave out
 the SDC's driving cells (section 11.2). Its closing ECO routes the clock
 trunk afresh in every round, so that no trunk net is left open. The RTL is
-unchanged. Run rel-12 built it with one ``make signoff`` at commit 2d7f1e3
-in a fresh clone with an empty build folder (runs/release_1.2.rst, section
-7); that run's make exited with an error only because one mutant proof
-ended at its time-out, and the proofs passed at commit 6638848. Sign-off passed every check that applies, with +0.570 ns of setup and
+unchanged. Run rel-13 built it with one ``make signoff`` at commit 84cb8ca
+in a fresh clone with an empty build folder, which exited 0
+(runs/release_1.2.rst, section 12); its databases equal those of run
+rel-12 at commit 2d7f1e3 (section 7 of that record), whose make had exited
+with an error only because one mutant proof ended at its time-out. The
+hand-off abstract of 84cb8ca gives every signal pin its antenna values and
+the clock pins USE CLOCK. Sign-off passed every check that applies, with +0.570 ns of setup and
 +0.067 ns of hold, and the clock report met every target of section 10
 (2.565 ns of insertion, 0.338 ns of skew, trunk arrivals within 0.040 ns
 at 0.895 ns at the latest). ``signoff run signoff/ebro_acq.toml --release`` on
-rel-12's database passed 30 checks (frozen, rebuilt, levels and faults do
+rel-13's database passed 30 checks (frozen, rebuilt, levels and faults do
 not apply), and its verdict was SIGNOFF PASS. The open items are the
-project's own rows of signoff/pending, as for release 1.1. An earlier
+project's own rows of signoff/pending, as for release 1.1, and the
+stricter antenna reading of ``make antenna-strict``, which marks two nets
+into SRAM pins over the ratio of 200 that sign-off and the kit's deck pass
+(runs/release_1.2.rst, section 13). An earlier
 build, run close-8 at commit c4dd789 on the routed stages of run close-7,
 also passed sign-off and the release check, but opened four trunk nets in
 its ECO that its open-net round joined again (runs/release_1.2.rst,

@@ -40,6 +40,7 @@ close-7  a0c4ae9      9_final     +0.24    0         -0.06  0         -    .    
 close-8  c4dd789 (4)  9_final     +0.57    0         met    0         0    1.140      release_1.2.rst
 eco-3    c368ab1 (5)  9_final     met      0         met    0         .    .          release_1.2.rst
 rel-12   2d7f1e3      9_final     +0.57    0         met    0         0    1.140      release_1.2.rst
+rel-13   84cb8ca      9_final     +0.57    0         met    0         0    1.140      release_1.2.rst
 =======  ===========  ==========  =======  ========  =====  ========  ===  =========  ========================
 
 (1) place-1 ran on the RTL of the first integration before it was
@@ -95,13 +96,16 @@ final stage on its routed database. Their WNS and hold are those of the
 stage before extraction; eco-1 was stopped after its repair round, whose
 extraction was checked for open nets. spare-1 took the flow with the spare
 cells (commit 2f48166) to global routing.
-rel-12 is the closing run of release 1.2: ``make signoff`` at commit
-2d7f1e3 in a fresh clone with an empty build folder, in one piece, which
-gave SIGNOFF PASS and wrote runs/signoff.csv; make exited with an error
-only because one mutant proof ended at its time-out (release_1.2.rst,
-section 7). runs/signoff.csv holds the main figures of rel-12, written by
-``make signoff`` through ``signoff run signoff/ebro_acq.toml --record``,
-and runs/layout.png is rel-12's final database.
+rel-12 built release 1.2's implementation with ``make signoff`` at commit
+2d7f1e3 in a fresh clone with an empty build folder, in one piece, and gave
+SIGNOFF PASS; its make exited with an error only because one mutant proof
+ended at its time-out (release_1.2.rst, section 7). rel-13 is the closing
+run of release 1.2: ``make signoff`` at commit 84cb8ca in a fresh clone
+with an empty build folder, in one piece, which rebuilt rel-12's databases
+byte for byte, gave SIGNOFF PASS and exited 0 (release_1.2.rst, section
+12). runs/signoff.csv holds the main figures of rel-13, written by ``make
+signoff`` through ``signoff run signoff/ebro_acq.toml --record`` (equal to
+rel-12's), and runs/layout.png is rel-13's final database.
 
 place-3 is place-2 with the scan chains stitched after global placement.
 cts-1 builds the clock trunk and trees and routes globally on the database

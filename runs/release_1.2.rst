@@ -476,8 +476,9 @@ SIGNOFF PASS: 30 checks passed, the lock (2 of 2 items) and the record (18
 of 18) among them, and frozen, rebuilt, levels and faults do not apply
 (runs/release_1.2.txt). Its DRC left out the kit's extra rules, as the
 command does for a release of over 10,000 cells, and density was not
-checked; rel-12's own sign-off run had run the extra rules. Release 1.2 is
-commit 2d7f1e3 as rel-12 built it.
+checked; rel-12's own sign-off run had run the extra rules. Release 1.2 was
+then named as commit 2d7f1e3 as rel-12 built it; it is now the build of run
+rel-13 (section 12), whose database is the same.
 
 9 Timing models without driving cells
 =====================================
@@ -548,3 +549,106 @@ the first input and the first output pin removed) fails on those two:
    FAIL   abstract antenna values on every signal pin (150 of 150 missing) ...
    FAIL   abstract antenna values on every signal pin (2 of 150 missing)
           {cfg_in_data[0] (input, no gate area)} {cfg_in_ready (output, no diff area)}
+
+In run rel-13 (section 12) the hand-off session wrote the same abstract,
+byte for byte, from the same final database; its read-back passed and the
+bad input was detected there too (bad_no_antenna).
+
+12 Run rel-13 and release 1.2
+=============================
+
+Run rel-13 was ``make signoff THREADS=8`` at commit 84cb8ca in a fresh
+clone with an empty build folder, in one piece. Against rel-12's commit,
+84cb8ca runs three pdr engines on each mutant proof (6638848) and writes
+the abstract's antenna values and clock pins (section 11); no stage of the
+flow up to the final database reads either change. The stages took:
+
+.. code-block:: text
+
+   1_synth 123 s, 2_floorplan 9 s, 3_grid 5 s, 4_global 289 s, 5_place 83 s,
+   6_cts 365 s, 7_shift 770 s, 7_groute 483 s, 8_route 2,658 s, 9_final 2,122 s,
+   9_gds 16 s
+
+Every stage's database, 9_final.odb included, is the same file as rel-12's
+(equal MD5 sums); the GDS differs only in its stream header. Sign-off in
+the clone, with --record, gave SIGNOFF PASS with the same 28 checks as in
+rel-12 (lock, frozen, rebuilt, levels, faults and record not applicable),
+and wrote a runs/signoff.csv equal to rel-12's, byte for byte. Its DRC ran
+the kit's extra rules and found no marker (4,631 s, beside the strict
+antenna run of section 13). The views were built on sign-off's SPEF and
+read back, the straps were reached from the test top (1,395 and 1,302
+TopVia2 cuts), every signal pin had its antenna values, and the
+project's checks and the five mutant proofs passed; each of the 22 bad
+inputs was detected. ``make signoff`` exited 0 after 13,847 s (3 h 51 min).
+
+The clock report on the extracted final database:
+
+.. code-block:: text
+
+   PASS   trunk arrival u_gate_capture.u_cell           0.895      <= 1.50
+   PASS   trunk spread over the gates                   0.040      <= 0.15
+   PASS   insertion, 6749 sinks                         2.565      <= 2.60
+   PASS   skew                                          0.338      <= 0.50
+   PASS   flops behind a gate, 5815 of 6739             0.863      >= 0.85
+   PASS   gating setup u_gate_classifier.u_cell         5.153         >= 0
+   PASS   port registers, 106, from mean               +0.237      <= 0.30
+
+Its figures are rel-12's, and so is the table of section 7 against
+close-6, which holds for rel-13 unchanged except for the run time below.
+
+==========================================  ====================  ====================
+Figure                                      rel-12                rel-13
+==========================================  ====================  ====================
+Final stage                                 1,771 s               2,122 s
+Sign-off DRC (extra rules)                  3,891 s               4,631 s
+make signoff, empty folder, one piece       14,619 s, exit 2      13,847 s, exit 0
+==========================================  ====================  ====================
+
+``signoff run signoff/ebro_acq.toml --release -j 8 --out
+build/signoff_release`` then ran once on rel-13's database, from the
+project's own folder with its build folder linked to the clone's and
+runs/signoff.csv from rel-13. It took 2,102 s, and its verdict was SIGNOFF PASS: 30
+checks passed, the lock (2 of 2 items) and the record (18 of 18) among
+them, and frozen, rebuilt, levels and faults do not apply
+(runs/release_1.2.txt). Its DRC left out the kit's extra rules, as the
+command does for a release of over 10,000 cells, and density was not
+checked; rel-13's own sign-off run had run the extra rules.
+
+Release 1.2 is commit 84cb8ca as rel-13 built it.
+
+13 Stricter antenna reading
+===========================
+
+'signoff help closing' notes that the kit's antenna deck counts the
+diffusion of a driver that only a higher metal joins as protection, which
+does not protect the gate while the lower metals are etched, and gives a
+stricter copy of the deck. ``make antenna-strict`` writes that copy at run
+time from the kit's deck, runs it on the final GDS and lists every gate
+over a limit (flow/lib/antenna_strict.py: exit 1 on a marker, 2 on a
+report that is missing or unparsed or holds no antenna category). The same
+deck, run by hand on rel-12's GDS (1,635 s) and on rel-13's (1,908 s),
+marked the same six gate shapes:
+
+.. code-block:: text
+
+   Stricter antenna deck: 6 gates over a limit (31 antenna categories in the deck)
+   gate (327.26 1021.42 327.39 1021.98) cumulative ratio 252.3 in Ant.b_Metal3, ... Ant.b_TopMetal2
+   gate (327.26 1023.02 327.39 1024.01) cumulative ratio 252.3 in Ant.b_Metal3, ... Ant.b_TopMetal2
+   gate (367.04 381.60 367.17 382.16) cumulative ratio 215.7 in Ant.b_Metal3, ... Ant.b_TopMetal2
+   gate (367.04 383.20 367.17 384.19) cumulative ratio 215.7 in Ant.b_Metal3, ... Ant.b_TopMetal2
+   gate (367.04 198.03 367.17 199.02) cumulative ratio 215.7 in Ant.b_Metal3, ... Ant.b_TopMetal2
+   gate (367.04 200.06 367.17 200.62) cumulative ratio 215.7 in Ant.b_Metal3, ... Ant.b_TopMetal2
+
+The gates lie inside SRAM macros, under their pins. The first pair is
+B_ADDR[2] of u_capture_bank_1's SRAM (net net30772, pin at x 327.3 um on
+the macro's top edge), at a cumulative ratio of 252.3 from Metal1 to
+TopMetal2; the other four are A_CLK of u_capture_bank_2's and
+u_capture_bank_3's SRAMs, both on the clk_smp leaf net
+clknet_1_0_0_clk_smp_root, at 215.7, against the limit of 200. The pins
+were found from the gate shapes on rel-12's final database, which equals
+rel-13's. Sign-off's antenna check and the kit's own deck pass both nets,
+and the final stage's own antenna check (OpenROAD's check_antennas, which
+reads the SRAM pins' gate area from the kit's abstract) ended with no net
+in violation. Why OpenROAD passes them was not traced. The fix, a diode (sg13g2_antennanp) beside each
+of the three pins by ECO on the routed database, has not been made, and
+``make antenna-strict`` stays a listed miss, outside ``make signoff``.

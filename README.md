@@ -8,32 +8,34 @@ C) or equalizer lock (Annex B), and sends the converged taps to the
 demodulator lane. It is one flat block, `ebro_acq`, in IHP SG13G2 at 120 MHz,
 with nine SRAM macros and two equalizer lanes.
 
-![Routed block, run rel-12: macros, cell density, clock trunk and its five gates, spare clusters, pin sides](runs/layout.png)
+![Routed block, run rel-13: macros, cell density, clock trunk and its five gates, spare clusters, pin sides](runs/layout.png)
 
 ## Status
 
-Release 1.2 is the design of commit 2d7f1e3, as run rel-12 built it with
-one `make signoff` in a fresh clone from an empty build folder. That run
-ran `signoff run signoff/ebro_acq.toml --record` in both modes at every
-corner on the final database, and the command's verdict was SIGNOFF PASS
-(28 checks passed; lock, frozen, rebuilt, levels, faults and record do not
-apply in the clone's folder). The same `make signoff` built the views and
-read them back, wrote the hand-off reports and the layout picture, and ran
-the project's own checks and the mutant proofs. Every own check passed and
-each failed on its bad input, except one: the mutant proof `sequencer` ran
-into its 30-minute time-out, on the model that it had proved in 148 s in
-run close-8, so `make signoff` exited with an error (14,619 s, 4 h 04 min on a machine shared with other runs). ABC's
-pdr gives each output a wall-clock budget, so its run time varies from run
-to run; commit 6638848 runs three pdr engines on each proof, and `make
-mutant-proofs mutant-proofs-bad` there passed every proof and rejected
-every changed mutant in 173 s. That commit changes only the proof files,
-which no stage reads; a `make signoff` of it in one piece was not run. The clock report on the extracted
-final database met every target (2.565 ns of insertion, 0.338 ns of skew).
-`signoff run signoff/ebro_acq.toml --release` from the project's folder on rel-12's database gave SIGNOFF PASS with 30 checks, the locked limits and the record of runs/signoff.csv among them (runs/release_1.2.txt, 1,846 s). The runs are recorded in runs/release_1.2.rst, sections 7
-and 8. The RTL is frozen at commit 26414d8, on the outline fixed at the
-first freeze (core 2,310.72 x 1,443.96 um, die 2,330.88 x 1,466.64 um,
-3,418,562 um2), where it starts at 54.7% utilization before the spare
-cells.
+Release 1.2 is the design of commit 84cb8ca, as run rel-13 built it with
+one `make signoff` in a fresh clone from an empty build folder, in one
+piece. That run ran `signoff run signoff/ebro_acq.toml --record` in both
+modes at every corner on the final database, and the command's verdict was
+SIGNOFF PASS (28 checks passed; lock, frozen, rebuilt, levels, faults and
+record do not apply in the clone's folder). The same `make signoff` built
+the views and read them back, wrote the hand-off reports and the layout
+picture, and ran the project's own checks and the mutant proofs: every
+check passed, each of the 22 bad inputs was detected, and `make signoff`
+exited 0 after 13,847 s (3 h 51 min). The clock report on the extracted final database met every
+target (2.565 ns of insertion, 0.338 ns of skew). `signoff run
+signoff/ebro_acq.toml --release` from the project's folder on rel-13's
+database gave SIGNOFF PASS with 30 checks, the locked limits and the record of runs/signoff.csv among them (runs/release_1.2.txt, 2,102 s). The runs are
+recorded in runs/release_1.2.rst, sections 11 to 13. The RTL is frozen at
+commit 26414d8, on the outline fixed at the first freeze (core 2,310.72 x
+1,443.96 um, die 2,330.88 x 1,466.64 um, 3,418,562 um2), where it starts at
+54.7% utilization before the spare cells.
+
+Run rel-13 rebuilt the database of run rel-12 (commit 2d7f1e3) byte for
+byte: every stage's database up to the final one is the same file, and
+sign-off wrote the same runs/signoff.csv. The commits between them run
+three pdr engines on each mutant proof (6638848), so that one slow course
+of pdr no longer times a proof out as in rel-12, and give the abstract's
+signal pins antenna values and its clock pins USE CLOCK (84cb8ca).
 
 Release 1.2 changes the implementation of release 1.1 in these ways. The
 abstract leaves the TopMetal1 supply straps open to the chip's TopVia2
@@ -48,7 +50,9 @@ widths and pitches are derived in the specification (section 8.4), and the
 straps now cover both core edges with 31 of each net. The closing ECO
 routes the clock trunk afresh in every round, and no longer opens trunk
 nets. The README's picture shows the macros, the cells, the trunk and its
-gates, the spares and the pin sides.
+gates, the spares and the pin sides. Every signal pin of the abstract carries its
+gate area, diffusion area and the block's own wire a layer each, for the
+chip's antenna check, and the clock pins are USE CLOCK.
 
 Not met: the acquisition rates of specification section 4.9 reach the
 specification's 90% only for B 64-QAM, and two further acquisition items
@@ -57,8 +61,8 @@ stand open. They are the project's own rows of signoff/pending
 command does not judge.
 
 The table below holds the specification's targets against the measured
-figures of rel-12 (runs/signoff.csv, written by that run), unless the last
-column names another source.
+figures of rel-13 (runs/signoff.csv, written by that run; rel-12's are the
+same), unless the last column names another source.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -102,45 +106,50 @@ Open: the acquisition rates, which reach the specification's 90% only for
 B 64-QAM. C 64-QAM is bound by the sync bytes that one capture holds, and
 256-QAM by the decision-directed loop's convergence (specification section
 4.9); 16-QAM sync at short captures; false sync confirmations. These are
-the rows of signoff/pending. Also open: a `make signoff` in one piece that
-exits without error. Rel-12 at 2d7f1e3 was one `make signoff` from an
-empty folder with SIGNOFF PASS and every clock target met, but it exited
-with the sequencer proof's time-out; no such run at commit 6638848 or later
-has been made; the case that catches mutant 31
-checks the RTL's own cycle count, which no figure of the specification
-states, so any change of a phase's length fails it until the count is
-measured again; the start phase's clip, which no test reaches; the start
-phase under a carrier offset, which the detection study does not cover;
-the ECO's buffer after an overloaded hold delay cell (commit 380e8c4),
-which rel-12 did not need and which was tried only by a script on
-close-5's database; and the flow's final stage and hand-off reports, which
-count antenna diodes as fanout where sign-off does not. The README's
-figures come from run rel-12, `make signoff` at commit 2d7f1e3; the
-commits after it change the mutant proofs' engines (6638848), documents and
-records only.
+the rows of signoff/pending. Also open, and a listed miss: `make
+antenna-strict`, the kit's antenna deck rewritten so that a driver's
+diffusion no longer protects a gate (the stricter reading that the sign-off
+command's notes give for this kit), fails on rel-13's GDS with two nets
+over the cumulative ratio of 200: B_ADDR[2] of the SRAM of
+u_capture_bank_1 at 252.3, and the clk_smp leaf net into A_CLK of the SRAMs
+of u_capture_bank_2 and 3 at 215.7. Sign-off's antenna check and the kit's
+own deck pass both, and the target is not part of `make signoff`; a diode
+at each of those pins, by ECO on the routed database, is the fix that has
+not been made. Further open points: the case that catches mutant 31 checks
+the RTL's own cycle count, which no figure of the specification states, so
+any change of a phase's length fails it until the count is measured again;
+the start phase's clip, which no test reaches; the start phase under a
+carrier offset, which the detection study does not cover; the ECO's buffer
+after an overloaded hold delay cell (commit 380e8c4), which neither rel-12
+nor rel-13 needed and which was tried only by a script on close-5's
+database; and the flow's final stage and hand-off reports, which count
+antenna diodes as fanout where sign-off does not. The README's figures
+come from run rel-13, `make signoff` at commit 84cb8ca; the commits after
+it add `make antenna-strict`, documents and records only.
 
 ## Release 1.2
 
-Release 1.2 is the design of commit 2d7f1e3 (RTL frozen at 26414d8), as
-run rel-12 built it with one `make signoff` from an empty build folder;
-this README's figures are that run's. `signoff run signoff/ebro_acq.toml --release` ran once on rel-12's database from the project's folder, and its verdict was SIGNOFF PASS: 30 checks passed, the lock and the record among them, and frozen, rebuilt, levels and faults do not apply (runs/release_1.2.txt).
+Release 1.2 is the design of commit 84cb8ca (RTL frozen at 26414d8), as
+run rel-13 built it with one `make signoff` from an empty build folder,
+which exited 0; this README's figures are that run's. `signoff run
+signoff/ebro_acq.toml --release` ran once on rel-13's database from the
+project's folder, and its verdict was SIGNOFF PASS: 30 checks passed, the lock (2 of 2 items) and the record of runs/signoff.csv (18 of 18) among them, and frozen, rebuilt, levels and faults do not apply (runs/release_1.2.txt).
 Under the release bars the command's DRC leaves out the kit's extra rules,
-which it runs only below 10,000 cells; rel-12's own sign-off run did run
+which it runs only below 10,000 cells; rel-13's own sign-off run did run
 them and found no marker. Neither run checked density, and the block draws
 no fill. The SRAMs are black boxes to DRC and LVS. The release's open
 items are the project's own rows of signoff/pending (detection_rate,
 sync_short_capture, false_sync), which the command does not judge, and the
-points under Open above. `make signoff` at commit 2d7f1e3 rebuilds the
-release's database; at that commit its sequencer mutant proof may end at
-its time-out as in rel-12, which commit 6638848 mends.
+points under Open above. `make signoff` at commit 84cb8ca rebuilds the
+release.
 
-An earlier build, run close-8 at commit c4dd789 (before the trunk and view
-changes of this release, in the build folder of run close-7, not from an
-empty folder), also gave
-SIGNOFF PASS and passed the release check (runs/release_1.2.rst, section
-6); its closing ECO opened four trunk nets, which
-its open-net round joined again. Release 1.2 is rel-12's build, not
-close-8's.
+Two earlier builds of the same implementation also gave SIGNOFF PASS and
+passed the release check: run rel-12 at commit 2d7f1e3, one `make signoff`
+from an empty folder whose database rel-13 rebuilt byte for byte, but whose
+make exited with an error when one mutant proof ran into its time-out; and
+run close-8 at commit c4dd789, in run close-7's build folder, whose closing
+ECO opened four trunk nets that its open-net round joined again
+(runs/release_1.2.rst, sections 5 to 8). Release 1.2 is rel-13's build.
 
 ## Release 1.1
 
@@ -185,7 +194,8 @@ simulation through every chain, the four-state simulation, the clock report,
 the floorplan and flow checks with the spare cells, the trunk widths, the
 open-net walk of the final extraction, the read-back of the hand-off views
 with its test top, a lockstep simulation of the RTL against the
-synthesized netlist, and the proofs of the surviving mutants.
+synthesized netlist, and the proofs of the surviving mutants. `make
+antenna-strict` also needs the `klayout` program.
 
 ## Use
 
@@ -197,6 +207,7 @@ synthesized netlist, and the proofs of the surviving mutants.
 | `make gds views reports` | The GDS, the hand-off views read back once, and the timing reports at both corners in both modes |
 | `make clock-report scan-sim fourstate equiv-sim trunk-widths spef-opens` | Clock figures against their limits, shift simulation through every chain, four-state simulation, RTL against the netlist, the trunk's wire widths, and every net of the final extraction joined to its pins |
 | `make mutant-proofs mutant-proofs-bad` | Equivalence proofs from reset of the surviving mutants that no port sequence tells apart from the design (SymbiYosys, three abc pdr engines a proof), and each proof against a changed mutant that it must reject; 173 s at commit 6638848 |
-| `make signoff` | Everything from the sources to the GDS, then `signoff run --record` in both modes, the views and reports on its parasitics, the layout picture and the project's own checks, the mutant proofs among them; 4 h 04 min in run rel-12 from an empty build folder, on a machine shared with other runs and with 30 min of one proof's time-out |
+| `make signoff` | Everything from the sources to the GDS, then `signoff run --record` in both modes, the views and reports on its parasitics, the layout picture and the project's own checks, the mutant proofs among them; 13,847 s (3 h 51 min) in run rel-13 from an empty build folder |
+| `make antenna-strict` | The kit's antenna deck rewritten at run time so that a driver's diffusion does not protect a gate, on the final GDS, with every gate over a limit listed; not part of `make signoff`, and failing on release 1.2 (two nets, see Open); about 30 minutes |
 | `python3 model/detection.py --captures 100 --seed 1 --workers 6` | The detection study of specification section 4.9 |
 | `python3 model/cases.py` | Regenerates the test cases |
