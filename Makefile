@@ -297,7 +297,10 @@ $(BUILD)/9_final.gds: $(BUILD)/9_final.odb flow/lib/gds.py
 # deck do not judge this reading, and it is not part of make signoff: it
 # fails on the final GDS of the release (two nets into SRAM inputs, see the
 # README), and stands as a listed miss. It reads the GDS that make gds
-# built, and builds nothing itself. About 30 minutes on one thread.
+# built, and builds nothing itself. KLayout takes a relative report path
+# from the GDS's folder and still exits 0 when it cannot write the report,
+# so both paths are absolute and the summary fails on a missing report.
+# About 30 minutes on one thread.
 KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 antenna-strict:
 	@test -f $(BUILD)/9_final.gds || { echo "antenna-strict: $(BUILD)/9_final.gds not found, run make gds first"; exit 1; }
@@ -307,7 +310,7 @@ antenna-strict:
 	    -e "s|^ *script_dir = .*|script_dir = '$(dir $(KIT_ANTENNA_DECK))'|" $(KIT_ANTENNA_DECK) > $(BUILD)/antenna_strict.drc
 	@if cmp -s $(KIT_ANTENNA_DECK) $(BUILD)/antenna_strict.drc; then echo "antenna-strict: the kit's deck was not rewritten"; exit 1; fi
 	@rm -f $(BUILD)/reports/antenna_strict.lyrdb
-	$(call run,klayout -b -r $(BUILD)/antenna_strict.drc -rd input=$(BUILD)/9_final.gds -rd topcell=$(DESIGN) -rd report=$(BUILD)/reports/antenna_strict.lyrdb,antenna_strict)
+	$(call run,klayout -b -r $(BUILD)/antenna_strict.drc -rd input=$(abspath $(BUILD))/9_final.gds -rd topcell=$(DESIGN) -rd report=$(abspath $(BUILD))/reports/antenna_strict.lyrdb,antenna_strict)
 	python3 flow/lib/antenna_strict.py $(BUILD)/reports/antenna_strict.lyrdb $(BUILD)/reports/antenna_strict.txt
 
 # Give SIGNOFF_OUT, the --out folder of a sign-off run that checked the

@@ -593,16 +593,32 @@ The clock report on the extracted final database:
    PASS   gating setup u_gate_classifier.u_cell         5.153         >= 0
    PASS   port registers, 106, from mean               +0.237      <= 0.30
 
-Its figures are rel-12's, and so is the table of section 7 against
-close-6, which holds for rel-13 unchanged except for the run time below.
+Its figures equal rel-12's. The figures of rel-13 against close-6, the
+closing run of release 1.1, and rel-12 are listed below, from each run's
+sign-off report, clock report and logs.
 
-==========================================  ====================  ====================
-Figure                                      rel-12                rel-13
-==========================================  ====================  ====================
-Final stage                                 1,771 s               2,122 s
-Sign-off DRC (extra rules)                  3,891 s               4,631 s
-make signoff, empty folder, one piece       14,619 s, exit 2      13,847 s, exit 0
-==========================================  ====================  ====================
+==========================================  ==================  ====================  ====================
+Figure                                      close-6             rel-12                rel-13
+==========================================  ==================  ====================  ====================
+Sign-off verdict                            PASS                PASS                  PASS
+Placed cells                                72,377              73,336 (992 spares)   73,336 (992 spares)
+Cell area, utilization                      1.123 mm2, 58.8%    1.140 mm2, 59.3%      1.140 mm2, 59.3%
+Setup, func, slow                           +0.418 ns           +0.570 ns             +0.570 ns
+Setup, shift, slow                          +24.17 ns           +23.78 ns             +23.78 ns
+Hold, worst                                 +0.026 ns (fast)    +0.067 ns (fast)      +0.067 ns (fast)
+Clock skew (clock report, extracted)        0.354 ns            0.338 ns              0.338 ns
+Clock insertion (clock report, extracted)   2.552 ns            2.565 ns              2.565 ns
+Power, workload                             66.5 mW             67.2 mW               67.2 mW
+Static IR drop                              0.137% (1.6 mV)     0.166% (2.00 mV)      0.166% (2.00 mV)
+DRC markers, router violations              0, 0                0, 0                  0, 0
+Final stage                                 .                   1,771 s               2,122 s
+Sign-off DRC (extra rules)                  .                   3,891 s               4,631 s
+make signoff, empty folder, one piece       9,375 s, exit 0     14,619 s, exit 2      13,847 s, exit 0
+==========================================  ==================  ====================  ====================
+
+rel-12 and rel-13 ran on a machine shared with other runs: rel-12 beside a
+stray timing session, rel-13 beside the stricter antenna deck of section 13
+and a CI run.
 
 ``signoff run signoff/ebro_acq.toml --release -j 8 --out
 build/signoff_release`` then ran once on rel-13's database, from the
@@ -652,3 +668,18 @@ reads the SRAM pins' gate area from the kit's abstract) ended with no net
 in violation. Why OpenROAD passes them was not traced. The fix, a diode (sg13g2_antennanp) beside each
 of the three pins by ECO on the routed database, has not been made, and
 ``make antenna-strict`` stays a listed miss, outside ``make signoff``.
+
+The first ``make antenna-strict`` on rel-13's build folder (commit
+06c52db) ran the deck for 1,901 s and then failed with exit status 2:
+KLayout took the relative report path from the GDS's folder, could not
+write the report there and still exited 0, and antenna_strict.py stopped on
+the missing report:
+
+.. code-block:: text
+
+   ERROR: RuntimeError: Unable to open file: .../build/ebro_acq//build/ebro_acq/reports/antenna_strict.lyrdb
+   antenna_strict: build/ebro_acq/reports/antenna_strict.lyrdb: [Errno 2] No such file or directory
+
+The target now passes both paths as absolute ones. Run again on rel-13's build folder, ``make antenna-strict`` took 1,868 s,
+listed the same six gates at 252.3 and 215.7 and failed, as a listed miss
+does (make exit status 2, the summary's 1).

@@ -99,8 +99,11 @@ equivalence proofs from reset for the surviving mutants 24, 106, 108 and
 mutant-proofs), and a bench case that catches mutant 31 by the engine's
 cycle count (doc/design_review.rst, section 5); the trunk nets that the
 closing ECO opened, now routed afresh in each ECO round, so that rel-12's
-extraction found none open and no open-net round ran (runs/release_1.2.rst,
-section 1).
+and rel-13's extractions found none open and no open-net round ran
+(runs/release_1.2.rst, section 1); a `make signoff` from an empty folder,
+in one piece, that exits 0 (rel-13); antenna values on every signal pin of
+the abstract and USE CLOCK on its clock pins, with their read-back and bad
+input (runs/release_1.2.rst, section 11).
 
 Open: the acquisition rates, which reach the specification's 90% only for
 B 64-QAM. C 64-QAM is bound by the sync bytes that one capture holds, and
