@@ -493,7 +493,8 @@ The points below were not checked, or rest on estimates.
   without a driver's protection) marks two nets into SRAM pins over the
   cumulative ratio of 200, B_ADDR[2] of u_capture_bank_1's SRAM at 252.3
   and the clk_smp leaf net into A_CLK of u_capture_bank_2's and 3's at
-  215.7. Sign-off and the kit's deck pass them; no diode has been added.
+  215.7. Sign-off's antenna check passes them (the kit's unmodified deck
+  was not run on its own); no diode has been added.
 - The closing ECO routes the clock trunk afresh in every round. In rel-12
   and in eco-3 it opened no net, so the final stage's open-net round, which
   stays as a check, has not routed a net since; it last did so in close-8.

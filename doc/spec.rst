@@ -2139,7 +2139,7 @@ rel-13's database passed 30 checks (frozen, rebuilt, levels and faults do
 not apply), and its verdict was SIGNOFF PASS. The open items are the
 project's own rows of signoff/pending, as for release 1.1, and the
 stricter antenna reading of ``make antenna-strict``, which marks two nets
-into SRAM pins over the ratio of 200 that sign-off and the kit's deck pass
+into SRAM pins over the ratio of 200 that sign-off's antenna check passes
 (runs/release_1.2.rst, section 13). An earlier
 build, run close-8 at commit c4dd789 on the routed stages of run close-7,
 also passed sign-off and the release check, but opened four trunk nets in

@@ -662,7 +662,8 @@ TopMetal2; the other four are A_CLK of u_capture_bank_2's and
 u_capture_bank_3's SRAMs, both on the clk_smp leaf net
 clknet_1_0_0_clk_smp_root, at 215.7, against the limit of 200. The pins
 were found from the gate shapes on rel-12's final database, which equals
-rel-13's. Sign-off's antenna check and the kit's own deck pass both nets,
+rel-13's. Sign-off's antenna check passes both nets (the kit's unmodified
+antenna deck was not run on its own),
 and the final stage's own antenna check (OpenROAD's check_antennas, which
 reads the SRAM pins' gate area from the kit's abstract) ended with no net
 in violation. Why OpenROAD passes them was not traced. The fix, a diode (sg13g2_antennanp) beside each

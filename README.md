@@ -115,8 +115,9 @@ diffusion no longer protects a gate (the stricter reading that the sign-off
 command's notes give for this kit), fails on rel-13's GDS with two nets
 over the cumulative ratio of 200: B_ADDR[2] of the SRAM of
 u_capture_bank_1 at 252.3, and the clk_smp leaf net into A_CLK of the SRAMs
-of u_capture_bank_2 and 3 at 215.7. Sign-off's antenna check and the kit's
-own deck pass both, and the target is not part of `make signoff`; a diode
+of u_capture_bank_2 and 3 at 215.7. Sign-off's antenna check passes both
+(the kit's unmodified antenna deck was not run on its own), and the target
+is not part of `make signoff`; a diode
 at each of those pins, by ECO on the routed database, is the fix that has
 not been made. Further open points: the case that catches mutant 31 checks
 the RTL's own cycle count, which no figure of the specification states, so
