@@ -39,7 +39,7 @@ define run
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/reports/stage_times.txt
 endef
 
-.PHONY: ci all synth floorplan grid global place ci-flow check-flow check-floorplan early \
+.PHONY: ci all synth kit-lefs floorplan grid global place ci-flow check-flow check-floorplan early \
         check-flow-bad check-floorplan-bad cts route gds views signoff clean FORCE
 
 all: place
@@ -60,8 +60,21 @@ $(BUILD)/1_synth.key: FORCE
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.key
 	$(call run,yosys -c flow/lib/synth.tcl,1_synth)
 
-$(BUILD)/2_floorplan.key: $(BUILD)/1_synth.v FORCE
-	$(call key,$@,$< $(SETUP) $(SDC) flow/lib/floorplan.tcl flow/ebro_acq/floorplan.tcl flow/ebro_acq/pins.tcl flow/ebro_acq/spares.tcl)
+# Run-time copies of the SRAM abstracts, with the input gate areas that the
+# antenna repair needs (see flow/lib/sram_antenna.py)
+MACRO_MASTERS := $(shell sed -n '/^set macro_masters {/,/^}/p' flow/ebro_acq/setup.tcl | grep -o 'RM_[A-Za-z0-9_]*')
+KIT_LEFS      := $(addprefix $(BUILD)/kit/,$(addsuffix .lef,$(MACRO_MASTERS)))
+KIT_TECH_LEF  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+$(BUILD)/kit/%.lef: $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/%.lef flow/lib/sram_antenna.py
+	@mkdir -p $(BUILD)/kit
+	@test -n "$(MACRO_MASTERS)" || { echo "flow/ebro_acq/setup.tcl: no macro masters"; exit 1; }
+	python3 flow/lib/sram_antenna.py $(KIT_TECH_LEF) $< $@
+
+kit-lefs: $(KIT_LEFS)
+
+$(BUILD)/2_floorplan.key: $(BUILD)/1_synth.v $(KIT_LEFS) FORCE
+	$(call key,$@,$< $(KIT_LEFS) $(SETUP) $(SDC) flow/lib/floorplan.tcl flow/ebro_acq/floorplan.tcl flow/ebro_acq/pins.tcl flow/ebro_acq/spares.tcl)
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.key
 	$(call run,$(OPENROAD) flow/lib/floorplan.tcl,2_floorplan)
@@ -170,7 +183,7 @@ spef-opens-bad:
 # another stage.
 CLOCK_DB ?= $(BUILD)/6_cts.odb
 
-.PHONY: antenna-strict groute clock-report clock-report-bad trunk-widths trunk-widths-bad spef-opens spef-opens-bad
+.PHONY: antenna-strict antenna-strict-bad groute clock-report clock-report-bad trunk-widths trunk-widths-bad spef-opens spef-opens-bad
 
 clock-report: $(CLOCK_DB)
 	CLOCK_DB=$< $(OPENROAD) flow/lib/clock_report.tcl
@@ -293,25 +306,44 @@ $(BUILD)/9_final.gds: $(BUILD)/9_final.odb flow/lib/gds.py
 
 # The stricter antenna deck: the kit's antenna deck, rewritten at run time
 # so that a driver's diffusion no longer protects a gate (the kit's deck
-# counts a driver that only a higher metal joins). Sign-off and the kit's
-# deck do not judge this reading, and it is not part of make signoff: it
-# fails on the final GDS of the release (two nets into SRAM inputs, see the
-# README), and stands as a listed miss. It reads the GDS that make gds
-# built, and builds nothing itself. KLayout takes a relative report path
-# from the GDS's folder and still exits 0 when it cannot write the report,
-# so both paths are absolute and the summary fails on a missing report.
-# About 30 minutes on one thread.
+# counts a driver that only a higher metal joins). It runs beside sign-off
+# in make signoff, on the GDS that make gds built. KLayout takes a relative
+# report path from the GDS's folder and still exits 0 when it cannot write
+# the report, so both paths are absolute and the summary fails on a
+# missing report. About 30 minutes on one thread.
 KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
-antenna-strict:
-	@test -f $(BUILD)/9_final.gds || { echo "antenna-strict: $(BUILD)/9_final.gds not found, run make gds first"; exit 1; }
+
+define strict_deck
+	@test -f $(1) || { echo "$(2): $(1) not found"; exit 1; }
 	@mkdir -p $(BUILD)/reports
-	@test -f $(KIT_ANTENNA_DECK) || { echo "antenna-strict: $(KIT_ANTENNA_DECK) not found"; exit 1; }
+	@test -f $(KIT_ANTENNA_DECK) || { echo "$(2): $(KIT_ANTENNA_DECK) not found"; exit 1; }
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	    -e "s|^ *script_dir = .*|script_dir = '$(dir $(KIT_ANTENNA_DECK))'|" $(KIT_ANTENNA_DECK) > $(BUILD)/antenna_strict.drc
-	@if cmp -s $(KIT_ANTENNA_DECK) $(BUILD)/antenna_strict.drc; then echo "antenna-strict: the kit's deck was not rewritten"; exit 1; fi
-	@rm -f $(BUILD)/reports/antenna_strict.lyrdb
-	$(call run,klayout -b -r $(BUILD)/antenna_strict.drc -rd input=$(abspath $(BUILD))/9_final.gds -rd topcell=$(DESIGN) -rd report=$(abspath $(BUILD))/reports/antenna_strict.lyrdb,antenna_strict)
+	    -e "s|^ *script_dir = .*|script_dir = '$(dir $(KIT_ANTENNA_DECK))'|" $(KIT_ANTENNA_DECK) > $(BUILD)/$(2).drc
+	@if cmp -s $(KIT_ANTENNA_DECK) $(BUILD)/$(2).drc; then echo "$(2): the kit's deck was not rewritten"; exit 1; fi
+	@rm -f $(BUILD)/reports/$(2).lyrdb
+	$(call run,klayout -b -r $(BUILD)/$(2).drc -rd input=$(abspath $(1)) -rd topcell=$(DESIGN) -rd report=$(abspath $(BUILD))/reports/$(2).lyrdb,$(2))
+endef
+
+antenna-strict:
+	$(call strict_deck,$(BUILD)/9_final.gds,antenna_strict)
 	python3 flow/lib/antenna_strict.py $(BUILD)/reports/antenna_strict.lyrdb $(BUILD)/reports/antenna_strict.txt
+	@cat $(BUILD)/reports/antenna_strict.txt
+
+# Bad input: the final layout without the diodes of the two SRAM inputs
+# that stood over the limit before the abstracts counted their inner metal.
+# The summary must mark a gate (exit status 1); a report that cannot be
+# read (2) is no detection.
+antenna-strict-bad:
+	@mkdir -p $(BUILD)/antenna_bad
+	$(call run,FINAL_DB=$(BUILD)/9_final.odb BAD_DEF=$(BUILD)/antenna_bad/9_final.def $(OPENROAD) tests/cases/unprotect_antenna.tcl,bad_antenna_unprotect)
+	@grep "^unprotect_antenna" $(BUILD)/bad_antenna_unprotect.log
+	$(call run,$(PYTHON) flow/lib/gds.py $(BUILD)/antenna_bad/9_final.def $(BUILD)/antenna_bad/9_final.gds $(DESIGN),bad_antenna_gds)
+	$(call strict_deck,$(BUILD)/antenna_bad/9_final.gds,antenna_strict_bad)
+	@status=0; python3 flow/lib/antenna_strict.py $(BUILD)/reports/antenna_strict_bad.lyrdb $(BUILD)/reports/antenna_strict_bad.txt || status=$$?; \
+	cat $(BUILD)/reports/antenna_strict_bad.txt 2>/dev/null || true; \
+	if [ $$status -eq 1 ]; then echo "antenna_strict_bad: detected"; \
+	elif [ $$status -eq 0 ]; then echo "antenna_strict_bad: passed a bad input"; exit 1; \
+	else echo "antenna_strict_bad: the summary could not be made (status $$status)"; exit 1; fi
 
 # Give SIGNOFF_OUT, the --out folder of a sign-off run that checked the
 # parasitics, to take its SPEF of each corner. Without it the views extract
@@ -384,11 +416,17 @@ picture: $(BUILD)/9_final.odb
 # command's verdict decides the exit status once every step has run.
 SIGNOFF_RUN := $(dir $(BUILD))signoff/$(DESIGN)
 
+# The stricter antenna deck and its bad input take one thread each beside
+# sign-off, whose DRC alone takes about an hour.
 signoff: gds
-	status=0; $(SIGNOFF) -j $(THREADS) --record --out $(SIGNOFF_RUN) || status=$$?; \
+	status=0; strict=0; \
+	$(MAKE) -k -j 2 antenna-strict antenna-strict-bad > $(BUILD)/antenna_strict_make.log 2>&1 & strict_job=$$!; \
+	$(SIGNOFF) -j $(THREADS) --record --out $(SIGNOFF_RUN) || status=$$?; \
+	wait $$strict_job || strict=$$?; \
+	cat $(BUILD)/antenna_strict_make.log; \
 	$(MAKE) views reports views-bad picture SIGNOFF_OUT=$(SIGNOFF_RUN) && \
 	$(MAKE) signoff-checks CHECK_DB=$(BUILD)/9_final.odb CLOCK_DB=$(BUILD)/9_final.odb && \
-	exit $$status
+	test $$strict -eq 0 && exit $$status
 
 # Every check runs even after one fails (-k), and make still fails then.
 signoff-checks:

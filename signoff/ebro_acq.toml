@@ -34,20 +34,29 @@ gds   = "build/ebro_acq/9_final.gds"
 # Macros
 # ----------------------------------------------------------------------------
 
+# The abstracts are the flow's run-time copies, whose input gate areas count
+# the metal inside each SRAM for the antenna rule (flow/lib/sram_antenna.py).
+# Their geometry, pins and Liberty are the kit's.
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+lef  = "build/ebro_acq/kit/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+lef  = "build/ebro_acq/kit/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+lef  = "build/ebro_acq/kit/RM_IHPSG13_2P_256x16_c2_bm_bist.lef"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+lef  = "build/ebro_acq/kit/RM_IHPSG13_1P_256x16_c2_bm_bist.lef"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+lef  = "build/ebro_acq/kit/RM_IHPSG13_1P_64x64_c2_bm_bist.lef"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -26,11 +26,17 @@ set macro_masters {
     RM_IHPSG13_1P_256x16_c2_bm_bist
     RM_IHPSG13_1P_64x64_c2_bm_bist
 }
+# The flow reads run-time copies of the SRAM abstracts whose input gate
+# areas are scaled by the metal inside the macro (flow/lib/sram_antenna.py),
+# since OpenROAD's antenna repair leaves that metal out. The block's own
+# abstract takes its antenna values from the kit's files.
+set kit_macro_lefs       {}
 set macro_lefs           {}
 set macro_libs           {}
 foreach master $macro_masters {
-    lappend macro_lefs $kit_dir/sg13g2_sram/lef/$master.lef
-    lappend macro_libs $kit_dir/sg13g2_sram/lib/${master}_$slow_corner.lib
+    lappend kit_macro_lefs $kit_dir/sg13g2_sram/lef/$master.lef
+    lappend macro_lefs     $build_dir/kit/$master.lef
+    lappend macro_libs     $kit_dir/sg13g2_sram/lib/${master}_$slow_corner.lib
 }
 
 # Clock gates are instantiated in the RTL and scan flops come from the scan

@@ -295,7 +295,7 @@ proc kit_pin_antenna {files} {
     }
     return $table
 }
-set kit_antenna [kit_pin_antenna [concat [list $cell_lef] $macro_lefs]]
+set kit_antenna [kit_pin_antenna [concat [list $cell_lef] $kit_macro_lefs]]
 
 set pin_antenna [dict create]
 set antenna_pins 0
