@@ -138,7 +138,7 @@ check-floorplan: $(CHECK_DB)
 	CHECK_DB=$< $(OPENROAD) flow/ebro_acq/check_floorplan.tcl
 
 early: $(CHECK_DB)
-	$(SIGNOFF) --early $<
+	$(SIGNOFF) --early $< -j $(THREADS)
 
 # Each check must fail on its own bad input from tests/cases.
 define must_fail
@@ -264,16 +264,14 @@ mutant-proofs-bad:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The test command: sign-off's function checks, the model's self-checks, the
-# flow through global placement with its checks, sign-off's early checks, and
-# each project check against its bad input.
+# The test command: sign-off's function checks and the model's self-checks,
+# side by side with the flow through global placement, its checks, the
+# lockstep simulation, sign-off's early checks and each project check against
+# its bad input. Every step runs to its end, its log is printed as it ends,
+# and make ci fails if any step failed or could not run. The script sets
+# each step's thread count.
 ci:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 8
-	python3 -m pytest -q tests/test_model.py
-	$(MAKE) ci-flow
-	$(MAKE) equiv-sim
-	$(MAKE) early
-	$(MAKE) check-flow-bad check-floorplan-bad trunk-widths-bad
+	MAKE="$(MAKE)" tests/ci.sh $(BUILD) $(CHECK_DB)
 
 # ----------------------------------------------------------------------------
 # Routing, final database and views
