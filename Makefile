@@ -327,10 +327,10 @@ antenna-strict:
 	python3 flow/lib/antenna_strict.py $(BUILD)/reports/antenna_strict.lyrdb $(BUILD)/reports/antenna_strict.txt
 	@cat $(BUILD)/reports/antenna_strict.txt
 
-# Bad input: the final layout without the diodes of the two SRAM inputs
-# that stood over the limit before the abstracts counted their inner metal.
-# The summary must mark a gate (exit status 1); a report that cannot be
-# read (2) is no detection.
+# Bad input: the final layout without any diode on the SRAM input nets,
+# which repair placed against the abstracts that count the macros' inner
+# metal. The summary must mark a gate (exit status 1); a report that cannot
+# be read (2) is no detection.
 antenna-strict-bad:
 	@mkdir -p $(BUILD)/antenna_bad
 	$(call run,FINAL_DB=$(BUILD)/9_final.odb BAD_DEF=$(BUILD)/antenna_bad/9_final.def $(OPENROAD) tests/cases/unprotect_antenna.tcl,bad_antenna_unprotect)
@@ -431,6 +431,75 @@ signoff-checks:
 	$(MAKE) -k check-flow check-floorplan clock-report scan-sim fourstate equiv-sim trunk-widths spef-opens \
 	    mutant-proofs check-flow-bad check-floorplan-bad clock-report-bad scan-sim-bad fourstate-bad equiv-sim-bad \
 	    trunk-widths-bad spef-opens-bad mutant-proofs-bad
+
+# ----------------------------------------------------------------------------
+# Workload power
+# ----------------------------------------------------------------------------
+
+# Sign-off's power table at the workload, split by clock region, kind of
+# cell and register group. It reads the power run's Liberty and activity,
+# and must add up to the total of sign-off's report.
+POWER_RUN := $(or $(SIGNOFF_OUT),$(SIGNOFF_RUN))
+POWER_BREAKDOWN := $(PYTHON) flow/lib/power_breakdown.py
+
+.PHONY: power-breakdown power-breakdown-bad fill fill-signoff fill-unfilled
+
+power-breakdown:
+	$(POWER_BREAKDOWN) $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/power/power.tcl $(BUILD)/9_final.v $(BUILD)/reports/power_breakdown.rst
+	@cat $(BUILD)/reports/power_breakdown.rst
+
+power-breakdown-bad:
+	$(call must_fail,$(POWER_BREAKDOWN) tests/cases/power_breakdown_bad.tsv $(POWER_RUN)/power/power.tcl $(BUILD)/9_final.v $(BUILD)/reports/power_breakdown_bad.rst,bad_power_breakdown)
+
+# ----------------------------------------------------------------------------
+# Fill study
+# ----------------------------------------------------------------------------
+
+# The block is delivered without fill. These targets fill a copy of the
+# final GDS with the kit's filler below TopMetal2 and judge it with the
+# density rules in a configuration of its own, next to the unfilled GDS.
+# TopMetal2 belongs to the chip, so its density rule fails on the block.
+FILL_RUN := $(dir $(BUILD))signoff/$(DESIGN).fill
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+fill: $(BUILD)/9_final.filled.gds
+
+$(BUILD)/9_final.filled.gds: $(BUILD)/9_final.gds flow/lib/fill.py
+	$(call run,PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r flow/lib/fill.py -rd output=$(abspath $@) $(abspath $<),9_fill)
+
+fill-signoff: $(BUILD)/9_final.filled.gds
+	signoff run signoff/$(DESIGN).fill.toml --only drc,lvs -j $(THREADS) --out $(FILL_RUN)
+
+fill-unfilled: $(BUILD)/9_final.gds
+	signoff run signoff/$(DESIGN).fill.toml -D gds=$(BUILD)/9_final.gds --only drc -j $(THREADS) --out $(FILL_RUN).unfilled
+
+# ----------------------------------------------------------------------------
+# Metal fill bound
+# ----------------------------------------------------------------------------
+
+# Timing with grounded metal fill beside every routed wire, which the
+# extraction of the database does not see, in both modes at both corners.
+# An estimate and a bound, not a sign-off figure.
+# SIGNOFF_OUT gives sign-off's parasitics, else the final stage's own.
+.PHONY: fill-bound fill-bound-bad
+
+FILL_BOUND := $(OPENROAD) flow/lib/fill_bound.tcl
+FILL_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+fill-bound: $(BUILD)/9_final.odb flow/lib/fill_bound.tcl flow/lib/fill_bound.py
+	$(call run,CORNER=slow MODE=func  FILL_DB=$< SIGNOFF_OUT=$(SIGNOFF_OUT) $(FILL_BOUND),fill_bound_func_slow)
+	$(call run,CORNER=fast MODE=func  FILL_DB=$< SIGNOFF_OUT=$(SIGNOFF_OUT) $(FILL_BOUND),fill_bound_func_fast)
+	$(call run,CORNER=slow MODE=shift FILL_DB=$< SIGNOFF_OUT=$(SIGNOFF_OUT) $(FILL_BOUND),fill_bound_shift_slow)
+	$(call run,CORNER=fast MODE=shift FILL_DB=$< SIGNOFF_OUT=$(SIGNOFF_OUT) $(FILL_BOUND),fill_bound_shift_fast)
+	@cat $(addprefix $(BUILD)/reports/fill_bound/,func_slow.txt func_fast.txt shift_slow.txt shift_fast.txt)
+
+# Bad inputs: the flow's rules without TopMetal1, and the global-routed
+# database, which holds no wires.
+fill-bound-bad: $(BUILD)/9_final.odb $(BUILD)/7_groute.odb
+	@mkdir -p $(BUILD)/fill_bound
+	sed '/^Metal 6 /,/^Metal 7 /{/^Metal 7 /!d}' $(FILL_RULES) > $(BUILD)/fill_bound/rules_without_top.rules
+	$(call must_fail,CORNER=slow MODE=func FILL_DB=$< FILL_RULES=$(BUILD)/fill_bound/rules_without_top.rules $(FILL_BOUND),bad_fill_rules)
+	$(call must_fail,CORNER=fast MODE=func FILL_DB=$(BUILD)/7_groute.odb $(FILL_BOUND),bad_fill_unrouted)
 
 clean:
 	rm -rf $(BUILD)

@@ -1,48 +1,47 @@
 # ============================================================================
-# unprotect_antenna.tcl    Final DEF without the diodes of two SRAM inputs
+# unprotect_antenna.tcl    Final DEF without the diodes on SRAM inputs
 # ============================================================================
 
-# The two inputs whose nets stood over the limit in the stricter antenna
-# deck before the SRAM abstracts counted their inner metal. A net without a
-# diode fails here, since the bad input cannot then be made.
-set pins {
-    {u_capture_bank_1.u_macro B_ADDR[7]}
-    {u_capture_bank_2.u_macro A_ADDR[0]}
-}
-
+# Every diode on a signal net into an input of the nine SRAMs is removed.
+# Repair places those diodes against the SRAM abstracts that count their
+# inner metal, so at least one such net must then break the stricter deck.
+# A database with no such diode fails here, since the bad input cannot then
+# be made.
 read_db $::env(FINAL_DB)
 set block [ord::get_db_block]
 
 set removed 0
-foreach pin $pins {
-    lassign $pin inst_name term_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        puts "FAIL unprotect_antenna: no instance $inst_name"
-        exit 1
+set nets 0
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        continue
     }
-    set iterm [$inst findITerm $term_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        puts "FAIL unprotect_antenna: $inst_name/$term_name is not connected"
-        exit 1
-    }
-    set net [$iterm getNet]
-    set diodes {}
-    foreach other [$net getITerms] {
-        if {[[[$other getInst] getMaster] getName] eq "sg13g2_antennanp"} {
-            lappend diodes [$other getInst]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+            continue
         }
-    }
-    if {![llength $diodes]} {
-        puts "FAIL unprotect_antenna: net [$net getName] of $inst_name/$term_name has no diode"
-        exit 1
-    }
-    foreach diode $diodes {
-        puts "unprotect_antenna: [$net getName] ($inst_name/$term_name) loses [$diode getName]"
-        odb::dbInst_destroy $diode
-        incr removed
+        set diodes {}
+        foreach other [$net getITerms] {
+            if {[[[$other getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                lappend diodes [$other getInst]
+            }
+        }
+        if {![llength $diodes]} {
+            continue
+        }
+        incr nets
+        foreach diode $diodes {
+            puts "unprotect_antenna: [$net getName] ([$inst getName]/[[$iterm getMTerm] getName]) loses [$diode getName]"
+            odb::dbInst_destroy $diode
+            incr removed
+        }
     }
 }
 
+if {$removed == 0} {
+    puts "FAIL unprotect_antenna: no SRAM input net carries a diode"
+    exit 1
+}
 write_def $::env(BAD_DEF)
-puts "unprotect_antenna: $removed diodes removed"
+puts "unprotect_antenna: $removed diodes removed from $nets nets"
