@@ -410,3 +410,58 @@ plan's own figures.
      - low
      - Corrected to 1.6% by count.
      - Specification, section 8.9.
+
+7 Findings of release 1.3
+=========================
+
+Two points that chip integration would raise against the views of release
+1.2 were worked through for release 1.3 with the runs named below. The RTL
+is unchanged, so neither touches the plan's units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or decision
+     - Cover
+   * - R1
+     - ``make antenna-strict`` on rel-13's GDS marked two nets into SRAM
+       address pins over the cumulative ratio of 200, which the flow's
+       check_antennas and sign-off's antenna check passed: B_ADDR[7] of
+       u_capture_bank_1's SRAM at 252.3, and A_ADDR[0] of
+       u_capture_bank_2's and 3's SRAMs, one net, at 215.7. The release
+       1.2 record named them B_ADDR[2] and A_CLK, read from the wrong
+       side of the mirrored bank 1. The installed OpenROAD ignores the
+       SRAM pins' ANTENNAPARTIALMETALAREA and ANTENNAMAXAREACAR, the
+       metal inside the macro, which the deck counts. The differences
+       (82.8 and 43.3) match those pins' inner ratios (82.44 and 44.56).
+     - high
+     - Fixed for every input pin of the nine macros. The flow reads
+       run-time copies of the SRAM abstracts whose ANTENNAGATEAREA is
+       scaled by (190 - inner ratio) / 200, so that a net that
+       check_antennas passes stays at most 190 with the inner metal,
+       and repair_antennas protects each pin as the deck counts it.
+       Sign-off's [[macro]] entries name the same copies.
+     - ``make antenna-strict`` on rel-14's final GDS, no gate over 200.
+       ``make antenna-strict-bad`` (every diode on an SRAM input net
+       removed) detected on rel-14's database by hand. Its first form
+       could not be made in rel-14 (run record of release 1.3,
+       section 2).
+   * - R2
+     - The abstract obstructs Metal1 to Metal5 over the whole outline, so
+       a chip filler that reads it (OpenROAD's density_fill) leaves the
+       block empty. Unfilled, the block breaks the kit's density rules
+       (65 markers in rel-14's GDS), and its timing was
+       signed without fill, which sign-off's extraction does not see.
+     - medium
+     - Decided: fill is left to the chip, with a filler that reads the
+       merged GDS (specification, section 11.6). The kit's filler at its
+       defaults leaves Metal1 to Metal5 under their density minimum on
+       the block, and the fill's estimated capacitance takes the
+       clk_core insertion over its design target.
+     - ``make fill``, ``make fill-signoff`` and ``make fill-unfilled`` on
+       rel-14's GDS; ``make fill-bound`` (an estimate); integration
+       notes, section 4.

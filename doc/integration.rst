@@ -121,6 +121,21 @@ tap banks' channel. The abstract obstructs Metal1 to Metal5 over the whole
 outline, and TopMetal1 everywhere except at the supply straps (section
 6.1). The chip may route over the block only on TopMetal2.
 
+Fill
+----
+
+The block carries no metal or Activ fill, and the chip fills it. A filler
+that reads the chip's merged GDS, such as the kit's KLayout filler, reaches
+inside the outline and fills around the block's own shapes. A filler that
+reads the abstract, such as OpenROAD's density_fill, sees Metal1 to Metal5
+obstructed over the whole outline and leaves the block empty, so the
+block's area then fails the density rules (65 markers on rel-14's GDS
+alone). The kit's filler at its defaults still leaves Metal1 to Metal5
+under 35% on the block, so the chip's fill must be denser there. The
+block's timing was signed without fill, and an upper bound of fill beside
+every wire takes more than its margins (specification, section 11.6), so
+the chip times the block with its fill extracted.
+
 5 Power
 =======
 
@@ -489,12 +504,14 @@ The points below were not checked, or rest on estimates.
   and its clock report met every target (2.565 ns of insertion, 0.338 ns
   of skew). Its databases equal those of run rel-12 (commit 2d7f1e3), whose
   figures this document quotes where it names rel-12.
-- The stricter antenna reading (``make antenna-strict``: the kit's deck
-  without a driver's protection) marks two nets into SRAM pins over the
-  cumulative ratio of 200, B_ADDR[2] of u_capture_bank_1's SRAM at 252.3
-  and the clk_smp leaf net into A_CLK of u_capture_bank_2's and 3's at
-  215.7. Sign-off's antenna check passes them (the kit's unmodified deck
-  was not run on its own); no diode has been added.
+- Inside the block, repair reads copies of the SRAM abstracts whose gate
+  areas allow for the macros' inner metal, and ``make antenna-strict``
+  marked no gate on rel-14's GDS. The kit's unmodified antenna deck was not
+  run on its own. The abstract's pin antenna values are the block's own and
+  leave out metal inside the SRAMs, which no block pin reaches.
+- Fill was studied on rel-14's GDS only with the kit's filler at its
+  defaults, DRC without the extra rules and LVS, and its timing only as a
+  bound; no filled GDS was extracted.
 - The closing ECO routes the clock trunk afresh in every round. In rel-12
   and in eco-3 it opened no net, so the final stage's open-net round, which
   stays as a check, has not routed a net since; it last did so in close-8.

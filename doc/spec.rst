@@ -2145,3 +2145,29 @@ build, run close-8 at commit c4dd789 on the routed stages of run close-7,
 also passed sign-off and the release check, but opened four trunk nets in
 its ECO that its open-net round joined again (runs/release_1.2.rst,
 sections 4 to 6). Release 1.1 stays buildable at commit da43f4e.
+
+11.6 Fill
+---------
+
+The block is delivered without fill, and fill is left to the chip. The
+kit's filler at its defaults, run on rel-14's GDS below TopMetal2, raised
+TopMetal1 and Activ over their minimum but left Metal1 to Metal5 at 22 to
+30% against 35%, globally and in most 800 um windows, so a filled block
+would still need the chip's fill. Sign-off's extraction does not see fill,
+and a bound of its capacitance (grounded fill at the filler's keep-out
+beside every wire) takes more than the setup margin and the insertion
+target. The chip must therefore fill with a tool that reads the merged GDS,
+not the abstract, and time the block with the fill extracted. The figures
+are in the run record of release 1.3, section 4.
+
+11.7 Release 1.3
+----------------
+
+Run rel-14 built commit bef67e0 from an empty folder with SIGNOFF PASS,
+every clock target of section 10 (2.556 ns of insertion, 0.335 ns of skew)
+and no gate over 200 in ``make antenna-strict``, and ``signoff run
+--release`` on its database passed 30 checks. Its make exited 2, because
+the bad input of the strict deck could not be made on that database, so
+release 1.3 is not named yet. The workload draws 67.16 mW, 31.21 mW of it
+in the clock network, which corrects the 30.5 mW of section 8.4.1 (from
+close-6).

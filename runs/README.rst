@@ -41,6 +41,7 @@ close-8  c4dd789 (4)  9_final     +0.57    0         met    0         0    1.140
 eco-3    c368ab1 (5)  9_final     met      0         met    0         .    .          release_1.2.rst
 rel-12   2d7f1e3      9_final     +0.57    0         met    0         0    1.140      release_1.2.rst
 rel-13   84cb8ca      9_final     +0.57    0         met    0         0    1.140      release_1.2.rst
+rel-14   bef67e0 (6)  9_final     +0.52    0         met    0         0    1.140      release_1.3.rst
 =======  ===========  ==========  =======  ========  =====  ========  ===  =========  ========================
 
 (1) place-1 ran on the RTL of the first integration before it was
@@ -61,6 +62,12 @@ final stage's second open-net round.
 (5) eco-3 ran the final stage of commit c368ab1, which routes the clock
 trunk afresh in every ECO round, on close-7's routed database; the final
 stage's own timing report shows no failing endpoint. It ran no sign-off.
+
+(6) rel-14 ran ``make signoff`` at commit bef67e0 in a fresh clone with an
+empty build folder, in one piece. Sign-off passed and every own check
+passed, but make exited 2 because the bad input of the stricter antenna
+deck could not be made on its database (release_1.3.rst, section 2).
+runs/signoff.csv and runs/layout.png are now rel-14's.
 
 (2) close-2 is the closing run on the second frozen RTL, in one build
 folder. make built synthesis to the grid at commit 75e091e, placement at

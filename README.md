@@ -8,9 +8,25 @@ C) or equalizer lock (Annex B), and sends the converged taps to the
 demodulator lane. It is one flat block, `ebro_acq`, in IHP SG13G2 at 120 MHz,
 with nine SRAM macros and two equalizer lanes.
 
-![Routed block, run rel-13: macros, cell density, clock trunk and its five gates, spare clusters, pin sides](runs/layout.png)
+![Routed block, run rel-14: macros, cell density, clock trunk and its five gates, spare clusters, pin sides](runs/layout.png)
 
 ## Status
+
+Release 1.3 is in progress and not named. Run rel-14, one `make signoff`
+at commit bef67e0 in a fresh clone from an empty build folder, gave
+SIGNOFF PASS (28 checks), met every clock target (2.556 ns of insertion,
+0.335 ns of skew, trunk spread 0.041 ns, 86.3% of flops gated), and `make
+antenna-strict`, now a step of `make signoff`, marked no gate over 200 on
+its GDS. `signoff run signoff/ebro_acq.toml --release` on rel-14's
+database gave SIGNOFF PASS with 30 checks (runs/release_check_rel-14.txt,
+1,053 s). Its make still exited 2, because the bad input of the strict
+deck could not be made on that database; commit 4dc91d6 mends the bad
+input, which then was detected on a copy of rel-14's database, but no
+`make signoff` has run at that commit yet. runs/signoff.csv and
+runs/layout.png are now rel-14's. The record is runs/release_1.3.rst, with
+the antenna cause, the fill study and the power breakdown
+(runs/power_rel-14.rst). The block is delivered without fill
+(specification, section 11.6).
 
 Release 1.2 is the design of commit 84cb8ca, as run rel-13 built it with
 one `make signoff` in a fresh clone from an empty build folder, in one
@@ -61,8 +77,7 @@ stand open. They are the project's own rows of signoff/pending
 command does not judge.
 
 The table below holds the specification's targets against the measured
-figures of rel-13 (runs/signoff.csv, written by that run; rel-12's are the
-same), unless the last column names another source.
+figures of rel-13 (release 1.2; runs/signoff.csv now holds rel-14's, given in runs/release_1.3.rst), unless the last column names another source.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -109,17 +124,13 @@ Open: the acquisition rates, which reach the specification's 90% only for
 B 64-QAM. C 64-QAM is bound by the sync bytes that one capture holds, and
 256-QAM by the decision-directed loop's convergence (specification section
 4.9); 16-QAM sync at short captures; false sync confirmations. These are
-the rows of signoff/pending. Also open, and a listed miss: `make
-antenna-strict`, the kit's antenna deck rewritten so that a driver's
-diffusion no longer protects a gate (the stricter reading that the sign-off
-command's notes give for this kit), fails on rel-13's GDS with two nets
-over the cumulative ratio of 200: B_ADDR[2] of the SRAM of
-u_capture_bank_1 at 252.3, and the clk_smp leaf net into A_CLK of the SRAMs
-of u_capture_bank_2 and 3 at 215.7. Sign-off's antenna check passes both
-(the kit's unmodified antenna deck was not run on its own), and the target
-is not part of `make signoff`; a diode
-at each of those pins, by ECO on the routed database, is the fix that has
-not been made. Further open points: the case that catches mutant 31 checks
+the rows of signoff/pending. Also open: release 1.3 itself, which needs one clean `make signoff` at
+commit 4dc91d6 or later; fill, which the block leaves to the chip, since
+the kit's filler at its defaults leaves Metal1 to Metal5 under their
+density minimum and an upper bound of the fill's capacitance takes more
+than the setup and insertion margins (runs/release_1.3.rst, section 4).
+The SRAM antenna miss of release 1.2 is mended in the flow (section 1 of
+that record). Further open points: the case that catches mutant 31 checks
 the RTL's own cycle count, which no figure of the specification states, so
 any change of a phase's length fails it until the count is measured again;
 the start phase's clip, which no test reaches; the start phase under a
@@ -127,9 +138,9 @@ carrier offset, which the detection study does not cover; the ECO's buffer
 after an overloaded hold delay cell (commit 380e8c4), which neither rel-12
 nor rel-13 needed and which was tried only by a script on close-5's
 database; and the flow's final stage and hand-off reports, which count
-antenna diodes as fanout where sign-off does not. The README's figures
-come from run rel-13, `make signoff` at commit 84cb8ca; the commits after
-it add `make antenna-strict`, documents and records only.
+antenna diodes as fanout where sign-off does not. The README's table
+comes from run rel-13, `make signoff` at commit 84cb8ca; the release 1.3
+paragraph above comes from run rel-14 at commit bef67e0.
 
 ## Release 1.2
 
@@ -205,13 +216,15 @@ antenna-strict` also needs the `klayout` program.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (run by .ci/run): sign-off's lock, design, bench, coverage and mutant checks, the model's self-checks, the flow through global placement with its checks, the lockstep simulation, sign-off's early checks, and each own check against its bad input; about 13 minutes here |
+| `make ci` | The test command (run by .ci/run): sign-off's lock, design, bench, coverage and mutant checks, the model's self-checks, the flow through global placement with its checks, the lockstep simulation, sign-off's early checks, and each own check against its bad input; 405 s for bef67e0 on seven cores |
 | `make place` | Synthesis, floorplan, grid, global placement with scan stitching, and detailed placement under build/ebro_acq/ |
 | `make cts groute route final` | Clock trunk and trees, global routing with repairs, detailed routing, and the final database with the closing ECO |
 | `make gds views reports` | The GDS, the hand-off views read back once, and the timing reports at both corners in both modes |
 | `make clock-report scan-sim fourstate equiv-sim trunk-widths spef-opens` | Clock figures against their limits, shift simulation through every chain, four-state simulation, RTL against the netlist, the trunk's wire widths, and every net of the final extraction joined to its pins |
 | `make mutant-proofs mutant-proofs-bad` | Equivalence proofs from reset of the surviving mutants that no port sequence tells apart from the design (SymbiYosys, three abc pdr engines a proof), and each proof against a changed mutant that it must reject; 173 s at commit 6638848 |
 | `make signoff` | Everything from the sources to the GDS, then `signoff run --record` in both modes, the views and reports on its parasitics, the layout picture and the project's own checks, the mutant proofs among them; 13,847 s (3 h 51 min) in run rel-13 from an empty build folder |
-| `make antenna-strict` | The kit's antenna deck rewritten at run time so that a driver's diffusion does not protect a gate, on the final GDS, with every gate over a limit listed; not part of `make signoff`, and failing on release 1.2 (two nets, see Open); about 30 minutes |
+| `make antenna-strict` | The kit's antenna deck rewritten at run time so that a driver's diffusion does not protect a gate, on the final GDS, with every gate over a limit listed; a step of `make signoff` with its bad input `make antenna-strict-bad`; 771 s in rel-14 |
+| `make power-breakdown` | Sign-off's workload power table by clock region, kind and register group |
+| `make fill fill-signoff fill-unfilled fill-bound` | The fill study: the kit's filler on a copy of the final GDS, DRC with the density rules and LVS in signoff/ebro_acq.fill.toml, and the fill's timing bound; none is part of `make signoff` |
 | `python3 model/detection.py --captures 100 --seed 1 --workers 6` | The detection study of specification section 4.9 |
 | `python3 model/cases.py` | Regenerates the test cases |
