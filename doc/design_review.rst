@@ -445,11 +445,12 @@ is unchanged, so neither touches the plan's units.
        check_antennas passes stays at most 190 with the inner metal,
        and repair_antennas protects each pin as the deck counts it.
        Sign-off's [[macro]] entries name the same copies.
-     - ``make antenna-strict`` on rel-14's final GDS, no gate over 200.
-       ``make antenna-strict-bad`` (every diode on an SRAM input net
-       removed) detected on rel-14's database by hand. Its first form
-       could not be made in rel-14 (run record of release 1.3,
-       section 2).
+     - ``make antenna-strict`` on rel-14's and rel-15's final GDS, no
+       gate over 200. ``make antenna-strict-bad`` (every diode on an
+       SRAM input net removed) detected inside rel-15's ``make
+       signoff``, with gates up to a cumulative ratio of 559.9. Its
+       first form could not be made in rel-14 (run record of release
+       1.3, sections 2 and 7).
    * - R2
      - The abstract obstructs Metal1 to Metal5 over the whole outline, so
        a chip filler that reads it (OpenROAD's density_fill) leaves the

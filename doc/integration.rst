@@ -43,15 +43,14 @@ interface document (Ebro-ACQ interface, section 5).
 The block's clock trees start at its pins, so the chip balances to the
 block's insertion delay. The arrivals below are the earliest, mean and
 latest rise at the registers' clock pins, from the block's pin, on the
-sign-off run and clock report of run rel-12, whose final database release
-1.2's run rel-13 rebuilt byte for byte, in ns.
+sign-off run and clock reports of run rel-15 (release 1.3), in ns.
 
 ==========  =========  ======================  ======================  ======================
 Clock       Mode       Slow, 1.08 V, 125 C     Typical, 1.2 V, 25 C    Fast, 1.32 V, -40 C
 ==========  =========  ======================  ======================  ======================
-clk_core    func       2.177 (2.227 to 2.565)  1.422                   0.995 (1.014 to 1.218)
-clk_smp     func       1.109                   0.702                   0.474
-clk_scan    shift      3.200                   2.087                   1.467
+clk_core    func       2.174 (2.221 to 2.556)  1.418                   0.991 (1.008 to 1.210)
+clk_smp     func       1.110                   0.702                   0.474
+clk_scan    shift      3.184                   2.074                   1.457
 ==========  =========  ======================  ======================  ======================
 
 The first figure of each entry is the mean arrival at the port registers
@@ -150,11 +149,10 @@ a busy column at the peak, so edge feeding alone is not enough. The
 specification's limit of 3% (36 mV) per rail covers the block and the chip
 together, since their drops add. The block takes 9 mV (0.75%) of it,
 including its straps between the chip's feed points, and the chip may take
-27 mV (2.25%) from the supply pads to the TopMetal1 pins. Run rel-12
-(release 1.2) drew 67.2 mW over the testbench's sustained workload, 56.0 mA
-at 1.2 V, and the block's own drop from its pins was 2.00 mV (0.166%) on
-VDD and 1.33 mV on VSS; release 1.1 (run close-6) drew 66.5 mW, 30.5 mW of
-it in the clock network. The peak is estimated at 173 mA (specification, section
+27 mV (2.25%) from the supply pads to the TopMetal1 pins. Run rel-15
+(release 1.3) drew 67.2 mW over the testbench's sustained workload, 56.0 mA
+at 1.2 V, 31.2 mW of it in the clock network, and the block's own drop
+from its pins was 2.00 mV (0.167%) on VDD and 1.33 mV on VSS. The peak is estimated at 173 mA (specification, section
 8.4).
 
 The straps are open in the abstract along their whole length, so the chip
@@ -246,13 +244,13 @@ pins clk_core, clk_smp and clk_scan, the ports that source the SDC's
 clocks, are written ``USE CLOCK``; every other signal pin is ``USE
 SIGNAL``.
 
-In the views of release 1.2 (run rel-13), no input pin has an antenna diode
+In the views of release 1.3 (run rel-15), no input pin has an antenna diode
 inside the block, and 69 of the 75 inputs have 0.1092 um2 of gate (the
 largest, 2.9016 um2). With the kit's cumulative metal ratio of 200
 (ANTENNACUMAREARATIO of Metal1 to Metal5 in the kit's technology abstract),
 a chip net into a pin with 0.1092 um2 of gate may carry about 21.8 um2 of
-metal, less the block's own wire already on that net (12.8 um2 at most
-on the inputs but scan_en, which has 109.9 um2 over 0.4264 um2 of gate),
+metal, less the block's own wire already on that net (14.5 um2 at most,
+on scan_in[7], on the inputs but scan_en, which has 109.9 um2 over 0.4264 um2 of gate),
 so the chip places an antenna diode (sg13g2_antennanp) beside each input
 pin or lets its antenna repair read these values.
 
@@ -292,7 +290,7 @@ Given ``SIGNOFF_OUT``, the output folder of a sign-off run that checked the
 parasitics, ``make views`` takes that run's own SPEF of each corner. Without
 it, the views extract the final database themselves and scale it in the
 same way, and each SPEF then carries the line ``// Estimate.`` under its
-header. The views of run rel-12 were built from sign-off's SPEF.
+header. The views of run rel-15 were built from sign-off's SPEF.
 
 6.3 Read-back
 -------------
@@ -340,12 +338,12 @@ Netlist, SPEF and SDC           Linked with the kit's Liberty at the slow
 
 Load cells of the clock tree and unused SRAM outputs drive no net, so the
 SPEF has no parasitics for them (1,167 drivers at the slow corner on
-run rel-12), and
+run rel-15, as on rel-12), and
 the check counts only drivers with a load.
 
 The grid generator lands TopVia2 on a strap even where the abstract
 obstructs TopMetal1, so the test top counts a cut only where its landing is
-clear of the abstract's TopMetal1 obstruction. In the views of run rel-12
+clear of the abstract's TopMetal1 obstruction. In the views of run rel-15
 every strap was reached (1,395 cuts on the 31 VDD straps and 1,302 on the
 31 VSS straps, none under an obstruction), and no pin shape was covered.
 
@@ -377,21 +375,21 @@ The port paths are grouped as the SDC groups them (sample port,
 configuration in and out, tap-seed in and out, scan in and out, resets),
 and the functional mode also has a group for each direction between
 clk_core and clk_smp. The other paths stay in the group of their capture
-clock. The worst figures of run rel-12 (the database of release 1.2), on
+clock. The worst figures of run rel-15 (the database of release 1.3), on
 sign-off's SPEF of each corner, are listed below, in ns.
 
 ==========================  ==========  ==========  ==========  ==========
 Figure                      func slow   func fast   shift slow  shift fast
 ==========================  ==========  ==========  ==========  ==========
-Setup, core clock           +0.239      +4.823      +31.656     +36.240
-Hold, core clock            +0.153      +0.050      +0.095      +0.050
-Setup, clk_smp              +14.151     +16.539     .           .
-Hold, clk_smp               +0.095      +0.055      .           .
-Setup, least port group     +0.546      +2.572      +23.661     +27.201
-Hold, least port group      +0.529      +0.180      +0.504      +0.121
-Setup, crossings            +6.159      +7.487      .           .
-Gating setup, least gate    +5.153      +6.900      +36.571     +38.317
-Gating hold, least gate     +2.034      +0.820      +2.034      +0.820
+Setup, core clock           +0.200      +4.824      +31.617     +36.241
+Hold, core clock            +0.083      +0.039      +0.083      +0.039
+Setup, clk_smp              +14.196     +16.550     .           .
+Hold, clk_smp               +0.110      +0.053      .           .
+Setup, least port group     +0.519      +2.570      +23.941     +27.319
+Hold, least port group      +0.531      +0.177      +0.486      +0.128
+Setup, crossings            +6.152      +7.484      .           .
+Gating setup, least gate    +5.154      +6.901      +36.571     +38.318
+Gating hold, least gate     +2.030      +0.821      +2.030      +0.821
 Capacitance violations      0           0           0           0
 Slew violations             0           0           0           0
 Fanout violations (diodes)  0           0           0           0
@@ -400,16 +398,16 @@ Fanout violations (diodes)  0           0           0           0
 In shift mode the core clock is clk_scan. The least port group in setup is
 the tap-seed input (seed_ready) in the functional mode and the reset
 inputs in shift mode, and in hold the configuration output in the
-functional mode at the slow corner, the reset inputs in shift mode at the
-slow corner and the scan inputs at the fast corner. The reports count
-antenna diodes as fanout, as the flow's final stage does; in rel-12 no net
-is over the limit of 8 with them (release 1.1's close-6 had one).
+functional mode, the reset inputs in shift mode at the slow corner and the
+scan inputs in shift mode at the fast corner. The reports count antenna
+diodes as fanout, as the flow's final stage does; in rel-15 no net is over
+the limit of 8 with them (release 1.1's close-6 had one).
 
 The reports time the cells with the kit's Liberty files (revision 0.1.4),
 as the flow does. Sign-off times with the copy of the standard cell
 Liberty in the installed flow scripts (revision 0.1.3), and on the same
-SPEF it gives +0.570 ns of setup slack at the slow corner where the reports
-give +0.239 ns.
+SPEF it gives +0.521 ns of setup slack at the slow corner where the reports
+give +0.200 ns (rel-15).
 
 7 Spare cells
 =============
@@ -499,11 +497,13 @@ table that lists what it may change. The closing ECO of the flow
 
 The points below were not checked, or rest on estimates.
 
-- Release 1.2 is signed off by run rel-13 (SIGNOFF PASS), one ``make
-  signoff`` at commit 84cb8ca from an empty build folder, which exited 0,
-  and its clock report met every target (2.565 ns of insertion, 0.338 ns
-  of skew). Its databases equal those of run rel-12 (commit 2d7f1e3), whose
-  figures this document quotes where it names rel-12.
+- Release 1.3 is signed off by run rel-15 (SIGNOFF PASS), one ``make
+  signoff`` at commit bf8e156 from an empty build folder, which exited 0,
+  and its clock report met every target (2.556 ns of insertion, 0.335 ns
+  of skew). Its databases were not compared byte for byte with those of
+  run rel-14 (commit bef67e0), whose sign-off figures are equal and which
+  this document quotes where it names rel-14. Release 1.2 was signed off
+  by run rel-13 at commit 84cb8ca.
 - Inside the block, repair reads copies of the SRAM abstracts whose gate
   areas allow for the macros' inner metal, and ``make antenna-strict``
   marked no gate on rel-14's GDS. The kit's unmodified antenna deck was not
@@ -539,12 +539,12 @@ The points below were not checked, or rest on estimates.
 - The start phase is the block's mean carrier phase, so a carrier offset of
   about 1.8 kHz or more at 6.952 Msym/s starts the loop beyond its capture
   range. The detection study has no offset rows.
-- ``signoff run --release`` ran once on rel-13's database (release 1.2,
-  commit 84cb8ca): SIGNOFF PASS with 30 checks, the lock and the
-  record among them. The DRC of a release run leaves out the kit's extra
-  rules, which the command runs for a release only below 10,000 cells;
-  density is not checked, and the block draws no metal or Activ fill,
-  which is left to the chip. The SRAMs are black boxes to sign-off's DRC
+- ``signoff run --release`` ran once on rel-15's database (release 1.3,
+  commit bf8e156): SIGNOFF PASS with 30 checks, the lock and the record
+  among them. The DRC of a release run leaves out the kit's extra rules,
+  which the command runs for a release only below 10,000 cells; density is
+  not checked there, and the block draws no metal or Activ fill, which is
+  left to the chip (section 4). The SRAMs are black boxes to sign-off's DRC
   and LVS.
 - The final stage of the flow counts antenna diodes as fanout, as the
   hand-off reports do, where sign-off sets them aside, so the stage may

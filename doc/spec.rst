@@ -2163,11 +2163,14 @@ are in the run record of release 1.3, section 4.
 11.7 Release 1.3
 ----------------
 
-Run rel-14 built commit bef67e0 from an empty folder with SIGNOFF PASS,
-every clock target of section 10 (2.556 ns of insertion, 0.335 ns of skew)
-and no gate over 200 in ``make antenna-strict``, and ``signoff run
---release`` on its database passed 30 checks. Its make exited 2, because
-the bad input of the strict deck could not be made on that database, so
-release 1.3 is not named yet. The workload draws 67.16 mW, 31.21 mW of it
-in the clock network, which corrects the 30.5 mW of section 8.4.1 (from
-close-6).
+Release 1.3 is the design of commit bf8e156, as run rel-15 built it with
+one ``make signoff`` from an empty folder, which exited 0: SIGNOFF PASS,
+every clock target of section 10 (2.556 ns of insertion, 0.335 ns of skew,
+trunk spread 0.041 ns, 86.3% of clk_core flops gated), no gate over 200 in
+``make antenna-strict`` and its bad input detected, both inside that make.
+``signoff run --release`` on its database passed 30 checks. Run rel-14, at
+commit bef67e0, gave the same figures, but its make exited 2 because the
+bad input of the strict deck could not be made on that database. The
+workload draws 67.16 mW, 31.21 mW of it in the clock network, which
+corrects the 30.5 mW of section 8.4.1 (from close-6). The runs are in the
+run record of release 1.3, sections 3 and 7.

@@ -42,6 +42,7 @@ eco-3    c368ab1 (5)  9_final     met      0         met    0         .    .    
 rel-12   2d7f1e3      9_final     +0.57    0         met    0         0    1.140      release_1.2.rst
 rel-13   84cb8ca      9_final     +0.57    0         met    0         0    1.140      release_1.2.rst
 rel-14   bef67e0 (6)  9_final     +0.52    0         met    0         0    1.140      release_1.3.rst
+rel-15   bf8e156 (7)  9_final     +0.52    0         met    0         0    1.140      release_1.3.rst
 =======  ===========  ==========  =======  ========  =====  ========  ===  =========  ========================
 
 (1) place-1 ran on the RTL of the first integration before it was
@@ -67,7 +68,13 @@ stage's own timing report shows no failing endpoint. It ran no sign-off.
 empty build folder, in one piece. Sign-off passed and every own check
 passed, but make exited 2 because the bad input of the stricter antenna
 deck could not be made on its database (release_1.3.rst, section 2).
-runs/signoff.csv and runs/layout.png are now rel-14's.
+
+(7) rel-15 is the closing run of release 1.3: ``make signoff`` at commit
+bf8e156 in a fresh clone with an empty build folder, in one piece, with
+``make antenna-strict`` and its bad input inside it. It gave SIGNOFF PASS,
+every own check passed and make exited 0 (release_1.3.rst, section 7).
+runs/signoff.csv, which it wrote through ``signoff run --record``, and
+runs/layout.png are equal to rel-14's and are now rel-15's.
 
 (2) close-2 is the closing run on the second frozen RTL, in one build
 folder. make built synthesis to the grid at commit 75e091e, placement at

@@ -12,7 +12,9 @@ block and breaks down the workload's power, with the RTL frozen at commit
 with an empty build folder and an empty HOME, on 8 threads. Sign-off gave
 SIGNOFF PASS and every clock target and own check passed, but make exited
 2, because the bad input of ``make antenna-strict`` could not be made on
-its database (section 2). Release 1.3 is therefore not yet named.
+its database (section 2). Run rel-15 is the same ``make signoff`` at
+commit bf8e156, where that bad input is mended; it exited 0, and release
+1.3 is the design of commit bf8e156 as rel-15 built it (section 7).
 
 1 SRAM pin antennas
 ===================
@@ -178,8 +180,76 @@ power-breakdown-bad`` gives it a truncated table, which it rejects (exit
 6 Not done
 ==========
 
-- No ``make signoff`` has yet run at commit 4dc91d6 or later, so release
-  1.3 is not named, and the new bad input has not run inside ``make
-  signoff``.
 - The fill bound was run on rel-14 in a copy folder; the kit's extra DRC
-  rules were not run on the filled GDS.
+  rules were not run on the filled GDS, and no filled GDS was extracted.
+- The kit's unmodified antenna deck was not run on its own; sign-off's
+  antenna check and the stricter copy of ``make antenna-strict`` were.
+- rel-15's databases were not compared byte for byte with rel-14's, whose
+  build folder was not kept. Their sign-off figures, clock report and
+  layout picture are equal (section 7).
+
+7 Run rel-15 and release 1.3
+============================
+
+Run rel-15 is ``make signoff`` at commit bf8e156 in a fresh clone with an
+empty build folder and an empty HOME, on 8 threads, in one piece. It gave
+SIGNOFF PASS with 28 checks (lock, frozen, rebuilt, levels, faults and
+record do not apply in the clone's folder), and wrote runs/signoff.csv
+with ``--record``; the file is equal to rel-14's, and ``make picture``
+drew the same runs/layout.png. ``make antenna-strict`` marked no gate over
+a limit on the final GDS (1,934 s), and ``make antenna-strict-bad``
+removed the diodes of the SRAM input nets and was detected, with six gates
+up to a cumulative ratio of 559.9 (2,000 s). The views were written and
+read back, every own check passed, each of the 23 bad inputs was detected,
+and make exited 0:
+
+.. code-block:: text
+
+   Stricter antenna deck: 0 gates over a limit (31 antenna categories in the deck)
+   antenna_strict_bad: detected
+   SIGNOFF PASS ebro_acq: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   make signoff rc=0 13,400 s (3 h 43 min)
+
+rel-15 ran on a slower machine than rel-14: its detailed routing took
+3,508 s and sign-off's DRC 3,598 s, against about 1,674 s for rel-14's
+DRC, so the times do not compare. Its figures against rel-13 (release 1.2):
+
+================================  ==================  ==================
+Figure                            rel-13 (84cb8ca)    rel-15 (bf8e156)
+================================  ==================  ==================
+Sign-off                          PASS, 28 checks     PASS, 28 checks
+``--release``                     PASS, 30 (2,102 s)  PASS, 30 (1,663 s)
+Placed cells                      73,336              73,326
+Antenna diodes                    .                   131
+Cell area, utilization            1.140 mm2, 59.3%    1.140 mm2, 59.3%
+Setup, func, slow                 +0.570 ns           +0.521 ns
+Setup, shift, slow                +23.78 ns           +24.06 ns
+Hold, worst (fast)                +0.067 ns           +0.058 ns
+clk_core insertion                2.565 ns            2.556 ns
+clk_core skew                     0.338 ns            0.335 ns
+Trunk, latest and spread          0.895, 0.040 ns     0.890, 0.041 ns
+Flops behind a gate               86.3%               86.3%
+Gating setup, least               +5.153 ns           +5.154 ns
+Clock slew at flops, typical      114.7 ps            114.6 ps
+Power, workload                   67.16 mW            67.16 mW
+Static IR drop, VDD               0.166% (2.00 mV)    0.167% (2.00 mV)
+DRC markers and time              0, 4,631 s (1)      0, 3,598 s
+``make antenna-strict`` worst     252.3               no gate over 200
+``make signoff`` exit and time    0, 13,847 s         0, 13,400 s
+================================  ==================  ==================
+
+(1) With the kit's extra rules; rel-15's DRC left them out, as the command
+does above 10,000 cells. Setup in shift mode is the worst item, the
+recovery check from rst_core_n. rel-13's antenna-diode count was not
+recorded. The workload power and its breakdown (section 5) are rel-14's,
+which equal rel-15's totals (67.155 mW, 31.21 mW in the clock network).
+
+``signoff run signoff/ebro_acq.toml --release -j 8`` then ran once on
+rel-15's database, from the project's folder with the build folder linked
+to rel-15's and runs/signoff.csv as rel-15 wrote it. Its verdict was
+SIGNOFF PASS with 30 checks, the lock (2 of 2 items) and the record of
+runs/signoff.csv (18 of 18) among them; frozen, rebuilt, levels and faults
+do not apply (runs/release_1.3.txt, 1,663 s). Its DRC left out the kit's
+extra rules and density, and the SRAMs are black boxes to DRC and LVS.
+Release 1.3 is the design of commit bf8e156 as rel-15 built it, and ``make
+signoff`` at that commit rebuilds it.

@@ -8,25 +8,118 @@ C) or equalizer lock (Annex B), and sends the converged taps to the
 demodulator lane. It is one flat block, `ebro_acq`, in IHP SG13G2 at 120 MHz,
 with nine SRAM macros and two equalizer lanes.
 
-![Routed block, run rel-14: macros, cell density, clock trunk and its five gates, spare clusters, pin sides](runs/layout.png)
+![Routed block, run rel-15: macros, cell density, clock trunk and its five gates, spare clusters, pin sides](runs/layout.png)
 
 ## Status
 
-Release 1.3 is in progress and not named. Run rel-14, one `make signoff`
-at commit bef67e0 in a fresh clone from an empty build folder, gave
-SIGNOFF PASS (28 checks), met every clock target (2.556 ns of insertion,
-0.335 ns of skew, trunk spread 0.041 ns, 86.3% of flops gated), and `make
-antenna-strict`, now a step of `make signoff`, marked no gate over 200 on
-its GDS. `signoff run signoff/ebro_acq.toml --release` on rel-14's
-database gave SIGNOFF PASS with 30 checks (runs/release_check_rel-14.txt,
-1,053 s). Its make still exited 2, because the bad input of the strict
-deck could not be made on that database; commit 4dc91d6 mends the bad
-input, which then was detected on a copy of rel-14's database, but no
-`make signoff` has run at that commit yet. runs/signoff.csv and
-runs/layout.png are now rel-14's. The record is runs/release_1.3.rst, with
-the antenna cause, the fill study and the power breakdown
-(runs/power_rel-14.rst). The block is delivered without fill
-(specification, section 11.6).
+Release 1.3 is the design of commit bf8e156 (RTL frozen at 26414d8), as
+run rel-15 built it with one `make signoff` in a fresh clone from an empty
+build folder and an empty HOME, in one piece. That run ran `signoff run
+signoff/ebro_acq.toml --record` in both modes at every corner on the final
+database, and the command's verdict was SIGNOFF PASS (28 checks passed;
+lock, frozen, rebuilt, levels, faults and record do not apply in the
+clone's folder). The clock report on the extracted final database met
+every target (2.556 ns of insertion, 0.335 ns of skew, trunk arrival
+0.890 ns with a spread of 0.041 ns, gating setup +5.154 ns at the least
+gate, 86.3% of clk_core flops behind a regional gate). `make
+antenna-strict`, a step of `make signoff`, marked no gate over a limit on
+the final GDS, and its bad input was detected. The same `make signoff`
+built the views and read them back, wrote the hand-off reports and the
+layout picture, and ran the project's own checks and the mutant proofs:
+every check passed, each of the 23 bad inputs was detected, and `make
+signoff` exited 0 after 13,400 s (3 h 43 min). `signoff run
+signoff/ebro_acq.toml --release` from the project's folder on rel-15's
+database gave SIGNOFF PASS with 30 checks, the locked limits and the
+record of runs/signoff.csv among them (runs/release_1.3.txt, 1,663 s). The
+runs are recorded in runs/release_1.3.rst, section 7. The block is on the
+outline fixed at the first freeze (core 2,310.72 x 1,443.96 um, die
+2,330.88 x 1,466.64 um, 3,418,562 um2), where it starts at 54.7%
+utilization before the spare cells.
+
+Release 1.3 changes the implementation of release 1.2 in these ways. The
+flow and sign-off's [[macro]] entries read run-time copies of the SRAM
+abstracts whose input gate areas allow for the metal inside the macros,
+which the installed OpenROAD does not count, so that antenna repair
+protects every input pin of the nine macros as the kit's deck counts it
+(131 diodes in rel-15). `make antenna-strict` and its bad input run inside
+`make signoff`. Fill is left to the chip, decided from a recorded fill
+run (specification, section 11.6). The workload's power is broken down
+by clock region, kind and register group (`make power-breakdown`,
+runs/power_rel-14.rst). `make ci` runs the function checks beside the
+flow. Run rel-14, the same `make signoff` at commit bef67e0, gave the same
+sign-off figures, but its make exited 2 because the bad input of the
+strict deck could not be made on its database (runs/release_1.3.rst,
+section 2).
+
+Not met: the acquisition rates of specification section 4.9 reach the
+specification's 90% only for B 64-QAM, and two further acquisition items
+stand open. They are the project's own rows of signoff/pending
+(detection_rate, sync_short_capture, false_sync), which the sign-off
+command does not judge.
+
+The table below holds the specification's targets against the measured
+figures of run rel-15 (release 1.3; runs/signoff.csv holds them), unless
+the last column names another source.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Equalizer throughput | at most 32 cycles per output at 2 lanes | 32 | bench run test=workload |
+| Equalizer lanes | 1 to 3 | 2 | bench, ID register |
+| Function against the model | every case | every case of 12 bench runs matches bit for bit, on the RTL and on both netlists | signoff bench, gatesim |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | signoff coverage |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 17 of 20; the four survivors proved equal to the RTL | signoff mutants, make mutant-proofs |
+| Acquisition, 64 and 256-QAM of each annex | 90% right order, 90% confirmed | **87 to 98% right order, 60 to 98% confirmed** (model, 100 channels a row) | specification section 4.9 |
+| Size | about 32,000 instances (estimate) | 59,767 logic cells synthesized, 73,326 placed | signoff size, placement |
+| Spare cells | 1 to 2% of the logic cells | 744 gates (1.2%) and 248 ties in 62 clusters | floorplan check |
+| Outline | 53% at the first freeze, then fixed | 3,418,562 um2; 54.7% starting utilization at the second freeze | floorplan check, signoff goals |
+| Setup, both modes, every clock, slow corner | met | +0.521 ns (func), +24.06 ns (shift) | signoff slack |
+| Hold, both modes, every clock, all corners | met | +0.058 ns worst (fast corner) | signoff slack |
+| clk_core insertion delay | at most 2.7 ns (design target 2.6 ns) | 2.556 ns | clock report, extracted |
+| clk_core skew, flops and SRAM clock pins | at most 0.6 ns (design target 0.5 ns) | 0.335 ns | clock report, extracted |
+| Trunk arrival at the five gates, spread | at most 1.5 ns, 0.15 ns | 0.890 ns latest, 0.041 ns | clock report, extracted |
+| Gate enables, gating setup | met, no exceptions | least slack +5.154 ns | clock report |
+| clk_core flops behind a regional gate | at least 85% | 86.3% (5,815 of 6,739) | clock report |
+| Clock slew at flops, typical corner | at most 150 ps | 115 ps | signoff clocks |
+| Static IR drop per rail | at most 3% (36 mV) | 0.167% (2.00 mV), fed over every strap | signoff ir |
+| Supply straps open to TopMetal2 | every strap | all 62 (31 VDD, 31 VSS), 2,697 TopVia2 cuts clear of obstructions; no pin covered | view read-back, test top |
+| DRC, LVS, antennas, opens | clean | clean, 0 markers | signoff drc, lvs, antenna, routing, parasitics |
+| Antennas, stricter reading of the kit's deck | no gate over the ratio of 200 | none over it | make antenna-strict |
+| Slew, load, fanout | within the limits | within them | signoff electrical |
+
+Closed in release 1.3: the antenna miss at the SRAM pins that the stricter
+reading of the kit's deck found on release 1.2, mended at its cause for
+every macro input, with `make antenna-strict` and its bad input inside
+`make signoff` (doc/design_review.rst, section 7, finding R1); the fill
+decision, made from a recorded run of the kit's filler and sign-off's DRC
+with density and LVS on the filled GDS (finding R2); the workload's power
+table by region, kind and register group; `make ci` with its steps side
+by side (396 to 405 s on the last landings); release 1.3 itself (rel-15).
+
+Open: the acquisition rates, which reach the specification's 90% only for
+B 64-QAM. C 64-QAM is bound by the sync bytes that one capture holds, and
+256-QAM by the decision-directed loop's convergence (specification section
+4.9); 16-QAM sync at short captures; false sync confirmations. These are
+the rows of signoff/pending. Also open: fill, which the block leaves to
+the chip, since the kit's filler at its defaults leaves Metal1 to Metal5
+under their density minimum on the block and an upper bound of the fill's
+capacitance takes more than the setup and insertion margins, so the chip
+must time the block with its fill extracted (runs/release_1.3.rst, section
+4); the filled GDS was not extracted, and the kit's extra DRC rules were
+not run on it. Further open points: the kit's unmodified antenna deck was
+not run on its own; rel-15's DRC left out the kit's extra rules, as the
+command does above 10,000 cells (rel-13 ran them and found none); the case
+that catches mutant 31 checks the RTL's own cycle count, which no figure of
+the specification states, so any change of a phase's length fails it until
+the count is measured again; the start phase's clip, which no test
+reaches; the start phase under a carrier offset, which the detection study
+does not cover; the ECO's buffer after an overloaded hold delay cell
+(commit 380e8c4), which rel-12, rel-13 and rel-15 did not need and which was tried
+only by a script on close-5's database; and the flow's final stage and
+hand-off reports, which count antenna diodes as fanout where sign-off does
+not. The README's table and figures come from run rel-15, `make signoff`
+at commit bf8e156.
+
+## Release 1.2
 
 Release 1.2 is the design of commit 84cb8ca, as run rel-13 built it with
 one `make signoff` in a fresh clone from an empty build folder, in one
@@ -70,39 +163,6 @@ gates, the spares and the pin sides. Every signal pin of the abstract carries it
 gate area, diffusion area and the block's own wire a layer each, for the
 chip's antenna check, and the clock pins are USE CLOCK.
 
-Not met: the acquisition rates of specification section 4.9 reach the
-specification's 90% only for B 64-QAM, and two further acquisition items
-stand open. They are the project's own rows of signoff/pending
-(detection_rate, sync_short_capture, false_sync), which the sign-off
-command does not judge.
-
-The table below holds the specification's targets against the measured
-figures of rel-13 (release 1.2; runs/signoff.csv now holds rel-14's, given in runs/release_1.3.rst), unless the last column names another source.
-
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Equalizer throughput | at most 32 cycles per output at 2 lanes | 32 | bench run test=workload |
-| Equalizer lanes | 1 to 3 | 2 | bench, ID register |
-| Function against the model | every case | every case of 12 bench runs matches bit for bit, on the RTL and on both netlists | signoff bench, gatesim |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.7% of branches | signoff coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 17 of 20; the four survivors proved equal to the RTL | signoff mutants, make mutant-proofs |
-| Acquisition, 64 and 256-QAM of each annex | 90% right order, 90% confirmed | **87 to 98% right order, 60 to 98% confirmed** (model, 100 channels a row) | specification section 4.9 |
-| Size | about 32,000 instances (estimate) | 59,767 logic cells synthesized, 73,336 placed | signoff size, placement |
-| Spare cells | 1 to 2% of the logic cells | 744 gates (1.2%) and 248 ties in 62 clusters | floorplan check |
-| Outline | 53% at the first freeze, then fixed | 3,418,562 um2; 54.7% starting utilization at the second freeze | floorplan check, signoff goals |
-| Setup, both modes, every clock, slow corner | met | +0.570 ns (func), +23.78 ns (shift) | signoff slack |
-| Hold, both modes, every clock, all corners | met | +0.067 ns worst (fast corner) | signoff slack |
-| clk_core insertion delay | at most 2.7 ns (design target 2.6 ns) | 2.565 ns | clock report, extracted |
-| clk_core skew, flops and SRAM clock pins | at most 0.6 ns (design target 0.5 ns) | 0.338 ns | clock report, extracted |
-| Trunk arrival at the five gates, spread | at most 1.5 ns, 0.15 ns | 0.895 ns latest, 0.040 ns | clock report, extracted |
-| Gate enables, gating setup | met, no exceptions | least slack +5.15 ns | clock report |
-| clk_core flops behind a regional gate | at least 85% | 86.3% (5,815 of 6,739) | clock report |
-| Clock slew at flops, typical corner | at most 150 ps | 115 ps | signoff clocks |
-| Static IR drop per rail | at most 3% (36 mV) | 0.166% (2.00 mV), fed over every strap | signoff ir |
-| Supply straps open to TopMetal2 | every strap | all 62 (31 VDD, 31 VSS), 2,697 TopVia2 cuts clear of obstructions; no pin covered | view read-back, test top |
-| DRC, LVS, antennas, opens | clean | clean, 0 markers | signoff drc, lvs, antenna, routing, parasitics |
-| Slew, load, fanout | within the limits | within them | signoff electrical |
-
 Closed in release 1.2: supply straps and signal pins that the chip can
 reach in the abstract, with their read-back and bad inputs; supply pins in
 the timing models, and models written without the SDC's driving cells;
@@ -120,43 +180,15 @@ in one piece, that exits 0 (rel-13); antenna values on every signal pin of
 the abstract and USE CLOCK on its clock pins, with their read-back and bad
 input (runs/release_1.2.rst, section 11).
 
-Open: the acquisition rates, which reach the specification's 90% only for
-B 64-QAM. C 64-QAM is bound by the sync bytes that one capture holds, and
-256-QAM by the decision-directed loop's convergence (specification section
-4.9); 16-QAM sync at short captures; false sync confirmations. These are
-the rows of signoff/pending. Also open: release 1.3 itself, which needs one clean `make signoff` at
-commit 4dc91d6 or later; fill, which the block leaves to the chip, since
-the kit's filler at its defaults leaves Metal1 to Metal5 under their
-density minimum and an upper bound of the fill's capacitance takes more
-than the setup and insertion margins (runs/release_1.3.rst, section 4).
-The SRAM antenna miss of release 1.2 is mended in the flow (section 1 of
-that record). Further open points: the case that catches mutant 31 checks
-the RTL's own cycle count, which no figure of the specification states, so
-any change of a phase's length fails it until the count is measured again;
-the start phase's clip, which no test reaches; the start phase under a
-carrier offset, which the detection study does not cover; the ECO's buffer
-after an overloaded hold delay cell (commit 380e8c4), which neither rel-12
-nor rel-13 needed and which was tried only by a script on close-5's
-database; and the flow's final stage and hand-off reports, which count
-antenna diodes as fanout where sign-off does not. The README's table
-comes from run rel-13, `make signoff` at commit 84cb8ca; the release 1.3
-paragraph above comes from run rel-14 at commit bef67e0.
-
-## Release 1.2
-
-Release 1.2 is the design of commit 84cb8ca (RTL frozen at 26414d8), as
-run rel-13 built it with one `make signoff` from an empty build folder,
-which exited 0; this README's figures are that run's. `signoff run
-signoff/ebro_acq.toml --release` ran once on rel-13's database from the
-project's folder, and its verdict was SIGNOFF PASS: 30 checks passed, the lock (2 of 2 items) and the record of runs/signoff.csv (18 of 18) among them, and frozen, rebuilt, levels and faults do not apply (runs/release_1.2.txt).
 Under the release bars the command's DRC leaves out the kit's extra rules,
 which it runs only below 10,000 cells; rel-13's own sign-off run did run
 them and found no marker. Neither run checked density, and the block draws
 no fill. The SRAMs are black boxes to DRC and LVS. The release's open
-items are the project's own rows of signoff/pending (detection_rate,
+items were the project's own rows of signoff/pending (detection_rate,
 sync_short_capture, false_sync), which the command does not judge, and the
-points under Open above. `make signoff` at commit 84cb8ca rebuilds the
-release.
+antenna miss at the SRAM pins that release 1.3 mends. Release 1.2's
+figures are in runs/release_1.2.rst, section 12, and `make signoff` at
+commit 84cb8ca rebuilds the release.
 
 Two earlier builds of the same implementation also gave SIGNOFF PASS and
 passed the release check: run rel-12 at commit 2d7f1e3, one `make signoff`
@@ -222,8 +254,8 @@ antenna-strict` also needs the `klayout` program.
 | `make gds views reports` | The GDS, the hand-off views read back once, and the timing reports at both corners in both modes |
 | `make clock-report scan-sim fourstate equiv-sim trunk-widths spef-opens` | Clock figures against their limits, shift simulation through every chain, four-state simulation, RTL against the netlist, the trunk's wire widths, and every net of the final extraction joined to its pins |
 | `make mutant-proofs mutant-proofs-bad` | Equivalence proofs from reset of the surviving mutants that no port sequence tells apart from the design (SymbiYosys, three abc pdr engines a proof), and each proof against a changed mutant that it must reject; 173 s at commit 6638848 |
-| `make signoff` | Everything from the sources to the GDS, then `signoff run --record` in both modes, the views and reports on its parasitics, the layout picture and the project's own checks, the mutant proofs among them; 13,847 s (3 h 51 min) in run rel-13 from an empty build folder |
-| `make antenna-strict` | The kit's antenna deck rewritten at run time so that a driver's diffusion does not protect a gate, on the final GDS, with every gate over a limit listed; a step of `make signoff` with its bad input `make antenna-strict-bad`; 771 s in rel-14 |
+| `make signoff` | Everything from the sources to the GDS, then `signoff run --record` in both modes, the views and reports on its parasitics, the layout picture and the project's own checks, the mutant proofs among them; 13,400 s (3 h 43 min) in run rel-15 from an empty build folder |
+| `make antenna-strict` | The kit's antenna deck rewritten at run time so that a driver's diffusion does not protect a gate, on the final GDS, with every gate over a limit listed; a step of `make signoff` with its bad input `make antenna-strict-bad`; 771 s in rel-14, 1,934 s in rel-15 on a slower machine |
 | `make power-breakdown` | Sign-off's workload power table by clock region, kind and register group |
 | `make fill fill-signoff fill-unfilled fill-bound` | The fill study: the kit's filler on a copy of the final GDS, DRC with the density rules and LVS in signoff/ebro_acq.fill.toml, and the fill's timing bound; none is part of `make signoff` |
 | `python3 model/detection.py --captures 100 --seed 1 --workers 6` | The detection study of specification section 4.9 |
