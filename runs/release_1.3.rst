@@ -253,3 +253,8 @@ do not apply (runs/release_1.3.txt, 1,663 s). Its DRC left out the kit's
 extra rules and density, and the SRAMs are black boxes to DRC and LVS.
 Release 1.3 is the design of commit bf8e156 as rel-15 built it, and ``make
 signoff`` at that commit rebuilds it.
+
+The local CI of commit 20c2566, which records rel-15, ran in a fresh clone
+with an empty HOME on rel-15's machine with no other run beside it, and
+passed in 769 s (function checks 610 s, lockstep simulation 405 s and
+placement 363 s side by side), within the 20 minutes that CI aims at.

@@ -93,7 +93,7 @@ every macro input, with `make antenna-strict` and its bad input inside
 decision, made from a recorded run of the kit's filler and sign-off's DRC
 with density and LVS on the filled GDS (finding R2); the workload's power
 table by region, kind and register group; `make ci` with its steps side
-by side (396 to 405 s on the last landings); release 1.3 itself (rel-15).
+by side (769 s for commit 20c2566 in a fresh clone); release 1.3 itself (rel-15).
 
 Open: the acquisition rates, which reach the specification's 90% only for
 B 64-QAM. C 64-QAM is bound by the sync bytes that one capture holds, and
@@ -248,7 +248,7 @@ antenna-strict` also needs the `klayout` program.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (run by .ci/run): sign-off's lock, design, bench, coverage and mutant checks, the model's self-checks, the flow through global placement with its checks, the lockstep simulation, sign-off's early checks, and each own check against its bad input; 405 s for bef67e0 on seven cores |
+| `make ci` | The test command (run by .ci/run): sign-off's lock, design, bench, coverage and mutant checks, the model's self-checks, the flow through global placement with its checks, the lockstep simulation, sign-off's early checks, and each own check against its bad input; 769 s for 20c2566 on the machine of rel-15 |
 | `make place` | Synthesis, floorplan, grid, global placement with scan stitching, and detailed placement under build/ebro_acq/ |
 | `make cts groute route final` | Clock trunk and trees, global routing with repairs, detailed routing, and the final database with the closing ECO |
 | `make gds views reports` | The GDS, the hand-off views read back once, and the timing reports at both corners in both modes |
