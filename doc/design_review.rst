@@ -522,7 +522,10 @@ below. The RTL is unchanged.
        off by the solver's time-out.
      - medium
      - The time-out is tripled (patience 3 in the sign-off
-       configurations), which proves the 68 and 38 of the product bits.
+       configurations), which proves the 68 and 38 of the product bits
+       when the last solver pass ends (run fill-1). In rel-16 and in the
+       ``--release`` run it did not end on the loaded machine, and 458
+       points stayed on random cycles.
        352 product bits stay unproven, since only a synthesis without
        Booth multipliers proves them, at 13% more logic cells and a new
        layout of a frozen release. They are listed in the README and the

@@ -534,10 +534,14 @@ The points below were not checked, or rest on estimates.
   shape grounded, an estimate, because sign-off's extraction leaves the
   fill out. Floating fill, as drawn, was not extracted.
 - Sign-off's equivalence of the routed netlist against the RTL leaves
-  352 of 22,679 compare points unproven, each resting on 64 random
-  runs of 20,000 cycles without a difference. They are bits 4 and up of
-  the 20 multiplier product registers, which synthesis builds as Booth
+  458 of 22,679 compare points unproven in release 1.4's own runs (rel-16
+  and its ``--release`` run), each resting on 64 random runs of 20,000
+  cycles without a difference. 352 of them are bits 4 and up of the 20
+  multiplier product registers, which synthesis builds as Booth
   multipliers and the check's solver cannot match to the RTL's products.
+  The other 106 are proved by the check's last solver pass, which runs
+  under a wall-clock time-out and ended in run fill-1 but not in the
+  release's runs, so their count varies with the machine's load.
   A synthesis without Booth multipliers proves them, at 13% more logic
   cells and a new layout, and was not taken for this release.
 - The closing ECO routes the clock trunk afresh in every round. In rel-12

@@ -128,8 +128,9 @@ with its widths shows the same: with Booth, bits 4 and up stay open; without
 it, every bit is proved in under 1 s.
 
 ``patience = 3`` in both sign-off configurations triples the time-outs, so
-that the last pass ends. On the filled database of section 4 it proved the
-68 and 38 of the product bits, and the check then reads:
+that the last pass can end. In run fill-1, on the filled database of
+section 4, it ended, proved the 68 and 38 of the product bits, and the
+check read:
 
 ::
 
@@ -137,7 +138,15 @@ that the last pass ends. On the filled database of section 4 it proved the
     (u_classifier.u_template_match.product[10], u_classifier.u_template_match.product[11],
     u_classifier.u_template_match.product[12] and 349 more)
 
-The 352 product bits stay unproven. A
+The same check in rel-16's ``make signoff`` and in the release check
+(``signoff run --release`` on fill-1's database, section 6) read 458 of 22,679 again, with the same time-outs and the same
+netlist. The last pass runs under a wall-clock time-out of six minutes and
+needs about 345 s alone, so on a machine busy with the run's other checks
+it did not end, and its 106 points fell back to random cycles. The count
+therefore varies with the load, and release 1.4's figure is that of its
+own runs, 458.
+
+The 352 product bits stay unproven in every run. A
 synthesis without Booth multipliers proved all 6,856 next states
 (``--only rtl`` on a scratch copy, 263 s), but it has 67,601 logic cells
 against 59,778 (+13%) and 7.4% more cell area, and it would need a new
@@ -290,6 +299,7 @@ empty HOME, beside rel-16's sign-off) passed in 996 s.
   the grounded-fill estimate.
 - The density variant leaves out the kit's extra rules, which the main
   configuration ran on the same stream.
-- The 352 multiplier product bits of the equivalence check stay on random
-  cycles (section 3).
+- The equivalence check left 458 compare points on random cycles in
+  rel-16 and in the ``--release`` run, and 352 multiplier product bits in
+  fill-1 (section 3).
 - The kit's unmodified antenna deck was not run on its own.

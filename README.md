@@ -52,8 +52,11 @@ density that each layer lacked and with keep-outs around the clock trunk,
 the clock tree and the slowest setup paths, and the stream adds Activ and
 GatPoly fill clear of every cell (specification, section 11.6). Sign-off's
 main configuration judges `10_fill.odb` and `10_fill.gds`, and its
-equivalence check gets three times its time-out (patience 3), which
-proves 106 more compare points and leaves 352 of 22,679 on random cycles. `make signoff` runs the density variant
+equivalence check gets three times its time-out (patience 3), so that its
+last solver pass can end. Whether it ends depends on the machine's load, and
+the count of compare points left on random cycles varies with it: 352 of
+22,679 in run fill-1, whose last pass ended, and 458 in rel-16 and in the
+`--release` run, whose last pass did not. `make signoff` runs the density variant
 (signoff/ebro_acq.density.toml), lists its rules and each layer's worst
 window, and runs the fill estimate with its bad inputs.
 
@@ -93,7 +96,7 @@ the last column names another source.
 | Timing with fill, both modes, both corners | met | met; hand-off reading of func setup +0.161 ns (+0.200 without), hold +0.061 ns | make fill-estimate (an estimate) |
 | Density below TopMetal2, global | Metal1 to Metal5 35 to 60%, TopMetal1 25 to 70%, Activ 35 to 55%, GatPoly 15% | Metal1 40.46, Metal2 35.78, Metal3 37.77, Metal4 41.81, Metal5 41.86, TopMetal1 34.09, Activ 36.37, GatPoly 22.07% | signoff drc, density variant |
 | Density in each 800 um window | 25 to 75% (metal), 25 to 65% (Activ) | least 26.35% (Metal2), most 50.28% (Metal5) | make density-report |
-| Equivalence of the final netlist to the RTL | proved | 22,327 of 22,679 points proved, 352 multiplier product bits over random cycles | signoff rtl |
+| Equivalence of the final netlist to the RTL | proved | 22,221 of 22,679 points proved, 458 over random cycles (multiplier product bits, carrier loop and sine table bits); 352 in run fill-1 | signoff rtl |
 | DRC, LVS, antennas, opens on the filled layout | clean | clean: no marker among the kit's 862 rules, its extra rules included; LVS clean | signoff drc, lvs, antenna, routing, parasitics |
 | Antennas, stricter reading of the kit's deck | no gate over the ratio of 200 | none over it on the filled GDS | make antenna-strict |
 | Slew, load, fanout | within the limits | within them | signoff electrical |
@@ -112,11 +115,13 @@ B 64-QAM. C 64-QAM is bound by the sync bytes that one capture holds, and
 the project's rows of signoff/pending. Also open: the timing with fill,
 which sign-off's extraction cannot see (the tool row fill_timing), so that
 it rests on the grounded-fill estimate, and floating fill as drawn was not
-extracted; 352 of the 22,679 compare points of sign-off's equivalence
-check, bits of the multiplier products, which rest on 64 random runs of
-20,000 cycles because the check's solver cannot match synthesis's Booth
-multipliers to the RTL's products (a synthesis without them proves every
-point, at 13% more logic cells and a new layout). Further open points:
+extracted; 458 of the 22,679 compare points of sign-off's equivalence
+check in rel-16 and in the `--release` run, which rest on 64 random runs of
+20,000 cycles. 352 of them are multiplier product bits that the check's
+solver cannot match to synthesis's Booth multipliers (a synthesis without
+them proves every point, at 13% more logic cells and a new layout). The
+other 106 are proved only when the check's last, time-bound solver pass
+ends, which it did in run fill-1 and not in the release's own runs. Further open points:
 the kit's unmodified antenna deck was not run on its own; the density
 variant leaves out the kit's extra rules, which the main configuration
 runs; the case that catches mutant 31 checks the RTL's own cycle count,
