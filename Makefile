@@ -188,9 +188,27 @@ CLOCK_DB ?= $(BUILD)/6_cts.odb
 clock-report: $(CLOCK_DB)
 	CLOCK_DB=$< $(OPENROAD) flow/lib/clock_report.tcl
 
+# The leaf gates' bad inputs are read with the parasitics of the database
+# that they change, and each must fail on its own figure.
+CLOCK_SPEF_OF = $(firstword $(wildcard $(basename $(1))_slow.spef $(basename $(1)).spef $(basename $(1))_groute.spef))
+
 clock-report-bad: $(CLOCK_DB)
 	CHECK_DB=$< BAD_DB=$(BUILD)/late_gate.odb $(OPENROAD) tests/cases/late_gate.tcl > /dev/null
 	$(call must_fail,CLOCK_DB=$(BUILD)/late_gate.odb $(OPENROAD) flow/lib/clock_report.tcl,bad_late_gate)
+	CHECK_DB=$< BAD_DB=$(BUILD)/late_leaf_enable.odb $(OPENROAD) tests/bad/late_leaf_enable.tcl > /dev/null
+	$(call must_fail,CLOCK_DB=$(BUILD)/late_leaf_enable.odb $(if $(call CLOCK_SPEF_OF,$<),CLOCK_SPEF=$(call CLOCK_SPEF_OF,$<)) $(OPENROAD) flow/lib/clock_report.tcl,bad_late_leaf_enable)
+	@grep -q "^FAIL   gating setup" $(BUILD)/bad_late_leaf_enable.log || { echo "bad_late_leaf_enable: no gating setup miss"; exit 1; }
+	CHECK_DB=$< BAD_DB=$(BUILD)/flop_off_leaf_gate.odb $(OPENROAD) tests/bad/flop_off_leaf_gate.tcl > /dev/null
+	$(call must_fail,CLOCK_DB=$(BUILD)/flop_off_leaf_gate.odb $(if $(call CLOCK_SPEF_OF,$<),CLOCK_SPEF=$(call CLOCK_SPEF_OF,$<)) $(OPENROAD) flow/lib/clock_report.tcl,bad_flop_off_leaf_gate)
+	@grep -q "^FAIL   flops off their leaf gate" $(BUILD)/bad_flop_off_leaf_gate.log || { echo "bad_flop_off_leaf_gate: no flop reported off its gate"; exit 1; }
+
+# Trial of the tree before routing: the clock report on global routes of
+# the built tree, which the specification requires within the insertion
+# and skew targets before the flow goes on
+.PHONY: clock-trial
+clock-trial: $(BUILD)/6_cts.odb
+	$(call run,$(OPENROAD) flow/lib/clock_trial.tcl,6_trial)
+	CLOCK_DB=$< CLOCK_SPEF=$(BUILD)/6_cts_groute.spef $(OPENROAD) flow/lib/clock_report.tcl
 
 # ----------------------------------------------------------------------------
 # Scan and four-state simulations
@@ -473,6 +491,34 @@ power-breakdown:
 
 power-breakdown-bad:
 	$(call must_fail,$(POWER_BREAKDOWN) tests/cases/power_breakdown_bad.tsv $(POWER_RUN)/power/power.tcl $(BUILD)/9_final.v $(BUILD)/reports/power_breakdown_bad.rst,bad_power_breakdown)
+
+# Load share of every register group in the workload run, the breakdown's
+# per-group table of every region, and the leaf gates' saving estimated net
+# by net on a routed database
+GATING_WORK     := $(BUILD)/gating
+GATE_CANDIDATES := flow/lib/gating_estimate.candidates
+GROUP_ACTIVITY  := $(PYTHON) flow/lib/group_activity.py
+GATING_ESTIMATE := $(PYTHON) flow/lib/gating_estimate.py
+
+.PHONY: power-groups power-groups-bad gating-estimate gating-estimate-bad
+
+$(GATING_WORK)/shares.json: design.json $(RTL_FILES) $(GATE_CANDIDATES) flow/lib/group_activity.py
+	THREADS=4 $(GROUP_ACTIVITY) . $(GATE_CANDIDATES) $(GATING_WORK)/activity $@
+
+power-groups: $(GATING_WORK)/shares.json
+	$(POWER_BREAKDOWN) $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/power/power.tcl $(BUILD)/9_final.v $(BUILD)/reports/power_groups.rst $<
+	@cat $(BUILD)/reports/power_groups.rst
+
+power-groups-bad:
+	$(call must_fail,$(GROUP_ACTIVITY) . $(GATE_CANDIDATES) $(GATING_WORK)/bad $(GATING_WORK)/bad.json tests/power/counts_bad.txt,bad_group_counts)
+	$(call must_fail,$(POWER_BREAKDOWN) $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/power/power.tcl $(BUILD)/9_final.v $(BUILD)/reports/power_groups_bad.rst tests/power/shares_bad.json,bad_group_shares)
+
+gating-estimate: $(GATING_WORK)/shares.json
+	ESTIMATE_DB=$(BUILD)/9_final.odb POWER_RUN=$(POWER_RUN) ESTIMATE_OUT=$(GATING_WORK)/clock_power.tsv $(OPENROAD) -threads 1 flow/lib/gating_estimate.tcl
+	$(GATING_ESTIMATE) $(GATING_WORK)/clock_power.tsv $< $(GATE_CANDIDATES) $(POWER_RUN)/report.json $(BUILD)/reports/gating_estimate.rst
+
+gating-estimate-bad: $(GATING_WORK)/shares.json
+	$(call must_fail,$(GATING_ESTIMATE) tests/power/clock_power_bad.tsv $< $(GATE_CANDIDATES) $(POWER_RUN)/report.json $(BUILD)/reports/gating_estimate_bad.rst,bad_clock_power)
 
 # ----------------------------------------------------------------------------
 # Density and timing with fill

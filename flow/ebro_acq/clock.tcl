@@ -93,6 +93,31 @@ if {[dict size $gates] != 5} {
     error "clock: expected five regional gates, found [dict keys $gates]"
 }
 
+# Leaf gates leave their region's net until its tree is built, and are then
+# hung from the tree net whose arrival lets their flops end with the rest of
+# the region. A leaf gate keeps the site at the centroid of its flops.
+set leaf_gates  [clock_gates leaf]
+set leaf_region [dict create]
+foreach gate $leaf_gates {
+    set net [[$gate findITerm CLK] getNet]
+    set region ""
+    if {$net eq $root_net} {
+        set region ungated
+    }
+    dict for {name regional} $gates {
+        if {$net eq [[$regional findITerm GCLK] getNet]} {
+            set region $name
+        }
+    }
+    if {$region eq ""} {
+        error "clock: leaf gate [$gate getName] is clocked from neither a regional gate nor the root"
+    }
+    dict set leaf_region $gate $region
+    [$gate findITerm CLK] disconnect
+    $gate setPlacementStatus FIRM
+}
+puts "clock: [llength $leaf_gates] leaf gates"
+
 set ungated_sinks {}
 foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
@@ -345,6 +370,9 @@ set tree_nets [list [$smp_net getName]]
 foreach net [concat {*}[dict values $leaf_nets]] {
     lappend tree_nets [$net getName]
 }
+foreach gate $leaf_gates {
+    lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+}
 
 # The tree builder moves a root driver to the middle of its sinks, which
 # left the weak gate cell driving up to 0.9 mm of wire, so the trunk and the
@@ -365,6 +393,10 @@ foreach net [concat {*}[dict values $leaf_nets]] {
     create_clock -name [$net getName] -period $core_period [get_pins [[[$net getFirstOutput] getInst] getName]/X]
 }
 create_clock -name clk_smp_tree -period $smp_period [get_pins [[root_mux_of clk_smp] getName]/X]
+set index 0
+foreach gate $leaf_gates {
+    create_clock -name clock_leaf_gate_[incr index] -period $core_period [get_pins [string map {\\ {}} [$gate getName]]/GCLK]
+}
 
 set_dont_use $repair_dont_use_cells
 clock_tree_synthesis -clk_nets $tree_nets \
@@ -374,6 +406,124 @@ clock_tree_synthesis -clk_nets $tree_nets \
     -distance_between_buffers $tree_buffer_um -apply_ndr none -repair_clock_nets
 delete_clock [get_clocks {clock_leaf_* clk_smp_tree}]
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Leaf gates
+# ----------------------------------------------------------------------------
+
+# Output nets of the buffers of a region's tree, with the depth of each
+proc tree_levels {net depth} {
+    set found [list [list $net $depth]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} {
+            set output [$inst findITerm Y]
+        }
+        if {[$output getNet] ne "NULL"} {
+            lappend found {*}[tree_levels [$output getNet] [expr {$depth + 1}]]
+        }
+    }
+    return $found
+}
+
+proc input_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc driver_arrival {net} {
+    set driver [$net getFirstOutput]
+    set name [string map {\\ {}} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    return [clock_arrival [sta::find_pin $name] max]
+}
+
+proc gate_pin {gate name} {
+    return [sta::find_pin [string map {\\ {}} [$gate getName]]/$name]
+}
+
+proc gate_flops {gate} {
+    return [tree_sinks [[$gate findITerm GCLK] getNet]]
+}
+
+proc latest_of {pins} {
+    return [tcl::mathfunc::max {*}[lmap pin $pins {clock_arrival $pin max}]]
+}
+
+# Each gate is first hung from its region's leaf root, which gives the
+# delay from its clock pin to its latest flop.
+set leaf_delay [dict create]
+dict for {gate region} $leaf_region {
+    [$gate findITerm CLK] connect [lindex [dict get $leaf_nets $region] 0]
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+dict for {gate region} $leaf_region {
+    set start [clock_arrival [gate_pin $gate CLK] max]
+    dict set leaf_delay $gate [expr {[latest_of [gate_flops $gate]] - $start}]
+    [$gate findITerm CLK] disconnect
+}
+
+# Latest ungated leaf of each region, the gates' target
+set leaf_target [dict create]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach region [lsort -unique [dict values $leaf_region]] {
+    set pins {}
+    foreach root [dict get $leaf_nets $region] {
+        lappend pins {*}[tree_sinks $root]
+    }
+    dict set leaf_target $region [latest_of $pins]
+}
+
+# A gate takes the tree net, with room under the fanout limit, whose
+# arrival plus the gate's own wire comes nearest to what the gate's delay
+# leaves. The wire is taken at 0.15 ns a millimetre, its figure on Metal4
+# and Metal5 from a strong buffer, and breaks ties in favour of short wires.
+set leaf_wire_ns_per_um 0.00015
+set leaf_tie_ns_per_um  0.0001
+set leaf_order [lsort -real -index 0 [lmap {gate region} $leaf_region {
+    list [expr {[dict get $leaf_target $region] - [dict get $leaf_delay $gate]}] $gate $region
+}]]
+foreach entry $leaf_order {
+    lassign $entry wanted gate region
+    lassign [$gate getLocation] gate_x gate_y
+    set best {}
+    foreach root [dict get $leaf_nets $region] {
+        foreach entry [tree_levels $root 0] {
+            lassign $entry net depth
+            if {[input_loads $net] >= 8} {
+                continue
+            }
+            set arrival [driver_arrival $net]
+            lassign [[[$net getFirstOutput] getInst] getLocation] x y
+            set distance [ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+            set reached [expr {$arrival + $leaf_wire_ns_per_um * $distance}]
+            set cost [expr {abs($reached - $wanted) + $leaf_tie_ns_per_um * $distance}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $net $arrival $distance $depth]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "clock: no tree net of $region has room for [$gate getName]"
+    }
+    lassign $best cost net arrival distance depth
+    [$gate findITerm CLK] connect $net
+    puts [format "clock: leaf gate %-50s %-10s depth %d, net %.3f ns for %.3f ns, %4.0f um, gate delay %.3f ns" \
+        [$gate getName] $region $depth $arrival $wanted $distance [dict get $leaf_delay $gate]]
+}
 
 # ----------------------------------------------------------------------------
 # Fanout limit
@@ -535,7 +685,7 @@ proc leaf_level_nets {net} {
             continue
         }
         set inst [$iterm getInst]
-        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        if {[regexp {^sg13g2_(buf|inv|slgcp)_} [[$inst getMaster] getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend found {*}[leaf_level_nets [$output getNet]]
@@ -558,7 +708,7 @@ proc add_leaf_pad {net {loads {}}} {
     if {![llength $loads]} {
         set loads [lmap iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
-            if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} continue
+            if {[regexp {^sg13g2_(buf|inv|slgcp)_} [[[$iterm getInst] getMaster] getName]]} continue
             set iterm
         }]
     }
@@ -620,7 +770,7 @@ dict for {region roots} $leaf_nets {
             set far {}
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
-                if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+                if {[regexp {^sg13g2_(buf|inv|slgcp)_} [[[$iterm getInst] getMaster] getName]]} {
                     if {[drives_net [$iterm getInst]]} {
                         incr buffers
                     }
@@ -654,7 +804,7 @@ for {set round 1} {1} {incr round} {
                 foreach iterm [$net getITerms] {
                     if {![$iterm isInputSignal]} continue
                     set inst [$iterm getInst]
-                    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+                    if {[regexp {^sg13g2_(buf|inv|slgcp)_} [[$inst getMaster] getName]]} continue
                     lappend times [clock_arrival [sta::find_pin [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]] max]
                 }
                 if {[tcl::mathfunc::min {*}$times] < $floor - $leaf_pad_step_ns / 2} {

@@ -79,14 +79,11 @@ for {set x [expr {$core_left + 5.0}]} {$x < $core_right - 5.0} {set x [expr {$x 
     }
 }
 
-set gates {}
+set gates [clock_gates regional]
 set equalizer ""
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-        lappend gates $inst
-        if {[string match *gate_equalizer* [$inst getName]]} {
-            set equalizer $inst
-        }
+foreach inst $gates {
+    if {[string match *gate_equalizer* [$inst getName]]} {
+        set equalizer $inst
     }
 }
 if {[llength $gates] != 5 || $equalizer eq ""} {
@@ -146,3 +143,16 @@ foreach gate $gates {
     move_gate $gate [lindex $best 3] [lindex $best 4]
     lappend taken [lrange $best 3 4]
 }
+
+# ----------------------------------------------------------------------------
+# Leaf gates
+# ----------------------------------------------------------------------------
+
+# A leaf gate drives one clock buffer, which the tree builder places among
+# the gate's flops, so the gate stands at their centroid.
+foreach gate [clock_gates leaf] {
+    lassign [sink_spread $gate] centre_x centre_y
+    $gate setLocation [ord::microns_to_dbu $centre_x] [ord::microns_to_dbu $centre_y]
+    $gate setPlacementStatus PLACED
+}
+puts "gates: [llength [clock_gates leaf]] leaf gates at the centroids of their flops"

@@ -25,6 +25,12 @@ set spef [file rootname $clock_db]_$corner.spef
 if {![file exists $spef]} {
     set spef [file rootname $clock_db].spef
 }
+if {[info exists ::env(CLOCK_SPEF)]} {
+    set spef $::env(CLOCK_SPEF)
+    if {![file exists $spef]} {
+        error "clock report: no parasitics $spef"
+    }
+}
 set spef_complaints 0
 if {[file exists $spef]} {
     utl::redirectStringBegin
@@ -81,23 +87,62 @@ proc latest_arrival {pin} {
     return [expr {[tcl::mathfunc::max {*}$found] * 1e9}]
 }
 
-# The cell that a clock pin's tree starts from, through buffers and inverters
+# The cell that a clock pin's tree starts from, through buffers, inverters
+# and leaf gates, and the leaf gate on the way if there is one
 proc clock_source {iterm} {
+    set leaf ""
     while {1} {
         set net [$iterm getNet]
         if {$net eq "NULL"} {
-            return ""
+            return [list "" $leaf]
         }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
-            return ""
+            return [list "" $leaf]
         }
         set inst [$driver getInst]
-        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-            return $inst
+        set master [[$inst getMaster] getName]
+        if {$master eq "sg13g2_slgcp_1" && ![string match u_gate_* [$inst getName]]} {
+            if {$leaf ne ""} {
+                return [list $inst $leaf]
+            }
+            set leaf $inst
+            set iterm [$inst findITerm CLK]
+            continue
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            return [list $inst $leaf]
         }
         set iterm [$inst findITerm A]
     }
+}
+
+# Leaf gate of each flop in the synthesized netlist, by the net that the
+# gate's GCLK drives there
+proc synthesized_leaf_gates {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    set gate_of_net [dict create]
+    set clock_of [dict create]
+    foreach {block master name body} [regexp -all -inline {\n  (sg13g2_\w+) (\S+) +\(([^;]*)\);} $text] {
+        set name [string map {\\ {}} $name]
+        if {$master eq "sg13g2_slgcp_1"} {
+            if {![regexp {\.GCLK\(([^)]*)\)} $body -> net]} {
+                error "clock report: no GCLK net of $name in $path"
+            }
+            if {![string match u_gate_* $name]} {
+                dict set gate_of_net [string trim $net] $name
+            }
+        } elseif {[regexp {\.CLK\(([^)]*)\)} $body -> net]} {
+            dict set clock_of $name [string trim $net]
+        }
+    }
+    set expected [dict create]
+    dict for {name net} $clock_of {
+        dict set expected $name [expr {[dict exists $gate_of_net $net] ? [dict get $gate_of_net $net] : ""}]
+    }
+    return [list [dict size $gate_of_net] $expected]
 }
 
 # ----------------------------------------------------------------------------
@@ -124,12 +169,8 @@ if {$spef_complaints} {
 # Trunk arrival at the regional gates
 # ----------------------------------------------------------------------------
 
-set gates {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-        lappend gates $inst
-    }
-}
+set gates [clock_gates regional]
+set leaf_gates [clock_gates leaf]
 if {[llength $gates] != 5} {
     missing "five regional gates ([llength $gates] found)"
 }
@@ -170,6 +211,8 @@ if {[llength $gate_arrivals] == 5} {
 # Clock gates are register cells to the timer but no sinks of the tree.
 set sinks {}
 set region_arrivals [dict create]
+set leaf_flops [dict create]
+set leaf_of [dict create]
 set arrivals {}
 set flops 0
 set gated_flops 0
@@ -191,7 +234,12 @@ foreach pin [all_registers -clock_pins -clock clk_core] {
     }
     dict set sinks [get_full_name $pin] $arrival
     lappend arrivals $arrival
-    set source [clock_source $inst]
+    lassign [clock_source $inst] source leaf
+    if {$leaf ne ""} {
+        set leaf_name [string map {\\ {}} [$leaf getName]]
+        dict lappend leaf_flops $leaf_name $arrival
+        dict set leaf_of [string map {\\ {}} [[$inst getInst] getName]] $leaf_name
+    }
     set region ungated
     if {$source ne "" && [[$source getMaster] getName] eq "sg13g2_slgcp_1"} {
         set region [string map {\\ {}} [$source getName]]
@@ -240,7 +288,7 @@ if {$flops} {
 # Gating setup of the enables
 # ----------------------------------------------------------------------------
 
-foreach gate $gates {
+foreach gate [concat $gates $leaf_gates] {
     set name [string map {\\ {}} [$gate getName]]
     set path [find_timing_paths -to [sta::find_pin $name/GATE] -path_delay max]
     if {![llength $path]} {
@@ -249,6 +297,60 @@ foreach gate $gates {
     }
     set slack [get_property [lindex $path 0] slack]
     verdict "gating setup $name" [format %.3f $slack] ">= 0" [expr {$slack >= 0.0}]
+}
+
+# ----------------------------------------------------------------------------
+# Leaf gates
+# ----------------------------------------------------------------------------
+
+# Each leaf gate's flops must be those that synthesis put behind it, so the
+# tree and every later edit are compared with the synthesized netlist.
+set synth_netlist [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "$build_dir/1_synth.v"}]
+if {![file exists $synth_netlist]} {
+    missing "leaf gates of the synthesized netlist $synth_netlist"
+} else {
+    lassign [synthesized_leaf_gates $synth_netlist] synth_leaf_count expected
+    verdict "leaf gates, synthesized $synth_leaf_count" [llength $leaf_gates] "== $synth_leaf_count" \
+        [expr {[llength $leaf_gates] == $synth_leaf_count}]
+    set moved {}
+    set compared 0
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![dict exists $expected $name] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set found [expr {[dict exists $leaf_of $name] ? [dict get $leaf_of $name] : ""}]
+        incr compared
+        if {$found ne [dict get $expected $name]} {
+            lappend moved "$name ([expr {$found eq "" ? "no leaf gate" : $found}], not [expr {[dict get $expected $name] eq "" ? "ungated" : [dict get $expected $name]}])"
+        }
+    }
+    verdict "flops off their leaf gate, of $compared" [llength $moved] "== 0" [expr {[llength $moved] == 0}]
+    foreach line [lrange $moved 0 9] {
+        lappend lines [format "%-6s %-40s %s" info "flop off its leaf gate" $line]
+    }
+}
+set behind_leaf 0
+set deepest_leaf {}
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $leaf_gates] {
+    set name [string map {\\ {}} [$gate getName]]
+    set arrival [latest_arrival [sta::find_pin $name/CLK]]
+    if {![dict exists $leaf_flops $name] || $arrival eq "" || $arrival eq "other"} {
+        missing "leaf gate $name, flops and arrival"
+        continue
+    }
+    set times [dict get $leaf_flops $name]
+    incr behind_leaf [llength $times]
+    lassign [clock_source [$gate findITerm CLK]] source
+    set above [expr {$source ne "" && [string match u_gate_* [$source getName]] ? [string map {\\ {}} [$source getName]] : "ungated"}]
+    lappend deepest_leaf [tcl::mathfunc::max {*}$times]
+    lappend lines [format "%-6s %-40s %10.3f %10.3f %10.3f %5d  %s" leaf $name $arrival \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times] $above]
+}
+lappend lines [format "%-6s %-40s %10d" info "flops behind a leaf gate" $behind_leaf]
+if {[llength $deepest_leaf]} {
+    set latest [tcl::mathfunc::max {*}$deepest_leaf]
+    verdict "deepest gated leaf" [format %.3f $latest] "<= $insertion_limit_ns" [expr {$latest <= $insertion_limit_ns}]
 }
 
 # ----------------------------------------------------------------------------

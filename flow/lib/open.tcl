@@ -132,13 +132,22 @@ proc root_mux_of {port} {
     error "no root multiplexer on $port"
 }
 
-# Root multiplexers and regional clock gates
-proc clock_cells {} {
-    set cells [list [root_mux_of clk_core] [root_mux_of clk_smp]]
+# Regional clock gates (u_gate_*) and the leaf gates below them
+proc clock_gates {kind} {
+    set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-            lappend cells $inst
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+            continue
+        }
+        set regional [string match u_gate_* [$inst getName]]
+        if {($kind eq "regional") == $regional} {
+            lappend found $inst
         }
     }
-    return $cells
+    return $found
+}
+
+# Root multiplexers and regional clock gates
+proc clock_cells {} {
+    return [concat [list [root_mux_of clk_core] [root_mux_of clk_smp]] [clock_gates regional]]
 }

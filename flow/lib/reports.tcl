@@ -137,10 +137,12 @@ foreach group $groups {
 # Regional clock gates
 # ----------------------------------------------------------------------------
 
-# Gating setup and hold of each gate's enable against its own clock arrival
+# Gating setup and hold of each gate's enable against its own clock
+# arrival, for the regional gates and the leaf gates below them
 set gates [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
-if {[llength $gates] != 5} {
-    error "reports: expected five regional clock gates, found [llength $gates]"
+set regional [lsearch -all -inline [lmap cell $gates {get_full_name $cell}] u_gate_*]
+if {[llength $regional] != 5} {
+    error "reports: expected five regional clock gates, found [llength $regional]"
 }
 puts $summary ""
 puts $summary [format "%-28s %16s %16s  %s" gate setup hold "worst enable path"]
