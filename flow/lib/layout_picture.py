@@ -175,6 +175,8 @@ for name, entry in components.items():
         gates[match.group(1)] = name
 if len(gates) != 5:
     fail("expected five regional gates (sg13g2_slgcp_1 named u_gate_*), found %d" % len(gates))
+leaf_gates = sorted(name for name, entry in components.items()
+                    if entry[0].startswith("sg13g2_slgcp") and name not in gates.values())
 
 roots = [inst for terminals in nets.values() if ("PIN", "clk_core") in terminals
          for inst, pin in terminals if inst in components and "mux" in components[inst][0]]
@@ -203,8 +205,8 @@ spares = sorted(name for name in components if name.startswith("spare"))
 if not spares and not arguments.no_spares:
     fail("no spare cells (instances named spare*) found; pass --no-spares if none are expected")
 
-print("layout_picture: %d components, %d macros, %d gates, %d trunk nets, %d spare cells, %d pins"
-      % (len(components), len(macros), len(gates), len(trunk), len(spares), len(pins)))
+print("layout_picture: %d components, %d macros, %d gates, %d leaf gates, %d trunk nets, %d spare cells, %d pins"
+      % (len(components), len(macros), len(gates), len(leaf_gates), len(trunk), len(spares), len(pins)))
 
 
 def outline(name):
@@ -254,6 +256,7 @@ level[density < 0.03] = -1
 
 TRUNK = 0xd62728
 GATE = 0xff7f0e
+LEAF = 0x9467bd
 ROOT = 0x000000
 SPARE = 0x2ca02c
 MACRO_LINE = 0x1f5fa8
@@ -286,6 +289,7 @@ spare_shapes = layer(SPARE, 0x145214)
 pin_shapes = [layer(color) for _, color, _ in PIN_GROUPS]
 root_shapes = layer(ROOT)
 gate_shapes = layer(GATE, 0x000000, 1)
+leaf_shapes = layer(LEAF, 0x000000, 1)
 backing_shapes = layer(0xffffff, 0xffffff)
 text_shapes = layer(0x202020)
 macro_text_shapes = layer(MACRO_LINE)
@@ -314,6 +318,7 @@ def triangle(shapes, point, radius):
 
 TEXT = 22.0
 MARK = 14.0
+LEAF_MARK = 8.0
 
 # ----------------------------------------------------------------------------
 # Block
@@ -388,6 +393,9 @@ for tap in taps:
     box = write(text_shapes, "ungated tap", point.x + 10.0, point.y + 12.0, TEXT)
     backing_shapes.insert(box.enlarged(3.0, 3.0))
 
+for name in leaf_gates:
+    diamond(leaf_shapes, centre(name), LEAF_MARK)
+
 REGIONS = {"capture": "capture read"}
 for region, name in sorted(gates.items()):
     point = centre(name)
@@ -417,6 +425,10 @@ x = write(text_shapes, "clock trunk", x + 60.0, y, TEXT).right + 50.0
 
 diamond(gate_shapes, db.DPoint(x + MARK, y + TEXT / 2), MARK)
 x = write(text_shapes, "regional gate", x + 2 * MARK + 10.0, y, TEXT).right + 50.0
+
+if leaf_gates:
+    diamond(leaf_shapes, db.DPoint(x + LEAF_MARK, y + TEXT / 2), LEAF_MARK)
+    x = write(text_shapes, "leaf gate (%d)" % len(leaf_gates), x + 2 * LEAF_MARK + 10.0, y, TEXT).right + 50.0
 
 triangle(root_shapes, db.DPoint(x + MARK, y + TEXT / 2), MARK)
 x = write(text_shapes, "root mux", x + 2 * MARK + 10.0, y, TEXT).right + 50.0
