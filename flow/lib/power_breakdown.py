@@ -23,10 +23,13 @@ def read_lines(path):
         return handle.read().splitlines()
 
 
-if len(sys.argv) != 5:
-    print("usage: power_breakdown.py INSTANCES_TSV POWER_TCL NETLIST REPORT")
+# The load shares of flow/lib/group_activity.py add the table of register
+# groups in every region.
+if len(sys.argv) not in (5, 6):
+    print("usage: power_breakdown.py INSTANCES_TSV POWER_TCL NETLIST REPORT [SHARES_JSON]")
     sys.exit(2)
-instances_path, power_tcl_path, netlist_path, report_path = sys.argv[1:]
+instances_path, power_tcl_path, netlist_path, report_path = sys.argv[1:5]
+shares_path = sys.argv[5] if len(sys.argv) == 6 else None
 
 # Sign-off power table
 power = {}
@@ -177,6 +180,9 @@ GATE_REGIONS = {
 clock_label = {}
 sink_regions = collections.defaultdict(set)
 gate_region = {}
+leaf_input = {}
+leaf_of = {}
+leaf_sinks = collections.defaultdict(list)
 clock_as_data = []
 
 
@@ -184,29 +190,41 @@ def output_nets(name):
     return [net for pin, net, direction in pins_of[name] if direction == "output"]
 
 
+# A clock gate not named u_gate_* is a leaf gate. The cell that drives its
+# clock and the leaf gate above it, if any, are kept until the trunk is
+# known, which decides whether the gate has a region.
 def trace_clock(port, label):
-    queue = collections.deque([(port, label)])
+    queue = collections.deque([(port, label, None)])
     while queue:
-        net, label = queue.popleft()
+        net, label, leaf = queue.popleft()
         for name, pin in loads[net]:
             kind = kind_of[name]
             clock_pin = pin in cells[instance_cell[name]]["clocks"]
-            if kind == "gate" and clock_pin:
+            if kind == "gate" and clock_pin and not name.startswith("u_gate_"):
+                if name in leaf_input:
+                    continue
+                leaf_input[name] = (label, driver.get(net, (None,))[0], leaf)
+                queue.extend((out, label, name) for out in output_nets(name))
+            elif kind == "gate" and clock_pin:
                 prefix = name.split(".")[0]
-                if prefix not in GATE_REGIONS or label != "core":
+                if prefix not in GATE_REGIONS or label != "core" or leaf:
                     fail(f"clock gate {name} is not one of the five regional gates on the clk_core trunk")
                 if name in gate_region:
                     continue
                 gate_region[name] = GATE_REGIONS[prefix]
-                queue.extend((out, GATE_REGIONS[prefix]) for out in output_nets(name))
+                queue.extend((out, GATE_REGIONS[prefix], None) for out in output_nets(name))
             elif kind in ("flop", "macro") and clock_pin:
                 if label != "scan":
                     sink_regions[name].add("ungated" if label == "core" else label)
+                    if leaf and kind == "flop":
+                        leaf_sinks[leaf].append(name)
             elif kind == "logic":
                 if name in clock_label:
                     continue
                 clock_label[name] = label
-                queue.extend((out, label) for out in output_nets(name))
+                if leaf:
+                    leaf_of[name] = leaf
+                queue.extend((out, label, leaf) for out in output_nets(name))
             elif kind in ("flop", "macro", "gate"):
                 clock_as_data.append(f"{name}/{pin}")
 
@@ -229,6 +247,22 @@ for gate in gate_region:
             pending.extend(n for p, n, d in pins_of[source[0]] if d == "input")
 trunk.update(name for name, label in clock_label.items() if label == "core" and name.startswith("clock_trunk_"))
 
+# Leaf gates
+leaf_region = {}
+for gate, (label, source, above) in sorted(leaf_input.items()):
+    if above:
+        origin = f"the tree of leaf gate {above}"
+    elif label == "scan":
+        origin = "clk_scan alone"
+    elif label == "capture write":
+        origin = "the clk_smp tree"
+    elif source in trunk:
+        origin = f"the clock trunk ({source})"
+    else:
+        leaf_region[gate] = "ungated" if label == "core" else label
+        continue
+    fail(f"leaf gate {gate} takes its clock from {origin}, not from a regional tree or the ungated tree")
+
 # Regions
 REGIONS = ["capture write", "capture read", "timing", "equalizer", "classifier", "sync", "ungated",
            "clock trunk", "spare cells", "fill cells", "ports and mode control"]
@@ -240,7 +274,10 @@ rule_power = collections.Counter()
 kind_row = {}
 
 for name, label in clock_label.items():
-    if label == "scan":
+    if name in leaf_of:
+        share[name] = {leaf_region[leaf_of[name]]: 1.0}
+        kind_row[name] = "leaf trees"
+    elif label == "scan":
         share[name] = {"clock trunk": 1.0}
         kind_row[name] = "clk_scan branch"
     elif label == "core":
@@ -257,6 +294,11 @@ for name, label in clock_label.items():
 for gate in gate_region:
     share[gate] = {"clock trunk": 1.0}
     kind_row[gate] = "regional gates"
+    rule["clock network"] += 1
+    rule_power["clock network"] += power[gate][4]
+for gate, region in leaf_region.items():
+    share[gate] = {region: 1.0}
+    kind_row[gate] = "leaf gates"
     rule["clock network"] += 1
     rule_power["clock network"] += power[gate][4]
 
@@ -282,6 +324,8 @@ for name, kind in kind_of.items():
         rule["no pins"] += 1
 for gate in gate_region:
     fixed_mask[gate] = BIT["ungated"]
+for gate, region in leaf_region.items():
+    fixed_mask[gate] = BIT[region]
 
 # Register cones of the remaining logic, through its fan-out and its fan-in
 logic = [name for name, kind in kind_of.items() if name not in share and kind in ("logic", "tie")]
@@ -402,11 +446,18 @@ for gate, region in gate_region.items():
     gclk = [pin for pin, net, direction in pins_of[gate] if direction == "output"][0]
     open_fraction[region] = pin_density(gate, gclk) / 2.0 / cycles_per_second
 
+# A leaf gate's open share counts against its region's open cycles.
+leaf_open = {}
+for gate, region in leaf_region.items():
+    gclk = [pin for pin, net, direction in pins_of[gate] if direction == "output"][0]
+    leaf_open[gate] = pin_density(gate, gclk) / 2.0 / cycles_per_second / open_fraction[region]
+
 # Sums
 total = sum(entry[4] for entry in power.values())
 by_region = collections.defaultdict(lambda: collections.Counter())
 flops_in = collections.Counter()
-CLOCK_ROWS = ("clock trunk", "clk_scan branch", "regional gates", "regional trees", "ungated tree", "clk_smp tree")
+CLOCK_ROWS = ("clock trunk", "clk_scan branch", "regional gates", "regional trees", "leaf gates", "leaf trees",
+              "ungated tree", "clk_smp tree")
 REGION_PART = {"flops": "flops", "SRAM macros": "macros", "combinational logic": "logic", "tie cells": "logic"}
 REGION_PART.update(dict.fromkeys(CLOCK_ROWS, "clock"))
 for name, parts in share.items():
@@ -487,6 +538,132 @@ for label in [label for label, pattern in GROUPS] + ["Other equalizer-region flo
     clock_internal = sum(power[name][1] for name in names)
     group_rows.append((label, len(names), sum(rates) / len(rates), max(rates), clock_internal, group_power))
 
+# Register groups of every region
+TREE_ROWS = ("regional trees", "leaf gates", "leaf trees", "ungated tree", "clk_smp tree")
+group_tables = {}
+if shares_path:
+    if not os.path.isfile(shares_path):
+        fail(f"missing file {shares_path}")
+    with open(shares_path) as handle:
+        shares = json.load(handle)
+    for key in ("cycles", "open", "groups"):
+        if key not in shares:
+            fail(f"{shares_path}: no {key}")
+    for region, opened in shares["open"].items():
+        if region in open_fraction and abs(opened / shares["cycles"]["clk_core"] - open_fraction[region]) > 0.001:
+            fail(f"region {region} is open in {opened / shares['cycles']['clk_core']:.4f} of the cycles in "
+                 f"{shares_path} and {open_fraction[region]:.4f} in {activity_path}")
+
+    # The RTL's leaf gates are the netlist's, in the same regions and open
+    # in the same share of their regions' cycles.
+    listed = {row["cell"]: row for row in shares.get("leaf_gates", [])}
+    disagree = [f"{gate} is not in {shares_path}" for gate in sorted(set(leaf_region) - set(listed))]
+    disagree += [f"{gate} is not in the netlist" for gate in sorted(set(listed) - set(leaf_region))]
+    for gate in sorted(set(leaf_region) & set(listed)):
+        row = listed[gate]
+        if row["region"] != leaf_region[gate] or abs(row["share"] - leaf_open[gate]) > 0.001:
+            disagree.append(f"{gate} is open in {100.0 * row['share']:.2f}% of the {row['region']} cycles in "
+                            f"{shares_path} and {100.0 * leaf_open[gate]:.2f}% of the {leaf_region[gate]} "
+                            f"cycles in {activity_path}")
+    if disagree:
+        fail(f"{len(disagree)} leaf gates differ between the netlist and the load shares: {disagree[0]}")
+
+    # Tree power is shared over the sinks below each tree cell, so that every
+    # flop carries its part of every level above it.
+    sinks_below = {}
+    tree_children = collections.defaultdict(list)
+    tree_sinks = collections.defaultdict(list)
+    tree_cells = [name for name, row in kind_row.items() if row in TREE_ROWS]
+    for name in tree_cells:
+        for load, pin in load_cells(name):
+            if load in kind_row and kind_row[load] in TREE_ROWS:
+                tree_children[name].append(load)
+            elif kind_of[load] in ("flop", "macro") and pin in cells[instance_cell[load]]["clocks"]:
+                tree_sinks[name].append(load)
+
+    def count_sinks(name):
+        if name not in sinks_below:
+            sinks_below[name] = len(tree_sinks[name]) + sum(count_sinks(child) for child in tree_children[name])
+        return sinks_below[name]
+
+    # The dummy loads that clock tree synthesis hangs on a net reach no sink,
+    # so their power goes with the cell that drives that net.
+    def own_power(name):
+        return power[name][4] + sum(own_power(child) for child in tree_children[name] if count_sinks(child) == 0)
+
+    sys.setrecursionlimit(100000)
+    child_cells = {child for children in tree_children.values() for child in children}
+    tree_power = collections.Counter()
+    sinkless = collections.Counter()
+    pending = [(name, 0.0) for name in tree_cells if name not in child_cells]
+    while pending:
+        name, above = pending.pop()
+        region = next(iter(share[name]))
+        if count_sinks(name) == 0:
+            sinkless[region] += own_power(name)
+            continue
+        each = above + own_power(name) / count_sinks(name)
+        for sink in tree_sinks[name]:
+            tree_power[sink, region] += each
+        pending.extend((child, each) for child in tree_children[name] if count_sinks(child))
+
+    group_of = {}
+    for index, group in enumerate(shares["groups"]):
+        for names in group["names"]:
+            for alias in names:
+                if group_of.setdefault(alias, index) != index:
+                    fail(f"{shares_path}: {alias} names flops of two groups")
+    netlist_members = collections.defaultdict(list)
+    unmatched = collections.defaultdict(list)
+    for name, kind in kind_of.items():
+        if kind != "flop" or name.startswith("spare_"):
+            continue
+        region = next(iter(share[name]))
+        index = group_of.get(re.sub(r"\$_[A-Z0-9_]+_$", "", name))
+        if index is None:
+            unmatched[region].append(name)
+            continue
+        if shares["groups"][index]["region"] != region:
+            fail(f"flop {name} is clocked in region {region} and its RTL register in {shares['groups'][index]['region']}")
+        netlist_members[index].append(name)
+    flop_count = sum(1 for name, kind in kind_of.items() if kind == "flop" and not name.startswith("spare_"))
+    if sum(len(names) for names in unmatched.values()) > 0.005 * flop_count:
+        fail(f"{sum(len(names) for names in unmatched.values())} of {flop_count} flops match no RTL register")
+
+    for region in DATA_REGIONS[:7]:
+        rows = []
+        small = [0, 0, 0.0, 0.0]
+        for index, group in enumerate(shares["groups"]):
+            if group["region"] != region:
+                continue
+            names = netlist_members[index]
+            flop_watts = sum(power[name][4] for name in names)
+            tree_watts = sum(tree_power[name, region] for name in names)
+            if group["flops"] >= 16:
+                if not names:
+                    fail(f"the group {group['label']} of {group['flops']} flops has no flop in the netlist")
+                rows.append((group["label"], len(names), group["share"], flop_watts, tree_watts))
+            else:
+                small = [small[0] + 1, small[1] + len(names), small[2] + flop_watts, small[3] + tree_watts]
+        rows.sort(key=lambda row: -(row[3] + row[4]))
+        extra = []
+        if small[0]:
+            extra.append((f"{small[0]} groups under 16 flops", small[1], None, small[2], small[3]))
+        if unmatched[region]:
+            names = unmatched[region]
+            extra.append(("flops of no RTL register", len(names), None,
+                          sum(power[name][4] for name in names), sum(tree_power[name, region] for name in names)))
+        macro_tree = sum(watts for (name, part), watts in tree_power.items() if part == region and kind_of[name] == "macro")
+        if macro_tree:
+            extra.append(("SRAM clock pins", 0, None, 0.0, macro_tree))
+        if sinkless[region]:
+            extra.append(("tree cells that reach no sink", 0, None, 0.0, sinkless[region]))
+        flop_sum = sum(row[3] for row in rows + extra)
+        tree_sum = sum(row[4] for row in rows + extra)
+        if abs(flop_sum - by_region[region]["flops"]) > 1e-9 or abs(tree_sum - by_region[region]["clock"]) > 1e-9:
+            fail(f"the register groups of region {region} do not add up to its flop and clock power")
+        group_tables[region] = (rows, extra, flop_sum, tree_sum)
+
 # Report
 def mw(watts):
     return f"{round(watts * 1e3, 3) + 0.0:.3f}"
@@ -510,6 +687,13 @@ out = [
     ".. Generated by flow/lib/power_breakdown.py from the sign-off power table, its",
     "   activity file and the routed netlist. Do not edit by hand.",
     "",
+] if not shares_path else [
+    ".. Generated by flow/lib/power_breakdown.py from the sign-off power table, its",
+    "   activity file, the routed netlist and the register groups' load shares of",
+    "   flow/lib/group_activity.py. Do not edit by hand.",
+    "",
+]
+out += [
     *textwrap.wrap(
         f"The sign-off power check gives {total * 1e3:.2f} mW for the testbench's workload at the "
         "typical corner (1.20 V, 25 C). It computed the power of every instance with the pin "
@@ -533,6 +717,15 @@ out = [
     "  ahead of a gate, and the repeaters named ``clock_trunk_*`` towards the",
     "  ungated tap, form the trunk. The other clk_core cells form the ungated",
     "  tree, and cells reached only from clk_scan form the clk_scan branch.",
+]
+if leaf_region:
+    out += [
+        "- Any other clock gate is a leaf gate. It must take its clock from a",
+        "  regional tree or the ungated tree, and it joins that region. The clock",
+        "  cells below it form its subtree, which belongs to the same region, and",
+        "  the leaf gates and their subtrees have rows of their own among the kinds.",
+    ]
+out += [
     "- A flop or macro takes the region of the tree that drives its clock pin:",
     "  a gate's region, ungated for the clk_core tree without a gate, and capture",
     "  write for clk_smp. A capture bank is clocked from both sides and is split",
@@ -544,6 +737,9 @@ out = [
     "  them). Where that is more than one region, the region of the registers",
     "  that feed it decides if it is one. Otherwise it is split evenly over the",
     "  regions that it reaches.",
+] + ([
+    "  The enable pin of a leaf gate counts in the gate's own region.",
+] if leaf_region else []) + [
     "- An antenna diode follows the cell that drives its net.",
     "",
     "The count of instances under each rule is given below.",
@@ -578,8 +774,10 @@ out += ["Power by kind", "~~~~~~~~~~~~~", "",
         "flop contains that of its clock pin, and the switching power of a net is",
         "booked to the cell that drives it, so the clock pins' load is in the clock",
         "rows.", ""]
-KINDS = ["clock trunk", "clk_scan branch", "regional gates", "regional trees", "ungated tree", "clk_smp tree",
-         "flops", "combinational logic", "SRAM macros", "tie cells", "antenna diodes", "spare cells", "fill cells"]
+KINDS = ["clock trunk", "clk_scan branch", "regional gates", "regional trees"]
+KINDS += ["leaf gates", "leaf trees"] if leaf_region else []
+KINDS += ["ungated tree", "clk_smp tree", "flops", "combinational logic", "SRAM macros", "tie cells", "antenna diodes",
+          "spare cells", "fill cells"]
 rows = []
 for row in KINDS:
     count, internal, switching, leakage, watts = by_kind.get(row, [0, 0.0, 0.0, 0.0, 0.0])
@@ -587,6 +785,30 @@ for row in KINDS:
 rows.append(("Total", f"{len(instance_cell):,}", mw(sum(e[1] for e in by_kind.values())),
              mw(sum(e[2] for e in by_kind.values())), mw(sum(e[3] for e in by_kind.values())), mw(total), "100.0"))
 out += table(["Kind", "Cells", "Internal", "Switching", "Leakage", "Total", "Share %"], rows)
+
+if leaf_region:
+    def natural(name):
+        return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+    subtree = collections.Counter()
+    for name, gate in leaf_of.items():
+        subtree[gate] += power[name][4]
+    rows = []
+    for gate in sorted(leaf_region, key=lambda gate: (REGIONS.index(leaf_region[gate]), natural(gate))):
+        flops = leaf_sinks[gate]
+        rows.append((re.sub(r"\.u_cell$", "", gate), leaf_region[gate], f"{len(flops):,}",
+                     f"{100.0 * leaf_open[gate]:.2f}%", mw(power[gate][4]), mw(subtree[gate]),
+                     mw(sum(power[name][4] for name in flops))))
+    rows.append(("Total", ".", f"{sum(len(leaf_sinks[gate]) for gate in leaf_region):,}", ".",
+                 mw(sum(power[gate][4] for gate in leaf_region)), mw(sum(subtree.values())),
+                 mw(sum(power[name][4] for gate in leaf_region for name in leaf_sinks[gate]))))
+    out += ["Leaf clock gates", "~~~~~~~~~~~~~~~~", "",
+            *textwrap.wrap(
+                "Each leaf clock gate is listed below with its region and the flops that it clocks. Open is the "
+                "share of the region's open cycles in which the gate passes a clock edge, read from the activity "
+                "of its GCLK pin. Gate cell is the power of the gate with its output net, Subtree that of the "
+                "clock cells below it with their nets, and Flop power that of its flops, all in mW.", 78), ""]
+    out += table(["Gate", "Region", "Flops", "Open", "Gate cell", "Subtree", "Flop power"], rows)
 
 eq_open = open_fraction["equalizer"]
 out += ["Equalizer register activity", "~~~~~~~~~~~~~~~~~~~~~~~~~~~", "",
@@ -601,6 +823,45 @@ out += ["Equalizer register activity", "~~~~~~~~~~~~~~~~~~~~~~~~~~~", "",
 rows = [(label, count, f"{mean:.4f}", f"{peak:.4f}", f"{mean / eq_open:.4f}", mw(internal), mw(watts))
         for label, count, mean, peak, internal, watts in group_rows]
 out += table(["Group", "Flops", "Mean", "Busiest", "Per open cycle", "Internal", "Total"], rows)
+
+if shares_path:
+    out += ["Register groups by region", "~~~~~~~~~~~~~~~~~~~~~~~~~", "",
+            *textwrap.wrap(
+                "A register group is a set of flops that share one clock and one load condition. The groups "
+                "were found in the RTL by flow/lib/group_activity.py, which took every flop's enable from "
+                "Yosys (opt_dff, with sync resets left in the data path so that the enable is the whole load "
+                "condition) and counted each enable in a Verilator run of the same workload "
+                f"({shares['workload']}). Load share is the share of the region's open cycles in which "
+                "the group loads. The netlist's flops are matched to the groups by their RTL names, and "
+                "Flops counts those of the netlist, which synthesis trimmed of constant and unused bits. "
+                "Flop power is the flops' own power, internal, switching and leakage. Tree power is the "
+                "group's part of its regional tree: the power of each tree cell, with its output net, is "
+                "shared evenly over the flop and SRAM clock pins below it, and a dummy load that clock tree "
+                "synthesis hung on a net (the clkload cells) counts with the cell that drives that net. "
+                + ("A leaf gate and its subtree are shared over the flops behind the gate in the same way, so "
+                   "a group behind a leaf gate carries its part of the regional tree above the gate and of the "
+                   "gate and subtree. " if leaf_region else "")
+                + "Both are in mW, and each "
+                "region's rows add up to its flop and clock columns above.", 78),
+            ""]
+    for region in DATA_REGIONS[:7]:
+        rows, extra, flop_sum, tree_sum = group_tables[region]
+        if region in open_fraction and region != "ungated":
+            opened = f"The {region} region's gate is open in {100.0 * open_fraction[region]:.1f}% of the clk_core cycles"
+        else:
+            opened = f"The {region} region takes every {'clk_smp' if region == 'capture write' else 'clk_core'} cycle"
+        out += [region.capitalize(), "^" * len(region), "",
+                *textwrap.wrap(f"{opened}, and it holds {len(rows)} groups of 16 flops or more.", 78), ""]
+        lines = [(label, f"{count:,}", f"{100.0 * fraction:.2f}%", mw(flop_watts), mw(tree_watts))
+                 for label, count, fraction, flop_watts, tree_watts in rows]
+        lines += [(label, f"{count:,}" if count else ".", ".", mw(flop_watts), mw(tree_watts))
+                  for label, count, fraction, flop_watts, tree_watts in extra]
+        lines.append(("Total", f"{sum(row[1] for row in rows + extra):,}", ".", mw(flop_sum), mw(tree_sum)))
+        out += table(["Group", "Flops", "Load share", "Flop power", "Tree power"], lines)
+        if unmatched[region]:
+            out += textwrap.wrap(f"The netlist names {len(unmatched[region])} flops of this region after no RTL "
+                                 "register (" + ", ".join(sorted(unmatched[region])) + "), because synthesis "
+                                 "named them after a wire that its optimization left on their outputs.", 78) + [""]
 
 with open(report_path, "w") as handle:
     handle.write("\n".join(out))
