@@ -279,6 +279,45 @@ mutant-proofs-bad:
 	$(call must_fail,$(PROVE_MUTANT) sequencer tests/cases/record_enable_outside_pass.patch $(MUTANT_WORK)/bad_record_enable,bad_record_enable_outside_pass)
 
 # ----------------------------------------------------------------------------
+# Unit proofs against release 1.4
+# ----------------------------------------------------------------------------
+
+# Each unit that release 2.0 changed is proved equal to its release 1.4 RTL
+# at its ports, cycle for cycle, from reset, with the leaf gates modelled as
+# enable flops. Every unit runs even after one fails. The proof of the whole
+# timing recovery does not finish within its time-out and stands open in
+# signoff/pending; its units are proved one by one.
+PROVE_UNIT  := tests/equiv/units/prove_units.sh
+UNIT_WORK   := $(BUILD)/unit_proofs
+UNITS       := capture_read carrier_start classifier config_unit cordic_atan equalizer equalizer_lane \
+               interpolator_control packet_parser rate_sweep register_file request_queue sequencer \
+               serial_multiplier step_divider timing_datapath
+UNIT_BAD    := capture_read:capture_read_sample_gate_open carrier_start:carrier_start_no_clear \
+               classifier:classifier_count_no_merge classifier:classifier_score_no_product \
+               config_unit:config_no_word_valid cordic_atan:cordic_atan_shift_over_load \
+               equalizer:equalizer_late_ready equalizer_lane:lane_no_update_write \
+               interpolator_control:interpolator_control_no_priming packet_parser:parser_select_kept \
+               rate_sweep:rate_sweep_no_annex_a_start rate_sweep:rate_sweep_large_at_start \
+               register_file:register_file_wrong_select request_queue:request_queue_entry_always \
+               sequencer:sequencer_sweep_result_any_done sequencer:sequencer_drain_end_early \
+               serial_multiplier:serial_multiplier_no_start step_divider:step_divider_step_open \
+               timing_datapath:timing_datapath_stage_3_early timing_recovery:timing_recovery_interpolator_open
+
+.PHONY: unit-proofs unit-proofs-bad
+
+unit-proofs:
+	@failed=0; for unit in $(UNITS); do $(PROVE_UNIT) $$unit $(UNIT_WORK)/$$unit || failed=1; done; exit $$failed
+
+# A bad input counts only when its proof finds a difference, not a time-out.
+unit-proofs-bad:
+	@mkdir -p $(BUILD)
+	@failed=0; for entry in $(UNIT_BAD); do unit=$${entry%%:*}; patch=$${entry##*:}; \
+	  if $(PROVE_UNIT) $$unit $(UNIT_WORK)/bad_$$patch tests/equiv/units/$$patch.patch > $(BUILD)/bad_$$patch.log 2>&1; then \
+	    echo "bad_$$patch: passed a bad input"; failed=1; \
+	  elif grep -q "differs from release 1.4" $(BUILD)/bad_$$patch.log; then echo "bad_$$patch: detected"; \
+	  else echo "bad_$$patch: no difference found"; tail -n 3 $(BUILD)/bad_$$patch.log; failed=1; fi; done; exit $$failed
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -463,6 +502,7 @@ signoff: gds
 	cat $(BUILD)/antenna_strict_make.log $(BUILD)/density_make.log; \
 	$(MAKE) density-report || later=1; \
 	$(MAKE) views reports views-bad picture SIGNOFF_OUT=$(SIGNOFF_RUN) || later=1; \
+	$(MAKE) power-breakdown power-breakdown-bad power-groups power-groups-bad SIGNOFF_OUT=$(SIGNOFF_RUN) || later=1; \
 	$(MAKE) fill-estimate fill-estimate-bad || later=1; \
 	$(MAKE) signoff-checks CHECK_DB=$(BUILD)/9_final.odb CLOCK_DB=$(BUILD)/9_final.odb || later=1; \
 	test $$strict -eq 0 -a $$later -eq 0 && exit $$status
@@ -471,7 +511,7 @@ signoff: gds
 signoff-checks:
 	$(MAKE) -k check-flow check-floorplan clock-report scan-sim fourstate equiv-sim trunk-widths spef-opens \
 	    mutant-proofs check-flow-bad check-floorplan-bad clock-report-bad scan-sim-bad fourstate-bad equiv-sim-bad \
-	    trunk-widths-bad spef-opens-bad mutant-proofs-bad
+	    trunk-widths-bad spef-opens-bad mutant-proofs-bad unit-proofs unit-proofs-bad
 
 # ----------------------------------------------------------------------------
 # Workload power
@@ -489,8 +529,15 @@ power-breakdown:
 	$(POWER_BREAKDOWN) $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/power/power.tcl $(BUILD)/9_final.v $(BUILD)/reports/power_breakdown.rst
 	@cat $(BUILD)/reports/power_breakdown.rst
 
+# A leaf gate added on the clock trunk, which no region takes, must stop
+# the breakdown.
+LEAF_FLOPS := ^u_equalizer\.g_lane\[0\]\.u_lane\.g_tap\[5\]\.value_[iq]\[
+
 power-breakdown-bad:
 	$(call must_fail,$(POWER_BREAKDOWN) tests/cases/power_breakdown_bad.tsv $(POWER_RUN)/power/power.tcl $(BUILD)/9_final.v $(BUILD)/reports/power_breakdown_bad.rst,bad_power_breakdown)
+	$(PYTHON) tests/power/extra_leaf_gate.py $(POWER_RUN) $(BUILD)/9_final.v $(BUILD)/leaf_gate_trunk trunk '$(LEAF_FLOPS)'
+	$(call must_fail,$(POWER_BREAKDOWN) $(BUILD)/leaf_gate_trunk/power/instances.tsv $(BUILD)/leaf_gate_trunk/power/power.tcl $(BUILD)/leaf_gate_trunk/9_final.v $(BUILD)/reports/leaf_gate_trunk.rst,bad_leaf_gate_trunk)
+	@grep -q "takes its clock from the clock trunk" $(BUILD)/bad_leaf_gate_trunk.log || { echo "bad_leaf_gate_trunk: gate on the trunk not reported"; exit 1; }
 
 # Load share of every register group in the workload run, the breakdown's
 # per-group table of every region, and the leaf gates' saving estimated net
@@ -509,9 +556,18 @@ power-groups: $(GATING_WORK)/shares.json
 	$(POWER_BREAKDOWN) $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/power/power.tcl $(BUILD)/9_final.v $(BUILD)/reports/power_groups.rst $<
 	@cat $(BUILD)/reports/power_groups.rst
 
-power-groups-bad:
+power-groups-bad: $(GATING_WORK)/shares.json
 	$(call must_fail,$(GROUP_ACTIVITY) . $(GATE_CANDIDATES) $(GATING_WORK)/bad $(GATING_WORK)/bad.json tests/power/counts_bad.txt,bad_group_counts)
 	$(call must_fail,$(POWER_BREAKDOWN) $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/power/power.tcl $(BUILD)/9_final.v $(BUILD)/reports/power_groups_bad.rst tests/power/shares_bad.json,bad_group_shares)
+	tests/power/nested_leaf_gate.sh . $(GATING_WORK)/nested_leaf_gate
+	$(call must_fail,$(GROUP_ACTIVITY) $(GATING_WORK)/nested_leaf_gate $(GATE_CANDIDATES) $(GATING_WORK)/bad_nested $(GATING_WORK)/bad_nested.json tests/power/counts_bad.txt,bad_nested_leaf_gate)
+	@grep -q "neither a regional gate nor the clk_core root" $(BUILD)/bad_nested_leaf_gate.log || { echo "bad_nested_leaf_gate: nested gate not reported"; exit 1; }
+	tests/power/leaf_open_bad.sh $(GATING_WORK)/activity/counts.txt $(GATING_WORK)/leaf_open_bad.txt
+	$(call must_fail,$(GROUP_ACTIVITY) . $(GATE_CANDIDATES) $(GATING_WORK)/bad_leaf_open $(GATING_WORK)/bad_leaf_open.json $(GATING_WORK)/leaf_open_bad.txt,bad_leaf_open)
+	@grep -q "edges, its region" $(BUILD)/bad_leaf_open.log || { echo "bad_leaf_open: leaf count not reported"; exit 1; }
+	$(PYTHON) tests/power/extra_leaf_gate.py $(POWER_RUN) $(BUILD)/9_final.v $(GATING_WORK)/leaf_gate_unlisted region '$(LEAF_FLOPS)'
+	$(call must_fail,$(POWER_BREAKDOWN) $(GATING_WORK)/leaf_gate_unlisted/power/instances.tsv $(GATING_WORK)/leaf_gate_unlisted/power/power.tcl $(GATING_WORK)/leaf_gate_unlisted/9_final.v $(BUILD)/reports/leaf_gate_unlisted.rst $<,bad_leaf_gate_unlisted)
+	@grep -q "leaf gates differ between the netlist and the load shares" $(BUILD)/bad_leaf_gate_unlisted.log || { echo "bad_leaf_gate_unlisted: unlisted gate not reported"; exit 1; }
 
 gating-estimate: $(GATING_WORK)/shares.json
 	ESTIMATE_DB=$(BUILD)/9_final.odb POWER_RUN=$(POWER_RUN) ESTIMATE_OUT=$(GATING_WORK)/clock_power.tsv $(OPENROAD) -threads 1 flow/lib/gating_estimate.tcl

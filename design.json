@@ -4,6 +4,7 @@
     "rtl/classifier_weights_pkg.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_gate.sv",
+    "rtl/leaf_clock_gate.sv",
     "rtl/reset_sync.sv",
     "rtl/synchronizer.sv",
     "rtl/sram_2p_512x32.sv",

@@ -5,6 +5,7 @@
 module capture_read (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Request from timing recovery
   input  logic         read_request,
@@ -37,23 +38,39 @@ module capture_read (
   assign row        = read_index[10:2];
   assign first_bank = read_index[1:0];
 
-  // Banks below the first bank hold the samples of the next row. The row
-  // wraps at 512, so index 2047 is followed by sample 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_read_enable    <= '0;
+      bank_read_enable <= '0;
+    end else begin
+      bank_read_enable <= {4{read_request}};
+    end
+  end
+
+  // Bank address gate
+  // read_request comes from the timing region, whose gate opens and closes
+  // with this one.
+  logic bank_read_address_clock;
+
+  leaf_clock_gate u_bank_read_address_gate (
+    .clk       (clk),
+    .enable    (read_request),
+    .scan_en   (scan_en),
+    .gated_clk (bank_read_address_clock)
+  );
+
+  // Banks below the first bank hold the samples of the next row. The row
+  // wraps at 512, so index 2047 is followed by sample 0.
+  always_ff @(posedge bank_read_address_clock or negedge rst_n) begin
+    if (!rst_n) begin
       bank_read_address_0 <= '0;
       bank_read_address_1 <= '0;
       bank_read_address_2 <= '0;
       bank_read_address_3 <= '0;
     end else begin
-      bank_read_enable <= {4{read_request}};
-      if (read_request) begin
-        bank_read_address_0 <= row + 9'(first_bank > 2'd0);
-        bank_read_address_1 <= row + 9'(first_bank > 2'd1);
-        bank_read_address_2 <= row + 9'(first_bank > 2'd2);
-        bank_read_address_3 <= row;
-      end
+      bank_read_address_0 <= row + 9'(first_bank > 2'd0);
+      bank_read_address_1 <= row + 9'(first_bank > 2'd1);
+      bank_read_address_2 <= row + 9'(first_bank > 2'd2);
+      bank_read_address_3 <= row;
     end
   end
 
@@ -94,19 +111,33 @@ module capture_read (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid    <= 1'b0;
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= request_delay[2];
+    end
+  end
+
+  // Sample gate
+  logic read_sample_clock;
+
+  leaf_clock_gate u_read_sample_gate (
+    .clk       (clk),
+    .enable    (request_delay[2]),
+    .scan_en   (scan_en),
+    .gated_clk (read_sample_clock)
+  );
+
+  always_ff @(posedge read_sample_clock or negedge rst_n) begin
+    if (!rst_n) begin
       read_sample_0 <= '0;
       read_sample_1 <= '0;
       read_sample_2 <= '0;
       read_sample_3 <= '0;
     end else begin
-      read_valid <= request_delay[2];
-      if (request_delay[2]) begin
-        read_sample_0 <= bank_sample[bank_offset];
-        read_sample_1 <= bank_sample[bank_offset + 2'd1];
-        read_sample_2 <= bank_sample[bank_offset + 2'd2];
-        read_sample_3 <= bank_sample[bank_offset + 2'd3];
-      end
+      read_sample_0 <= bank_sample[bank_offset];
+      read_sample_1 <= bank_sample[bank_offset + 2'd1];
+      read_sample_2 <= bank_sample[bank_offset + 2'd2];
+      read_sample_3 <= bank_sample[bank_offset + 2'd3];
     end
   end
 

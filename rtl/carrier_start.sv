@@ -5,6 +5,7 @@
 module carrier_start (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // Fourth-power sums over the output symbols of a CMA pass
   input  logic               clear,
@@ -93,28 +94,61 @@ module carrier_start (
   assign high_next    = (accumulate_q ? 21'(sum_high_q) : sum_high_i) + 21'(signed'(product[31:22])) + 21'(carry);
 
   always_ff @(posedge clk) begin
-    if (clear) begin
-      sum_low_i  <= '0;
-      sum_low_q  <= '0;
-      sum_high_i <= '0;
-      sum_high_q <= '0;
-    end else begin
-      if (stage_valid[5] || stage_valid[7]) begin
-        carry <= low_next[22];
-      end
-      if (stage_valid[5]) begin
-        sum_low_q <= low_next[21:0];
-      end
-      if (stage_valid[6]) begin
-        sum_high_q <= high_next[19:0];
-      end
-      if (stage_valid[7]) begin
-        sum_low_i <= low_next[21:0];
-      end
-      if (stage_valid[8]) begin
-        sum_high_i <= high_next;
-      end
+    if (!clear && (stage_valid[5] || stage_valid[7])) begin
+      carry <= low_next[22];
     end
+  end
+
+  // Sum gates
+  // Each word loads in a stage of its own, so each has its own gate and no
+  // hold path. A clear opens all four.
+  logic sum_low_q_clock;
+  logic sum_high_q_clock;
+  logic sum_low_i_clock;
+  logic sum_high_i_clock;
+
+  leaf_clock_gate u_sum_low_q_gate (
+    .clk       (clk),
+    .enable    (clear || stage_valid[5]),
+    .scan_en   (scan_en),
+    .gated_clk (sum_low_q_clock)
+  );
+
+  leaf_clock_gate u_sum_high_q_gate (
+    .clk       (clk),
+    .enable    (clear || stage_valid[6]),
+    .scan_en   (scan_en),
+    .gated_clk (sum_high_q_clock)
+  );
+
+  leaf_clock_gate u_sum_low_i_gate (
+    .clk       (clk),
+    .enable    (clear || stage_valid[7]),
+    .scan_en   (scan_en),
+    .gated_clk (sum_low_i_clock)
+  );
+
+  leaf_clock_gate u_sum_high_i_gate (
+    .clk       (clk),
+    .enable    (clear || stage_valid[8]),
+    .scan_en   (scan_en),
+    .gated_clk (sum_high_i_clock)
+  );
+
+  always_ff @(posedge sum_low_q_clock) begin
+    sum_low_q <= clear ? '0 : low_next[21:0];
+  end
+
+  always_ff @(posedge sum_high_q_clock) begin
+    sum_high_q <= clear ? '0 : high_next[19:0];
+  end
+
+  always_ff @(posedge sum_low_i_clock) begin
+    sum_low_i <= clear ? '0 : low_next[21:0];
+  end
+
+  always_ff @(posedge sum_high_i_clock) begin
+    sum_high_i <= clear ? '0 : high_next;
   end
 
   // --------------------------------------------------------------------------
@@ -139,6 +173,7 @@ module carrier_start (
   cordic_atan u_cordic_atan (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .clear       (1'b0),
     .load        (phase_request),
     .x_magnitude (clip_magnitude({sum_high_i, sum_low_i[21:8]})),

@@ -5,6 +5,7 @@
 module classifier (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         clear_start,
   output logic         clear_done,
   input  logic         record_enable,
@@ -81,6 +82,8 @@ module classifier (
   logic         update_idle;
   logic         match_start;
 
+  // The update's idle flag is a register, so match_start is one gate from
+  // flops. It also opens the score ring's leaf gate.
   assign flush       = (state == STATE_DRAIN) & ~symbol_valid & ~bin_busy;
   assign match_start = (state == STATE_FLUSH) & update_idle;
 
@@ -129,6 +132,7 @@ module classifier (
   histogram_update u_histogram_update (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .clear_start   (clear_start),
     .clear_done    (clear_done),
     .update_valid  (bin_valid),
@@ -146,6 +150,7 @@ module classifier (
   template_match u_template_match (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (match_start),
     .annex_b      (annex_b),
     .read_enable  (match_read_enable),

@@ -7,6 +7,7 @@ module config_unit #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Configuration port
   input  logic [31:0] cfg_in_data,
@@ -75,6 +76,7 @@ module config_unit #(
   logic        register_write;
   logic        register_read;
   logic [4:0]  register_address;
+  logic [15:0] register_write_select;
   logic [31:0] register_write_data;
   logic [31:0] register_read_data;
   logic        access_start;
@@ -93,6 +95,7 @@ module config_unit #(
   request_queue u_request_queue (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .cfg_in_data  (cfg_in_data),
     .cfg_in_valid (cfg_in_valid),
     .cfg_in_ready (cfg_in_ready),
@@ -102,29 +105,30 @@ module config_unit #(
   );
 
   packet_parser u_packet_parser (
-    .clk                 (clk),
-    .rst_n               (rst_n),
-    .head_valid          (head_valid),
-    .head_data           (head_data),
-    .pop                 (pop),
-    .register_write      (register_write),
-    .register_read       (register_read),
-    .register_address    (register_address),
-    .register_write_data (register_write_data),
-    .register_read_data  (register_read_data),
-    .access_start        (access_start),
-    .access_write        (access_write),
-    .access_address      (access_address),
-    .access_write_data   (access_write_data),
-    .access_busy         (access_busy),
-    .access_read_valid   (access_read_valid),
-    .access_read_data    (access_read_data),
-    .tap_gate_request    (tap_gate_request),
-    .response_valid      (response_valid),
-    .response_data       (response_data),
-    .response_first      (response_first),
-    .response_last       (response_last),
-    .response_ready      (response_ready)
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .head_valid            (head_valid),
+    .head_data             (head_data),
+    .pop                   (pop),
+    .register_write        (register_write),
+    .register_read         (register_read),
+    .register_address      (register_address),
+    .register_write_select (register_write_select),
+    .register_write_data   (register_write_data),
+    .register_read_data    (register_read_data),
+    .access_start          (access_start),
+    .access_write          (access_write),
+    .access_address        (access_address),
+    .access_write_data     (access_write_data),
+    .access_busy           (access_busy),
+    .access_read_valid     (access_read_valid),
+    .access_read_data      (access_read_data),
+    .tap_gate_request      (tap_gate_request),
+    .response_valid        (response_valid),
+    .response_data         (response_data),
+    .response_first        (response_first),
+    .response_last         (response_last),
+    .response_ready        (response_ready)
   );
 
   register_file #(
@@ -132,9 +136,12 @@ module config_unit #(
   ) u_register_file (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .write                 (register_write),
     .read                  (register_read),
     .address               (register_address),
+    .word_valid            (head_valid),
+    .write_select          (register_write_select),
     .write_data            (register_write_data),
     .read_data             (register_read_data),
     .control_channel       (control_channel),

@@ -5,6 +5,7 @@
 module cordic_atan (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Operand hold, as magnitude and sign
   input  logic         clear,
@@ -97,63 +98,46 @@ module cordic_atan (
   logic               left_half;
   logic               y_flipped;
   logic               clockwise;
+  logic               x_update;
 
   assign shift_source = (cordic_step == SHIFT_Y) ? y : x;
 
+  // x_update is high exactly in the UPDATE_X steps of a run, so the X and
+  // angle gates need no decode of the step.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cordic_step <= SHIFT_Y;
-      x           <= '0;
-      y           <= '0;
-      shifted     <= '0;
       left_half   <= 1'b0;
       y_flipped   <= 1'b0;
       clockwise   <= 1'b0;
+      x_update    <= 1'b0;
       iteration   <= '0;
-      angle       <= '0;
       busy        <= 1'b0;
     end else if (clear) begin
-      x         <= '0;
-      y         <= '0;
       left_half <= 1'b0;
       y_flipped <= 1'b0;
     end else if (load) begin
-      x         <= 27'(x_magnitude);
-      y         <= 27'(y_magnitude);
       left_half <= x_negative;
       y_flipped <= x_negative ^ y_negative;
     end else if (start && !busy) begin
-      // Half a turn for X < 0 leaves X at its magnitude and negates Y
       busy        <= 1'b1;
       cordic_step <= SHIFT_Y;
       iteration   <= '0;
-      angle       <= left_half ? 16'd32768 : 16'd0;
-      // Negated as 0 - Y through the segmented adder
-      if (y_flipped) begin
-        y <= add_or_subtract('0, y, 1'b1);
-      end
     end else if (busy) begin
       case (cordic_step)
         SHIFT_Y: begin
-          shifted     <= shift_source >>> iteration;
           clockwise   <= (y >= 0);
           cordic_step <= UPDATE_X;
+          x_update    <= 1'b1;
         end
 
         UPDATE_X: begin
-          shifted     <= shift_source >>> iteration;
           cordic_step <= UPDATE_Y;
-          x           <= add_or_subtract(x, shifted, !clockwise);
-          if (clockwise) begin
-            angle <= angle + atan_entry;
-          end else begin
-            angle <= angle - atan_entry;
-          end
+          x_update    <= 1'b0;
         end
 
         // Y update
         default: begin
-          y           <= add_or_subtract(y, shifted, clockwise);
           iteration   <= iteration + 4'd1;
           cordic_step <= SHIFT_Y;
           if (iteration == 4'(ITERATIONS - 1)) begin
@@ -163,5 +147,107 @@ module cordic_atan (
       endcase
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Vector gates
+  // --------------------------------------------------------------------------
+
+  // A clear or a load takes priority over a step of a run, which then waits
+  logic x_load;
+  logic y_load;
+  logic shifted_load;
+  logic angle_load;
+  logic x_clock;
+  logic y_clock;
+  logic shifted_clock;
+  logic angle_clock;
+
+  assign x_load       = clear || load || x_update;
+  assign y_load       = clear || load || (start && !busy && y_flipped) ||
+                        (busy && cordic_step == UPDATE_Y);
+  assign shifted_load = !clear && !load && busy && (cordic_step != UPDATE_Y);
+  assign angle_load   = !clear && !load && ((start && !busy) || x_update);
+
+  leaf_clock_gate u_x_gate (
+    .clk       (clk),
+    .enable    (x_load),
+    .scan_en   (scan_en),
+    .gated_clk (x_clock)
+  );
+
+  leaf_clock_gate u_y_gate (
+    .clk       (clk),
+    .enable    (y_load),
+    .scan_en   (scan_en),
+    .gated_clk (y_clock)
+  );
+
+  leaf_clock_gate u_shifted_gate (
+    .clk       (clk),
+    .enable    (shifted_load),
+    .scan_en   (scan_en),
+    .gated_clk (shifted_clock)
+  );
+
+  leaf_clock_gate u_angle_gate (
+    .clk       (clk),
+    .enable    (angle_load),
+    .scan_en   (scan_en),
+    .gated_clk (angle_clock)
+  );
+
+  always_ff @(posedge x_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      x <= '0;
+    end else if (clear) begin
+      x <= '0;
+    end else if (load) begin
+      x <= 27'(x_magnitude);
+    end else begin
+      x <= add_or_subtract(x, shifted, !clockwise);
+    end
+  end
+
+  // Half a turn for X < 0 leaves X at its magnitude and negates Y, as 0 - Y
+  // through the segmented adder
+  always_ff @(posedge y_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      y <= '0;
+    end else if (clear) begin
+      y <= '0;
+    end else if (load) begin
+      y <= 27'(y_magnitude);
+    end else if (busy) begin
+      y <= add_or_subtract(y, shifted, clockwise);
+    end else begin
+      y <= add_or_subtract('0, y, 1'b1);
+    end
+  end
+
+  always_ff @(posedge shifted_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      shifted <= '0;
+    end else begin
+      shifted <= shift_source >>> iteration;
+    end
+  end
+
+  always_ff @(posedge angle_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      angle <= '0;
+    end else if (!busy) begin
+      angle <= left_half ? 16'd32768 : 16'd0;
+    end else if (clockwise) begin
+      angle <= angle + atan_entry;
+    end else begin
+      angle <= angle - atan_entry;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Gate enable checks
+  // --------------------------------------------------------------------------
+
+  x_update_check: assert property (@(posedge clk) x_update == (busy && cordic_step == UPDATE_X));
 
 endmodule

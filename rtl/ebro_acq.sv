@@ -361,6 +361,7 @@ module ebro_acq #(
   capture_read u_capture_read (
     .clk                 (gclk_capture),
     .rst_n               (rst_core_n_sync),
+    .scan_en             (scan_en),
     .read_request        (read_request),
     .read_index          (read_index),
     .read_valid          (read_valid),
@@ -386,6 +387,7 @@ module ebro_acq #(
   timing_recovery u_timing_recovery (
     .clk               (gclk_timing),
     .rst_n             (rst_core_n_sync),
+    .scan_en           (scan_en),
     .sweep_control     (sweep_control),
     .rate_b0           (rate_b0),
     .rate_b1           (rate_b1),
@@ -426,6 +428,7 @@ module ebro_acq #(
   ) u_equalizer (
     .clk                   (gclk_equalizer),
     .rst_n                 (rst_core_n_sync),
+    .scan_en               (scan_en),
     .attempt_start         (attempt_start),
     .warm_start            (warm_start),
     .channel               (channel),
@@ -473,6 +476,7 @@ module ebro_acq #(
   ) u_seed_port (
     .clk                 (gclk_equalizer),
     .rst_n               (rst_core_n_sync),
+    .scan_en             (scan_en),
     .seed_start          (seed_start),
     .channel             (channel),
     .order               (order),
@@ -496,6 +500,7 @@ module ebro_acq #(
   classifier u_classifier (
     .clk            (gclk_classifier),
     .rst_n          (rst_core_n_sync),
+    .scan_en        (scan_en),
     .clear_start    (histogram_clear_start),
     .clear_done     (histogram_clear_done),
     .record_enable  (record_enable),
@@ -515,6 +520,7 @@ module ebro_acq #(
   sync_detect u_sync_detect (
     .clk               (gclk_sync),
     .rst_n             (rst_core_n_sync),
+    .scan_en           (scan_en),
     .clear_start       (counter_clear_start),
     .clear_done        (counter_clear_done),
     .pass_enable       (sync_pass_enable),
@@ -538,6 +544,7 @@ module ebro_acq #(
   ) u_config (
     .clk                   (clk_core_root),
     .rst_n                 (rst_core_n_sync),
+    .scan_en               (scan_en),
     .cfg_in_data           (cfg_in_data),
     .cfg_in_valid          (cfg_in_valid),
     .cfg_in_ready          (cfg_in_ready),
@@ -591,6 +598,7 @@ module ebro_acq #(
   sequencer u_sequencer (
     .clk                    (clk_core_root),
     .rst_n                  (rst_core_n_sync),
+    .scan_en                (scan_en),
     .start_request          (start_request),
     .control_channel        (control_channel),
     .control_warm_start     (control_warm_start),

@@ -7,6 +7,7 @@ module equalizer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Attempt and pass control
   input  logic        attempt_start,
@@ -83,17 +84,17 @@ module equalizer #(
   } state_t;
 
   state_t state;
+  state_t state_next;
 
   // --------------------------------------------------------------------------
   // Settings of the attempt and the pass
   // --------------------------------------------------------------------------
 
   logic        pass_pending;
+  logic        pass_pending_next;
   logic        start_pass;
   logic        mode_dd;
   logic        first_dd;
-  logic        mode_centre;
-  logic [3:0]  window_half;
   logic [2:0]  pass_order;
   logic [15:0] gains;
   logic [11:0] lock_limit_step;
@@ -105,8 +106,6 @@ module equalizer #(
     if (!rst_n) begin
       mode_dd         <= 1'b0;
       first_dd        <= 1'b0;
-      mode_centre     <= 1'b0;
-      window_half     <= '0;
       pass_order      <= '0;
       gains           <= '0;
       lock_limit_step <= '0;
@@ -116,8 +115,6 @@ module equalizer #(
       if (pass_start) begin
         mode_dd         <= pass_dd;
         first_dd        <= dd_first;
-        mode_centre     <= pass_centre && !pass_dd;
-        window_half     <= centre_half;
         pass_order      <= order;
         gains           <= eq_gains;
         lock_limit_step <= lock_mse;
@@ -134,14 +131,30 @@ module equalizer #(
   // EQ_GAINS fields: CMA step shift 3:0, DD step shift 7:4, carrier shifts 11:8 and 15:12
   assign update_shift = mode_dd ? gains[7:4] : gains[3:0];
 
-  assign start_pass = (state == IDLE) && pass_pending;
+  assign start_pass        = (state == IDLE) && pass_pending;
+  assign pass_pending_next = pass_start || (pass_pending && !start_pass);
 
   // Centre window tap mask
+  // The mask is kept in flops, one for each distance from the centre tap, so
+  // that each tap gate's enable is one gate from flops. The flops mark the
+  // taps outside the window, because a flop that resets to 0 needs no reset
+  // edge while the equalizer gate is shut.
+  logic [CENTRE_TAP:0]   window_outside;
   logic [LANES*TAPS-1:0] update_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_outside <= '0;
+    end else if (pass_start) begin
+      for (int d = 0; d <= CENTRE_TAP; d++) begin
+        window_outside[d] <= pass_centre && !pass_dd && (5'(d) > {1'b0, centre_half});
+      end
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < LANES * TAPS; k++) begin
-      update_enable[k] = !mode_centre || (5'(k < CENTRE_TAP ? CENTRE_TAP - k : k - CENTRE_TAP) <= {1'b0, window_half});
+      update_enable[k] = !window_outside[k < CENTRE_TAP ? CENTRE_TAP - k : k - CENTRE_TAP];
     end
   end
 
@@ -150,7 +163,9 @@ module equalizer #(
   // --------------------------------------------------------------------------
 
   logic        samples_done;
+  logic        samples_done_next;
   logic [1:0]  pair_count;
+  logic [1:0]  pair_count_next;
   logic [23:0] pair_early;
   logic [23:0] pair_late;
   logic        sample_accept;
@@ -166,9 +181,31 @@ module equalizer #(
   assign sample_ready  = (state == RUN) && !samples_done && ((pair_count != 2'd2) || shift);
   assign sample_accept = sample_valid && sample_ready;
 
-  always_ff @(posedge clk) begin
+  // Line gate
+  // line_shift and line_ready equal shift and sample_ready, and are computed
+  // a cycle ahead, so the enable is two gates from flops. sample_valid comes
+  // from the timing region, whose gate is open while the pass takes samples.
+  logic line_shift;
+  logic line_ready;
+  logic line_load;
+  logic line_clock;
+
+  assign line_load = line_shift || (sample_valid && line_ready);
+
+  leaf_clock_gate u_line_gate (
+    .clk       (clk),
+    .enable    (line_load),
+    .scan_en   (scan_en),
+    .gated_clk (line_clock)
+  );
+
+  // The line and the pair buffer share one gate, because the line shifts
+  // through paths without logic that must stay inside one clock subtree. In
+  // an open cycle the line keeps its old value unless it shifts, and each
+  // pair register keeps its old value unless it takes the sample.
+  always_ff @(posedge line_clock) begin
     if (sample_accept) begin
-      if (shift || pair_count == 2'd0) begin
+      if (line_shift || pair_count == 2'd0) begin
         pair_early <= {sample_i, sample_q};
       end else begin
         pair_late <= {sample_i, sample_q};
@@ -178,8 +215,8 @@ module equalizer #(
 
   // The line is not cleared at a pass start, because the fill symbols overwrite all of it
   // before the first output
-  always_ff @(posedge clk) begin
-    if (shift) begin
+  always_ff @(posedge line_clock) begin
+    if (line_shift) begin
       for (int k = 2; k < TOTAL_TAPS; k++) begin
         line_i[k] <= line_i[k - 2];
         line_q[k] <= line_q[k - 2];
@@ -275,6 +312,7 @@ module equalizer #(
   logic [1:0]                         load_pending;
   logic [SLOT_WIDTH-1:0]              load_slot_0;
   logic [SLOT_WIDTH-1:0]              load_slot_1;
+  logic [TAPS-1:0]                    load_select;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [TAPS-1:0][11:0] lane_sample_i;
@@ -306,6 +344,7 @@ module equalizer #(
     ) u_lane (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .next_filter   (next_filter),
       .next_update   (next_update),
       .next_read     (next_read),
@@ -329,8 +368,7 @@ module equalizer #(
       .product_qq    (product_qq),
       .product_iq    (product_iq),
       .product_qi    (product_qi),
-      .load_valid    (load_pending[1]),
-      .load_slot     (load_slot_1),
+      .load_select   (load_select),
       .load_word     (load_word[l]),
       .tap_word      (tap_word[l]),
       .busy          (lane_busy[l])
@@ -405,6 +443,7 @@ module equalizer #(
   logic        phase_done;
   logic [23:0] start_accumulator;
   logic        start_busy;
+  logic        sum_clear;
 
   assign phase_request  = start_pass && mode_dd && first_dd;
   assign carrier_clear  = attempt_start || phase_request;
@@ -416,7 +455,8 @@ module equalizer #(
   carrier_start u_carrier_start (
     .clk               (clk),
     .rst_n             (rst_n),
-    .clear             (start_pass && !mode_dd),
+    .scan_en           (scan_en),
+    .clear             (sum_clear),
     .symbol_valid      (output_valid && !mode_dd),
     .symbol_i          (output_i),
     .symbol_q          (output_q),
@@ -460,6 +500,22 @@ module equalizer #(
   assign pass_end      = (state == RUN) && samples_done && (pair_count != 2'd2) && !frame_active && !pipeline_busy;
   assign energy_sum    = {1'b0, error_energy} + 33'(energy_term);
 
+  // The sample side can finish an empty pass before the pass leaves IDLE
+  assign samples_done_next = !pass_start && (samples_done || pass_samples_done);
+
+  // An unpaired last sample is dropped at the end of the pass
+  always_comb begin
+    if (start_pass || pass_end) begin
+      pair_count_next = '0;
+    end else if (shift) begin
+      pair_count_next = sample_accept ? 2'd1 : 2'd0;
+    end else if (sample_accept) begin
+      pair_count_next = pair_count + 2'd1;
+    end else begin
+      pair_count_next = pair_count;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_pending <= 1'b0;
@@ -472,29 +528,10 @@ module equalizer #(
       lock         <= 1'b0;
       pass_done    <= 1'b0;
     end else begin
-      pass_done <= (state == FINISH);
-
-      if (pass_start) begin
-        pass_pending <= 1'b1;
-      end else if (start_pass) begin
-        pass_pending <= 1'b0;
-      end
-
-      // The sample side can finish an empty pass before the pass leaves IDLE
-      if (pass_start) begin
-        samples_done <= 1'b0;
-      end else if (pass_samples_done) begin
-        samples_done <= 1'b1;
-      end
-
-      // An unpaired last sample is dropped at the end of the pass
-      if (start_pass || pass_end) begin
-        pair_count <= '0;
-      end else if (shift) begin
-        pair_count <= sample_accept ? 2'd1 : 2'd0;
-      end else if (sample_accept) begin
-        pair_count <= pair_count + 2'd1;
-      end
+      pass_done    <= (state == FINISH);
+      pass_pending <= pass_pending_next;
+      samples_done <= samples_done_next;
+      pair_count   <= pair_count_next;
 
       if (start_pass) begin
         pass_symbols <= '0;
@@ -544,6 +581,58 @@ module equalizer #(
     load_slot_1 <= load_slot_0;
   end
 
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (attempt_start) begin
+          state_next = LOAD;
+        end else if (store_start) begin
+          state_next = STORE;
+        end else if (start_pass) begin
+          if (mode_dd && first_dd) begin
+            state_next = PHASE_START;
+          end else if (mode_dd) begin
+            state_next = WINDBACK;
+          end else begin
+            state_next = RUN;
+          end
+        end
+      end
+      LOAD: begin
+        if (!load_issue && load_pending == 2'b00) begin
+          state_next = IDLE;
+        end
+      end
+      STORE: begin
+        if (!next_read && !store_read && !store_write) begin
+          state_next = IDLE;
+        end
+      end
+      WINDBACK: begin
+        if (windback_done) begin
+          state_next = RUN;
+        end
+      end
+      PHASE_START: begin
+        if (phase_done) begin
+          state_next = RUN;
+        end
+      end
+      RUN: begin
+        if (pass_end) begin
+          state_next = FINISH;
+        end
+      end
+      FINISH: begin
+        state_next = IDLE;
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state        <= IDLE;
@@ -552,65 +641,53 @@ module equalizer #(
       store_write  <= 1'b0;
       store_done   <= 1'b0;
       load_pending <= '0;
+      load_select  <= '0;
     end else begin
+      state        <= state_next;
       store_read   <= next_read;
       store_write  <= store_read;
       store_done   <= (state == STORE) && store_write && (store_slot == SLOT_WIDTH'(TAPS - 1));
       load_pending <= {load_pending[0], load_issue};
 
-      case (state)
-        IDLE: begin
-          tap_slot <= '0;
-          if (attempt_start) begin
-            state <= LOAD;
-          end else if (store_start) begin
-            state <= STORE;
-          end else if (start_pass) begin
-            if (mode_dd && first_dd) begin
-              state <= PHASE_START;
-            end else if (mode_dd) begin
-              state <= WINDBACK;
-            end else begin
-              state <= RUN;
-            end
-          end
-        end
-        LOAD: begin
-          if (load_issue) begin
-            tap_slot <= tap_slot + 1'b1;
-          end else if (load_pending == 2'b00) begin
-            state <= IDLE;
-          end
-        end
-        STORE: begin
-          if (next_read) begin
-            tap_slot <= tap_slot + 1'b1;
-          end else if (!store_read && !store_write) begin
-            state <= IDLE;
-          end
-        end
-        WINDBACK: begin
-          if (windback_done) begin
-            state <= RUN;
-          end
-        end
-        PHASE_START: begin
-          if (phase_done) begin
-            state <= RUN;
-          end
-        end
-        RUN: begin
-          if (pass_end) begin
-            state <= FINISH;
-          end
-        end
-        FINISH: begin
-          state <= IDLE;
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      if (state == IDLE) begin
+        tap_slot <= '0;
+      end else if (load_issue || next_read) begin
+        tap_slot <= tap_slot + 1'b1;
+      end
+
+      // One-hot copy of load_pending[1] and load_slot_1 for the tap gates
+      for (int s = 0; s < TAPS; s++) begin
+        load_select[s] <= load_pending[0] && (load_slot_0 == SLOT_WIDTH'(s));
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Leaf gate enables
+  // --------------------------------------------------------------------------
+
+  // shift, sample_ready and the carrier start clear of the next cycle, from
+  // the next state
+  logic mode_dd_next;
+  logic shift_next;
+  logic ready_next;
+  logic clear_next;
+
+  assign mode_dd_next = pass_start ? pass_dd : mode_dd;
+  assign shift_next   = (state_next == RUN) && (pair_count_next == 2'd2) &&
+                        (!frame_active_next || slot_next == FRAME_WIDTH'(FRAME - 1));
+  assign ready_next   = (state_next == RUN) && !samples_done_next && ((pair_count_next != 2'd2) || shift_next);
+  assign clear_next   = (state_next == IDLE) && pass_pending_next && !mode_dd_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_shift <= 1'b0;
+      line_ready <= 1'b0;
+      sum_clear  <= 1'b0;
+    end else begin
+      line_shift <= shift_next;
+      line_ready <= ready_next;
+      sum_clear  <= clear_next;
     end
   end
 
@@ -692,5 +769,19 @@ module equalizer #(
   // Controls arrive only while the equalizer is idle, except a pass start during a tap load
   control_check: assert property (@(posedge clk)
     !((attempt_start || store_start) && state != IDLE) && !(pass_start && state != IDLE && state != LOAD));
+
+  // --------------------------------------------------------------------------
+  // Gate enable checks
+  // --------------------------------------------------------------------------
+
+  // Each registered enable equals the load condition that it replaces
+  line_shift_check: assert property (@(posedge clk) line_shift == shift);
+
+  line_ready_check: assert property (@(posedge clk) line_ready == sample_ready);
+
+  sum_clear_check: assert property (@(posedge clk) sum_clear == (start_pass && !mode_dd));
+
+  load_select_check: assert property (@(posedge clk)
+    load_select == (load_pending[1] ? TAPS'(1) << load_slot_1 : '0));
 
 endmodule

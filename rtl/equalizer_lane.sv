@@ -9,6 +9,7 @@ module equalizer_lane #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // Issue of the next cycle, one operand pair per cycle
   input  logic                        next_filter,
@@ -40,8 +41,7 @@ module equalizer_lane #(
   output logic signed [27:0]          product_qi,
 
   // Tap load and read
-  input  logic                        load_valid,
-  input  logic [SLOT_WIDTH-1:0]       load_slot,
+  input  logic [TAPS-1:0]             load_select,
   input  logic [31:0]                 load_word,
   output logic [31:0]                 tap_word,
 
@@ -309,17 +309,39 @@ module equalizer_lane #(
   assign new_tap_q = saturate_24(26'(old_tap_q) + 26'(step_q));
 
   // The centre window acts on the tap write alone, after the error and the
-  // update multipliers, so a windowed pass keeps its slots and cycles
+  // update multipliers, so a windowed pass keeps its slots and cycles. Each
+  // tap's leaf gate opens only for its load or its write, and its flops have
+  // no hold path.
+  logic [TAPS-1:0] tap_load;
+  logic [TAPS-1:0] tap_clock;
+
   for (genvar s = 0; s < TAPS; s++) begin : g_tap
-    always_ff @(posedge clk) begin
-      if (load_valid && load_slot == SLOT_WIDTH'(s)) begin
-        tap_i[s] <= {load_word[31:16], 8'h00};
-        tap_q[s] <= {load_word[15:0], 8'h00};
-      end else if (write_select[s] && update_enable[s]) begin
-        tap_i[s] <= new_tap_i;
-        tap_q[s] <= new_tap_q;
+    assign tap_load[s] = load_select[s] || (write_select[s] && update_enable[s]);
+
+    leaf_clock_gate u_tap_gate (
+      .clk       (clk),
+      .enable    (tap_load[s]),
+      .scan_en   (scan_en),
+      .gated_clk (tap_clock[s])
+    );
+
+    // Each tap is a register of its own, since one array on several gated
+    // clocks would be taken for a memory
+    logic signed [23:0] value_i;
+    logic signed [23:0] value_q;
+
+    always_ff @(posedge tap_clock[s]) begin
+      if (load_select[s]) begin
+        value_i <= {load_word[31:16], 8'h00};
+        value_q <= {load_word[15:0], 8'h00};
+      end else begin
+        value_i <= new_tap_i;
+        value_q <= new_tap_q;
       end
     end
+
+    assign tap_i[s] = value_i;
+    assign tap_q[s] = value_q;
   end
 
   assign busy = multiply_valid || add_valid || sum_valid || scale_valid || write_valid;

@@ -5,6 +5,7 @@
 module histogram_update (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         clear_start,
   output logic         clear_done,
   input  logic         update_valid,
@@ -28,6 +29,7 @@ module histogram_update (
   // performance analysis", section VI A.
 
   logic         hold_valid;
+  logic         hold_valid_next;
   logic [7:0]   hold_bin;
   logic [15:0]  hold_count;
   logic         hold_hit;
@@ -36,23 +38,47 @@ module histogram_update (
   assign hold_hit = hold_valid & update_valid & (update_bin == hold_bin);
   assign retire   = hold_valid & (flush | (update_valid & ~hold_hit));
 
+  always_comb begin
+    if (clear_start) begin
+      hold_valid_next = 1'b0;
+    end else if (update_valid) begin
+      hold_valid_next = 1'b1;
+    end else if (flush) begin
+      hold_valid_next = 1'b0;
+    end else begin
+      hold_valid_next = hold_valid;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
-    end else if (clear_start) begin
-      hold_valid <= 1'b0;
-    end else if (update_valid) begin
-      hold_valid <= 1'b1;
-    end else if (flush) begin
-      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= hold_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (update_valid && !hold_hit) begin
+      hold_bin <= update_bin;
+    end
+  end
+
+  // Count gate
+  // A hit is also an update, so the count loads with every update.
+  logic hold_count_clock;
+
+  leaf_clock_gate u_hold_count_gate (
+    .clk       (clk),
+    .enable    (update_valid),
+    .scan_en   (scan_en),
+    .gated_clk (hold_count_clock)
+  );
+
+  always_ff @(posedge hold_count_clock) begin
     if (hold_hit) begin
       hold_count <= (hold_count == 16'hFFFF) ? hold_count : hold_count + 16'd1;
-    end else if (update_valid) begin
-      hold_bin   <= update_bin;
+    end else begin
       hold_count <= 16'd1;
     end
   end
@@ -145,7 +171,10 @@ module histogram_update (
   // --------------------------------------------------------------------------
 
   logic         clearing;
+  logic         clearing_next;
   logic [7:0]   clear_address;
+
+  assign clearing_next = clear_start | (clearing & (clear_address != 8'd255));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -153,12 +182,11 @@ module histogram_update (
       clear_address <= 8'd0;
       clear_done    <= 1'b0;
     end else begin
+      clearing   <= clearing_next;
       clear_done <= clearing & (clear_address == 8'd255);
       if (clear_start) begin
-        clearing      <= 1'b1;
         clear_address <= 8'd0;
       end else if (clearing) begin
-        clearing      <= (clear_address != 8'd255);
         clear_address <= clear_address + 8'd1;
       end
     end
@@ -185,7 +213,34 @@ module histogram_update (
     history_data[1] <= history_data[0];
   end
 
-  assign idle = ~(hold_valid | read_valid | wait_valid | add_valid | write_enable | clearing);
+  // --------------------------------------------------------------------------
+  // Idle flag
+  // --------------------------------------------------------------------------
+
+  // The flag is registered from the next values of the flags that it covers,
+  // so that the classifier's score gate enable is two gates from flops. Each
+  // pipeline flag takes the flag of the stage before it, and write_enable
+  // takes add_valid or clearing.
+  logic busy;
+  logic busy_next;
+
+  assign busy_next = hold_valid_next
+                   | retire
+                   | read_valid
+                   | wait_valid
+                   | add_valid
+                   | clearing
+                   | clearing_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= busy_next;
+    end
+  end
+
+  assign idle = ~busy;
 
   // --------------------------------------------------------------------------
   // Checks
@@ -221,6 +276,12 @@ module histogram_update (
   no_flush_with_update : assert property (
     @(posedge clk) disable iff (!rst_n)
     !(flush && update_valid)
+  );
+
+  // The registered idle flag equals the flags that it covers
+  busy_check : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    busy == (hold_valid | read_valid | wait_valid | add_valid | write_enable | clearing)
   );
 
 endmodule

@@ -7,6 +7,7 @@ module interpolator_control #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // Pass
   input  logic                pass_start,
@@ -44,7 +45,9 @@ module interpolator_control #(
   // with m > 2045, and an unpaired last position is never issued, so the
   // even position of a pair is issued only when the odd one also fits. The
   // position one step ahead is kept in its own register, primed one cycle
-  // after the pass start, to take its adder out of the issue path.
+  // after the pass start, to take its adder out of the issue path. Whether
+  // that position lies past the last base is registered with it, so that
+  // the issue and the gate of position_ahead need no comparator.
   localparam logic [11:0] LAST_BASE = 12'd2044;
 
   logic        running;
@@ -53,7 +56,11 @@ module interpolator_control #(
   logic        second_of_pair;
   logic [27:0] position;
   logic [27:0] position_ahead;
+  logic        ahead_past_last;
   logic [27:0] advanced;
+  logic [27:0] ahead_next;
+  logic        ahead_load;
+  logic        ahead_clock;
   logic        pair_fits;
   logic        room;
   logic        issue;
@@ -61,12 +68,31 @@ module interpolator_control #(
   logic [COUNT_BITS-1:0] outstanding;
 
   assign advanced     = position_ahead + 28'(step);
-  assign pair_fits    = (position_ahead[27:16] <= LAST_BASE);
+  assign pair_fits    = !ahead_past_last;
   assign room         = (outstanding < COUNT_BITS'(DEPTH));
   assign issue        = generating && room && (second_of_pair || pair_fits);
   assign pop          = sample_valid && sample_ready;
   assign phase_load   = pass_start && !running;
   assign pass_active  = running;
+  assign ahead_next   = phase_load ? 28'(start_offset) : advanced;
+  assign ahead_load   = phase_load || priming || issue;
+
+  leaf_clock_gate u_position_ahead_gate (
+    .clk       (clk),
+    .enable    (ahead_load),
+    .scan_en   (scan_en),
+    .gated_clk (ahead_clock)
+  );
+
+  always_ff @(posedge ahead_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      position_ahead  <= '0;
+      ahead_past_last <= 1'b0;
+    end else begin
+      position_ahead  <= ahead_next;
+      ahead_past_last <= (ahead_next[27:16] > LAST_BASE);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,7 +101,6 @@ module interpolator_control #(
       generating        <= 1'b0;
       second_of_pair    <= 1'b0;
       position          <= '0;
-      position_ahead    <= '0;
       read_request      <= 1'b0;
       read_index        <= '0;
       outstanding       <= '0;
@@ -90,15 +115,12 @@ module interpolator_control #(
         priming        <= 1'b1;
         second_of_pair <= 1'b0;
         position       <= 28'(start_offset);
-        position_ahead <= 28'(start_offset);
       end else if (priming) begin
         priming        <= 1'b0;
         generating     <= 1'b1;
-        position_ahead <= advanced;
       end else if (issue) begin
         read_index     <= position[26:16];
         position       <= position_ahead;
-        position_ahead <= advanced;
         second_of_pair <= !second_of_pair;
       end else if (generating && !second_of_pair && !pair_fits) begin
         generating <= 1'b0;
@@ -137,14 +159,27 @@ module interpolator_control #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int slot = 0; slot < DEPTH; slot++) begin
-        entry[slot] <= '0;
+  // Each entry has a gate of its own, which opens for a write to it
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    logic        entry_clock;
+    logic [23:0] word;
+
+    leaf_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (interpolated_valid && write_pointer == POINTER_BITS'(slot)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else begin
+        word <= {interpolated_i, interpolated_q};
       end
-    end else if (interpolated_valid) begin
-      entry[write_pointer] <= {interpolated_i, interpolated_q};
     end
+
+    assign entry[slot] = word;
   end
 
   assign sample_valid = (filled != '0);
@@ -168,6 +203,11 @@ module interpolator_control #(
   start_when_idle : assert property (
     @(posedge clk)
     !pass_start || !running
+  );
+
+  ahead_past_last_check : assert property (
+    @(posedge clk)
+    ahead_past_last == (position_ahead[27:16] > LAST_BASE)
   );
 
 endmodule

@@ -15,6 +15,7 @@ module packet_parser (
   output logic        register_write,
   output logic        register_read,
   output logic [4:0]  register_address,
+  output logic [15:0] register_write_select,
   output logic [31:0] register_write_data,
   input  logic [31:0] register_read_data,
 
@@ -101,6 +102,14 @@ module packet_parser (
   assign register_access = address[9:8] == 2'b00;
   assign final_word      = remaining == 5'd1;
 
+  // One-hot select of the writable registers, 0x00 to 0x0F
+  function automatic logic [15:0] register_decode(input logic [9:0] word_address);
+    if (word_address[9:8] != 2'b00 || word_address[4]) begin
+      return '0;
+    end
+    return 16'(1) << word_address[3:0];
+  endfunction
+
   // ==========================================================================
   // Word handling
   // ==========================================================================
@@ -170,17 +179,18 @@ module packet_parser (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state            <= HEADER;
-      tag              <= '0;
-      opcode_read      <= 1'b0;
-      opcode_write     <= 1'b0;
-      length           <= '0;
-      length_bad       <= 1'b0;
-      address          <= '0;
-      remaining        <= '0;
-      status           <= STATUS_DONE;
-      error            <= 1'b0;
-      tap_gate_request <= 1'b0;
+      state                 <= HEADER;
+      tag                   <= '0;
+      opcode_read           <= 1'b0;
+      opcode_write          <= 1'b0;
+      length                <= '0;
+      length_bad            <= 1'b0;
+      address               <= '0;
+      remaining             <= '0;
+      status                <= STATUS_DONE;
+      error                 <= 1'b0;
+      tap_gate_request      <= 1'b0;
+      register_write_select <= '0;
     end else begin
       // Returned words are always taken
       assert (!(access_read_valid && !response_ready));
@@ -221,7 +231,8 @@ module packet_parser (
               error            <= 1'b0;
               tap_gate_request <= head_data[9];
               if (opcode_write) begin
-                state <= WRITE;
+                state                 <= WRITE;
+                register_write_select <= register_decode(head_data[9:0]);
               end else begin
                 state <= READ_HEADER;
               end
@@ -243,8 +254,9 @@ module packet_parser (
         end
         WRITE: begin
           if (pop) begin
-            address   <= address + 10'd1;
-            remaining <= remaining - 5'd1;
+            address               <= address + 10'd1;
+            remaining             <= remaining - 5'd1;
+            register_write_select <= final_word ? '0 : register_decode(address + 10'd1);
             if (final_word && register_access) begin
               state <= HEADER;
             end else if (final_word) begin
@@ -276,5 +288,13 @@ module packet_parser (
       endcase
     end
   end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // The registered select is the decoded address of a write in progress
+  write_select_check: assert property (@(posedge clk)
+    register_write_select == ((state == WRITE) ? register_decode(address) : '0));
 
 endmodule

@@ -5,6 +5,7 @@
 module rate_sweep (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // Registers
   input  logic [13:0]         sweep_control,
@@ -121,6 +122,12 @@ module rate_sweep (
   logic               cosine_negative;
   logic               sine_negative;
   logic               convert;
+  logic               low_load;
+  logic               high_load;
+  logic               upper_load;
+  logic               low_clock;
+  logic               high_clock;
+  logic               upper_clock;
 
   assign cosine_low_sum = {1'b0, cosine_low} + {1'b0, product_cosine[19:0]};
   assign sine_low_sum   = {1'b0, sine_low} + {1'b0, product_sine[19:0]};
@@ -138,44 +145,92 @@ module rate_sweep (
   // which the power multiplier and the CORDIC load then read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cosine_low      <= '0;
-      cosine_high     <= '0;
-      sine_low        <= '0;
-      sine_high       <= '0;
       cosine_carry    <= 1'b0;
       sine_carry      <= 1'b0;
-      cosine_upper    <= '0;
-      sine_upper      <= '0;
       upper_valid     <= 1'b0;
       cosine_negative <= 1'b0;
       sine_negative   <= 1'b0;
     end else if (phase_load) begin
-      cosine_low   <= '0;
-      cosine_high  <= '0;
-      sine_low     <= '0;
-      sine_high    <= '0;
       cosine_carry <= 1'b0;
       sine_carry   <= 1'b0;
       upper_valid  <= 1'b0;
     end else if (convert) begin
-      {cosine_high, cosine_low} <= 40'(cosine_magnitude);
-      {sine_high, sine_low}     <= 40'(sine_magnitude);
-      cosine_negative           <= line_cosine[23];
-      sine_negative             <= line_sine[23];
+      cosine_negative <= line_cosine[23];
+      sine_negative   <= line_sine[23];
     end else begin
       upper_valid <= product_valid;
       if (product_valid) begin
-        cosine_low   <= cosine_low_sum[19:0];
-        sine_low     <= sine_low_sum[19:0];
         cosine_carry <= cosine_low_sum[20];
         sine_carry   <= sine_low_sum[20];
-        cosine_upper <= product_cosine[27:20];
-        sine_upper   <= product_sine[27:20];
       end
-      if (upper_valid) begin
-        cosine_high <= cosine_high + 20'(cosine_upper) + 20'(cosine_carry);
-        sine_high   <= sine_high + 20'(sine_upper) + 20'(sine_carry);
-      end
+    end
+  end
+
+  // Correlator gates
+  assign low_load   = phase_load || convert || product_valid;
+  assign high_load  = phase_load || convert || upper_valid;
+  assign upper_load = !phase_load && !convert && product_valid;
+
+  leaf_clock_gate u_correlator_low_gate (
+    .clk       (clk),
+    .enable    (low_load),
+    .scan_en   (scan_en),
+    .gated_clk (low_clock)
+  );
+
+  leaf_clock_gate u_correlator_high_gate (
+    .clk       (clk),
+    .enable    (high_load),
+    .scan_en   (scan_en),
+    .gated_clk (high_clock)
+  );
+
+  leaf_clock_gate u_correlator_upper_gate (
+    .clk       (clk),
+    .enable    (upper_load),
+    .scan_en   (scan_en),
+    .gated_clk (upper_clock)
+  );
+
+  always_ff @(posedge low_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cosine_low <= '0;
+      sine_low   <= '0;
+    end else if (phase_load) begin
+      cosine_low <= '0;
+      sine_low   <= '0;
+    end else if (convert) begin
+      cosine_low <= cosine_magnitude[19:0];
+      sine_low   <= sine_magnitude[19:0];
+    end else begin
+      cosine_low <= cosine_low_sum[19:0];
+      sine_low   <= sine_low_sum[19:0];
+    end
+  end
+
+  always_ff @(posedge high_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cosine_high <= '0;
+      sine_high   <= '0;
+    end else if (phase_load) begin
+      cosine_high <= '0;
+      sine_high   <= '0;
+    end else if (convert) begin
+      cosine_high <= 20'(cosine_magnitude[23:20]);
+      sine_high   <= 20'(sine_magnitude[23:20]);
+    end else begin
+      cosine_high <= cosine_high + 20'(cosine_upper) + 20'(cosine_carry);
+      sine_high   <= sine_high + 20'(sine_upper) + 20'(sine_carry);
+    end
+  end
+
+  always_ff @(posedge upper_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cosine_upper <= '0;
+      sine_upper   <= '0;
+    end else begin
+      cosine_upper <= product_cosine[27:20];
+      sine_upper   <= product_sine[27:20];
     end
   end
 
@@ -207,6 +262,9 @@ module rate_sweep (
   logic        cordic_clear;
   logic        cordic_load;
   logic        better;
+  logic        sweep_begin;
+  logic        updating;
+  logic        best_increment_large;
 
   // Power |C'|^2 + |S'|^2 per candidate, then theta * step for the pass start
   assign offset_product = (state == OFFSET);
@@ -214,6 +272,7 @@ module rate_sweep (
   serial_multiplier u_serial_multiplier (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (multiply_start),
     .multiplicand_0 (offset_product ? 24'(theta) : correlation_cosine[23:0]),
     .multiplier_0   (offset_product ? 24'(step)  : correlation_cosine[23:0]),
@@ -226,6 +285,7 @@ module rate_sweep (
   cordic_atan u_cordic_atan (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .clear       (cordic_clear),
     .load        (cordic_load),
     .x_magnitude (correlation_cosine[23:0]),
@@ -238,65 +298,72 @@ module rate_sweep (
   );
 
   step_divider u_step_divider (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (angle_start),
-    .increment (best_increment),
-    .busy      (divider_busy),
-    .step      (step)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .start           (angle_start),
+    .increment       (best_increment),
+    .increment_large (best_increment_large),
+    .busy            (divider_busy),
+    .step            (step)
   );
 
-  assign cordic_clear = sweep_start && (state == IDLE);
-  assign cordic_load  = (state == UPDATE) && better;
+  // sweep_active is low exactly in IDLE, and updating is high exactly in
+  // UPDATE, so both terms come straight from flops.
+  assign sweep_begin  = sweep_start && !sweep_active;
+  assign cordic_clear = sweep_begin;
+  assign cordic_load  = updating && better;
 
   // --------------------------------------------------------------------------
   // Sweep control
   // --------------------------------------------------------------------------
 
   logic        have_best;
+  logic        annex_a_advance;
+  logic        last_request;
+  logic        convert_next;
   logic [3:0]  in_flight;
+  logic [3:0]  in_flight_next;
 
-  assign convert = (state == DRAIN) && !read_request && (in_flight == 4'd0);
+  // convert is registered from its value in the next cycle, so that the
+  // correlator gates see it straight from a flop
+  assign last_request   = (state == RUN) && (read_index == 11'd2047);
+  assign in_flight_next = in_flight + 4'(read_request) - 4'(upper_valid);
+  assign convert_next   = (last_request || (state == DRAIN && !convert && !read_request)) &&
+                          (in_flight_next == 4'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state             <= IDLE;
-      sweep_active      <= 1'b0;
-      sweep_done        <= 1'b0;
-      signal_found      <= 1'b0;
-      candidate         <= '0;
-      annex_a_increment <= '0;
-      have_best         <= 1'b0;
-      better            <= 1'b0;
-      best_candidate    <= '0;
-      best_increment    <= '0;
-      best_power        <= '0;
-      annex             <= ANNEX_A;
-      start_offset      <= '0;
-      read_request      <= 1'b0;
-      read_index        <= '0;
-      phase_load        <= 1'b0;
-      multiply_start    <= 1'b0;
-      angle_start       <= 1'b0;
+      state           <= IDLE;
+      sweep_active    <= 1'b0;
+      sweep_done      <= 1'b0;
+      signal_found    <= 1'b0;
+      candidate       <= '0;
+      better          <= 1'b0;
+      updating        <= 1'b0;
+      annex_a_advance <= 1'b0;
+      convert         <= 1'b0;
+      read_request    <= 1'b0;
+      read_index      <= '0;
+      phase_load      <= 1'b0;
+      multiply_start  <= 1'b0;
+      angle_start     <= 1'b0;
     end else begin
-      sweep_done     <= 1'b0;
-      phase_load     <= 1'b0;
-      multiply_start <= 1'b0;
-      angle_start    <= 1'b0;
+      sweep_done      <= 1'b0;
+      phase_load      <= 1'b0;
+      multiply_start  <= 1'b0;
+      angle_start     <= 1'b0;
+      updating        <= (state == COMPARE);
+      annex_a_advance <= (state == COMPARE) && in_annex_a;
+      convert         <= convert_next;
 
       case (state)
         IDLE: begin
           if (sweep_start) begin
-            state             <= SELECT;
-            sweep_active      <= 1'b1;
-            signal_found      <= 1'b0;
-            candidate         <= '0;
-            annex_a_increment <= rate_a_start;
-            have_best         <= 1'b0;
-            best_candidate    <= '0;
-            best_increment    <= '0;
-            best_power        <= '0;
-            annex             <= ANNEX_A;
+            state        <= SELECT;
+            sweep_active <= 1'b1;
+            signal_found <= 1'b0;
+            candidate    <= '0;
           end
         end
 
@@ -343,16 +410,6 @@ module rate_sweep (
         end
 
         UPDATE: begin
-          if (better) begin
-            have_best      <= 1'b1;
-            best_power     <= multiply_product;
-            best_candidate <= candidate[5:0];
-            best_increment <= current_increment;
-            annex          <= candidate_annex;
-          end
-          if (in_annex_a) begin
-            annex_a_increment <= annex_a_increment + rate_a_step;
-          end
           candidate <= candidate + 7'd1;
           state     <= SELECT;
         end
@@ -370,7 +427,6 @@ module rate_sweep (
             state        <= IDLE;
             sweep_active <= 1'b0;
             sweep_done   <= 1'b1;
-            start_offset <= multiply_product[34:15];
             signal_found <= have_best && (best_power[47:16] >= power_min);
           end
         end
@@ -384,6 +440,88 @@ module rate_sweep (
   end
 
   // --------------------------------------------------------------------------
+  // Best candidate, Annex A rate and start offset
+  // --------------------------------------------------------------------------
+
+  // The step divider limits the step for an increment of 2^20 or less
+  localparam logic [23:0] STEP_LIMIT = 24'(1) << 20;
+
+  logic best_load;
+  logic annex_a_load;
+  logic offset_load;
+  logic best_clock;
+  logic annex_a_clock;
+  logic offset_clock;
+
+  assign best_load    = sweep_begin || (updating && better);
+  assign annex_a_load = sweep_begin || annex_a_advance;
+  assign offset_load  = offset_product && multiply_done;
+
+  leaf_clock_gate u_best_gate (
+    .clk       (clk),
+    .enable    (best_load),
+    .scan_en   (scan_en),
+    .gated_clk (best_clock)
+  );
+
+  leaf_clock_gate u_annex_a_increment_gate (
+    .clk       (clk),
+    .enable    (annex_a_load),
+    .scan_en   (scan_en),
+    .gated_clk (annex_a_clock)
+  );
+
+  leaf_clock_gate u_start_offset_gate (
+    .clk       (clk),
+    .enable    (offset_load),
+    .scan_en   (scan_en),
+    .gated_clk (offset_clock)
+  );
+
+  always_ff @(posedge best_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      have_best            <= 1'b0;
+      best_candidate       <= '0;
+      best_increment       <= '0;
+      best_increment_large <= 1'b0;
+      best_power           <= '0;
+      annex                <= ANNEX_A;
+    end else if (updating) begin
+      have_best            <= 1'b1;
+      best_candidate       <= candidate[5:0];
+      best_increment       <= current_increment;
+      best_increment_large <= (current_increment > STEP_LIMIT);
+      best_power           <= multiply_product;
+      annex                <= candidate_annex;
+    end else begin
+      have_best            <= 1'b0;
+      best_candidate       <= '0;
+      best_increment       <= '0;
+      best_increment_large <= 1'b0;
+      best_power           <= '0;
+      annex                <= ANNEX_A;
+    end
+  end
+
+  always_ff @(posedge annex_a_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      annex_a_increment <= '0;
+    end else if (annex_a_advance) begin
+      annex_a_increment <= annex_a_increment + rate_a_step;
+    end else begin
+      annex_a_increment <= rate_a_start;
+    end
+  end
+
+  always_ff @(posedge offset_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      start_offset <= '0;
+    end else begin
+      start_offset <= multiply_product[34:15];
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Samples in flight
   // --------------------------------------------------------------------------
 
@@ -393,7 +531,7 @@ module rate_sweep (
     if (!rst_n) begin
       in_flight <= '0;
     end else begin
-      in_flight <= in_flight + 4'(read_request) - 4'(upper_valid);
+      in_flight <= in_flight_next;
     end
   end
 
@@ -409,6 +547,36 @@ module rate_sweep (
   start_when_idle : assert property (
     @(posedge clk)
     !sweep_start || state == IDLE
+  );
+
+  // --------------------------------------------------------------------------
+  // Gate enable checks
+  // --------------------------------------------------------------------------
+
+  // Each registered term equals the condition that it replaces
+  active_check : assert property (
+    @(posedge clk)
+    sweep_active == (state != IDLE)
+  );
+
+  updating_check : assert property (
+    @(posedge clk)
+    updating == (state == UPDATE)
+  );
+
+  annex_a_advance_check : assert property (
+    @(posedge clk)
+    annex_a_advance == (state == UPDATE && in_annex_a)
+  );
+
+  convert_check : assert property (
+    @(posedge clk)
+    convert == (state == DRAIN && !read_request && in_flight == 4'd0)
+  );
+
+  increment_large_check : assert property (
+    @(posedge clk)
+    best_increment_large == (best_increment > STEP_LIMIT)
   );
 
 endmodule

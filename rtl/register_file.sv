@@ -7,11 +7,14 @@ module register_file #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Access
   input  logic        write,
   input  logic        read,
   input  logic [4:0]  address,
+  input  logic        word_valid,
+  input  logic [15:0] write_select,
   input  logic [31:0] write_data,
   output logic [31:0] read_data,
 
@@ -77,87 +80,274 @@ module register_file #(
   // Writable registers
   // ==========================================================================
 
+  // Each register has a leaf gate that opens for a write to its address, and
+  // its flops take the write data at every edge they see.
   logic        annex_b_enable;
   logic        annex_c_enable;
   logic [5:0]  annex_a_count;
   logic [31:0] eq_outputs_captured;
   logic        start_accepted;
+  logic [15:0] register_load;
+  logic        control_clock;
+  logic        capture_timeout_clock;
+  logic        attempts_clock;
+  logic        sweep_control_clock;
+  logic        rate_b0_clock;
+  logic        rate_b1_clock;
+  logic        rate_c_clock;
+  logic        rate_a_start_clock;
+  logic        rate_a_step_clock;
+  logic        power_min_clock;
+  logic        eq_passes_clock;
+  logic        eq_gains_clock;
+  logic        lock_mse_clock;
+  logic        sync_hits_clock;
+
+  // Every gate is also open during reset. A simulator applies an
+  // asynchronous reset only on its falling edge or at a clock edge, and the
+  // synchronized reset can be low from power-on without a falling edge.
+  assign register_load = ({16{word_valid}} & write_select) | {16{!rst_n}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      control_channel       <= 3'd0;
-      control_warm_start    <= 1'b0;
-      control_notify_enable <= 1'b0;
-      start_request         <= 1'b0;
-      capture_timeout       <= 20'h0_8000;
-      attempts              <= 4'd2;
-      annex_b_enable        <= 1'b1;
-      annex_c_enable        <= 1'b1;
-      annex_a_count         <= 6'h10;
-      rate_b0               <= 24'h2F_F2A6;
-      rate_b1               <= 24'h32_D489;
-      rate_c                <= 24'h32_015E;
-      rate_a_start          <= 24'h41_EA4E;
-      rate_a_step           <= 24'hFE_D098;
-      power_min             <= 32'h0000_0018;
-      eq_passes             <= 20'h3_F13A;
-      eq_gains              <= 16'hA366;
-      lock_mse              <= 12'h004;
-      sync_hits             <= 4'd2;
+      start_request <= 1'b0;
     end else begin
       start_request <= write & (address == ADDRESS_CONTROL) & write_data[0];
 
       // Access rules
       assert (!((write || read) && address >= 5'(REGISTERS)));
+    end
+  end
 
-      if (write) begin
-        if (address == ADDRESS_CONTROL) begin
-          control_channel       <= write_data[6:4];
-          control_warm_start    <= write_data[8];
-          control_notify_enable <= write_data[9];
-        end
-        if (address == ADDRESS_CAPTURE_TIMEOUT) begin
-          capture_timeout <= write_data[19:0];
-        end
-        if (address == ADDRESS_ATTEMPTS) begin
-          attempts <= write_data[3:0];
-        end
-        if (address == ADDRESS_SWEEP_CONTROL) begin
-          annex_b_enable <= write_data[0];
-          annex_c_enable <= write_data[1];
-          annex_a_count  <= write_data[13:8];
-        end
-        if (address == ADDRESS_RATE_B0) begin
-          rate_b0 <= write_data[23:0];
-        end
-        if (address == ADDRESS_RATE_B1) begin
-          rate_b1 <= write_data[23:0];
-        end
-        if (address == ADDRESS_RATE_C) begin
-          rate_c <= write_data[23:0];
-        end
-        if (address == ADDRESS_RATE_A_START) begin
-          rate_a_start <= write_data[23:0];
-        end
-        if (address == ADDRESS_RATE_A_STEP) begin
-          rate_a_step <= write_data[23:0];
-        end
-        if (address == ADDRESS_POWER_MIN) begin
-          power_min <= write_data;
-        end
-        if (address == ADDRESS_EQ_PASSES) begin
-          eq_passes <= write_data[19:0];
-        end
-        if (address == ADDRESS_EQ_GAINS) begin
-          eq_gains <= write_data[15:0];
-        end
-        if (address == ADDRESS_LOCK_MSE) begin
-          lock_mse <= write_data[11:0];
-        end
-        if (address == ADDRESS_SYNC_HITS) begin
-          sync_hits <= write_data[3:0];
-        end
-      end
+  // Control
+  leaf_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (register_load[ADDRESS_CONTROL]),
+    .scan_en   (scan_en),
+    .gated_clk (control_clock)
+  );
+
+  always_ff @(posedge control_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      control_channel       <= 3'd0;
+      control_warm_start    <= 1'b0;
+      control_notify_enable <= 1'b0;
+    end else begin
+      control_channel       <= write_data[6:4];
+      control_warm_start    <= write_data[8];
+      control_notify_enable <= write_data[9];
+    end
+  end
+
+  // Capture time-out
+  leaf_clock_gate u_capture_timeout_gate (
+    .clk       (clk),
+    .enable    (register_load[ADDRESS_CAPTURE_TIMEOUT]),
+    .scan_en   (scan_en),
+    .gated_clk (capture_timeout_clock)
+  );
+
+  always_ff @(posedge capture_timeout_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_timeout <= 20'h0_8000;
+    end else begin
+      capture_timeout <= write_data[19:0];
+    end
+  end
+
+  // Attempts
+  leaf_clock_gate u_attempts_gate (
+    .clk       (clk),
+    .enable    (register_load[ADDRESS_ATTEMPTS]),
+    .scan_en   (scan_en),
+    .gated_clk (attempts_clock)
+  );
+
+  always_ff @(posedge attempts_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      attempts <= 4'd2;
+    end else begin
+      attempts <= write_data[3:0];
+    end
+  end
+
+  // Sweep control
+  leaf_clock_gate u_sweep_control_gate (
+    .clk       (clk),
+    .enable    (register_load[ADDRESS_SWEEP_CONTROL]),
+    .scan_en   (scan_en),
+    .gated_clk (sweep_control_clock)
+  );
+
+  always_ff @(posedge sweep_control_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      annex_b_enable <= 1'b1;
+      annex_c_enable <= 1'b1;
+      annex_a_count  <= 6'h10;
+    end else begin
+      annex_b_enable <= write_data[0];
+      annex_c_enable <= write_data[1];
+      annex_a_count  <= write_data[13:8];
+    end
+  end
+
+  // Annex B rate 0
+  leaf_clock_gate u_rate_b0_gate (
+    .clk       (clk),
+    .enable    (register_load[ADDRESS_RATE_B0]),
+    .scan_en   (scan_en),
+    .gated_clk (rate_b0_clock)
+  );
+
+  always_ff @(posedge rate_b0_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_b0 <= 24'h2F_F2A6;
+    end else begin
+      rate_b0 <= write_data[23:0];
+    end
+  end
+
+  // Annex B rate 1
+  leaf_clock_gate u_rate_b1_gate (
+    .clk       (clk),
+    .enable    (register_load[ADDRESS_RATE_B1]),
+    .scan_en   (scan_en),
+    .gated_clk (rate_b1_clock)
+  );
+
+  always_ff @(posedge rate_b1_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_b1 <= 24'h32_D489;
+    end else begin
+      rate_b1 <= write_data[23:0];
+    end
+  end
+
+  // Annex C rate
+  leaf_clock_gate u_rate_c_gate (
+    .clk       (clk),
+    .enable    (register_load[ADDRESS_RATE_C]),
+    .scan_en   (scan_en),
+    .gated_clk (rate_c_clock)
+  );
+
+  always_ff @(posedge rate_c_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_c <= 24'h32_015E;
+    end else begin
+      rate_c <= write_data[23:0];
+    end
+  end
+
+  // Annex A start rate
+  leaf_clock_gate u_rate_a_start_gate (
+    .clk       (clk),
+    .enable    (register_load[ADDRESS_RATE_A_START]),
+    .scan_en   (scan_en),
+    .gated_clk (rate_a_start_clock)
+  );
+
+  always_ff @(posedge rate_a_start_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_a_start <= 24'h41_EA4E;
+    end else begin
+      rate_a_start <= write_data[23:0];
+    end
+  end
+
+  // Annex A rate step
+  leaf_clock_gate u_rate_a_step_gate (
+    .clk       (clk),
+    .enable    (register_load[ADDRESS_RATE_A_STEP]),
+    .scan_en   (scan_en),
+    .gated_clk (rate_a_step_clock)
+  );
+
+  always_ff @(posedge rate_a_step_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_a_step <= 24'hFE_D098;
+    end else begin
+      rate_a_step <= write_data[23:0];
+    end
+  end
+
+  // Minimum line power
+  leaf_clock_gate u_power_min_gate (
+    .clk       (clk),
+    .enable    (register_load[ADDRESS_POWER_MIN]),
+    .scan_en   (scan_en),
+    .gated_clk (power_min_clock)
+  );
+
+  always_ff @(posedge power_min_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      power_min <= 32'h0000_0018;
+    end else begin
+      power_min <= write_data;
+    end
+  end
+
+  // Equalizer passes
+  leaf_clock_gate u_eq_passes_gate (
+    .clk       (clk),
+    .enable    (register_load[ADDRESS_EQ_PASSES]),
+    .scan_en   (scan_en),
+    .gated_clk (eq_passes_clock)
+  );
+
+  always_ff @(posedge eq_passes_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      eq_passes <= 20'h3_F13A;
+    end else begin
+      eq_passes <= write_data[19:0];
+    end
+  end
+
+  // Equalizer gains
+  leaf_clock_gate u_eq_gains_gate (
+    .clk       (clk),
+    .enable    (register_load[ADDRESS_EQ_GAINS]),
+    .scan_en   (scan_en),
+    .gated_clk (eq_gains_clock)
+  );
+
+  always_ff @(posedge eq_gains_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      eq_gains <= 16'hA366;
+    end else begin
+      eq_gains <= write_data[15:0];
+    end
+  end
+
+  // Lock threshold
+  leaf_clock_gate u_lock_mse_gate (
+    .clk       (clk),
+    .enable    (register_load[ADDRESS_LOCK_MSE]),
+    .scan_en   (scan_en),
+    .gated_clk (lock_mse_clock)
+  );
+
+  always_ff @(posedge lock_mse_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_mse <= 12'h004;
+    end else begin
+      lock_mse <= write_data[11:0];
+    end
+  end
+
+  // Sync hits
+  leaf_clock_gate u_sync_hits_gate (
+    .clk       (clk),
+    .enable    (register_load[ADDRESS_SYNC_HITS]),
+    .scan_en   (scan_en),
+    .gated_clk (sync_hits_clock)
+  );
+
+  always_ff @(posedge sync_hits_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      sync_hits <= 4'd2;
+    end else begin
+      sync_hits <= write_data[3:0];
     end
   end
 

@@ -5,6 +5,7 @@
 module request_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Port
   input  logic [31:0] cfg_in_data,
@@ -58,10 +59,29 @@ module request_queue (
   // Queue entries
   // Every arriving word is written at the write pointer, which moves only
   // when the word is kept. The entry enables then do not wait for the parser.
-  always_ff @(posedge clk) begin
-    if (pin_valid) begin
-      entry[write_pointer] <= pin_data;
+  logic [1:0] entry_load;
+  logic [1:0] entry_clock;
+
+  assign entry_load[0] = pin_valid & ~write_pointer;
+  assign entry_load[1] = pin_valid & write_pointer;
+
+  for (genvar k = 0; k < 2; k++) begin : g_entry
+    leaf_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (entry_load[k]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock[k])
+    );
+
+    // Each entry is a register of its own, since one array on two gated
+    // clocks would be taken for a memory
+    logic [31:0] value;
+
+    always_ff @(posedge entry_clock[k]) begin
+      value <= pin_data;
     end
+
+    assign entry[k] = value;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

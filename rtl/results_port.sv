@@ -5,6 +5,7 @@
 module results_port (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Sequencer rows
   input  logic         row_write_request,
@@ -96,16 +97,28 @@ module results_port (
     end
   end
 
-  // Write data
-  always_ff @(posedge clk) begin
+  // Write data gate
+  // row_write_request is a register of the sequencer, so the enable is two
+  // gates from flops.
+  logic write_data_load;
+  logic write_data_clock;
+
+  assign write_data_load = row_write_grant || merge_ready;
+
+  leaf_clock_gate u_memory_write_data_gate (
+    .clk       (clk),
+    .enable    (write_data_load),
+    .scan_en   (scan_en),
+    .gated_clk (write_data_clock)
+  );
+
+  always_ff @(posedge write_data_clock) begin
     if (row_write_grant) begin
       memory_write_data <= row_data;
-    end else if (merge_ready) begin
-      if (word_half) begin
-        memory_write_data <= {results_write_data, memory_read_data[31:0]};
-      end else begin
-        memory_write_data <= {memory_read_data[63:32], results_write_data};
-      end
+    end else if (word_half) begin
+      memory_write_data <= {results_write_data, memory_read_data[31:0]};
+    end else begin
+      memory_write_data <= {memory_read_data[63:32], results_write_data};
     end
   end
 

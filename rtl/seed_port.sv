@@ -7,6 +7,7 @@ module seed_port #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Sequencer
   input  logic        seed_start,

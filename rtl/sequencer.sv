@@ -5,6 +5,7 @@
 module sequencer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Configuration registers
   input  logic         start_request,
@@ -167,6 +168,7 @@ module sequencer (
   logic            advance;
   logic            entry;
   logic [3:0]      wait_count;
+  logic [3:0]      wait_count_next;
 
   logic [3:0]      attempts_used;
   logic [3:0]      attempts_limit;
@@ -398,8 +400,9 @@ module sequencer (
     end
   end
 
-  assign upcoming_state = sequence_state_t'(advance ? next_state : state);
-  assign upcoming_mode  = dd_mode_t'(advance ? next_mode : dd_mode);
+  assign upcoming_state  = sequence_state_t'(advance ? next_state : state);
+  assign upcoming_mode   = dd_mode_t'(advance ? next_mode : dd_mode);
+  assign wait_count_next = advance ? 4'd0 : wait_count + 4'd1;
 
   // --------------------------------------------------------------------------
   // Phase control
@@ -426,14 +429,12 @@ module sequencer (
       result_valid      <= '0;
       taps_valid        <= '0;
     end else begin
-      entry <= advance;
+      entry      <= advance;
+      wait_count <= wait_count_next;
 
       if (advance) begin
-        state      <= next_state;
-        dd_mode    <= next_mode;
-        wait_count <= '0;
-      end else begin
-        wait_count <= wait_count + 4'd1;
+        state   <= next_state;
+        dd_mode <= next_mode;
       end
 
       // Acquisition start
@@ -508,17 +509,65 @@ module sequencer (
   end
 
   // --------------------------------------------------------------------------
+  // Leaf gate enables
+  // --------------------------------------------------------------------------
+
+  // Phase flags of the state being entered. Each equals a decode of state
+  // and wait_count in the next cycle, so that every leaf gate enable is at
+  // most two gates from flops.
+  logic idle;
+  logic sweeping;
+  logic drain_end;
+  logic results_phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle          <= 1'b1;
+      sweeping      <= 1'b0;
+      drain_end     <= 1'b0;
+      results_phase <= 1'b0;
+    end else begin
+      idle          <= (upcoming_state == IDLE);
+      sweeping      <= (upcoming_state == SWEEP);
+      drain_end     <= (upcoming_state == DD_DRAIN) && (wait_count_next == DRAIN_CYCLES);
+      results_phase <= (upcoming_state == RESULTS);
+    end
+  end
+
+  // Every leaf gate of this unit is also open during reset, as in the
+  // register file. The synchronized reset can be low from power-on without a
+  // falling edge, and a simulator then resets a gated flop only at an edge.
+  logic sweep_result_load;
+  logic sweep_result_clock;
+  logic last_error_energy_load;
+  logic last_error_energy_clock;
+
+  assign sweep_result_load      = (sweeping && sweep_done) || !rst_n;
+  assign last_error_energy_load = drain_end || !rst_n;
+
+  leaf_clock_gate u_sweep_result_gate (
+    .clk       (clk),
+    .enable    (sweep_result_load),
+    .scan_en   (scan_en),
+    .gated_clk (sweep_result_clock)
+  );
+
+  leaf_clock_gate u_last_error_energy_gate (
+    .clk       (clk),
+    .enable    (last_error_energy_load),
+    .scan_en   (scan_en),
+    .gated_clk (last_error_energy_clock)
+  );
+
+  // --------------------------------------------------------------------------
   // Sweep and pass results
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      signal_latched    <= 1'b0;
-      annex             <= '0;
-      order             <= '0;
-      sweep_result      <= '0;
-      last_error_energy <= '0;
-      last_lock         <= 1'b0;
+      signal_latched <= 1'b0;
+      order          <= '0;
+      last_lock      <= 1'b0;
     end else begin
       // Flags of an earlier acquisition must not survive one that never sweeps
       if (state == IDLE && start_request) begin
@@ -527,10 +576,7 @@ module sequencer (
       end
 
       if (state == SWEEP && sweep_done) begin
-        signal_latched      <= signal_found;
-        annex               <= sweep_annex;
-        sweep_result[5:0]   <= best_candidate;
-        sweep_result[31:16] <= theta;
+        signal_latched <= signal_found;
       end
 
       if (state == CLASSIFY && classify_done) begin
@@ -538,9 +584,28 @@ module sequencer (
       end
 
       if (state == DD_DRAIN && wait_count == DRAIN_CYCLES) begin
-        last_error_energy <= error_energy;
-        last_lock         <= lock;
+        last_lock <= lock;
       end
+    end
+  end
+
+  // Sweep result
+  always_ff @(posedge sweep_result_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      annex        <= '0;
+      sweep_result <= '0;
+    end else begin
+      annex        <= sweep_annex;
+      sweep_result <= {theta, 10'd0, best_candidate};
+    end
+  end
+
+  // Error energy of the last decision-directed pass
+  always_ff @(posedge last_error_energy_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      last_error_energy <= '0;
+    end else begin
+      last_error_energy <= error_energy;
     end
   end
 
@@ -654,20 +719,38 @@ module sequencer (
     if (!rst_n) begin
       output_seen <= 1'b0;
       eq_cycles   <= '0;
-      eq_outputs  <= '0;
     end else begin
       output_seen <= output_valid;
       if (state == IDLE && start_request) begin
-        eq_cycles  <= '0;
-        eq_outputs <= '0;
-      end else begin
-        if (state == CMA_PASS || state == DD_PASS) begin
-          eq_cycles <= eq_cycles + 32'd1;
-        end
-        if (output_seen) begin
-          eq_outputs <= eq_outputs + 32'd1;
-        end
+        eq_cycles <= '0;
+      end else if (state == CMA_PASS || state == DD_PASS) begin
+        eq_cycles <= eq_cycles + 32'd1;
       end
+    end
+  end
+
+  // Output count
+  logic outputs_clear;
+  logic eq_outputs_load;
+  logic eq_outputs_clock;
+
+  assign outputs_clear   = idle && start_request;
+  assign eq_outputs_load = outputs_clear || output_seen || !rst_n;
+
+  leaf_clock_gate u_eq_outputs_gate (
+    .clk       (clk),
+    .enable    (eq_outputs_load),
+    .scan_en   (scan_en),
+    .gated_clk (eq_outputs_clock)
+  );
+
+  always_ff @(posedge eq_outputs_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      eq_outputs <= '0;
+    end else if (outputs_clear) begin
+      eq_outputs <= '0;
+    end else begin
+      eq_outputs <= eq_outputs + 32'd1;
     end
   end
 
@@ -739,7 +822,9 @@ module sequencer (
     endcase
   end
 
-  assign row_write_request = (state == RESULTS);
+  // The request is the registered RESULTS flag, because it forms the enable of
+  // the write data's leaf gate in the results port
+  assign row_write_request = results_phase;
 
   assign notify_channel = channel;
   assign notify_word    = summary_word;
@@ -777,6 +862,7 @@ module sequencer (
   results_port u_results_port (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .row_write_request  (row_write_request),
     .row_address        ({channel, row_index}),
     .row_data           (row_data),
@@ -847,6 +933,31 @@ module sequencer (
   sync_inside_gate : assert property (
     @(posedge clk) disable iff (!core_alive)
     !sync_window || gate_enable_sync
+  );
+
+  // --------------------------------------------------------------------------
+  // Leaf gate enable checks
+  // --------------------------------------------------------------------------
+
+  // Each phase flag equals the decode that it replaces
+  idle_check : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    idle == (state == IDLE)
+  );
+
+  sweeping_check : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    sweeping == (state == SWEEP)
+  );
+
+  drain_end_check : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    drain_end == ((state == DD_DRAIN) && (wait_count == DRAIN_CYCLES))
+  );
+
+  results_phase_check : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    results_phase == (state == RESULTS)
   );
 
 endmodule

@@ -5,6 +5,7 @@
 module serial_multiplier (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic [23:0]  multiplicand_0,
   input  logic [23:0]  multiplier_0,
@@ -35,32 +36,50 @@ module serial_multiplier (
 
   assign product = {high[23:0], low};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Product gate
+  logic product_load;
+  logic product_clock;
+
+  assign product_load = start || running;
+
+  leaf_clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (product_load),
+    .scan_en   (scan_en),
+    .gated_clk (product_clock)
+  );
+
+  always_ff @(posedge product_clock or negedge rst_n) begin
     if (!rst_n) begin
-      running           <= 1'b0;
       steps_left        <= '0;
       high              <= '0;
       low               <= '0;
       second_multiplier <= '0;
-      done              <= 1'b0;
+    end else if (running) begin
+      high              <= sum[25:1];
+      low               <= {sum[0], low[23:1]};
+      second_multiplier <= second_multiplier >> 1;
+      steps_left        <= steps_left - 5'd1;
+    end else begin
+      steps_left        <= 5'd24;
+      high              <= '0;
+      low               <= multiplier_0;
+      second_multiplier <= multiplier_1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      done    <= 1'b0;
     end else begin
       done <= 1'b0;
 
       if (start && !running) begin
-        running           <= 1'b1;
-        steps_left        <= 5'd24;
-        high              <= '0;
-        low               <= multiplier_0;
-        second_multiplier <= multiplier_1;
-      end else if (running) begin
-        high              <= sum[25:1];
-        low               <= {sum[0], low[23:1]};
-        second_multiplier <= second_multiplier >> 1;
-        steps_left        <= steps_left - 5'd1;
-        if (steps_left == 5'd1) begin
-          running <= 1'b0;
-          done    <= 1'b1;
-        end
+        running <= 1'b1;
+      end else if (running && steps_left == 5'd1) begin
+        running <= 1'b0;
+        done    <= 1'b1;
       end
     end
   end

@@ -5,6 +5,7 @@
 module sync_detect (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         clear_start,
   output logic         clear_done,
   input  logic         pass_enable,

@@ -5,6 +5,7 @@
 module template_match (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic         annex_b,
   output logic         read_enable,
@@ -128,8 +129,19 @@ module template_match (
   logic                         selecting;
   logic [2:0]                   candidate;
   logic signed [SCORE_BITS-1:0] score [ORDERS];
+  logic                         score_load;
+  logic                         score_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign score_load = start | product_valid | selecting;
+
+  leaf_clock_gate u_score_gate (
+    .clk       (clk),
+    .enable    (score_load),
+    .scan_en   (scan_en),
+    .gated_clk (score_clock)
+  );
+
+  always_ff @(posedge score_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < ORDERS; index++) begin
         score[index] <= '0;
@@ -138,7 +150,7 @@ module template_match (
       for (int index = 0; index < ORDERS; index++) begin
         score[index] <= '0;
       end
-    end else if (product_valid | selecting) begin
+    end else begin
       for (int index = 0; index < ORDERS - 1; index++) begin
         score[index] <= score[index+1];
       end

@@ -5,6 +5,7 @@
 module timing_datapath (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                sweep_mode,
 
   // Samples m - 1 to m + 2 (sweep: sample n in sample_0)
@@ -42,15 +43,23 @@ module timing_datapath (
   // 15:4 as mu.
   logic [23:0] phase;
   logic [11:0] mu;
+  logic        phase_clock;
 
   assign mu = phase[15:4];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  leaf_clock_gate u_phase_gate (
+    .clk       (clk),
+    .enable    (phase_load || sample_valid),
+    .scan_en   (scan_en),
+    .gated_clk (phase_clock)
+  );
+
+  always_ff @(posedge phase_clock or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
     end else if (phase_load) begin
       phase <= phase_start;
-    end else if (sample_valid) begin
+    end else begin
       phase <= phase + phase_step;
     end
   end
@@ -89,6 +98,7 @@ module timing_datapath (
   logic signed [13:0] stage_1_linear       [PARTS];
   logic signed [11:0] stage_1_center       [PARTS];
   logic        [11:0] stage_1_angle;
+  logic               stage_1_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -98,16 +108,23 @@ module timing_datapath (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sample_valid) begin
-      for (int part = 0; part < PARTS; part++) begin
-        stage_1_multiplicand[part] <= multiplicand[part];
-        stage_1_multiplier[part]   <= multiplier[part];
-        stage_1_linear[part]       <= linear_term[part];
-        stage_1_center[part]       <= center_sample[part];
-      end
-      stage_1_angle <= sweep_mode ? {2'b00, phase[23:14]} : mu;
+  // sample_valid comes from the capture read region, whose gate is open
+  // with this one
+  leaf_clock_gate u_stage_1_gate (
+    .clk       (clk),
+    .enable    (sample_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage_1_clock)
+  );
+
+  always_ff @(posedge stage_1_clock) begin
+    for (int part = 0; part < PARTS; part++) begin
+      stage_1_multiplicand[part] <= multiplicand[part];
+      stage_1_multiplier[part]   <= multiplier[part];
+      stage_1_linear[part]       <= linear_term[part];
+      stage_1_center[part]       <= center_sample[part];
     end
+    stage_1_angle <= sweep_mode ? {2'b00, phase[23:14]} : mu;
   end
 
   // --------------------------------------------------------------------------
@@ -129,6 +146,7 @@ module timing_datapath (
   logic signed [13:0] stage_2_linear  [PARTS];
   logic signed [11:0] stage_2_center  [PARTS];
   logic        [11:0] stage_2_mu;
+  logic               stage_2_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -138,15 +156,20 @@ module timing_datapath (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_1_valid) begin
-      for (int part = 0; part < PARTS; part++) begin
-        stage_2_product[part] <= 26'(stage_1_multiplicand[part] * stage_1_multiplier[part]);
-        stage_2_linear[part]  <= stage_1_linear[part];
-        stage_2_center[part]  <= stage_1_center[part];
-      end
-      stage_2_mu <= stage_1_angle;
+  leaf_clock_gate u_stage_2_gate (
+    .clk       (clk),
+    .enable    (stage_1_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage_2_clock)
+  );
+
+  always_ff @(posedge stage_2_clock) begin
+    for (int part = 0; part < PARTS; part++) begin
+      stage_2_product[part] <= 26'(stage_1_multiplicand[part] * stage_1_multiplier[part]);
+      stage_2_linear[part]  <= stage_1_linear[part];
+      stage_2_center[part]  <= stage_1_center[part];
     end
+    stage_2_mu <= stage_1_angle;
   end
 
   // --------------------------------------------------------------------------
@@ -169,6 +192,7 @@ module timing_datapath (
   logic signed [16:0] stage_3_sum        [PARTS];
   logic signed [12:0] stage_3_multiplier [PARTS];
   logic signed [11:0] stage_3_center     [PARTS];
+  logic               stage_3_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -178,15 +202,20 @@ module timing_datapath (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_2_valid) begin
-      for (int part = 0; part < PARTS; part++) begin
-        stage_3_sum[part]    <= sweep_mode ? signed'({1'b0, power}) : 17'(fraction_sum[part]);
-        stage_3_center[part] <= stage_2_center[part];
-      end
-      stage_3_multiplier[0] <= sweep_mode ? 13'(cosine) : signed'({1'b0, stage_2_mu});
-      stage_3_multiplier[1] <= sweep_mode ? 13'(sine)   : signed'({1'b0, stage_2_mu});
+  leaf_clock_gate u_stage_3_gate (
+    .clk       (clk),
+    .enable    (stage_2_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage_3_clock)
+  );
+
+  always_ff @(posedge stage_3_clock) begin
+    for (int part = 0; part < PARTS; part++) begin
+      stage_3_sum[part]    <= sweep_mode ? signed'({1'b0, power}) : 17'(fraction_sum[part]);
+      stage_3_center[part] <= stage_2_center[part];
     end
+    stage_3_multiplier[0] <= sweep_mode ? 13'(cosine) : signed'({1'b0, stage_2_mu});
+    stage_3_multiplier[1] <= sweep_mode ? 13'(sine)   : signed'({1'b0, stage_2_mu});
   end
 
   // --------------------------------------------------------------------------
@@ -198,6 +227,7 @@ module timing_datapath (
   logic               stage_4_valid;
   logic signed [27:0] stage_4_product [PARTS];
   logic signed [11:0] stage_4_center  [PARTS];
+  logic               stage_4_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -207,12 +237,17 @@ module timing_datapath (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_3_valid) begin
-      for (int part = 0; part < PARTS; part++) begin
-        stage_4_product[part] <= 28'(stage_3_sum[part] * stage_3_multiplier[part]);
-        stage_4_center[part]  <= stage_3_center[part];
-      end
+  leaf_clock_gate u_stage_4_gate (
+    .clk       (clk),
+    .enable    (stage_3_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage_4_clock)
+  );
+
+  always_ff @(posedge stage_4_clock) begin
+    for (int part = 0; part < PARTS; part++) begin
+      stage_4_product[part] <= 28'(stage_3_sum[part] * stage_3_multiplier[part]);
+      stage_4_center[part]  <= stage_3_center[part];
     end
   end
 

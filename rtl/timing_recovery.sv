@@ -5,6 +5,7 @@
 module timing_recovery (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Registers
   input  logic [13:0]  sweep_control,
@@ -61,6 +62,7 @@ module timing_recovery (
   rate_sweep u_rate_sweep (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .sweep_control     (sweep_control),
     .rate_b0           (rate_b0),
     .rate_b1           (rate_b1),
@@ -103,6 +105,7 @@ module timing_recovery (
   interpolator_control u_interpolator_control (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .pass_start         (pass_start && !sweep_active),
     .start_offset       (start_offset),
     .step               (step),
@@ -135,6 +138,7 @@ module timing_recovery (
   timing_datapath u_timing_datapath (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .sweep_mode         (sweep_active),
     .sample_valid       (read_valid),
     .sample_0           (read_sample_0),

@@ -36,9 +36,10 @@ set die_top   [ord::dbu_to_microns [$die yMax]]
 # ----------------------------------------------------------------------------
 
 # The outline was fixed at the first RTL freeze from 53%. The second freeze
-# starts at 54.7% on that outline (specification section 8.1).
+# starts at 54.7% on that outline (specification section 8.1), and release
+# 2.0's RTL, whose gated flops lose their hold multiplexers, at 53.9%.
 set plan_utilization 0.53
-set frozen_utilization 0.547
+set frozen_utilization 0.539
 set frozen_core {2310.72 1443.96}
 set plan_aspect      1.6
 set plan_halo        20.0

@@ -504,8 +504,8 @@ for key, rows_in in grouped.items():
 
 # Equalizer register groups
 GROUPS = [
-    ("Tap registers, lane 0", r"u_equalizer\.g_lane\[0\]\.u_lane\.tap_[iq]\["),
-    ("Tap registers, lane 1", r"u_equalizer\.g_lane\[1\]\.u_lane\.tap_[iq]\["),
+    ("Tap registers, lane 0", r"u_equalizer\.g_lane\[0\]\.u_lane\.(tap_[iq]|g_tap\[\d+\]\.value_[iq])\["),
+    ("Tap registers, lane 1", r"u_equalizer\.g_lane\[1\]\.u_lane\.(tap_[iq]|g_tap\[\d+\]\.value_[iq])\["),
     ("Delay line, taps 0 to 11", r"u_equalizer\.g_lane\[0\]\.lane_sample_[iq]\["),
     ("Delay line, taps 12 to 23", r"u_equalizer\.g_lane\[1\]\.lane_sample_[iq]\["),
     ("Pair buffer", r"u_equalizer\.pair_(early|late)\["),

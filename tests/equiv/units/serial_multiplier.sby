@@ -1,0 +1,63 @@
+# ============================================================================
+# serial_multiplier.sby    Serial multiplier against release 1.4, from reset
+# ============================================================================
+
+[options]
+mode prove
+depth 40
+timeout 1800
+
+[engines]
+# Signal correspondence merges the registers that the two designs share,
+# and pdr proves what is left. The bounded run finds a difference first.
+abc scorr; pdr
+smtbmc --basecase yices
+
+[script]
+# Release 2.0, each gated flop on its gate's enable, scan_en at 0
+read_verilog -lib clock_gate_cell.v
+read_slang --no-implicit-memories --top serial_multiplier gate/rtl/leaf_clock_gate.sv gate/rtl/serial_multiplier.sv
+hierarchy -top serial_multiplier
+proc
+flatten
+opt_clean
+write_json gate_flat.json
+design -reset
+exec -expect-return 0 -- python3 gate_enables.py gate_flat.json serial_multiplier gate_model.json
+read_json gate_model.json
+hierarchy -top serial_multiplier
+cd serial_multiplier
+delete -port scan_en
+connect -set scan_en 1'b0
+cd ..
+chformal -assert -cover -remove
+rename serial_multiplier gate
+design -stash gate
+
+# Release 1.4
+read_slang --no-implicit-memories --top serial_multiplier gold/rtl/serial_multiplier.sv reset_start.sv reset_bind.sv
+hierarchy -top serial_multiplier
+proc
+flatten
+chformal -assert -cover -remove
+rename serial_multiplier gold
+design -stash gold
+
+# Ports compared
+design -copy-from gold -as gold gold
+design -copy-from gate -as gate gate
+miter -equiv -flatten -make_assert gold gate miter
+hierarchy -top miter
+opt_clean
+setundef -init -zero
+
+[file reset_bind.sv]
+bind serial_multiplier reset_start u_reset_start (.clk (clk), .rst_n (rst_n));
+
+[files]
+clock_gate_cell.v              clock_gate_cell.v
+gate_enables.py                gate_enables.py
+reset_start.sv                 reset_start.sv
+gate/rtl/leaf_clock_gate.sv    gate/rtl/leaf_clock_gate.sv
+gate/rtl/serial_multiplier.sv  gate/rtl/serial_multiplier.sv
+gold/rtl/serial_multiplier.sv  gold/rtl/serial_multiplier.sv
