@@ -115,6 +115,10 @@ foreach gate $leaf_gates {
     dict set leaf_region $gate $region
     [$gate findITerm CLK] disconnect
     $gate setPlacementStatus FIRM
+
+    # The tree builder finds its root nets by name, and cannot find one
+    # whose name holds the brackets of an RTL array.
+    [[$gate findITerm GCLK] getNet] rename clock_leaf_gate_[dict size $leaf_region]_out
 }
 puts "clock: [llength $leaf_gates] leaf gates"
 
@@ -620,8 +624,10 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+# These routes serve the padding's estimate only, so a few overflows are
+# allowed here. The routing stage's own global route must end without any.
 detailed_placement
-global_route -congestion_iterations 50
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $build_dir/reports/6_cts_congestion.rpt
 estimate_parasitics -global_routing
 
 set latest     [dict create]
