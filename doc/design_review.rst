@@ -533,3 +533,210 @@ below. The RTL is unchanged.
      - Sign-off's rtl check in run rel-16; a synthesis without Booth
        multipliers on a scratch copy proved all 6,856 registers' next
        states.
+
+9 Release 2.0 review
+====================
+
+Release 2.0 puts the register groups that load rarely behind leaf clock
+gates to lower the workload power (specification, section 10.11). The plan
+of that change was reviewed by one reviewer who had only the requirements
+and the plan, and the findings below were fixed in the plan before the RTL
+was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - The deepest equalizer leaf of release 1.4 arrives at 2.556 ns
+       against the design target of 2.6 ns. A leaf gate (sg13g2_slgcp_1)
+       cannot drive 48 to 96 clock pins within the slew limit, so a buffer
+       must follow it, and a gate that adds a level to the tree puts the
+       leaf at about 2.81 ns, over the limit of 2.7 ns. Even where the gate
+       and its buffer replace two buffer levels, up to 0.05 ns remain, and
+       every other region would be padded up to it.
+     - high
+     - Each leaf gate drives one buffer, and the pair takes the place of
+       buffer levels of the regional tree: the gate is hung from the tree
+       net whose arrival lets its flops end with the rest of its region.
+       A trial through clock tree synthesis must show the deepest gated
+       leaf within 2.6 ns before routing, and otherwise the regional trees
+       are made shallower first.
+     - The clock report of the trial tree (``make clock-trial``) and of the
+       release's extracted database, with the deepest gated leaf.
+   * - P2
+     - The target of 54.0 mW needs about 13.2 mW of the 17.7 mW that the
+       rarely loaded groups cost, yet the gates, the tree above them, the
+       enables and the loads that remain were not estimated, so the target
+       had no shown margin. "20% below" would also be 53.73 mW, not
+       54.0 mW.
+     - medium
+     - The saving is estimated net by net on release 1.4's routed database
+       from each group's measured load share, with the power of the gates,
+       their buffers, the tree above them and the enables, and groups are
+       added until the estimate lies at least 2 mW under 54.0 mW. The
+       target is stated as 19.6% below release 1.4.
+     - runs/gating_estimate_rel-16.rst; sign-off's power check and the
+       power breakdown of the release against rel-16.
+   * - P3
+     - The plan's total, clock, flop and region figures seemed not to add
+       up (20 mW of the equalizer unaccounted) and mixed two runs.
+     - none
+     - No fault. The breakdown reconciles its rows with the power check's
+       own groups within 5 uW, and the total of rel-14 equals rel-16's
+       (67.155 mW). The plan gives the equalizer region's split from one
+       report.
+     - The power breakdown of the release, its rows reconciled with
+       sign-off's total.
+   * - P4
+     - ``sample_accept`` combines the interpolator's valid (timing region)
+       with the equalizer's ready, so enables built only from flops of
+       the gate's own region would need the valid registered, which moves
+       the load by a cycle and changes the port behaviour.
+     - low
+     - An enable may also come from flops of a region whose gate the
+       sequencer holds open for that handshake. It is timed against the
+       leaf gate's actual clock arrival.
+     - Gating setup at every leaf gate in sign-off timing and in the clock
+       report; the locked testbench, bit for bit.
+   * - P5
+     - Without the hold multiplexer the delay line shifts through paths
+       with no logic. Split over several leaf gates, 288 of them would
+       launch and capture on different subtrees, bounded only by the skew
+       target of 0.5 ns, and could miss hold at the fast corner.
+     - low
+     - The delay line and the pair buffer stay under one leaf gate with
+       one subtree, and hold at the fast corner is repaired with delay
+       cells where the tree leaves it short.
+     - Hold at the fast corner in both modes in sign-off; the scan shift
+       simulation through every chain.
+
+The changed specification (section 10.11) was then reviewed once more by
+one reviewer who had only the requirements and the specification. Its
+findings and what was done with them are listed below. Q2 to Q4, Q6 and Q9
+are still open in this version.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or decision
+     - Cover
+   * - Q1
+     - The delay line loads on ``shift`` and the pair buffer on
+       ``sample_accept``, yet they share one gate whose flops were said to
+       keep only their data choices. A cycle with a sample accept and no
+       shift would then shift the line a second time in the symbol, and
+       every output of the pass would differ.
+     - high
+     - The text was wrong and the RTL is not: in an open cycle the line
+       keeps its old value unless it shifts, and each pair register unless
+       it takes the sample. The specification now says so.
+     - Equalizer unit proof against release 1.4; the locked testbench.
+   * - Q2
+     - A gate hung from the tree net nearest in arrival can take a later
+       net and put its flops 0.10 to 0.17 ns after the region's latest
+       leaf, and padding never moves the deepest leaf back. The upper
+       nets also have few free loads under the fanout limit.
+     - high
+     - Open. The trial on release 2.0's RTL read the deepest equalizer
+       leaf at 3.060 ns. The hang rule is to aim inside the padding window
+       and never after it, with the gated subtrees measured on the tree
+       step's route and padded after their gate.
+     - ``make clock-trial`` on release 2.0; the clock report of the
+       release.
+   * - Q3
+     - Gate, buffer and one leaf level serve at most 64 flops. The delay
+       line's 624 flops need five cells below the hang net, and gates of 66
+       to 116 flops need four, beyond the leaf budget of 1.00 ns.
+     - high
+     - Open. The delay line stays under one gate (P5) and is hung from its
+       region's leaf roots; in the trial on release 1.4's placement its
+       latest flop read 2.582 ns against the block's deepest leaf of
+       2.706 ns. The budget is to be measured per subtree depth.
+     - ``make clock-trial``; the clock report's table of leaf gates.
+   * - Q4
+     - The gate's own wire is taken at 0.15 ns a millimetre, but its delay
+       grows with the square of its length, and a gate far from its hang
+       net's driver escapes the pad rule for far sinks.
+     - medium
+     - Open. Hang nets are to be limited by distance, with the wire's
+       delay taken from the tree step's route.
+     - ``make clock-trial``.
+   * - Q5
+     - The tap's update write depends on the centre window (pass and
+       window settings), more than two gate levels from flops.
+     - medium
+     - Fixed in the RTL and now stated: the window mask is kept in 13
+       flops, one a distance from the centre tap, loaded at the pass start.
+     - Equalizer unit proof; the locked testbench (cases with
+       CENTRE_PASSES).
+   * - Q6
+     - Sign-off's equivalence and the lockstep simulation compare release
+       2.0's netlist with release 2.0's RTL, so nothing compares the
+       function with release 1.4.
+     - medium
+     - Each changed unit is proved equal to its release 1.4 RTL at its
+       ports from reset (``make unit-proofs``), except the whole timing
+       recovery, whose proof did not end (signoff/pending). A lockstep run
+       of release 1.4's RTL against release 2.0's at the top was not made.
+     - ``make unit-proofs unit-proofs-bad``; the locked testbench.
+   * - Q7
+     - A registered flag that resets to a value other than the decode of
+       its sources' reset state differs in the first cycle after reset.
+     - low
+     - Each such flop resets to that decode (the sequencer's idle flag to
+       1), and its assertion is checked from the first cycle after reset.
+     - The testbench's reset runs; the unit proofs, which check the
+       assertions.
+   * - Q8
+     - Scripts that trace clocks only through the regional gates would
+       break the chains, miscount the 85% share or report five gates.
+     - low
+     - The scan tracer passes any clock gate, the clock report counts only
+       ``u_gate_*`` cells as regional and lists every leaf gate, and the
+       hand-off reports give gating slack at every gate.
+     - The clock report and its two leaf bad inputs; the scan shift
+       simulation, not yet run on release 2.0.
+   * - Q9
+     - The estimate leaves out the new select and flag flops (about
+       0.35 to 0.55 mW), the gates' input wires, and counts shared upper
+       buffers more than once when gates are summed.
+     - low
+     - Open. The estimate is about 14 mW under the target, so the terms
+       do not decide the target, and the release is judged by sign-off's
+       power check.
+     - Sign-off's power check and the power breakdown of the release.
+   * - Q10
+     - Section 4.5 cleared the delay line at every pass start, which the
+       RTL does not do.
+     - low
+     - The specification did not match the RTL, which has never cleared
+       the line: the fill symbols overwrite it before the first output.
+       Section 4.5 now says so.
+     - The locked testbench.
+   * - Q11
+     - The 85% regional count with the new flops.
+     - none
+     - (5,815 + 24) / (6,739 + 41) is 86.1%.
+     - The clock report.
+   * - Q12
+     - Gating setup and fast-corner hold at the leaf gates.
+     - none
+     - About 5.6 ns of setup slack, and positive hold, from the figures
+       of section 10.
+     - Sign-off timing; the clock report.
+   * - Q13
+     - Trunk, spread, regional gates and scan shift.
+     - none
+     - Unaffected, since every leaf gate sits below a regional gate and is
+       open in shift.
+     - The clock report; the scan shift simulation.

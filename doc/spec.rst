@@ -185,7 +185,8 @@ dropped.
 -------------
 
 The delay line holds 24 complex samples X[0] to X[23], X[0] the newest. At
-the start of every pass it is cleared. Each symbol shifts in one pair:
+the start of a pass it is not cleared, because the fill symbols below
+overwrite all of it before the first output. Each symbol shifts in one pair:
 X[k] takes X[k-2] for k >= 2, X[1] the earlier and X[0] the later sample of
 the pair. The first 12 symbols of a pass only fill the line: they give no
 output, no update and no decision, and take about two cycles each. Every
@@ -1952,6 +1953,115 @@ and 6.90 to 6.99 ns at the fast corner. The registers on port paths lie
 0.237 ns from the mean sink at the slow corner and 0.144 ns at the fast
 corner, against 0.3 ns. 5,815 of the 6,739 clk_core flops
 (86.3%) sit behind a regional gate, the carrier start unit included.
+
+10.11 Leaf clock gates
+----------------------
+
+Release 2.0 stops the clock of the register groups that load rarely. The
+workload draws 67.155 mW in release 1.4 (run rel-16, sign-off's power check
+at the typical corner), 31.21 mW of it in the clock network and 27.23 mW in
+the flops, mostly at their clock pins, while the largest groups of the
+equalizer load in about one cycle of 32. Release 2.0 targets at most
+54.0 mW at the same workload, 19.6% below release 1.4, with function,
+throughput, outline, pins, trunk, regional gates and clock targets
+unchanged.
+
+Each group below gets a leaf gate (``leaf_clock_gate``, an sg13g2_slgcp_1
+with SCE on scan_en, so that every leaf gate is open in shift). A leaf gate
+sits below its regional gate, or on the ungated tree, so it never opens a
+region that the sequencer has shut, and it is not a regional gate for the
+85% count of section 10.3. Its enable is the group's load condition, and
+the group's flops keep only their data choices, so a gate stuck open or
+shut changes function. The delay line and the pair buffer share one gate
+(see below), whose enable is the union of their load conditions, so in an
+open cycle the line keeps its old value unless it shifts and each pair
+register keeps its old value unless it takes the sample. A register is a group of its own when it has one
+clock and one load condition (Yosys opt_dff on the RTL), and every group of
+at least 16 flops whose load share is under a quarter of its region's open
+cycles is a candidate. The load shares below come from the testbench's
+workload run on release 1.4's RTL (runs/power_groups_rel-16.rst).
+
+The gated groups are listed in the following table. Share is the group's
+load share of its region's open cycles, and the gates of one row have the
+same enable form.
+
+==============================================  ============  =====  =====  ===========  ==================================================
+Group                                           Region        Gates  Flops  Share        Enable
+==============================================  ============  =====  =====  ===========  ==================================================
+Tap registers, one gate per tap and lane        equalizer     24     1,152  1.2 to 3.1%  tap load select, or update write of an enabled tap
+Delay line and pair buffer                      equalizer     1      624    6.4%         shift or sample_accept
+Carrier start sums SI and SQ, low and high      equalizer     4      85     1.9%         clear, or the sum's accumulation step
+Carrier start CORDIC x, y, shift, angle         equalizer     4      97     under 0.1%   clear, load or iteration step
+Configuration registers                         ungated       14     241    0.01%        write select of the register's address
+Sequencer results and memory write data         ungated       4      152    0 to 2.7%    sweep end, drain end, output seen, row write
+Configuration request queue entries             ungated       2      64     6.9%         entry write
+Capture read samples and bank read address      capture read  2      132    12.6%        read request, delayed read request
+Classifier scores and histogram hold count      classifier    2      156    9.2%         score step, histogram update
+Timing datapath stages 1 to 4 and phase         timing        5      420    12.6%        stage valid, phase load
+Interpolator entries and look-ahead position    timing        5      125    6.0%         entry write, phase load, priming or issue
+Rate sweep correlator, best candidate, Annex A  timing        5      202    0 to 6.6%    correlator step, candidate update, sweep start
+Serial multiplier, step divider, start offset   timing        4      147    under 0.1%   multiplier run, divider run, offset step
+Rate sweep CORDIC x, y, shift, angle            timing        4      97     under 0.1%   clear, load or iteration step
+Total                                                         80     3,694
+==============================================  ============  =====  =====  ===========  ==================================================
+
+The groups of at least 16 flops under a quarter that stay ungated in this
+version are the equalizer's other pass registers (decisions and radius,
+error unit operands, CMA error, carrier loop operands and products, output,
+energy and pass counters, the start accumulator), the configuration read
+word and the packet parser's length fields (5.74 mW of estimated saving in
+all), the response sender's output register, whose load needs the port's
+ready of the same cycle, the template match's best score, whose load rests
+on a 28-bit comparison, and the capture write groups on clk_smp.
+
+Enables. Each enable is formed in at most two gate levels from clk_core
+flops of the gate's region, or of a region whose gate the sequencer holds
+open for that handshake (``sample_accept`` takes the interpolator's valid
+from the timing region, whose gate is open through every equalizer pass).
+Where the load condition of release 1.4 was deeper, its terms are
+registered one cycle earlier: the tap load and configuration write selects
+are one-hot flops beside the slot and address registers, and the
+sequencer's idle, sweeping and drain flags are registered from its next
+state. The centre window's tap mask is kept in 13 flops, one for each
+distance from the centre tap, loaded at the pass start with the window's
+settings. Each such flop resets to the decode of its sources' reset state,
+and has an assertion that it equals the decode it replaces. A gate on the ungated tree also opens during reset, so that its
+flops take their reset value at a clock edge as in release 1.4. Every
+enable meets clock-gating setup at its gate's own arrival, with no
+exception.
+
+Clock tree. The gate stands at the centroid of its flops and drives one
+clock buffer, the root buffer that the tree builder puts in front of the
+gate's subtree, because sg13g2_slgcp_1 cannot drive 48 clock pins within the
+slew limit. A group of 48 flops needs 48 / 8 = 6 leaf buffers under that
+root, so the gate, its buffer and the leaf level take three cells, against
+the two to three levels of the regional tree that they replace. After the
+regional trees are built, each gate is hung from the tree net of its region
+whose arrival, plus 0.15 ns a millimetre for the gate's own wire, comes
+nearest to the region's latest ungated leaf less the gate's delay to its
+flops, among the nets with room under the fanout limit of 8. The padding of
+section 10.1 then treats the gated subtrees as part of their region. The
+leaf budget of 1.00 ns covers the gate, its buffer and its subtree. The
+delay line and the pair buffer stay under one gate with one subtree, since
+the line shifts through paths without logic, and hold at the fast corner is
+repaired with delay cells where the tree leaves it short.
+
+Estimate. The saving of each gate was estimated net by net on release 1.4's
+routed database (runs/gating_estimate_rel-16.rst): the power of the
+group's clock pins and of the two tree levels that move below the gate,
+times one less the duty, less the gate cell, its buffer, the load of its
+clock pin on the tree above and three cells of enable logic. The named
+groups (taps, delay line and pair buffer, carrier start sums and
+configuration registers) save 15.80 mW, which leaves 51.36 mW, 2.64 mW
+under the target. The further groups of the table save about 11.6 mW by the
+same estimate (the sum of their rows, which were estimated one gate at a
+time), which leaves about 39.8 mW, 14 mW under the target.
+
+Size. The gated flops lose their hold multiplexers, so synthesis gives
+56,415 logic cells without buffers (0.816 mm2) against 59,778 (0.843 mm2)
+in release 1.4, with 6,874 flops in all. On the fixed outline the placed
+database starts at 53.9% utilization, against 54.7% in release 1.4
+(flow through global placement of the integrated RTL).
 
 11 Routing and sign-off
 =======================

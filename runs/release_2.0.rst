@@ -1,0 +1,127 @@
+.. ============================================================================
+.. release_2.0.rst    Runs toward release 2.0 and their findings
+.. ============================================================================
+
+=====================
+Release 2.0 runs
+=====================
+
+Release 2.0 puts the rarely loaded register groups behind leaf clock gates
+to bring the workload power from 67.155 mW (release 1.4, run rel-16) to at
+most 54.0 mW, with function, throughput, outline and clock targets
+unchanged (specification, section 10.11). This record holds the runs made
+so far. The release itself has not been built.
+
+1 Activity table and estimate
+=============================
+
+``flow/lib/group_activity.py`` finds every register group of the RTL (one
+clock and one load condition, from Yosys opt_dff) and counts its loads in a
+Verilator run of the testbench's workload. On release 1.4's RTL it found::
+
+    PASS group_activity: 6963 flops in 220 groups, 121 of at least 16 flops holding 6601, 2 shared gates, 332099 clk_core cycles
+
+The regions' open shares equal those of sign-off's activity file
+(equalizer 86.9%, timing 93.0%, classifier 8.5%, sync 19.1%). The power
+breakdown's per-group table of every region is runs/power_groups_rel-16.rst.
+100 groups of at least 16 flops load in under a quarter of their region's
+open cycles, 24 of them the tap registers (1.21% or 3.09% of equalizer
+cycles) and one the delay line (3.18%).
+
+The estimate (runs/gating_estimate_rel-16.rst) reads rel-16's routed
+database with sign-off's typical Liberty, parasitics and workload activity,
+and first reproduces sign-off's total::
+
+    PASS gating_estimate: 6840 clock sinks, 1559 clock cells, total 67.155 mW
+    PASS gating_estimate: 100 gates save 33.13 mW, 34.03 mW after gating, 19.97 mW under 54.0 mW
+
+The gates that the specification names save 15.80 mW (51.36 mW, 2.64 mW
+under the target). The groups gated in the RTL so far save about 27.4 mW
+by the sum of the estimate's rows, which leaves about 39.8 mW.
+
+2 RTL and unit proofs
+=====================
+
+80 leaf gates were added (section 10.11 of the specification lists them).
+Synthesis of the integrated RTL maps 85 sg13g2_slgcp_1 cells, the five
+regional gates and the 80 leaf gates. Arrays whose elements load on
+different gated clocks were first written as one array, which Yosys takes
+for a memory with write ports on several clocks and then cannot map::
+
+    Not mapping memory \tap_q in module \equalizer_lane (write clock 2 is incompatible with other clocks).
+    ERROR: Found 5 problems in 'check -assert'.
+
+Each tap register and each request queue entry is now a register of its
+own inside its generate block, so its flops are named
+``g_tap[s].value_i`` and ``g_entry[k].value``.
+
+Each changed unit is proved equal to its release 1.4 RTL at its ports,
+cycle for cycle, from reset, with scan_en at 0 (``make unit-proofs``). The
+proof rewrites each gated flop into an enable flop on the gate's input
+clock that loads when GATE or SCE is high, which is what the kit cell's
+latch and AND pass. Every proof of a changed unit passed, and each of the
+20 bad inputs was rejected with a difference at a port or an assertion
+(``make unit-proofs-bad``). The proof of the whole timing recovery did not
+end within 1,800 s; a bounded check found no difference in its first 16
+cycles, and it stands open in signoff/pending.
+
+The locked testbench passed in all its runs on the RTL (``signoff run
+--only lock,design,bench``, 17 of 17 items), and the four-state simulation
+of the RTL passed its 631 checks.
+
+3 Tree trials
+=============
+
+3.1 On release 1.4's placement
+------------------------------
+
+The clock flow was first tried on rel-16's placed database with 26 leaf
+gates added by a script (one per tap and lane, the delay line and pair
+buffer, the carrier start sums). The trial reads the built tree on global
+routes (``make clock-trial``). The same trial on rel-16's own tree reads
+0.160 ns above its extracted insertion, at the same flop::
+
+    rel-16 tree, trial      insertion 2.716 ns  skew 0.383 ns  (extracted 2.556 ns, 0.335 ns)
+    26 leaf gates, trial    insertion 2.706 ns  skew 0.370 ns  deepest gated leaf 2.666 ns
+
+In the first version each gate took the tree net nearest to it within a
+band of arrival, and four tap gates of lane 0 took a net 1,000 um away
+(deepest gated leaf 2.697 ns). The gate now takes the net whose arrival
+plus 0.15 ns a millimetre of its own wire comes nearest to what it needs.
+The tree step's own reading of its deepest leaf stayed at rel-16's
+2.731 ns. Shorter or longer buffer spacing in the regional trees (150,
+200, 450 and 600 um against 300 um) and sg13g2_buf_8 leaf roots made the
+deepest leaf later (2.77 to 2.91 ns), so the trees stay as in release 1.4.
+
+3.2 On release 2.0's RTL
+------------------------
+
+With the RTL of 53 leaf gates, the tree step's global route ended with 56
+overflows in seven cells at the western mouth of the channel between the
+two tap banks (x 1,900 to 1,944 um, y 1,250 to 1,346 um), on Metal3 and
+Metal5::
+
+    Metal3          399995        192861           48.22%             2 /  0 / 19
+    Metal5          692653        114048           16.47%             4 /  0 / 36
+
+The cells there carry the bank read registers, the tap registers of lane
+1 and the subtrees of six tap gates, whose root buffers the tree builder
+put inside the channel. Where clock nets may use only Metal4 and Metal5,
+the straps leave Metal5 no room at the banks' edges. The tree step's route
+serves only its padding estimate, so it now accepts overflow and writes
+its congestion report, and the routing stage's route must still end
+without any. With the overflow allowed, the tree step read the deepest
+equalizer leaf at 3.060 ns, so the trial did not reach the targets and
+the flow was not taken to routing.
+
+4 Not done
+==========
+
+- The equalizer's other groups under a quarter, the configuration read word
+  and the packet parser's length fields are not gated yet (specification,
+  section 10.11).
+- The congestion at the tap channel and the trial's insertion are open, so
+  no database of release 2.0 was routed, and no power, timing or clock
+  figure of release 2.0 exists.
+- The scan shift simulation, the gate-level simulations and sign-off's
+  equivalence were not run on release 2.0.

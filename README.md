@@ -12,6 +12,27 @@ with nine SRAM macros and two equalizer lanes.
 
 ## Status
 
+Work on release 2.0 is in progress on this branch, and it is not yet a
+release. Release 2.0 puts the register groups that load rarely behind leaf
+clock gates to bring the workload power from 67.155 mW to at most 54.0 mW,
+with function, throughput, outline and clock targets unchanged
+(specification, section 10.11). The RTL of this commit has 80 leaf gates on
+3,694 flops. The locked testbench passes in every run on it, every changed
+unit is proved equal to its release 1.4 RTL at its ports except the whole
+timing recovery (whose units are proved one by one, signoff/pending), and
+the saving is estimated at about 27.4 mW on release 1.4's routed database
+(runs/gating_estimate_rel-16.rst). The equalizer's other rarely loaded
+groups are not gated yet. The clock tree with the leaf gates has not met
+its trial: the tree step's route overflows at the mouth of the tap banks'
+channel, and its deepest leaf read 3.060 ns, so no database of release 2.0
+has been routed and no layout, timing or power figure of it exists
+(runs/release_2.0.rst). The change was reviewed twice (doc/design_review.rst,
+section 9); findings Q2 to Q4 on how leaf gates are hung in the tree, Q6
+(no top-level comparison with release 1.4's RTL) and Q9 (terms left out of
+the estimate) are open. `make signoff` at this commit does not give a
+release. Release 1.4 is rebuilt by `make signoff` at its commit b9ccf8a,
+and the figures below are its own.
+
 Release 1.4 is the design of commit b9ccf8a (RTL frozen at 26414d8), as
 run rel-16 built it with one `make signoff` in a fresh clone from an empty
 build folder and an empty HOME, in one piece. The block is delivered filled
@@ -285,7 +306,7 @@ and is replaced by release 1.1.
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | Self-checking top-level testbench |
 | model/ | Bit-exact reference model, detection study, stimulus, case and weight generators |
-| tests/ | Model self-checks; cases/ holds generated test cases and bad inputs for the checks |
+| tests/ | Model self-checks; cases/ holds generated test cases and bad inputs for the checks, bad/ and power/ those of later checks, equiv/units/ the unit proofs |
 | constraints/ | SDC for the functional and scan shift modes |
 | flow/ | Tcl flow library (lib/) and the block's settings and scripts (ebro_acq/) |
 | signoff/ | Sign-off configuration, locked limits and open items |
@@ -325,6 +346,9 @@ antenna-strict` also needs the `klayout` program.
 | `make signoff` | Everything from the sources to the filled GDS, then `signoff run --record` in both modes with the density variant and the strict antenna deck beside it, the views and reports on its parasitics, the layout picture, the fill estimate and the project's own checks, the mutant proofs among them; 15,993 s (4 h 26 min) in run rel-16 from an empty build folder, beside other runs |
 | `make antenna-strict` | The kit's antenna deck rewritten at run time so that a driver's diffusion does not protect a gate, on the final GDS, with every gate over a limit listed; a step of `make signoff` with its bad input `make antenna-strict-bad`; 771 s in rel-14, 1,934 s in rel-15 on a slower machine |
 | `make power-breakdown` | Sign-off's workload power table by clock region, kind and register group |
+| `make power-groups gating-estimate` | The load share, flop power and tree power of every register group of every region from the workload run, and the leaf gates' saving estimated net by net on a routed database of release 1.4 (runs/power_groups_rel-16.rst, runs/gating_estimate_rel-16.rst) |
+| `make unit-proofs unit-proofs-bad` | Each unit that release 2.0 changed proved equal to its release 1.4 RTL at its ports from reset (SymbiYosys, leaf gates as enable flops), and each proof against a changed unit that it must reject |
+| `make clock-trial` | The clock report of the built tree on global routes, before routing |
 | `make fill gds` | The metal fill of the final database, clear of the clock and the slowest setup paths, and the stream with Activ and GatPoly fill |
 | `make density-signoff density-report` | Sign-off's DRC with the kit's density rules on the filled stream (signoff/ebro_acq.density.toml) and its rule list; a step of `make signoff` |
 | `make fill-estimate fill-estimate-bad` | Timing, clock figures, capacitance and switching power with every fill shape grounded in the extraction, an estimate that stands in for the fill that sign-off's extraction leaves out; a step of `make signoff` |
