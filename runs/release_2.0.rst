@@ -111,8 +111,35 @@ the straps leave Metal5 no room at the banks' edges. The tree step's route
 serves only its padding estimate, so it now accepts overflow and writes
 its congestion report, and the routing stage's route must still end
 without any. With the overflow allowed, the tree step read the deepest
-equalizer leaf at 3.060 ns, so the trial did not reach the targets and
-the flow was not taken to routing.
+equalizer leaf at 3.060 ns.
+
+Run trial-80 is ``make clock-trial`` at commit 04c80e1, with the RTL of 80
+leaf gates, from an empty build folder (6_cts 399 s, trial 95 s). Its tree
+step's route ended without overflow, but the trial missed insertion::
+
+    FAIL   insertion, 6797 sinks                         2.972      <= 2.60
+    PASS   skew                                          0.475      <= 0.50
+    PASS   flops behind a gate, 5845 of 6787             0.861      >= 0.85
+    PASS   leaf gates, synthesized 80                       80        == 80
+    PASS   flops off their leaf gate, of 6874                0         == 0
+    FAIL   deepest gated leaf                            2.946      <= 2.60
+
+The deepest leaves are those of the timing datapath's stage gates (116
+flops each). Their delay from gate to flop is 1.06 ns, since 116 flops need
+two buffer levels below the gate's root buffer, so they need a net that
+arrives by 0.79 ns, earlier than any net below the timing gate. They took
+the region's leaf root, 719 to 760 um away, which already carries other
+gates, and on the route their clock pins read 1.854 ns against 1.333 ns at
+that net's driver. The padding then lifted every region towards the window
+below 2.946 ns with 215 leaf pads, so every region ends between 2.60 and
+2.97 ns. 32 of the 80 gates took a net more than 400 um away. This is
+review finding Q3 and Q4 (doc/design_review.rst, section 9): a gate, its
+buffer and one leaf level serve at most 64 flops, and a gate far from its
+net pays a long wire at its weak input. The fix is to give each group of
+more than 64 flops gates of at most 64 flops that share its enable, which
+lets every gate hang on a net near it in the two lower levels of its
+region, and to hang each gate no later than the padding window allows.
+The flow was not taken to routing.
 
 4 Not done
 ==========

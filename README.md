@@ -23,10 +23,11 @@ timing recovery (whose units are proved one by one, signoff/pending), and
 the saving is estimated at about 27.4 mW on release 1.4's routed database
 (runs/gating_estimate_rel-16.rst). The equalizer's other rarely loaded
 groups are not gated yet. The clock tree with the leaf gates has not met
-its trial: the tree step's route overflows at the mouth of the tap banks'
-channel, and its deepest leaf read 3.060 ns, so no database of release 2.0
-has been routed and no layout, timing or power figure of it exists
-(runs/release_2.0.rst). The change was reviewed twice (doc/design_review.rst,
+its trial: on global routes of the built tree (run trial-80, commit
+04c80e1) insertion reads 2.972 ns against 2.6 ns, because gates of more
+than 64 flops need more levels than the regional trees leave them, and
+skew 0.475 ns. No database of release 2.0 has been routed, and no layout,
+timing or power figure of it exists (runs/release_2.0.rst). The change was reviewed twice (doc/design_review.rst,
 section 9); findings Q2 to Q4 on how leaf gates are hung in the tree, Q6
 (no top-level comparison with release 1.4's RTL) and Q9 (terms left out of
 the estimate) are open. `make signoff` at this commit does not give a
