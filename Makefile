@@ -308,13 +308,14 @@ UNIT_BAD    := capture_read:capture_read_sample_gate_open carrier_start:carrier_
 unit-proofs:
 	@failed=0; for unit in $(UNITS); do $(PROVE_UNIT) $$unit $(UNIT_WORK)/$$unit || failed=1; done; exit $$failed
 
-# A bad input counts only when its proof finds a difference, not a time-out.
+# A bad input counts only when its proof finds a counterexample, at a port
+# or at one of the unit's assertions, and not when it runs out of time.
 unit-proofs-bad:
 	@mkdir -p $(BUILD)
 	@failed=0; for entry in $(UNIT_BAD); do unit=$${entry%%:*}; patch=$${entry##*:}; \
 	  if $(PROVE_UNIT) $$unit $(UNIT_WORK)/bad_$$patch tests/equiv/units/$$patch.patch > $(BUILD)/bad_$$patch.log 2>&1; then \
 	    echo "bad_$$patch: passed a bad input"; failed=1; \
-	  elif grep -q "differs from release 1.4" $(BUILD)/bad_$$patch.log; then echo "bad_$$patch: detected"; \
+	  elif grep -Eq "differs from release 1.4|fails the check" $(BUILD)/bad_$$patch.log; then echo "bad_$$patch: detected"; \
 	  else echo "bad_$$patch: no difference found"; tail -n 3 $(BUILD)/bad_$$patch.log; failed=1; fi; done; exit $$failed
 
 # ----------------------------------------------------------------------------

@@ -139,7 +139,13 @@ net pays a long wire at its weak input. The fix is to give each group of
 more than 64 flops gates of at most 64 flops that share its enable, which
 lets every gate hang on a net near it in the two lower levels of its
 region, and to hang each gate no later than the padding window allows.
-The flow was not taken to routing.
+A second trial on the same placement hung each gate on the latest net
+that does not pass what the gate's delay leaves, with the gate's wire at
+0.5 ns a millimetre and nets within 400 um preferred. It read worse
+(insertion 3.180 ns, skew 0.528 ns, deepest gated leaf 3.097 ns, the
+classifier's score gate of 140 flops), since the large gates still had no
+net early enough, and the rule was put back as in trial-80. The flow was
+not taken to routing.
 
 4 Not done
 ==========
