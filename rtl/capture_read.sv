@@ -117,25 +117,42 @@ module capture_read (
     end
   end
 
-  // Sample gate
-  logic read_sample_clock;
+  // Sample gates
+  // One gate drives a root buffer and one level of eight leaf buffers, which
+  // clock at most 64 flops, so the 96 sample flops take two gates on the
+  // one enable.
+  logic read_sample_low_clock;
+  logic read_sample_high_clock;
 
-  leaf_clock_gate u_read_sample_gate (
+  leaf_clock_gate u_read_sample_low_gate (
     .clk       (clk),
     .enable    (request_delay[2]),
     .scan_en   (scan_en),
-    .gated_clk (read_sample_clock)
+    .gated_clk (read_sample_low_clock)
   );
 
-  always_ff @(posedge read_sample_clock or negedge rst_n) begin
+  leaf_clock_gate u_read_sample_high_gate (
+    .clk       (clk),
+    .enable    (request_delay[2]),
+    .scan_en   (scan_en),
+    .gated_clk (read_sample_high_clock)
+  );
+
+  always_ff @(posedge read_sample_low_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_sample_0 <= '0;
       read_sample_1 <= '0;
-      read_sample_2 <= '0;
-      read_sample_3 <= '0;
     end else begin
       read_sample_0 <= bank_sample[bank_offset];
       read_sample_1 <= bank_sample[bank_offset + 2'd1];
+    end
+  end
+
+  always_ff @(posedge read_sample_high_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      read_sample_2 <= '0;
+      read_sample_3 <= '0;
+    end else begin
       read_sample_2 <= bank_sample[bank_offset + 2'd2];
       read_sample_3 <= bank_sample[bank_offset + 2'd3];
     end

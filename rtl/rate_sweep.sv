@@ -464,6 +464,17 @@ module rate_sweep (
     .gated_clk (best_clock)
   );
 
+  // best_power has a gate of its own on the same enable, because a gate's
+  // buffer and one level of leaf buffers serve at most 64 flops
+  logic best_power_clock;
+
+  leaf_clock_gate u_best_power_gate (
+    .clk       (clk),
+    .enable    (best_load),
+    .scan_en   (scan_en),
+    .gated_clk (best_power_clock)
+  );
+
   leaf_clock_gate u_annex_a_increment_gate (
     .clk       (clk),
     .enable    (annex_a_load),
@@ -484,22 +495,29 @@ module rate_sweep (
       best_candidate       <= '0;
       best_increment       <= '0;
       best_increment_large <= 1'b0;
-      best_power           <= '0;
       annex                <= ANNEX_A;
     end else if (updating) begin
       have_best            <= 1'b1;
       best_candidate       <= candidate[5:0];
       best_increment       <= current_increment;
       best_increment_large <= (current_increment > STEP_LIMIT);
-      best_power           <= multiply_product;
       annex                <= candidate_annex;
     end else begin
       have_best            <= 1'b0;
       best_candidate       <= '0;
       best_increment       <= '0;
       best_increment_large <= 1'b0;
-      best_power           <= '0;
       annex                <= ANNEX_A;
+    end
+  end
+
+  always_ff @(posedge best_power_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      best_power <= '0;
+    end else if (updating) begin
+      best_power <= multiply_product;
+    end else begin
+      best_power <= '0;
     end
   end
 

@@ -36,9 +36,10 @@ module serial_multiplier (
 
   assign product = {high[23:0], low};
 
-  // Product gate
+  // Product gates
   logic product_load;
   logic product_clock;
+  logic multiplier_clock;
 
   assign product_load = start || running;
 
@@ -49,21 +50,38 @@ module serial_multiplier (
     .gated_clk (product_clock)
   );
 
+  // The second multiplier and the step count have a gate of their own on
+  // the same enable, because a gate's buffer and one level of leaf buffers
+  // serve at most 64 flops
+  leaf_clock_gate u_multiplier_gate (
+    .clk       (clk),
+    .enable    (product_load),
+    .scan_en   (scan_en),
+    .gated_clk (multiplier_clock)
+  );
+
   always_ff @(posedge product_clock or negedge rst_n) begin
     if (!rst_n) begin
+      high <= '0;
+      low  <= '0;
+    end else if (running) begin
+      high <= sum[25:1];
+      low  <= {sum[0], low[23:1]};
+    end else begin
+      high <= '0;
+      low  <= multiplier_0;
+    end
+  end
+
+  always_ff @(posedge multiplier_clock or negedge rst_n) begin
+    if (!rst_n) begin
       steps_left        <= '0;
-      high              <= '0;
-      low               <= '0;
       second_multiplier <= '0;
     end else if (running) begin
-      high              <= sum[25:1];
-      low               <= {sum[0], low[23:1]};
       second_multiplier <= second_multiplier >> 1;
       steps_left        <= steps_left - 5'd1;
     end else begin
       steps_left        <= 5'd24;
-      high              <= '0;
-      low               <= multiplier_0;
       second_multiplier <= multiplier_1;
     end
   end

@@ -129,33 +129,67 @@ module template_match (
   logic                         selecting;
   logic [2:0]                   candidate;
   logic signed [SCORE_BITS-1:0] score [ORDERS];
+  logic signed [SCORE_BITS-1:0] score_next [ORDERS];
   logic                         score_load;
-  logic                         score_clock;
+
+  always_comb begin
+    for (int index = 0; index < ORDERS - 1; index++) begin
+      score_next[index] = score[index+1];
+    end
+    score_next[ORDERS-1] = product_valid ? score[0] + SCORE_BITS'(product) : score[0];
+  end
+
+  // Score gates
+  // One gate drives a root buffer and one level of eight leaf buffers, which
+  // clock at most 64 flops, so the 140 score flops take three gates on the
+  // one enable, two scores on each of the first two and one on the last.
+  // The ring's shifts from score 2 to 1 and from 4 to 3 cross gates with no
+  // logic between, so their hold at the fast corner spans two subtrees.
+  localparam int SCORE_GATES     = 3;
+  localparam int SCORES_PER_GATE = 2;
+
+  logic [SCORE_GATES-1:0] score_clock;
 
   assign score_load = start | product_valid | selecting;
 
-  leaf_clock_gate u_score_gate (
+  leaf_clock_gate u_score_low_gate (
     .clk       (clk),
     .enable    (score_load),
     .scan_en   (scan_en),
-    .gated_clk (score_clock)
+    .gated_clk (score_clock[0])
   );
 
-  always_ff @(posedge score_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 0; index < ORDERS; index++) begin
-        score[index] <= '0;
+  leaf_clock_gate u_score_middle_gate (
+    .clk       (clk),
+    .enable    (score_load),
+    .scan_en   (scan_en),
+    .gated_clk (score_clock[1])
+  );
+
+  leaf_clock_gate u_score_high_gate (
+    .clk       (clk),
+    .enable    (score_load),
+    .scan_en   (scan_en),
+    .gated_clk (score_clock[2])
+  );
+
+  // Score registers
+  for (genvar order_index = 0; order_index < ORDERS; order_index++) begin : g_score
+    // Each score is a register of its own, since one array on several gated
+    // clocks would be taken for a memory
+    logic signed [SCORE_BITS-1:0] value;
+
+    always_ff @(posedge score_clock[order_index / SCORES_PER_GATE] or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else if (start) begin
+        value <= '0;
+      end else begin
+        value <= score_next[order_index];
       end
-    end else if (start) begin
-      for (int index = 0; index < ORDERS; index++) begin
-        score[index] <= '0;
-      end
-    end else begin
-      for (int index = 0; index < ORDERS - 1; index++) begin
-        score[index] <= score[index+1];
-      end
-      score[ORDERS-1] <= product_valid ? score[0] + SCORE_BITS'(product) : score[0];
     end
+
+    assign score[order_index] = value;
   end
 
   assign score_16  = 32'(score[0]);

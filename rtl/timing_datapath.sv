@@ -98,7 +98,7 @@ module timing_datapath (
   logic signed [13:0] stage_1_linear       [PARTS];
   logic signed [11:0] stage_1_center       [PARTS];
   logic        [11:0] stage_1_angle;
-  logic               stage_1_clock;
+  logic [PARTS-1:0]   stage_1_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -108,22 +108,37 @@ module timing_datapath (
     end
   end
 
-  // sample_valid comes from the capture read region, whose gate is open
-  // with this one
-  leaf_clock_gate u_stage_1_gate (
-    .clk       (clk),
-    .enable    (sample_valid),
-    .scan_en   (scan_en),
-    .gated_clk (stage_1_clock)
-  );
+  // Each stage has one gate per part, because a gate's buffer and one level
+  // of leaf buffers serve at most 64 flops. sample_valid comes from the
+  // capture read region, whose gate is open with these ones.
+  for (genvar part = 0; part < PARTS; part++) begin : g_stage_1
+    logic signed [12:0] multiplicand_value;
+    logic signed [12:0] multiplier_value;
+    logic signed [13:0] linear_value;
+    logic signed [11:0] center_value;
 
-  always_ff @(posedge stage_1_clock) begin
-    for (int part = 0; part < PARTS; part++) begin
-      stage_1_multiplicand[part] <= multiplicand[part];
-      stage_1_multiplier[part]   <= multiplier[part];
-      stage_1_linear[part]       <= linear_term[part];
-      stage_1_center[part]       <= center_sample[part];
+    leaf_clock_gate u_stage_1_part_gate (
+      .clk       (clk),
+      .enable    (sample_valid),
+      .scan_en   (scan_en),
+      .gated_clk (stage_1_clock[part])
+    );
+
+    always_ff @(posedge stage_1_clock[part]) begin
+      multiplicand_value <= multiplicand[part];
+      multiplier_value   <= multiplier[part];
+      linear_value       <= linear_term[part];
+      center_value       <= center_sample[part];
     end
+
+    assign stage_1_multiplicand[part] = multiplicand_value;
+    assign stage_1_multiplier[part]   = multiplier_value;
+    assign stage_1_linear[part]       = linear_value;
+    assign stage_1_center[part]       = center_value;
+  end
+
+  // Angle with part 0
+  always_ff @(posedge stage_1_clock[0]) begin
     stage_1_angle <= sweep_mode ? {2'b00, phase[23:14]} : mu;
   end
 
@@ -146,7 +161,7 @@ module timing_datapath (
   logic signed [13:0] stage_2_linear  [PARTS];
   logic signed [11:0] stage_2_center  [PARTS];
   logic        [11:0] stage_2_mu;
-  logic               stage_2_clock;
+  logic [PARTS-1:0]   stage_2_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,19 +171,31 @@ module timing_datapath (
     end
   end
 
-  leaf_clock_gate u_stage_2_gate (
-    .clk       (clk),
-    .enable    (stage_1_valid),
-    .scan_en   (scan_en),
-    .gated_clk (stage_2_clock)
-  );
+  for (genvar part = 0; part < PARTS; part++) begin : g_stage_2
+    logic signed [25:0] product_value;
+    logic signed [13:0] linear_value;
+    logic signed [11:0] center_value;
 
-  always_ff @(posedge stage_2_clock) begin
-    for (int part = 0; part < PARTS; part++) begin
-      stage_2_product[part] <= 26'(stage_1_multiplicand[part] * stage_1_multiplier[part]);
-      stage_2_linear[part]  <= stage_1_linear[part];
-      stage_2_center[part]  <= stage_1_center[part];
+    leaf_clock_gate u_stage_2_part_gate (
+      .clk       (clk),
+      .enable    (stage_1_valid),
+      .scan_en   (scan_en),
+      .gated_clk (stage_2_clock[part])
+    );
+
+    always_ff @(posedge stage_2_clock[part]) begin
+      product_value <= 26'(stage_1_multiplicand[part] * stage_1_multiplier[part]);
+      linear_value  <= stage_1_linear[part];
+      center_value  <= stage_1_center[part];
     end
+
+    assign stage_2_product[part] = product_value;
+    assign stage_2_linear[part]  = linear_value;
+    assign stage_2_center[part]  = center_value;
+  end
+
+  // mu with part 0
+  always_ff @(posedge stage_2_clock[0]) begin
     stage_2_mu <= stage_1_angle;
   end
 
@@ -192,7 +219,11 @@ module timing_datapath (
   logic signed [16:0] stage_3_sum        [PARTS];
   logic signed [12:0] stage_3_multiplier [PARTS];
   logic signed [11:0] stage_3_center     [PARTS];
-  logic               stage_3_clock;
+  logic signed [11:0] table_value        [PARTS];
+  logic [PARTS-1:0]   stage_3_clock;
+
+  assign table_value[0] = cosine;
+  assign table_value[1] = sine;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -202,20 +233,27 @@ module timing_datapath (
     end
   end
 
-  leaf_clock_gate u_stage_3_gate (
-    .clk       (clk),
-    .enable    (stage_2_valid),
-    .scan_en   (scan_en),
-    .gated_clk (stage_3_clock)
-  );
+  for (genvar part = 0; part < PARTS; part++) begin : g_stage_3
+    logic signed [16:0] sum_value;
+    logic signed [12:0] multiplier_value;
+    logic signed [11:0] center_value;
 
-  always_ff @(posedge stage_3_clock) begin
-    for (int part = 0; part < PARTS; part++) begin
-      stage_3_sum[part]    <= sweep_mode ? signed'({1'b0, power}) : 17'(fraction_sum[part]);
-      stage_3_center[part] <= stage_2_center[part];
+    leaf_clock_gate u_stage_3_part_gate (
+      .clk       (clk),
+      .enable    (stage_2_valid),
+      .scan_en   (scan_en),
+      .gated_clk (stage_3_clock[part])
+    );
+
+    always_ff @(posedge stage_3_clock[part]) begin
+      sum_value        <= sweep_mode ? signed'({1'b0, power}) : 17'(fraction_sum[part]);
+      multiplier_value <= sweep_mode ? 13'(table_value[part]) : signed'({1'b0, stage_2_mu});
+      center_value     <= stage_2_center[part];
     end
-    stage_3_multiplier[0] <= sweep_mode ? 13'(cosine) : signed'({1'b0, stage_2_mu});
-    stage_3_multiplier[1] <= sweep_mode ? 13'(sine)   : signed'({1'b0, stage_2_mu});
+
+    assign stage_3_sum[part]        = sum_value;
+    assign stage_3_multiplier[part] = multiplier_value;
+    assign stage_3_center[part]     = center_value;
   end
 
   // --------------------------------------------------------------------------
@@ -227,7 +265,7 @@ module timing_datapath (
   logic               stage_4_valid;
   logic signed [27:0] stage_4_product [PARTS];
   logic signed [11:0] stage_4_center  [PARTS];
-  logic               stage_4_clock;
+  logic [PARTS-1:0]   stage_4_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -237,18 +275,24 @@ module timing_datapath (
     end
   end
 
-  leaf_clock_gate u_stage_4_gate (
-    .clk       (clk),
-    .enable    (stage_3_valid),
-    .scan_en   (scan_en),
-    .gated_clk (stage_4_clock)
-  );
+  for (genvar part = 0; part < PARTS; part++) begin : g_stage_4
+    logic signed [27:0] product_value;
+    logic signed [11:0] center_value;
 
-  always_ff @(posedge stage_4_clock) begin
-    for (int part = 0; part < PARTS; part++) begin
-      stage_4_product[part] <= 28'(stage_3_sum[part] * stage_3_multiplier[part]);
-      stage_4_center[part]  <= stage_3_center[part];
+    leaf_clock_gate u_stage_4_part_gate (
+      .clk       (clk),
+      .enable    (stage_3_valid),
+      .scan_en   (scan_en),
+      .gated_clk (stage_4_clock[part])
+    );
+
+    always_ff @(posedge stage_4_clock[part]) begin
+      product_value <= 28'(stage_3_sum[part] * stage_3_multiplier[part]);
+      center_value  <= stage_3_center[part];
     end
+
+    assign stage_4_product[part] = product_value;
+    assign stage_4_center[part]  = center_value;
   end
 
   // --------------------------------------------------------------------------

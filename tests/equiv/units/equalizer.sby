@@ -2,10 +2,12 @@
 # equalizer.sby    Equalizer against release 1.4, from reset
 # ============================================================================
 
-# The tap banks' arrays are inputs shared by both designs, and their pins
-# are compared, so both arrays see the same writes. The registered gate
-# enables of release 2.0 are also proved equal to the conditions they
-# replace.
+# The lanes of both designs are cut at their ports: their outputs are
+# inputs shared by the two designs, and their inputs are compared, with the
+# 2.0 tap select against the decoded 1.4 load slot. The lane proof shows
+# that the two lanes then agree. The tap banks' arrays are shared inputs in
+# the same way, and their pins are compared. The registered gate enables of
+# release 2.0 are also proved equal to the conditions they replace.
 
 [options]
 mode prove
@@ -21,13 +23,13 @@ abc dc2; scorr; bmc3 -F 40 -T 600; pdr -T 1200
 # Release 2.0, each gated flop on its gate's enable, scan_en at 0
 read_verilog -lib clock_gate_cell.v
 read_verilog read_models.v
-read_slang --no-implicit-memories --top equalizer gate/rtl/leaf_clock_gate.sv gate/rtl/sine_table.sv gate/rtl/carrier_loop.sv gate/rtl/cordic_atan.sv gate/rtl/carrier_start.sv gate/rtl/slicer.sv gate/rtl/equalizer_error.sv gate/rtl/equalizer_lane.sv gate/rtl/tap_bank_port.sv gate/rtl/sram_1p_256x32.sv gate/rtl/equalizer.sv
+read_slang --no-implicit-memories --top equalizer gate/rtl/leaf_clock_gate.sv gate/rtl/sine_table.sv gate/rtl/carrier_loop.sv gate/rtl/cordic_atan.sv gate/rtl/carrier_start.sv gate/rtl/slicer.sv gate/rtl/equalizer_error.sv lane_boundary_gate.sv gate/rtl/tap_bank_port.sv gate/rtl/sram_1p_256x32.sv gate/rtl/equalizer.sv
 hierarchy -top equalizer
 proc
 flatten
 opt_expr -mux_undef
-expose -input w:*.array_word
-expose w:*.u_macro.A_MEN w:*.u_macro.A_WEN w:*.u_macro.A_ADDR w:*.u_macro.A_DIN
+expose -input w:*.array_word w:*.u_lane.free_*
+expose w:*.u_macro.A_MEN w:*.u_macro.A_WEN w:*.u_macro.A_ADDR w:*.u_macro.A_DIN w:*.u_lane.seen_*
 opt_clean
 write_json gate_flat.json
 design -reset
@@ -45,15 +47,15 @@ design -stash gate
 
 # Release 1.4
 read_verilog read_models.v
-read_slang --no-implicit-memories --top equalizer gold/rtl/sine_table.sv gold/rtl/carrier_loop.sv gold/rtl/cordic_atan.sv gold/rtl/carrier_start.sv gold/rtl/slicer.sv gold/rtl/equalizer_error.sv gold/rtl/equalizer_lane.sv gold/rtl/tap_bank_port.sv gold/rtl/sram_1p_256x32.sv gold/rtl/equalizer.sv reset_start.sv reset_bind.sv
+read_slang --no-implicit-memories --top equalizer gold/rtl/sine_table.sv gold/rtl/carrier_loop.sv gold/rtl/cordic_atan.sv gold/rtl/carrier_start.sv gold/rtl/slicer.sv gold/rtl/equalizer_error.sv lane_boundary_gold.sv gold/rtl/tap_bank_port.sv gold/rtl/sram_1p_256x32.sv gold/rtl/equalizer.sv reset_start.sv reset_bind.sv
 hierarchy -top equalizer
 proc
 flatten
 opt_expr -mux_undef
 chformal -assert -cover -remove
 rename equalizer gold
-expose -input w:*.array_word
-expose w:*.u_macro.A_MEN w:*.u_macro.A_WEN w:*.u_macro.A_ADDR w:*.u_macro.A_DIN
+expose -input w:*.array_word w:*.u_lane.free_*
+expose w:*.u_macro.A_MEN w:*.u_macro.A_WEN w:*.u_macro.A_ADDR w:*.u_macro.A_DIN w:*.u_lane.seen_*
 design -stash gold
 
 # Ports compared
@@ -77,6 +79,8 @@ clock_gate_cell.v             clock_gate_cell.v
 gate_enables.py               gate_enables.py
 read_models.v                 read_models.v
 reset_start.sv                reset_start.sv
+lane_boundary_gold.sv         lane_boundary_gold.sv
+lane_boundary_gate.sv         lane_boundary_gate.sv
 gate/rtl/leaf_clock_gate.sv   gate/rtl/leaf_clock_gate.sv
 gate/rtl/sine_table.sv        gate/rtl/sine_table.sv
 gate/rtl/carrier_loop.sv      gate/rtl/carrier_loop.sv
@@ -84,7 +88,6 @@ gate/rtl/cordic_atan.sv       gate/rtl/cordic_atan.sv
 gate/rtl/carrier_start.sv     gate/rtl/carrier_start.sv
 gate/rtl/slicer.sv            gate/rtl/slicer.sv
 gate/rtl/equalizer_error.sv   gate/rtl/equalizer_error.sv
-gate/rtl/equalizer_lane.sv    gate/rtl/equalizer_lane.sv
 gate/rtl/tap_bank_port.sv     gate/rtl/tap_bank_port.sv
 gate/rtl/sram_1p_256x32.sv    gate/rtl/sram_1p_256x32.sv
 gate/rtl/equalizer.sv         gate/rtl/equalizer.sv
@@ -94,7 +97,6 @@ gold/rtl/cordic_atan.sv       gold/rtl/cordic_atan.sv
 gold/rtl/carrier_start.sv     gold/rtl/carrier_start.sv
 gold/rtl/slicer.sv            gold/rtl/slicer.sv
 gold/rtl/equalizer_error.sv   gold/rtl/equalizer_error.sv
-gold/rtl/equalizer_lane.sv    gold/rtl/equalizer_lane.sv
 gold/rtl/tap_bank_port.sv     gold/rtl/tap_bank_port.sv
 gold/rtl/sram_1p_256x32.sv    gold/rtl/sram_1p_256x32.sv
 gold/rtl/equalizer.sv         gold/rtl/equalizer.sv

@@ -2,14 +2,13 @@
 # ============================================================================
 # prove_units.sh    Formal proof of one unit against release 1.4
 # ============================================================================
-#
-# Each gated flop is rewritten into a flop on the gate's clock that loads
-# when GATE | SCE is high. The kit cell's latch is transparent while CLK is
-# low and GCLK is CLK and the latch, so GCLK rises exactly at the CLK edges
-# before which GATE | SCE was high, which is when the enable flop loads;
-# this holds because every enable comes from flops on that clock and meets
-# the gate's setup and hold, as sign-off's timing checks show. scan_en is
-# held at 0 (function mode), and flops without a reset start at 0 in both
+
+# Each gated flop is rewritten into a flop on the gate's input clock that
+# loads when GATE | SCE is high, which is sound because the kit cell's latch
+# is transparent while CLK is low and GCLK is CLK and the latch, so GCLK
+# rises exactly at the CLK edges before which GATE | SCE was high (every
+# enable comes from flops on that clock and is timed by sign-off). scan_en
+# is held at 0 (function mode), and flops without a reset start at 0 in both
 # designs.
 set -euo pipefail
 
@@ -64,12 +63,12 @@ status=$(cat "$work/$unit/status" 2> /dev/null || echo "NONE")
 grep -E "summary|DONE" "$work/sby.log" | sed -E "s/^SBY +[0-9:]+ //" || true
 failed=$(grep -o -m 1 "failed assertion [^ ]*" "$work/sby.log" | sed 's/failed assertion //' || true)
 case $failed in
-  "")             where="a port or a check" ;;
-  *_witness_*)    where="a port" ;;
-  *)              where="the check ${failed##*.}" ;;
+  "")          reason="differs from release 1.4 or fails a check" ;;
+  *_witness_*) reason="differs from release 1.4 at a port" ;;
+  *)           reason="fails the check ${failed##*.}" ;;
 esac
 case $status in
   PASS*) echo "PASS   unit_proof  $name: equal to release 1.4 at every port from reset, $seconds s" ;;
-  FAIL*) fail "differs from release 1.4 at $where, $seconds s, see $work/$unit" ;;
+  FAIL*) fail "$reason, $seconds s, see $work/$unit" ;;
   *)     fail "status ${status%% *} after $seconds s, see $work/sby.log" ;;
 esac
