@@ -1981,6 +1981,10 @@ at least 16 flops whose load share is under a quarter of its region's open
 cycles is a candidate. The load shares below come from the testbench's
 workload run on release 1.4's RTL (runs/power_groups_rel-16.rst).
 
+A gate drives one root buffer, and that buffer one level of leaf buffers
+under the fanout limit of 8, so a gate serves at most 8 x 8 = 64 flops. A
+larger group gets several gates that share its one enable, each with at
+most 64 of its flops, except the delay line and pair buffer (see below).
 The gated groups are listed in the following table. Share is the group's
 load share of its region's open cycles, and the gates of one row have the
 same enable form.
@@ -1995,14 +1999,14 @@ Carrier start CORDIC x, y, shift, angle         equalizer     4      97     unde
 Configuration registers                         ungated       14     241    0.01%        write select of the register's address
 Sequencer results and memory write data         ungated       4      152    0 to 2.7%    sweep end, drain end, output seen, row write
 Configuration request queue entries             ungated       2      64     6.9%         entry write
-Capture read samples and bank read address      capture read  2      132    12.6%        read request, delayed read request
-Classifier scores and histogram hold count      classifier    2      156    9.2%         score step, histogram update
-Timing datapath stages 1 to 4 and phase         timing        5      420    12.6%        stage valid, phase load
+Capture read samples and bank read address      capture read  3      132    12.6%        read request, delayed read request
+Classifier scores and histogram hold count      classifier    4      156    9.2%         score step, histogram update
+Timing datapath stages 1 to 4 and phase         timing        9      420    12.6%        stage valid, phase load
 Interpolator entries and look-ahead position    timing        5      125    6.0%         entry write, phase load, priming or issue
-Rate sweep correlator, best candidate, Annex A  timing        5      202    0 to 6.6%    correlator step, candidate update, sweep start
-Serial multiplier, step divider, start offset   timing        4      147    under 0.1%   multiplier run, divider run, offset step
+Rate sweep correlator, best candidate, Annex A  timing        6      202    0 to 6.6%    correlator step, candidate update, sweep start
+Serial multiplier, step divider, start offset   timing        5      147    under 0.1%   multiplier run, divider run, offset step
 Rate sweep CORDIC x, y, shift, angle            timing        4      97     under 0.1%   clear, load or iteration step
-Total                                                         80     3,694
+Total                                                         89     3,694
 ==============================================  ============  =====  =====  ===========  ==================================================
 
 The groups of at least 16 flops under a quarter that stay ungated in this
@@ -2058,7 +2062,7 @@ same estimate (the sum of their rows, which were estimated one gate at a
 time), which leaves about 39.8 mW, 14 mW under the target.
 
 Size. The gated flops lose their hold multiplexers, so synthesis gives
-56,415 logic cells without buffers (0.816 mm2) against 59,778 (0.843 mm2)
+56,593 logic cells without buffers (0.815 mm2) against 59,778 (0.843 mm2)
 in release 1.4, with 6,874 flops in all. On the fixed outline the placed
 database starts at 53.9% utilization, against 54.7% in release 1.4
 (flow through global placement of the integrated RTL).

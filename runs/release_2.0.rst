@@ -42,9 +42,10 @@ by the sum of the estimate's rows, which leaves about 39.8 mW.
 2 RTL and unit proofs
 =====================
 
-80 leaf gates were added (section 10.11 of the specification lists them).
-Synthesis of the integrated RTL maps 85 sg13g2_slgcp_1 cells, the five
-regional gates and the 80 leaf gates. Arrays whose elements load on
+80 leaf gates were added first, and 89 after the gates of more than 64
+flops were split (section 3.2; section 10.11 of the specification lists
+them). Synthesis of the RTL maps 94 sg13g2_slgcp_1 cells, the five regional
+gates and the 89 leaf gates, and 56,593 logic cells without buffers. Arrays whose elements load on
 different gated clocks were first written as one array, which Yosys takes
 for a memory with write ports on several clocks and then cannot map::
 

@@ -16,8 +16,8 @@ Work on release 2.0 is in progress on this branch, and it is not yet a
 release. Release 2.0 puts the register groups that load rarely behind leaf
 clock gates to bring the workload power from 67.155 mW to at most 54.0 mW,
 with function, throughput, outline and clock targets unchanged
-(specification, section 10.11). The RTL of this commit has 80 leaf gates on
-3,694 flops. The locked testbench passes in every run on it, every changed
+(specification, section 10.11). The RTL of this commit has 89 leaf gates on
+3,694 flops, none of more than 64 flops but the delay line's. The locked testbench passes in every run on it, every changed
 unit is proved equal to its release 1.4 RTL at its ports except the whole
 timing recovery (whose units are proved one by one, signoff/pending), and
 the saving is estimated at about 27.4 mW on release 1.4's routed database
