@@ -145,8 +145,28 @@ that does not pass what the gate's delay leaves, with the gate's wire at
 0.5 ns a millimetre and nets within 400 um preferred. It read worse
 (insertion 3.180 ns, skew 0.528 ns, deepest gated leaf 3.097 ns, the
 classifier's score gate of 140 flops), since the large gates still had no
-net early enough, and the rule was put back as in trial-80. The flow was
-not taken to routing.
+net early enough, and the rule was put back as in trial-80.
+
+Run trial-89 is ``make clock-trial`` at commit 65ade88, where every gate but
+the delay line's serves at most 64 flops (89 leaf gates), from an empty
+build folder::
+
+    FAIL   insertion, 6797 sinks                         3.419      <= 2.60
+    FAIL   skew                                          0.879      <= 0.50
+    PASS   leaf gates, synthesized 89                       89        == 89
+    PASS   flops off their leaf gate, of 6874                0         == 0
+    FAIL   deepest gated leaf                            2.918      <= 2.60
+
+Every region but capture read now ends between 2.61 and 2.92 ns, against
+2.88 to 2.97 ns in trial-80, and the tree step read its deepest leaf at
+2.952 ns. The capture region's latest sink, u_capture_read.first_bank_delay[2],
+reads 3.419 ns, 0.47 ns after any other, and sets both figures; the tree
+step gave ten registers far out on upper tree nets pads of their own, five
+more than in trial-80, and that register was not traced here. The deepest
+gated leaf is a configuration register's gate on the ungated tree
+(rate_a_start, 2.918 ns). Both trials stay above the trial's 2.6 ns, so
+the hang rule (review findings Q2 and Q4) and the capture outlier are the
+next work. The flow was not taken to routing.
 
 4 Not done
 ==========

@@ -24,9 +24,11 @@ the saving is estimated at about 27.4 mW on release 1.4's routed database
 (runs/gating_estimate_rel-16.rst). The equalizer's other rarely loaded
 groups are not gated yet. The clock tree with the leaf gates has not met
 its trial: on global routes of the built tree (run trial-80, commit
-04c80e1) insertion reads 2.972 ns against 2.6 ns, because gates of more
-than 64 flops need more levels than the regional trees leave them, and
-skew 0.475 ns. No database of release 2.0 has been routed, and no layout,
+04c80e1) insertion read 2.972 ns against 2.6 ns, because gates of more
+than 64 flops needed more levels than the regional trees leave them. With
+those gates split (run trial-89, commit 65ade88) every region but capture
+read ends by 2.92 ns, but one capture register reads 3.419 ns, so
+insertion reads 3.419 ns and skew 0.879 ns. No database of release 2.0 has been routed, and no layout,
 timing or power figure of it exists (runs/release_2.0.rst). The change was reviewed twice (doc/design_review.rst,
 section 9); findings Q2 to Q4 on how leaf gates are hung in the tree, Q6
 (no top-level comparison with release 1.4's RTL) and Q9 (terms left out of
@@ -338,7 +340,7 @@ antenna-strict` also needs the `klayout` program.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (run by .ci/run): sign-off's lock, design, bench, coverage and mutant checks, the model's self-checks, the flow through global placement with its checks, the lockstep simulation, sign-off's early checks, and each own check against its bad input; 996 s for 568ab51 in a fresh clone, beside rel-16's sign-off |
+| `make ci` | The test command (run by .ci/run): sign-off's lock, design, bench, coverage and mutant checks, the model's self-checks, the flow through global placement with its checks, the lockstep simulation, sign-off's early checks, and each own check against its bad input; 662 s for 65ade88 in a fresh clone with an empty HOME, beside other runs |
 | `make place` | Synthesis, floorplan, grid, global placement with scan stitching, and detailed placement under build/ebro_acq/ |
 | `make cts groute route final` | Clock trunk and trees, global routing with repairs, detailed routing, and the final database with the closing ECO |
 | `make gds views reports` | The GDS, the hand-off views read back once, and the timing reports at both corners in both modes |
