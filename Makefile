@@ -295,7 +295,8 @@ UNITS       := capture_read carrier_start classifier config_unit cordic_atan equ
 UNIT_BAD    := capture_read:capture_read_sample_gate_open carrier_start:carrier_start_no_clear \
                classifier:classifier_count_no_merge classifier:classifier_score_no_product \
                config_unit:config_no_word_valid cordic_atan:cordic_atan_shift_over_load \
-               equalizer:equalizer_late_ready equalizer_lane:lane_no_update_write \
+               equalizer:equalizer_late_ready equalizer:equalizer_line_no_sample \
+               equalizer_lane:lane_no_update_write equalizer_lane:lane_no_tap_load \
                interpolator_control:interpolator_control_no_priming packet_parser:parser_select_kept \
                rate_sweep:rate_sweep_no_annex_a_start rate_sweep:rate_sweep_large_at_start \
                register_file:register_file_wrong_select request_queue:request_queue_entry_always \
