@@ -270,12 +270,15 @@ mutant-proofs:
 	$(PROVE_MUTANT) tap_banks   tests/mutants/tap_bank_read.patch       $(MUTANT_WORK)/tap_bank_read
 	$(PROVE_MUTANT) equalizer   tests/mutants/record_enable_drain.patch $(MUTANT_WORK)/output_window
 	$(PROVE_MUTANT) sequencer   tests/mutants/record_enable_drain.patch $(MUTANT_WORK)/record_enable_drain
+	$(PROVE_MUTANT) rate_sweep  tests/mutants/offset_load_whole_product.patch $(MUTANT_WORK)/offset_load_whole_product
 
 mutant-proofs-bad:
 	$(call must_fail,$(PROVE_MUTANT) seed_port tests/cases/seed_channel_every_cycle.patch $(MUTANT_WORK)/bad_seed_channel,bad_seed_channel_every_cycle)
 	$(call must_fail,$(PROVE_MUTANT) sync_detect tests/cases/sync_counter_no_read.patch $(MUTANT_WORK)/bad_sync_counter,bad_sync_counter_no_read)
 	$(call must_fail,$(PROVE_MUTANT) tap_banks tests/cases/tap_bank_late_register.patch $(MUTANT_WORK)/bad_tap_bank,bad_tap_bank_late_register)
-	$(call must_fail,$(PROVE_MUTANT) equalizer tests/cases/equalizer_early_pass_done.patch $(MUTANT_WORK)/bad_output_window,bad_equalizer_early_pass_done)
+	$(call must_fail,$(PROVE_MUTANT) equalizer tests/bad/equalizer_early_pass_done.patch $(MUTANT_WORK)/bad_output_window,bad_equalizer_early_pass_done)
+	$(call must_fail,$(PROVE_MUTANT) rate_sweep tests/bad/start_offset_reset_one.patch $(MUTANT_WORK)/bad_start_offset,bad_start_offset_reset_one)
+	$(call must_fail,$(PROVE_MUTANT) sequencer tests/bad/eq_outputs_gate_open.patch $(MUTANT_WORK)/bad_eq_outputs_gate,bad_eq_outputs_gate_open)
 	$(call must_fail,$(PROVE_MUTANT) sequencer tests/cases/record_enable_outside_pass.patch $(MUTANT_WORK)/bad_record_enable,bad_record_enable_outside_pass)
 
 # ----------------------------------------------------------------------------

@@ -10,6 +10,7 @@
 module equalizer_window (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Attempt and pass control
   input  logic        attempt_start,

@@ -12,6 +12,7 @@
 module sequencer_record (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Configuration registers
   input  logic         start_request,
