@@ -179,3 +179,10 @@ next work. The flow was not taken to routing.
   figure of release 2.0 exists.
 - The scan shift simulation, the gate-level simulations and sign-off's
   equivalence were not run on release 2.0.
+- The lane's bad input lane_no_update_write (a tap gate without its
+  update-write term) was not rejected: its proof ran out of time at
+  1,800 s, the bounded search reaching only 3 cycles. It stays in
+  tests/equiv/units as a listed miss, outside ``make unit-proofs-bad``;
+  lane_no_tap_load is rejected.
+- The carrier start sums have four gates, one a sum word, not the plan's
+  one, so that no sum keeps a hold path; the specification lists them so.
