@@ -100,8 +100,8 @@ scan_out    8      Chain outputs, bit i from chain i
 clk_scan    1      Shift clock, 25 MHz
 ==========  =====  =============================================================
 
-Chains 0 to 6 hold the clk_core flops, 962 or 963 each, and chain 7 holds
-the 87 clk_smp flops, so a full load takes 963 clk_scan cycles (38.5 us).
+Chains 0 to 6 hold the clk_core flops and chain 7 the clk_smp flops. Their
+lengths and the load time are given in section 9.1 of the specification.
 No chain changes clock tree, and no chain ends on a synchronizer's first
 stage. The chains are stitched by placement after global placement, and
 the floorplan check traces all eight on every run (specification,

@@ -92,7 +92,8 @@ as follows.
 ===================================  =============================================================
 Request                              Outcome
 ===================================  =============================================================
-OPCODE not 0x1 or 0x2                Header and offset consumed; error response, STATUS 2, LENGTH 0
+OPCODE not 0x1 or 0x2                Header and offset consumed; error response, LENGTH 0, STATUS 2
+                                     whatever the request's LENGTH
 LENGTH 0 or above 16                 Header and offset consumed, no data word consumed; error
                                      response, STATUS 3, LENGTH 0
 Read with any address outside map    Response 0x8 with STATUS 1 and LENGTH 0
@@ -114,16 +115,17 @@ ready to start, the notification goes first.
 3 Register and memory map
 =========================
 
-Word addresses are listed in the table below. Unlisted addresses are outside
-the map.
+Word addresses are listed in the table below. Unlisted addresses, and the
+banks of lanes that the engine does not have, are outside the map.
 
 ===============  =====  ======================================================
 Address          Type   Contents
 ===============  =====  ======================================================
 0x000 to 0x013   reg    Registers, section 3.1
 0x100 to 0x17F   mem    Results memory, 64 rows of 64 bits, section 3.2
-0x200 to 0x2FF   mem    Tap bank of lane 0, 256 words
-0x300 to 0x3FF   mem    Tap bank of lane 1, 256 words
+0x200 to 0x2FF   mem    Tap bank of lane 0, 256 words, section 3.3
+0x300 to 0x3FF   mem    Tap bank of lane 1, 256 words, at two and three lanes
+0x400 to 0x4FF   mem    Tap bank of lane 2, 256 words, at three lanes
 ===============  =====  ======================================================
 
 3.1 Registers
@@ -138,8 +140,10 @@ Address  Name              Acc  Reset         Fields
 0x000    ID                RO   0xEB0A_0102   31:16 0xEB0A, 15:8 revision 0x01, 3:0 LANES
 0x001    CONTROL           RW   0             0 START (write 1, reads 0), 6:4 CHANNEL, 8 WARM_START,
                                               9 NOTIFY_EN
-0x002    STATUS            RO   0             0 BUSY, 4:1 PHASE, 7:5 CHANNEL, 15:8 RESULT_VALID,
-                                              23:16 TAPS_VALID, 24 SEED_PENDING
+0x002    STATUS            RO   0             0 BUSY, 4:1 PHASE, 7:5 CHANNEL, of the running or the
+                                              last acquisition (0 after a core reset),
+                                              15:8 RESULT_VALID, 23:16 TAPS_VALID, 24 SEED_PENDING,
+                                              1 while the seed packet is sent (PHASE 8)
 0x003    CAPTURE_TIMEOUT   RW   0x0_8000      19:0 core cycles that a capture may take
 0x004    ATTEMPTS          RW   2             3:0 captures per acquisition, 1 to 15 (0 acts as 1)
 0x005    SWEEP_CONTROL     RW   0x0000_1003   0 ANNEX_B_EN, 1 ANNEX_C_EN, 13:8 ANNEX_A_COUNT
@@ -165,12 +169,13 @@ Address  Name              Acc  Reset         Fields
 =======  ================  ===  ============  =======================================================
 
 Writing CONTROL with START set begins an acquisition of CHANNEL when the
-engine is idle. A START while BUSY is set is ignored, and STATUS shows no
-change. EQ_CYCLES and EQ_OUTPUTS are cleared when an acquisition starts and
-keep counting over all its equalizer passes. A read of EQ_CYCLES captures the
-output count of the same cycle into EQ_OUTPUTS, so a two-word read from 0x010
-returns a consistent pair. The steady-state cycles per equalizer output are
-the difference of two such pairs taken within one pass.
+engine is idle. A CONTROL write while BUSY updates CHANNEL, WARM_START and
+NOTIFY_EN for their next use, and its START is ignored. EQ_CYCLES and
+EQ_OUTPUTS are cleared when an acquisition starts and keep counting over all
+its equalizer passes. A read of EQ_CYCLES captures the output count of the
+same cycle into EQ_OUTPUTS, so a two-word read from 0x010 returns a
+consistent pair. The steady-state cycles per equalizer output are the
+difference of two such pairs taken within one pass.
 
 The PHASE field of STATUS takes the values below.
 
@@ -234,21 +239,33 @@ interrupt a write to any row.
 3.3 Tap banks
 -------------
 
-Tap bank l holds the taps of lane l. The taps of channel c sit at word
-32 x c + s of the bank, for s from 0 to 11. Tap k of the equalizer (0 to 23)
-belongs to lane k div 12 and slot s = k mod 12. A word holds the in-phase
-part in bits 31:16 and the quadrature part in bits 15:0, as 16-bit two's
-complement numbers with 14 fraction bits. The other words of a bank are
-ordinary storage. TAPS_VALID bit c is cleared by a core reset and set when
-both lanes' taps of channel c have been written by a successful acquisition.
-A configuration write to a tap bank does not change TAPS_VALID.
+Tap bank l holds the taps of lane l, and each lane holds S = 24 / LANES
+slots. Tap k of the equalizer (0 to 23) belongs to lane k div S and slot
+s = k mod S, and the taps of channel c sit at word 32 x c + s of the bank.
+The banks and slots for each lane count are listed below.
+
+=====  =====  =====  ==================
+LANES  Banks  S      Bank addresses
+=====  =====  =====  ==================
+1      1      24     0x200 to 0x2FF
+2      2      12     0x200 to 0x3FF
+3      3      8      0x200 to 0x4FF
+=====  =====  =====  ==================
+
+A word holds the in-phase part in bits 31:16 and the quadrature part in bits
+15:0, as 16-bit two's complement numbers with 14 fraction bits. The other
+words of a bank are ordinary storage. TAPS_VALID bit c is cleared by a core
+reset and set when every lane's taps of channel c have been written by a
+successful acquisition. A configuration write to a tap bank does not change
+TAPS_VALID. A core reset keeps the words of the tap banks, except that a
+reset during a write to a bank can leave any word of that bank undefined.
 
 4 Seed packet
 =============
 
 After a successful acquisition the taps of the channel are sent on the seed
 port as one packet of 25 words. The first is the header below, then taps 0 to
-23 in the tap word format.
+23 in order and in the tap word format, at every lane count.
 
 =======  ==========  ================================================
 Bits     Field       Meaning
@@ -282,8 +299,10 @@ rst_core_n asserted             cfg_in_ready, cfg_out_valid and seed_valid fall 
 rst_core_n released             cfg_in_ready rises within four core cycles. A request that
                                 starts in the first cycle that cfg_in_ready is high is served.
 rst_smp_n asserted              A capture in progress stops. The core side fails that capture
-                                attempt as soon as it sees the reset, and retakes it while
-                                attempts remain.
+                                attempt as soon as it sees the reset while its request is high,
+                                and retakes it while attempts remain. Before that, a sample
+                                reset only prolongs the wait for armed, which CAPTURE_TIMEOUT
+                                bounds.
 rst_smp_n released              The sample side accepts a new capture request only after it has
                                 seen the request low, and reports that it is armed. A capture
                                 requested in the first cycle after release starts once armed.
@@ -303,6 +322,8 @@ Case                                       Outcome
 Configuration and equalizer on a tap bank  The equalizer's access wins; the configuration access waits
                                            and is served after the equalizer's, in order.
 Configuration and seed port on a tap bank  The seed port's read wins; the configuration access waits.
+Seed packet and a configuration write to   The seed packet reads each tap from the bank in PHASE 8, so a
+a tap bank                                 configuration write served before that read is sent.
 Configuration and sequencer on results     The sequencer's write wins; the configuration access waits.
 Configuration write and read of the same   Served in packet order, so the read returns the written value.
 address
@@ -314,8 +335,9 @@ Register write while BUSY                  Takes effect at once; a value read at
                                            reads it.
 Notification and read response             The notification goes first if both are ready to start;
                                            otherwise the packet in progress finishes first.
-cfg_out_ready held low                     Responses wait; requests keep being accepted until one
-                                           needs the output, then cfg_in_ready falls.
+cfg_out_ready held low                     The output holds two response words. Requests are parsed
+                                           until one needs the output. The parser then stops, two more
+                                           request words are taken, and cfg_in_ready falls.
 seed_ready held low                        The seed packet waits; the acquisition does not end.
 Capture request while a capture runs       Cannot happen: the core side raises a new request only after
                                            the previous acknowledge has fallen and the sample side is

@@ -53,7 +53,8 @@ All datapath values are two's complement integers. A right shift ``>>>`` is
 arithmetic and rounds toward minus infinity. ``sat_n(v)`` clips v to the
 range of an n-bit signed number. Every other operation is exact: each
 register is wide enough for its full range, and the widths below are chosen
-so that no other overflow occurs.
+so that no other overflow occurs. Each line of a code block uses the values
+of the lines above it.
 
 ==========================  ======  ==========  =====================================
 Quantity                    Bits    Unit        Notes
@@ -102,8 +103,10 @@ the capture and becomes armed again.
 Each domain's reset state is synchronized into the other domain. The sample
 side aborts a capture and drops its acknowledge while the core domain is in
 reset. The core side fails the capture attempt as soon as it sees the sample
-domain in reset, or when CAPTURE_TIMEOUT core cycles pass without a matching
-acknowledge, and then drops its request and waits for armed. The time-out
+domain in reset while its request is high. Before that, a sample reset only
+prolongs the wait for armed, which CAPTURE_TIMEOUT bounds. The attempt also
+fails when CAPTURE_TIMEOUT core cycles pass without a matching acknowledge,
+and the core side then drops its request and waits for armed. The time-out
 counts from the start of the capture phase, including the wait for armed, so a
 CAPTURE_TIMEOUT of 0 fails at once.
 
@@ -278,14 +281,12 @@ its first symbol, the start phase is computed once:
    a4    = cordic_angle(xS, yS)                     16 bits, 2^-16 turn
    START = ((a4 + 32768) mod 65536) << 6            24 bits, below 2^22
 
-cordic_angle is the vectoring CORDIC of the rate sweep (section 4.2), with
-the same 14 iterations and angle table, in a second instance inside the
-equalizer. Its operands are the magnitudes of xS and yS and their signs.
-After the CMA passes the magnitudes lie near 2^16 to 2^17, and the clip
-acts only when the rms output of the whole pass exceeds about twice the CMA
-radius. With both sums at 0 the angle is 18181. The computation holds the
-pass for 44 cycles, once per attempt, while the equalizer's gate is open for
-the pass.
+cordic_angle is the algorithm of section 4.2 with X = xS and Y = yS. It runs
+in a second instance inside the equalizer. After the CMA passes the
+magnitudes of xS and yS lie near 2^16 to 2^17, and the clip acts only when
+the rms output of the whole pass exceeds about twice the CMA radius. With
+both sums at 0 the angle is 18181. The computation holds the pass for 44
+cycles, once per attempt, while the equalizer's gate is open for the pass.
 
 The mean fourth power of every square and cross QAM order is a negative
 real number, so the angle of the sums is four times the carrier phase plus
@@ -392,13 +393,47 @@ histogram-based performance analysis, section VI A). A pass has at most about
 operation and is kept only as a guard.
 
 After the pass, bins 0 to 255 are read in order, and for each order o the
-score is ``sum over b of WEIGHT[o][b] * count[b]`` in 32 bits. WEIGHT is the
-table of 4-bit signed weights in the generated package
-``classifier_weights_pkg``. The weights are the log radius densities of each
-order less their mean over the five orders, floored at 1% of the peak and
-scaled to 4 bits, fitted to histograms of the last CMA pass on the centre
-window (model/weights.py). A change of the window calls for new weights. The order with the highest score is chosen, the
-lower order on a tie. For Annex B only 64 and 256-QAM compete.
+score is ``sum over b of WEIGHT[o][b] * count[b]`` in 32 bits. WEIGHT is a
+table of 4-bit signed weights. The weights are the log radius densities of
+each order less their mean over the five orders, floored at 1% of the peak
+and scaled to 4 bits, fitted to histograms of the last CMA pass on the
+centre window (model/weights.py). A change of the window calls for new
+weights. The order with the highest score is chosen, the lower order on a
+tie. For Annex B only 64 and 256-QAM compete.
+
+The table below is the contents of the classifier's weight ROM (package
+``classifier_weights_pkg``). The row of ORDER code o holds WEIGHT[o][b] as
+one two's complement hex digit per bin (8 is -8, F is -1), bin 0 first, in
+four lines of 64 bins.
+
+.. code-block:: text
+
+   ORDER      Bins     WEIGHT[o][b]
+
+   0 16-QAM   0-63     000000000FFEEDDCCCCBBBBBAAAAAA99988888888889ACDEF011234456677777
+              64-127   77777665443210FEDCA8888888888888888888888888888888888889ABCDEF00
+              128-191  1223344455555555554432110FECBA98888888888889ABCDDEFF001122333334
+              192-255  4444333322210FEDCAAAABBBCCCDDDDDEEEEFF00000000000000000000000000
+
+   1 32-QAM   0-63     000000000FFEEDDCCCCBBBBBAAAACDE01234456667766655443210FEDBA98888
+              64-127   888888888888888888ACDF01234556677777777665543210FEDCBBBBBCCDEEFF
+              128-191  F00000FFFEEDDCCBBBBBCDEFF012234445555544322111112222333333332221
+              192-255  10FFEDCBA88888899AAAABBBCCCDDDDDEEEEFF00000000000000000000000000
+
+   2 64-QAM   0-63     000000000FFFF00122333444555555544433321100FEEDDCCCCDDDEFF0011233
+              64-127   3333333333333333433333322222222222222233333344445556665544322110
+              128-191  0FFEEEEEEEEEFFF000111111112222222233333222111000FFFFFEEEEEEEEEEE
+              192-255  EEEEFFF001223344556666666666554433211000000000000000000000000000
+
+   3 128-QAM  0-63     0000000000122333444444444333221000FFF0001111111111100000FFFFF000
+              64-127   0000111122233444555555443332221111111122223334444555554432211000
+              128-191  FFFFFFFFFF000000000000000F0000011122333333333332221110000FFFFFFF
+              192-255  F0001122233333333332110FEDCDDDDDEEEEFF00000000000000000000000000
+
+   4 256-QAM  0-63     0000000003333333333222223333333332222222221110000000000000001111
+              64-127   1111222223333444444444444333333333332222223333344455555443322211
+              128-191  1000000FFFF0000000000000000111122233333322211100FFFEEEEDDDDDDEEE
+              192-255  EEFFF00112223333444444445555444444333300000000000000000000000000
 
 4.8 Sync detector
 -----------------
@@ -425,13 +460,17 @@ The detection rates below were measured with the reference model, which is
 bit-exact to the RTL, over 100 random channels per row. Every register holds
 its reset value, so the sweep runs B0, B1, C and 16 Annex A candidates, and
 an unconfirmed attempt is retaken once with a fresh capture (ATTEMPTS = 2).
-Each capture has random timing, carrier phase and payload, 30 dB SNR, one
-echo of 0.15 at one symbol and 0.3 of full scale. The run is ``python3
-model/detection.py --captures 100 --seed 1 --workers 6`` (2 min 05 s).
-Confirmed is sync for Annex A and C and lock for Annex B. False counts
-confirmations at a wrong order, offset or byte phase, and every confirmation
-of noise. Ready counts attempts that ended with the right order and LOCK,
-and Ready sync those of them that confirmed.
+Each capture has random timing, carrier phase and payload. The pulses are
+root raised cosine with a roll-off of 0.15 for Annex A, 0.13 for Annex C,
+0.18 for Annex B 64-QAM and 0.12 for Annex B 256-QAM. One echo of gain 0.15
+and phase 40 degrees follows at one symbol. The SNR of 30 dB is the ratio of
+signal to noise power at the sample rate, and the capture is scaled to an
+rms level of 0.3 of full scale. The run is ``python3 model/detection.py
+--captures 100 --seed 1 --workers 6`` (2 min 05 s). Confirmed is sync for
+Annex A and C and lock for Annex B. False counts confirmations at a wrong
+order, offset or byte phase, and every confirmation of noise. Ready counts
+attempts that ended with the right order and LOCK, and Ready sync those of
+them that confirmed.
 
 ==========  =======  =====  =====  =====  =========  =====  =====  ==========
 Signal      Msym/s   Found  Annex  Order  Confirmed  False  Ready  Ready sync
@@ -527,14 +566,21 @@ LOCK_MSE          4       Converged passes give 1.1 to 2.0 per output symbol and
 5 Acquisition sequence
 ======================
 
-A START runs the phases below for CHANNEL. CHANNEL and WARM_START are read
-at START, the CMA pass count and the window fields (CENTRE_PASSES and
-CENTRE_HALF) at the end of the sweep, the settling and Annex B
-pass counts at the end of classification, and ATTEMPTS and NOTIFY_EN when
-they are used. A CMA or Annex B pass count of 0 acts as 1, and a settling
-count of 0 runs no settling pass. Each phase opens its region's
-clock gates one cycle before it starts and closes them when the region is
-idle and holds no pending handshake.
+A START runs the phases below for CHANNEL. The registers that steer it are
+read at the points listed below.
+
+- CHANNEL and WARM_START at START.
+- POWER_MIN at the end of the sweep, with the CMA pass count and the window
+  fields (CENTRE_PASSES and CENTRE_HALF).
+- The settling and Annex B pass counts at the end of classification.
+- EQ_GAINS and LOCK_MSE at the start of every equalizer pass.
+- SYNC_HITS at every sync byte.
+- ATTEMPTS and NOTIFY_EN when they are used.
+
+A CMA or Annex B pass count of 0 acts as 1, and a settling count of 0 runs
+no settling pass. Each phase opens its region's clock gates one cycle before
+it starts and closes them when the region is idle and holds no pending
+handshake.
 
 =====  =====================  ====================================================================
 Step   Phase                  Action
@@ -590,6 +636,9 @@ histogram         RM_IHPSG13_2P_256x16_c2_bm_bist    classifier gate     classif
 sync counters     RM_IHPSG13_1P_256x16_c2_bm_bist    sync gate           sync_detect
 results           RM_IHPSG13_1P_64x64_c2_bm_bist     ungated             sequencer, config
 ================  =================================  ==================  ======================
+
+There is one tap bank for each lane, so the block holds LANES of them (two
+at LANES = 2, section 7).
 
 The bypass, BIST and delay pins are tied as the kit's datasheets state, with
 A_DLY and B_DLY at 1.
@@ -1242,26 +1291,18 @@ scan_out    8      out  Chain outputs, bit i from chain i
 clk_scan    1      in   Shift clock, 25 MHz
 ==========  =====  ===  ==================================================================
 
-The chains of the placed block are listed below, with the flop-to-flop wire
-estimated as the Manhattan distance between the flops in chain order,
-including the hops to and from the pins.
+The chain report of run fx-1 gives the chains below. The block holds
+6,875 scan flops, of which 6,788 are clocked from clk_core and are shared
+out over chains 0 to 6 to within one flop.
 
-=====  ========  =====  ==========  ==============================================
-Chain  Tree      Flops  Wire (mm)   Last flop
-=====  ========  =====  ==========  ==============================================
-0      clk_core  912    33.4        u_timing_recovery.u_rate_sweep.u_cordic_atan.shifted[23]
-1      clk_core  913    21.1        u_timing_recovery.u_rate_sweep.u_cordic_atan.iteration[3]
-2      clk_core  913    22.4        u_classifier.u_histogram.write_enable
-3      clk_core  912    19.7        cfg_out_data[12]
-4      clk_core  913    18.5        confirm_offset[2]
-5      clk_core  913    19.3        u_sequencer.settle_left[2]
-6      clk_core  913    26.8        u_equalizer.pass_order[1]
-7      clk_smp   87     6.3         smp_alive
-=====  ========  =====  ==========  ==============================================
+======  ========  ===========
+Chains  Tree      Flops each
+======  ========  ===========
+0 to 6  clk_core  969 or 970
+7       clk_smp   87
+======  ========  ===========
 
-The 6,389 clk_core flops are shared out to within one flop. Chain 7 is
-shorter because it holds only the clk_smp flops. A full load takes 913
-clk_scan cycles, or 36.5 us at 25 MHz.
+A full load takes 970 clk_scan cycles, or 38.8 us at 25 MHz.
 
 9.2 Chain order
 ---------------
@@ -1286,8 +1327,11 @@ wire to the south edge off the flop's functional net.
 
 After stitching, each chain is followed back from scan_out through the SCD
 pins to scan_in, through any buffers. The stage stops if a chain breaks,
-holds a flop of the other tree or differs from the order. The chain table
-above is written to ``build/ebro_acq/reports/scan_chains.txt``.
+holds a flop of the other tree or differs from the order. The chain report,
+``build/ebro_acq/reports/scan_chains.txt``, gives the tree, flop count, wire
+and last flop of each chain, with the wire estimated as the Manhattan
+distance between the flops in chain order, including the hops to and from
+the pins.
 
 The floorplan check (``make check-floorplan``, part of ``make ci-flow``)
 traces the chains again on the database it is given, independently of
@@ -1385,7 +1429,7 @@ the run, and this delay must equal the chain's length from the chain report.
 The script also requires the scan flops of the netlist to number exactly the
 sum of the chain lengths, so that every flop lies in a chain.
 
-On the database of section 9.1 the run printed:
+On the stitched database of run place-3 (section 9.6) the run printed:
 
 .. code-block:: text
 

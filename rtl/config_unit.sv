@@ -3,7 +3,8 @@
 // ============================================================================
 
 module config_unit #(
-  parameter int LANES = 2
+  parameter int LANES     = 2,
+  parameter int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -57,7 +58,7 @@ module config_unit #(
   input  logic        tap_gate_open,
   output logic        config_tap_request,
   output logic        config_tap_write,
-  output logic [8:0]  config_tap_address,
+  output logic [LANE_BITS+7:0] config_tap_address,
   output logic [31:0] config_tap_write_data,
   input  logic        config_tap_grant,
   input  logic        config_tap_read_valid,
@@ -70,6 +71,9 @@ module config_unit #(
   output logic        notify_done
 );
 
+  // Word addresses reach 0x4FF with a third tap bank
+  localparam int ADDRESS_BITS = (LANES > 2) ? 11 : 10;
+
   logic        head_valid;
   logic [31:0] head_data;
   logic        pop;
@@ -81,7 +85,7 @@ module config_unit #(
   logic [31:0] register_read_data;
   logic        access_start;
   logic        access_write;
-  logic [9:0]  access_address;
+  logic [ADDRESS_BITS-1:0] access_address;
   logic [31:0] access_write_data;
   logic        access_busy;
   logic        access_read_valid;
@@ -104,7 +108,10 @@ module config_unit #(
     .pop          (pop)
   );
 
-  packet_parser u_packet_parser (
+  packet_parser #(
+    .LANES        (LANES),
+    .ADDRESS_BITS (ADDRESS_BITS)
+  ) u_packet_parser (
     .clk                   (clk),
     .rst_n                 (rst_n),
     .head_valid            (head_valid),
@@ -168,7 +175,11 @@ module config_unit #(
     .error_energy          (error_energy)
   );
 
-  memory_port u_memory_port (
+  memory_port #(
+    .LANES        (LANES),
+    .LANE_BITS    (LANE_BITS),
+    .ADDRESS_BITS (ADDRESS_BITS)
+  ) u_memory_port (
     .clk                   (clk),
     .rst_n                 (rst_n),
     .access_start          (access_start),

@@ -129,6 +129,8 @@ module ebro_acq #(
   // Nets between units
   // ==========================================================================
 
+  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+
   // Configuration registers
   logic [2:0]   control_channel;
   logic         control_warm_start;
@@ -173,12 +175,12 @@ module ebro_acq #(
   logic         tap_gate_open;
   logic         config_tap_request;
   logic         config_tap_write;
-  logic [8:0]   config_tap_address;
+  logic [LANE_BITS+7:0] config_tap_address;
   logic [31:0]  config_tap_write_data;
   logic         config_tap_grant;
   logic         config_tap_read_valid;
   logic         seed_tap_request;
-  logic [8:0]   seed_tap_address;
+  logic [LANE_BITS+7:0] seed_tap_address;
   logic         seed_tap_grant;
   logic         seed_tap_read_valid;
   logic [31:0]  tap_read_data;

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module equalizer #(
-  parameter int LANES = 2
+  parameter int LANES     = 2,
+  parameter int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -50,12 +51,12 @@ module equalizer #(
 
   // Tap bank slave ports
   input  logic        seed_tap_request,
-  input  logic [8:0]  seed_tap_address,
+  input  logic [LANE_BITS+7:0] seed_tap_address,
   output logic        seed_tap_grant,
   output logic        seed_tap_read_valid,
   input  logic        config_tap_request,
   input  logic        config_tap_write,
-  input  logic [8:0]  config_tap_address,
+  input  logic [LANE_BITS+7:0] config_tap_address,
   input  logic [31:0] config_tap_write_data,
   output logic        config_tap_grant,
   output logic        config_tap_read_valid,
@@ -708,7 +709,8 @@ module equalizer #(
   logic [LANES-1:0][31:0] bank_write_data;
 
   tap_bank_port #(
-    .LANES (LANES)
+    .LANES     (LANES),
+    .LANE_BITS (LANE_BITS)
   ) u_tap_port (
     .clk                   (clk),
     .rst_n                 (rst_n),
@@ -734,24 +736,17 @@ module equalizer #(
     .bank_read_data        (bank_read_data)
   );
 
-  // One bank for each of the two lanes
-  sram_1p_256x32 u_tap_bank_0 (
-    .clk        (clk),
-    .enable     (bank_enable[0]),
-    .write      (bank_write[0]),
-    .address    (bank_address),
-    .write_data (bank_write_data[0]),
-    .read_data  (bank_read_data[0])
-  );
-
-  sram_1p_256x32 u_tap_bank_1 (
-    .clk        (clk),
-    .enable     (bank_enable[1]),
-    .write      (bank_write[1]),
-    .address    (bank_address),
-    .write_data (bank_write_data[1]),
-    .read_data  (bank_read_data[1])
-  );
+  // One bank for each lane
+  for (genvar l = 0; l < LANES; l++) begin : g_tap_bank
+    sram_1p_256x32 u_tap_bank (
+      .clk        (clk),
+      .enable     (bank_enable[l]),
+      .write      (bank_write[l]),
+      .address    (bank_address),
+      .write_data (bank_write_data[l]),
+      .read_data  (bank_read_data[l])
+    );
+  end
 
   // --------------------------------------------------------------------------
   // Frame checks

@@ -2,14 +2,18 @@
 // memory_port.sv    Configuration access to results and tap banks
 // ============================================================================
 
-module memory_port (
+module memory_port #(
+  parameter int LANES        = 2,
+  parameter int LANE_BITS    = (LANES > 1) ? $clog2(LANES) : 1,
+  parameter int ADDRESS_BITS = (LANES > 2) ? 11 : 10
+) (
   input  logic        clk,
   input  logic        rst_n,
 
   // Parser side
   input  logic        access_start,
   input  logic        access_write,
-  input  logic [9:0]  access_address,
+  input  logic [ADDRESS_BITS-1:0] access_address,
   input  logic [31:0] access_write_data,
   output logic        busy,
   output logic        read_valid,
@@ -28,7 +32,7 @@ module memory_port (
   input  logic        tap_gate_open,
   output logic        config_tap_request,
   output logic        config_tap_write,
-  output logic [8:0]  config_tap_address,
+  output logic [LANE_BITS+7:0] config_tap_address,
   output logic [31:0] config_tap_write_data,
   input  logic        config_tap_grant,
   input  logic        config_tap_read_valid,
@@ -36,7 +40,7 @@ module memory_port (
 );
 
   logic        write;
-  logic [9:0]  address;
+  logic [ADDRESS_BITS-1:0] address;
   logic [31:0] write_data;
   logic        gate_wait;
   logic        reading;
@@ -48,8 +52,8 @@ module memory_port (
   logic        tap_request_next;
   logic        reading_next;
 
-  assign tap_access = address[9];
-  assign start_tap  = access_address[9];
+  assign tap_access = address[ADDRESS_BITS-1:9] != '0;
+  assign start_tap  = access_address[ADDRESS_BITS-1:9] != '0;
   assign granted    = (results_request & results_grant) | (config_tap_request & config_tap_grant);
 
   // Access fields
@@ -71,7 +75,7 @@ module memory_port (
   assign results_address       = address[6:0];
   assign results_write_data    = write_data;
   assign config_tap_write      = write;
-  assign config_tap_address    = address[8:0];
+  assign config_tap_address    = {LANE_BITS'(address[ADDRESS_BITS-1:8] - 2'd2), address[7:0]};
   assign config_tap_write_data = write_data;
 
   // Request and grant

@@ -2,7 +2,10 @@
 // packet_parser.sv    Configuration request decoder and executor
 // ============================================================================
 
-module packet_parser (
+module packet_parser #(
+  parameter int LANES        = 2,
+  parameter int ADDRESS_BITS = (LANES > 2) ? 11 : 10
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -22,7 +25,7 @@ module packet_parser (
   // Memories
   output logic        access_start,
   output logic        access_write,
-  output logic [9:0]  access_address,
+  output logic [ADDRESS_BITS-1:0] access_address,
   output logic [31:0] access_write_data,
   input  logic        access_busy,
   input  logic        access_read_valid,
@@ -68,7 +71,7 @@ module packet_parser (
   logic        opcode_write;
   logic [4:0]  length;
   logic        length_bad;
-  logic [9:0]  address;
+  logic [ADDRESS_BITS-1:0] address;
   logic [4:0]  remaining;
   logic [1:0]  status;
   logic        error;
@@ -91,20 +94,25 @@ module packet_parser (
     logic taps;
     registers = word_address < 13'h014;
     results   = word_address[12:7] == 6'b00_0010;
-    taps      = word_address[12:9] == 4'b0001;
+    taps      = word_address[12:8] >= 5'h02 && word_address[12:8] < 5'(2 + LANES);
     return registers | results | taps;
+  endfunction
+
+  // Tap banks from 0x200, one page of 256 words a lane
+  function automatic logic tap_page(input logic [ADDRESS_BITS-1:0] word_address);
+    return word_address[ADDRESS_BITS-1:9] != '0;
   endfunction
 
   assign first_address = {1'b0, head_data[11:0]};
   assign last_address  = first_address + {8'd0, length} - 13'd1;
   assign map_fault     = ~in_map(first_address) | ~in_map(last_address);
 
-  assign register_access = address[9:8] == 2'b00;
+  assign register_access = address[ADDRESS_BITS-1:8] == '0;
   assign final_word      = remaining == 5'd1;
 
   // One-hot select of the writable registers, 0x00 to 0x0F
-  function automatic logic [15:0] register_decode(input logic [9:0] word_address);
-    if (word_address[9:8] != 2'b00 || word_address[4]) begin
+  function automatic logic [15:0] register_decode(input logic [ADDRESS_BITS-1:0] word_address);
+    if (word_address[ADDRESS_BITS-1:8] != '0 || word_address[4]) begin
       return '0;
     end
     return 16'(1) << word_address[3:0];
@@ -208,7 +216,7 @@ module packet_parser (
         end
         OFFSET: begin
           if (head_valid) begin
-            address   <= head_data[9:0];
+            address   <= head_data[ADDRESS_BITS-1:0];
             remaining <= length;
             if (!opcode_read && !opcode_write) begin
               status <= STATUS_BAD_OPCODE;
@@ -229,10 +237,10 @@ module packet_parser (
             end else begin
               status           <= STATUS_DONE;
               error            <= 1'b0;
-              tap_gate_request <= head_data[9];
+              tap_gate_request <= tap_page(head_data[ADDRESS_BITS-1:0]);
               if (opcode_write) begin
                 state                 <= WRITE;
-                register_write_select <= register_decode(head_data[9:0]);
+                register_write_select <= register_decode(head_data[ADDRESS_BITS-1:0]);
               end else begin
                 state <= READ_HEADER;
               end
@@ -254,9 +262,9 @@ module packet_parser (
         end
         WRITE: begin
           if (pop) begin
-            address               <= address + 10'd1;
+            address               <= address + ADDRESS_BITS'(1);
             remaining             <= remaining - 5'd1;
-            register_write_select <= final_word ? '0 : register_decode(address + 10'd1);
+            register_write_select <= final_word ? '0 : register_decode(address + ADDRESS_BITS'(1));
             if (final_word && register_access) begin
               state <= HEADER;
             end else if (final_word) begin
@@ -277,7 +285,7 @@ module packet_parser (
         end
         READ: begin
           if (response_valid && response_ready) begin
-            address   <= address + 10'd1;
+            address   <= address + ADDRESS_BITS'(1);
             remaining <= remaining - 5'd1;
             if (final_word) begin
               tap_gate_request <= 1'b0;

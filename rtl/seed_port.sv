@@ -3,7 +3,8 @@
 // ============================================================================
 
 module seed_port #(
-  parameter int LANES = 2
+  parameter int LANES     = 2,
+  parameter int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,7 +20,7 @@ module seed_port #(
 
   // Tap bank slave port
   output logic        seed_tap_request,
-  output logic [8:0]  seed_tap_address,
+  output logic [LANE_BITS+7:0] seed_tap_address,
   input  logic        seed_tap_grant,
   input  logic        seed_tap_read_valid,
   input  logic [31:0] tap_read_data,
@@ -32,7 +33,6 @@ module seed_port #(
 
   localparam int         TAPS          = 24;
   localparam int         TAPS_PER_LANE = (TAPS + LANES - 1) / LANES;
-  localparam int         LANE_BITS     = (LANES > 1) ? $clog2(LANES) : 1;
   localparam logic [3:0] PACKET_TYPE   = 4'h5;
 
   typedef enum logic [1:0] {
@@ -138,7 +138,7 @@ module seed_port #(
       end
       if (issue) begin
         seed_tap_request <= 1'b1;
-        seed_tap_address <= {lane[0], packet_channel, slot};
+        seed_tap_address <= {lane, packet_channel, slot};
       end else if (seed_tap_grant) begin
         seed_tap_request <= 1'b0;
       end

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module tap_bank_port #(
-  parameter int LANES = 2
+  parameter int LANES     = 2,
+  parameter int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -16,14 +17,14 @@ module tap_bank_port #(
 
   // Seed reads
   input  logic                   seed_tap_request,
-  input  logic [8:0]             seed_tap_address,
+  input  logic [LANE_BITS+7:0]   seed_tap_address,
   output logic                   seed_tap_grant,
   output logic                   seed_tap_read_valid,
 
   // Configuration reads and writes
   input  logic                   config_tap_request,
   input  logic                   config_tap_write,
-  input  logic [8:0]             config_tap_address,
+  input  logic [LANE_BITS+7:0]   config_tap_address,
   input  logic [31:0]            config_tap_write_data,
   output logic                   config_tap_grant,
   output logic                   config_tap_read_valid,
@@ -42,7 +43,7 @@ module tap_bank_port #(
   // Grants
   // --------------------------------------------------------------------------
 
-  logic [8:0] slave_address;
+  logic [LANE_BITS+7:0] slave_address;
 
   assign seed_tap_grant   = seed_tap_request && !own_enable;
   assign config_tap_grant = config_tap_request && !own_enable && !seed_tap_request;
@@ -51,7 +52,7 @@ module tap_bank_port #(
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      bank_enable[l]     = own_enable || ((seed_tap_grant || config_tap_grant) && slave_address[8] == 1'(l));
+      bank_enable[l]     = own_enable || ((seed_tap_grant || config_tap_grant) && slave_address[8 +: LANE_BITS] == LANE_BITS'(l));
       bank_write[l]      = own_enable ? own_write : (config_tap_grant && config_tap_write);
       bank_write_data[l] = own_enable ? own_write_data[l] : config_tap_write_data;
     end
@@ -63,9 +64,9 @@ module tap_bank_port #(
   // Read return
   // --------------------------------------------------------------------------
 
-  logic [1:0] seed_pending;
-  logic [1:0] config_pending;
-  logic [1:0] lane_pending;
+  logic [1:0]                seed_pending;
+  logic [1:0]                config_pending;
+  logic [1:0][LANE_BITS-1:0] lane_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,12 +76,20 @@ module tap_bank_port #(
     end else begin
       seed_pending   <= {seed_pending[0], seed_tap_grant};
       config_pending <= {config_pending[0], config_tap_grant && !config_tap_write};
-      lane_pending   <= {lane_pending[0], slave_address[8]};
+      lane_pending   <= {lane_pending[0], slave_address[8 +: LANE_BITS]};
     end
   end
 
   assign seed_tap_read_valid   = seed_pending[1];
   assign config_tap_read_valid = config_pending[1];
-  assign tap_read_data         = bank_read_data[lane_pending[1]];
+
+  always_comb begin
+    tap_read_data = bank_read_data[0];
+    for (int l = 1; l < LANES; l++) begin
+      if (lane_pending[1] == LANE_BITS'(l)) begin
+        tap_read_data = bank_read_data[l];
+      end
+    end
+  end
 
 endmodule

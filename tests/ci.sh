@@ -55,6 +55,7 @@ start synthesis "$make" THREADS=$flow_threads synth
 
 after_synthesis() {
   start lockstep "$make" -o "$netlist" THREADS=$side_threads equiv-sim
+  start lanes "$make" -k THREADS=$side_threads lanes lanes-bad
   start placement "$make" THREADS=$flow_threads global
 }
 
@@ -101,7 +102,7 @@ done
 failed=0
 echo
 printf "%-10s %-8s %8s\n" step result seconds
-for name in function model synthesis lockstep placement early checks; do
+for name in function model synthesis lockstep lanes placement early checks; do
   if [ -z "${status[$name]:-}" ]; then
     printf "%-10s %-8s %8s\n" "$name" "not run" -
     failed=1

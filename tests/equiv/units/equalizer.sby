@@ -25,6 +25,12 @@ read_verilog -lib clock_gate_cell.v
 read_verilog read_models.v
 read_slang --no-implicit-memories --top equalizer gate/rtl/leaf_clock_gate.sv gate/rtl/sine_table.sv gate/rtl/carrier_loop.sv gate/rtl/cordic_atan.sv gate/rtl/carrier_start.sv gate/rtl/slicer.sv gate/rtl/equalizer_error.sv lane_boundary_gate.sv gate/rtl/tap_bank_port.sv gate/rtl/sram_1p_256x32.sv gate/rtl/equalizer.sv
 hierarchy -top equalizer
+
+# Bank macros under release 1.4's names, which the miter pairs by port
+cd equalizer
+rename g_tap_bank[0].u_tap_bank.u_macro u_tap_bank_0.u_macro
+rename g_tap_bank[1].u_tap_bank.u_macro u_tap_bank_1.u_macro
+cd ..
 proc
 flatten
 opt_expr -mux_undef
