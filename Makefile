@@ -257,6 +257,23 @@ lockstep-bad:
 	@echo "bad_lockstep_carrier_start: detected"
 
 # ----------------------------------------------------------------------------
+# Tap banks at one and three lanes
+# ----------------------------------------------------------------------------
+
+# Sign-off runs the testbench at the default lane count, so the seed packet
+# and the tap bank map at LANES = 3 and LANES = 1 have a bench of their own.
+.PHONY: lanes lanes-bad
+
+lanes:
+	tests/lanes/lanes.sh $(SIM_BUILD)/lanes
+
+lanes-bad:
+	@mkdir -p $(BUILD)
+	@if tests/lanes/lanes.sh --bad $(SIM_BUILD)/lanes_bad > $(BUILD)/bad_lanes_seed_lane_bit.log 2>&1; then echo "bad_lanes_seed_lane_bit: passed a bad input"; exit 1; fi
+	@grep "^FAIL   lanes 3 seed word 17 " $(BUILD)/bad_lanes_seed_lane_bit.log
+	@echo "bad_lanes_seed_lane_bit: detected"
+
+# ----------------------------------------------------------------------------
 # RTL against the netlist
 # ----------------------------------------------------------------------------
 
@@ -512,32 +529,31 @@ SIGNOFF_RUN := $(dir $(BUILD))signoff/$(DESIGN)
 
 # The stricter antenna deck and its bad input take one thread each beside
 # sign-off, whose DRC alone takes about an hour, and the density variant
-# four. The variant fails on TopMetal2's global density, which is the
-# chip's layer, so its verdict is listed and does not decide the exit
-# status.
+# four. TopMetal2's global density is the chip's layer and stands in
+# signoff/pending, so any other density rule fails the variant and make.
 DENSITY_RUN := $(dir $(BUILD))signoff/$(DESIGN).density
 
 # Every later step runs even after one fails, and make still fails then.
 signoff: gds
-	status=0; strict=0; later=0; \
+	status=0; strict=0; density=0; later=0; \
 	$(MAKE) -k -j 2 antenna-strict antenna-strict-bad > $(BUILD)/antenna_strict_make.log 2>&1 & strict_job=$$!; \
-	$(MAKE) density-signoff > $(BUILD)/density_make.log 2>&1 & density_job=$$!; \
+	{ $(MAKE) density-signoff; d=$$?; $(MAKE) density-signoff-bad || d=1; exit $$d; } > $(BUILD)/density_make.log 2>&1 & density_job=$$!; \
 	$(SIGNOFF) -j $(THREADS) --record --out $(SIGNOFF_RUN) || status=$$?; \
 	wait $$strict_job || strict=$$?; \
-	wait $$density_job || true; \
+	wait $$density_job || density=$$?; \
 	cat $(BUILD)/antenna_strict_make.log $(BUILD)/density_make.log; \
 	$(MAKE) density-report || later=1; \
 	$(MAKE) views reports views-bad picture SIGNOFF_OUT=$(SIGNOFF_RUN) || later=1; \
 	$(MAKE) power-breakdown power-breakdown-bad power-groups power-groups-bad SIGNOFF_OUT=$(SIGNOFF_RUN) || later=1; \
 	$(MAKE) fill-estimate fill-estimate-bad || later=1; \
 	$(MAKE) signoff-checks CHECK_DB=$(BUILD)/9_final.odb CLOCK_DB=$(BUILD)/9_final.odb || later=1; \
-	test $$strict -eq 0 -a $$later -eq 0 && exit $$status
+	test $$strict -eq 0 -a $$density -eq 0 -a $$later -eq 0 && exit $$status
 
 # Every check runs even after one fails (-k), and make still fails then.
 signoff-checks:
 	$(MAKE) -k check-flow check-floorplan clock-report scan-sim fourstate equiv-sim trunk-widths spef-opens \
 	    mutant-proofs check-flow-bad check-floorplan-bad clock-report-bad scan-sim-bad fourstate-bad equiv-sim-bad \
-	    trunk-widths-bad spef-opens-bad mutant-proofs-bad unit-proofs unit-proofs-bad lockstep lockstep-bad
+	    trunk-widths-bad spef-opens-bad mutant-proofs-bad unit-proofs unit-proofs-bad lockstep lockstep-bad lanes lanes-bad
 
 # ----------------------------------------------------------------------------
 # Workload power
@@ -608,10 +624,22 @@ gating-estimate-bad: $(GATING_WORK)/shares.json
 
 # The kit's density rules on the filled stream, in a configuration variant
 # of its own, and their figures from its report
-.PHONY: density-signoff density-report fill-estimate fill-estimate-bad
+.PHONY: density-signoff density-signoff-bad density-report fill-estimate fill-estimate-bad
 
 density-signoff: $(BUILD)/10_fill.gds
 	signoff run signoff/$(DESIGN).density.toml --only drc -j 4 --out $(DENSITY_RUN)
+
+# The bad input is the filled stream without its Metal2 fill, which must
+# fail the variant on a Metal2 rule. make signoff runs it after the
+# variant, beside the main DRC.
+DENSITY_BAD_GDS := $(BUILD)/density_no_metal2_fill.gds
+
+density-signoff-bad: $(BUILD)/10_fill.gds
+	$(PYTHON) tests/cases/no_metal2_fill.py $< $(DENSITY_BAD_GDS)
+	@if signoff run signoff/$(DESIGN).density.toml --only drc -j 4 -D gds=$(DENSITY_BAD_GDS) --out $(DENSITY_RUN)_bad \
+	    > $(BUILD)/bad_density_no_metal2_fill.log 2>&1; then echo "bad_density_no_metal2_fill: passed a bad input"; exit 1; fi
+	@grep -E "fail rule/M2" $(BUILD)/bad_density_no_metal2_fill.log
+	@echo "bad_density_no_metal2_fill: detected"
 
 # The worst 800 um window of each layer, which the deck reports only where
 # it fails, is measured on the same stream.
