@@ -239,6 +239,88 @@ dict for {region gate} $gates {
 }
 
 # ----------------------------------------------------------------------------
+# Macro channels
+# ----------------------------------------------------------------------------
+
+# The clock layers cannot cross a macro, and the tree builder places its
+# buffers without regard to them. In run fx-1 the registers in the tap
+# channel, between the two tap banks, took their clock from a buffer south
+# of the lower bank, whose wire ran round the bank to the channel's open
+# end and back (0.36 ns from that buffer's pin to the leaf buffers), and
+# they were the block's latest leaves at 2.675 ns. A buffer added at the
+# open end for them (run fx-3) still ended at 2.705 ns, with five tree
+# levels ahead of it. The sinks in a channel between two stacked macros
+# therefore get a leaf root of their own at its open end, fed from the
+# regional gate by a chain of strong buffers, and the tree builder builds
+# their tree inside the channel.
+set channel_gap_um   150.0
+set channel_mouth_um 12.0
+set channel_feed_um  300.0
+set channels {}
+set stacked [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set inst
+}]
+foreach lower $stacked {
+    lassign [inst_box $lower] lower_left lower_bottom lower_right lower_top
+    foreach upper $stacked {
+        lassign [inst_box $upper] upper_left upper_bottom upper_right upper_top
+        set gap [expr {$upper_bottom - $lower_top}]
+        if {$gap <= 0 || $gap > $channel_gap_um ||
+            abs($upper_left - $lower_left) > 1.0 || abs($upper_right - $lower_right) > 1.0} {
+            continue
+        }
+        if {$lower_left - $core_left < $core_right - $lower_right} {
+            set mouth_x [expr {$lower_right + $channel_mouth_um}]
+        } else {
+            set mouth_x [expr {$lower_left - $channel_mouth_um}]
+        }
+        lappend channels [list $lower_left $lower_top $lower_right $upper_bottom $mouth_x [expr {($lower_top + $upper_bottom) / 2.0}]]
+    }
+}
+puts "clock: [llength $channels] macro channels"
+
+proc channel_of {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    set index 0
+    foreach channel $::channels {
+        lassign $channel left bottom right top
+        if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+            return $index
+        }
+        incr index
+    }
+    return -1
+}
+
+# A leaf root at a channel's open end for the given sinks, fed from the
+# source net through strong buffers at most channel_feed_um apart. The
+# first stands beside the gate, as the other leaf roots do: in run fx-4 the
+# first stood 250 um out, and the weak gate cell's longer wire made every
+# leaf of the equalizer region 0.3 ns later.
+proc add_channel_root {region source sinks index x y} {
+    lassign [lindex $::channels $index] left bottom right top mouth_x mouth_y
+    set length [expr {abs($mouth_x - $x) + abs($mouth_y - $y)}]
+    set stages [expr {max(1, int(ceil($length / $::channel_feed_um)))}]
+    lassign [add_buffer clock_channel_${region}_${index}_0 $::leaf_buffer [expr {$x + 6.0}] [expr {$y + 12.0}] $source] cell net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        lassign [along_path $x $y $mouth_x $mouth_y [expr {$length * $stage / double($stages)}]] buffer_x buffer_y
+        set name clock_channel_${region}_${index}_$stage
+        if {$stage == $stages} {
+            set name clock_leaf_${region}_channel_$index
+        }
+        lassign [add_buffer $name $::leaf_buffer $buffer_x $buffer_y $net] cell net
+    }
+    foreach iterm $sinks {
+        join_pin $iterm $net
+    }
+    dict lappend ::leaf_nets $region $net
+    puts [format "clock: %s, %d sinks in channel %d, %d buffers over %.0f um" $region [llength $sinks] $index $stages $length]
+}
+
+# ----------------------------------------------------------------------------
 # Leaf roots
 # ----------------------------------------------------------------------------
 
@@ -266,6 +348,17 @@ proc split_parts {sinks axis} {
 }
 
 proc add_leaf_roots {region source sinks x y} {
+    set rest {}
+    set in_channel [dict create]
+    foreach iterm $sinks {
+        set index [channel_of $iterm]
+        if {$index < 0} {
+            lappend rest $iterm
+        } else {
+            dict lappend in_channel $index $iterm
+        }
+    }
+    set sinks $rest
     set groups [split_parts $sinks 0]
     set index 0
     foreach group $groups {
@@ -278,6 +371,9 @@ proc add_leaf_roots {region source sinks x y} {
         incr index
     }
     puts "clock: $region, [llength $sinks] sinks in [llength $groups] parts"
+    dict for {index members} $in_channel {
+        add_channel_root $region $source $members $index $x $y
+    }
     dict set ::pad_sources $region $source
 }
 
@@ -285,13 +381,20 @@ set split_sinks 1000
 set leaf_nets   [dict create]
 set pad_sources [dict create]
 set entry_pins  [dict create]
+# A regional gate is a weak cell, so one strong buffer beside it takes all
+# its loads. In run fx-6 the equalizer's gate drove its two leaf roots, the
+# channel feed and a leaf gate's feeder itself, and its output came 0.14 ns
+# later than with the two leaf roots alone (run fx-1), and the leaf roots'
+# 0.20 ns later.
 dict for {region gate} $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
     set sinks [lmap iterm [$gated_net getITerms] {
         if {[$iterm getInst] eq $gate} continue
         set iterm
     }]
-    add_leaf_roots $region $gated_net $sinks {*}[dict get $ends $region]
+    lassign [dict get $ends $region] gate_x gate_y
+    lassign [add_buffer clock_region_$region $leaf_buffer [expr {$gate_x + 6.0}] [expr {$gate_y - 12.0}] $gated_net] cell region_net
+    add_leaf_roots $region $region_net $sinks {*}[dict get $ends $region]
     dict set entry_pins $region [string map {\\ {}} [$gate getName]]/CLK
 }
 add_leaf_roots ungated [dict get $branch_ends ungated] $ungated_sinks {*}[dict get $ends ungated]
@@ -479,6 +582,37 @@ proc latest_of {pins} {
     return [tcl::mathfunc::max {*}[lmap pin $pins {clock_arrival $pin max}]]
 }
 
+# Nets that a region's leaf gates may hang from: its tree nets and, in a
+# gated region, the regional gate's own output. In run fx-1 the delay
+# line's gate (624 flops), 580 um from the equalizer's gate, hung from a
+# leaf root and ended last but for the tap channel (2.612 ns), with no
+# earlier net to move to. The regional gate is a weak cell, so its output
+# takes one leaf gate at most: in run fx-2 seven timing gates hung there,
+# and the whole timing region ended 0.6 ns later.
+proc hang_nets {region {hung ""}} {
+    set found {}
+    if {$region ne "ungated"} {
+        set source [dict get $::pad_sources $region]
+        if {$source eq $hung || [input_loads $source] <= [llength [dict get $::leaf_nets $region]]} {
+            lappend found [list $source -1]
+        }
+    }
+    foreach root [dict get $::leaf_nets $region] {
+        lappend found {*}[tree_levels $root 0]
+    }
+    return $found
+}
+
+# A gate's wire at 0.15 ns a millimetre, its figure on Metal4 and Metal5
+# from a strong buffer, and beyond feeder_um the feeder that the gate will
+# get (see below) on top
+set leaf_wire_ns_per_um 0.00015
+set feeder_um           300.0
+set feeder_ns           0.08
+proc hang_delay {distance} {
+    return [expr {$::leaf_wire_ns_per_um * $distance + ($distance > $::feeder_um ? $::feeder_ns : 0.0)}]
+}
+
 # Each gate is first hung from its region's leaf root, which gives the
 # delay from its clock pin to its latest flop.
 set leaf_delay [dict create]
@@ -507,9 +641,7 @@ foreach region [lsort -unique [dict values $leaf_region]] {
 
 # A gate takes the tree net, with room under the fanout limit, whose
 # arrival plus the gate's own wire comes nearest to what the gate's delay
-# leaves. The wire is taken at 0.15 ns a millimetre, its figure on Metal4
-# and Metal5 from a strong buffer, and breaks ties in favour of short wires.
-set leaf_wire_ns_per_um 0.00015
+# leaves. The wire breaks ties in favour of short wires.
 set leaf_tie_ns_per_um  0.0001
 set leaf_order [lsort -real -index 0 [lmap {gate region} $leaf_region {
     list [expr {[dict get $leaf_target $region] - [dict get $leaf_delay $gate]}] $gate $region
@@ -518,20 +650,18 @@ foreach entry $leaf_order {
     lassign $entry wanted gate region
     lassign [$gate getLocation] gate_x gate_y
     set best {}
-    foreach root [dict get $leaf_nets $region] {
-        foreach entry [tree_levels $root 0] {
-            lassign $entry net depth
-            if {[input_loads $net] >= 8} {
-                continue
-            }
-            set arrival [driver_arrival $net]
-            lassign [[[$net getFirstOutput] getInst] getLocation] x y
-            set distance [ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
-            set reached [expr {$arrival + $leaf_wire_ns_per_um * $distance}]
-            set cost [expr {abs($reached - $wanted) + $leaf_tie_ns_per_um * $distance}]
-            if {$best eq "" || $cost < [lindex $best 0]} {
-                set best [list $cost $net $arrival $distance $depth]
-            }
+    foreach entry [hang_nets $region] {
+        lassign $entry net depth
+        if {[input_loads $net] >= 8} {
+            continue
+        }
+        set arrival [driver_arrival $net]
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        set distance [ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+        set reached [expr {$arrival + [hang_delay $distance]}]
+        set cost [expr {abs($reached - $wanted) + $leaf_tie_ns_per_um * $distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $net $arrival $distance $depth]
         }
     }
     if {$best eq ""} {
@@ -704,20 +834,18 @@ for {set round 1} {$round <= 3} {incr round} {
         set hang_net [[$gate findITerm CLK] getNet]
         lassign [$gate getLocation] gate_x gate_y
         set best {}
-        foreach root [dict get $leaf_nets $region] {
-            foreach entry [tree_levels $root 0] {
-                lassign $entry net depth
-                if {$net ne $hang_net && [input_loads $net] >= 8} {
-                    continue
-                }
-                lassign [[[$net getFirstOutput] getInst] getLocation] x y
-                set distance [ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
-                set reached [expr {[driver_arrival $net] + $leaf_wire_ns_per_um * $distance}]
-                set late [expr {$reached > $wanted}]
-                set cost [expr {$late ? 1000.0 + $reached : $wanted - $reached + $leaf_tie_ns_per_um * $distance}]
-                if {$best eq "" || $cost < [lindex $best 0]} {
-                    set best [list $cost $net $reached]
-                }
+        foreach entry [hang_nets $region $hang_net] {
+            lassign $entry net depth
+            if {$net ne $hang_net && [input_loads $net] >= 8} {
+                continue
+            }
+            lassign [[[$net getFirstOutput] getInst] getLocation] x y
+            set distance [ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+            set reached [expr {[driver_arrival $net] + [hang_delay $distance]}]
+            set late [expr {$reached > $wanted}]
+            set cost [expr {$late ? 1000.0 + $reached : $wanted - $reached + $leaf_tie_ns_per_um * $distance}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $net $reached]
             }
         }
         lassign $best cost net reached
@@ -742,7 +870,6 @@ for {set round 1} {$round <= 3} {incr round} {
 # gates with wires of up to 1.1 mm hung on the equalizer's east root net,
 # whose buffer then took 0.37 ns to reach the next level of its tree.
 set feeder_buffer sg13g2_buf_8
-set feeder_um     300.0
 set feeders       0
 global_route -start_incremental
 dict for {gate region} $leaf_region {
