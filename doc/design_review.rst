@@ -619,7 +619,7 @@ was changed.
 The changed specification (section 10.11) was then reviewed once more by
 one reviewer who had only the requirements and the specification. Its
 findings and what was done with them are listed below. Q2 to Q4 and Q9
-are still open in this version.
+are still open in this version, Q3 and Q4 in part.
 
 .. list-table::
    :header-rows: 1
@@ -647,12 +647,15 @@ are still open in this version.
        leaf, and padding never moves the deepest leaf back. The upper
        nets also have few free loads under the fanout limit.
      - high
-     - Open. The trial on release 2.0's RTL read the deepest equalizer
-       leaf at 3.060 ns. Gates are now hung again on the tree step's
-       global routes, and a gate that ends after its region's last
-       regional leaf moves to an earlier net; early subtrees are padded
-       below their gate. Trial-19 reads 2.617 ns, 0.017 ns over the gate
-       (runs/release_2.0.rst, section 3.3).
+     - Gates are hung again on the tree step's global routes, and a gate
+       that ends after its region's last regional leaf moves to an
+       earlier net; early subtrees are padded below their gate. One gate
+       a region may hang from the strong buffer that now follows each
+       regional gate, and the sinks of the macro channels get leaf roots
+       of their own. Trial fx-7 reads 2.520 ns of insertion and 0.392 ns
+       of skew on the correlated estimate (runs/release_2.0.rst, section
+       3.4). Closed when the routed block's clock report meets the
+       targets.
      - ``make clock-trial`` on release 2.0; the clock report of the
        release.
    * - Q3
@@ -660,10 +663,10 @@ are still open in this version.
        line's 624 flops need five cells below the hang net, and gates of 66
        to 116 flops need four, beyond the leaf budget of 1.00 ns.
      - high
-     - Open. The delay line stays under one gate (P5) and is hung from its
-       region's leaf roots; in the trial on release 1.4's placement its
-       latest flop read 2.582 ns against the block's deepest leaf of
-       2.706 ns. The budget is to be measured per subtree depth.
+     - Open in part. The delay line stays under one gate (P5) and hangs
+       from the buffer beside the equalizer's gate, 0.13 ns earlier than
+       from a leaf root (trials fx-7 and fx-8). The budget has not been
+       measured per subtree depth.
      - ``make clock-trial``; the clock report's table of leaf gates.
    * - Q4
      - The gate's own wire is taken at 0.15 ns a millimetre, but its delay
@@ -673,8 +676,9 @@ are still open in this version.
      - Open in part. A gate more than 300 um from its tree net's driver
        takes its clock through a buffer beside that driver, so its wire no
        longer loads the tree net, and far registers move to a nearer leaf
-       net or a twin leaf buffer. The hang rule still counts the wire at
-       0.15 ns a millimetre before the feeders exist.
+       net or a twin leaf buffer. The hang rule counts 0.08 ns for the
+       feeder beyond 300 um on top of the wire at 0.15 ns a millimetre;
+       the square law of the wire is still not modelled.
      - ``make clock-trial``.
    * - Q5
      - The tap's update write depends on the centre window (pass and

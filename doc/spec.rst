@@ -2086,17 +2086,25 @@ clock buffer, the root buffer that the tree builder puts in front of the
 gate's subtree, because sg13g2_slgcp_1 cannot drive 48 clock pins within the
 slew limit. A group of 48 flops needs 48 / 8 = 6 leaf buffers under that
 root, so the gate, its buffer and the leaf level take three cells, against
-the two to three levels of the regional tree that they replace. After the
-regional trees are built, each gate is hung from the tree net of its region
-whose arrival, plus 0.15 ns a millimetre for the gate's own wire, comes
-nearest to the region's latest ungated leaf less the gate's delay to its
-flops, among the nets with room under the fanout limit of 8. On the tree
+the two to three levels of the regional tree that they replace. Each
+regional gate drives a single sg13g2_buf_16 beside it, which takes all of
+the region's loads, because the gate cell is weak. After the regional trees
+are built, each gate is hung from the tree net of its region whose arrival,
+plus 0.15 ns a millimetre for the gate's own wire and 0.08 ns for a feeder
+beyond 300 um, comes nearest to the region's latest ungated leaf less the
+gate's delay to its flops, among the nets with room under the fanout limit
+of 8. One gate a region may also hang from the net of the buffer beside the
+regional gate, which is how the delay line's gate is fed. On the tree
 step's global routes each gate that ends after its region's last regional
 leaf is hung again from an earlier net, and a gate more than 300 um from
 its net's driver takes its clock through an sg13g2_buf_8 beside that
 driver, which keeps the gate's wire off the tree net. A region of more
 than 1,000 sinks is cut into parts of at most that many, each with a leaf
-root of its own. The padding of section 10.1 then treats the gated
+root of its own. The sinks in a channel between two stacked macros (the tap
+channel and the two capture channels) get a leaf root at the channel's open
+end, fed from the region's buffer through sg13g2_buf_16 stages at most
+300 um apart, because the clock layers cannot cross a macro and a tree
+buffer outside the channel reaches it only round a bank. The padding of section 10.1 then treats the gated
 subtrees as part of their region, measured on Metal4 and Metal5 figures
 correlated against release 1.4's extraction, and stops a region's pads
 0.05 ns short of the deepest leaf. The leaf budget of 1.00 ns covers the gate, its buffer and its subtree. The

@@ -305,6 +305,63 @@ nets, and its far tap bank data registers ended at 2.651 ns, so that aim
 was dropped. The build folders of these trials were not kept in the
 repository; the figures are those of their clock reports.
 
+3.4 Macro channels and the regional buffer
+------------------------------------------
+
+The tap bank mend (one bank macro a lane) changed the netlist, so
+synthesis, placement and the tree step ran again in run fx-1, on the RTL
+of c233485 and the tree step of 08763d0. Its trial read 2.675 ns of
+insertion and 0.445 ns of skew on the correlated estimate. The latest
+sinks were the tap banks' data registers and the seed port's output
+registers, all in the 80 um channel between the two tap banks::
+
+    2.675 u_equalizer.bank_read_data\[58\]$_DFF_P_
+          clkbuf_leaf_84 (2276,1293) 2.671 <- clkbuf_5_31__f (2217,1104) 2.314 <- clkbuf_4_15_0 (2103,1111) 2.179
+
+The buffer that fed the channel's four leaf buffers stood south of the
+lower bank. The clock layers cannot cross a macro (its abstract obstructs
+Metal1 to Metal4, and Metal4 is the vertical clock layer), so its wire ran
+west round the bank to the channel's open end and back east, 0.36 ns from
+that buffer's pin to the leaf buffers. The delay line's gate came next at
+2.612 ns: it hung from a leaf root through a feeder 580 um from its flops,
+with no earlier net to move to.
+
+=========  ===================================================  =========  =====  =========  =====
+Run        Change                                               Insertion  Skew   Insertion  Skew
+                                                                kit        kit    correlated
+=========  ===================================================  =========  =====  =========  =====
+fx-1       trial-22's tree step on this RTL                     2.821      0.510  2.675      0.445
+fx-2       a tree buffer outside a channel moved to its open    3.179      0.647  3.039      0.622
+           end or a buffer added there; leaf gates may hang
+           from the regional gate's output, any number
+fx-3       as fx-2, one leaf gate on the regional gate's        2.871      0.429  2.737      0.413
+           output
+fx-4       channel sinks on a leaf root of their own at the     3.100      0.539  2.934      0.453
+           open end, fed by a chain from the gate
+fx-5       as fx-4, no leaf gate on the regional gate's output  3.207      0.600  3.045      0.574
+fx-6       as fx-4, the chain's first buffer beside the gate    2.816      0.392  2.713      0.375
+fx-7       as fx-6, one sg13g2_buf_16 beside each regional      2.619      0.411  2.520      0.392
+           gate takes all its loads
+fx-8       as fx-7, no leaf gate on that buffer's net           2.758      0.413  2.646      0.387
+=========  ===================================================  =========  =====  =========  =====
+
+In fx-2 seven timing gates hung on the regional gate's output, and the
+weak gate cell made the whole timing region 0.6 ns later. In fx-3 the
+buffer added at the tap channel's open end still ended the channel at
+2.705 ns, five tree levels down. In fx-4 and fx-5 the chain's first buffer
+stood 250 um from the gate, and the gate cell's longer wire made every
+equalizer leaf 0.3 ns later. In fx-6 the channel ended at 2.55 ns, but the
+regional gate now drove its two leaf roots, the channel chain and a
+feeder, and its output came 0.14 ns later than in fx-1, the leaf roots'
+0.20 ns later. fx-7 puts one strong buffer after each regional gate, and
+its tree step read the deepest leaf at 2.545 ns; its trial reads 2.520 ns
+and 0.392 ns, and every other figure of its clock report is within its
+limit. fx-8 shows that the delay line's gate on the regional buffer's net
+is worth 0.13 ns. fx-7's tree step is the flow's (fc611cd), and the routed
+run continues from fx-7's build folder. fx-2 to fx-8 ran the tree step on
+fx-1's placement, at seven threads for fx-4, fx-5, fx-6 and fx-8, six for
+fx-3 and eight for the others.
+
 4 Not done
 ==========
 
