@@ -26,22 +26,36 @@ cycles without a difference. The saving is estimated at about 27.4 mW on
 release 1.4's routed database (runs/gating_estimate_rel-16.rst). The
 equalizer's other rarely loaded groups are not gated yet.
 
-The clock tree with the leaf gates has not yet met its trial before
-routing. The trial now reads its gate on Metal4 and Metal5 figures
-correlated against release 1.4's extraction (runs/clock_correlation_rel-16.rst),
-on which release 1.4's own tree reads 2.554 ns against 2.556 ns extracted.
-On this commit's RTL the tree step of this commit reads insertion
-2.614 ns and skew 0.382 ns there (run trial-22), against
-2.6 ns and 0.5 ns, down from 3.419 ns and 0.879 ns in run trial-89. The
-latest pins are the carrier start's sum registers, the delay line and the
-equalizer's far tap bank data registers (runs/release_2.0.rst, section
-3.3). No database of release 2.0 has been routed, and no layout, timing or
-power figure of it exists. The change was reviewed twice
-(doc/design_review.rst, section 9); findings Q2 to Q4 on how leaf gates
-are hung in the tree and Q9 (terms left out of the estimate) are open.
-`make signoff` at this commit does not give a release. Release 1.4 is
-rebuilt by `make signoff` at its commit b9ccf8a, and the figures below are
-its own.
+The tap banks follow LANES: the block holds one bank macro a lane, and
+the bank select, the read return, the seed port's addressing and the
+configuration map follow the lane count (0x200 to 0x2FF at one lane,
+0x200 to 0x4FF at three; interface, section 3.3). At LANES = 2 nothing
+changes at a port: the configuration unit, the packet parser and the
+equalizer are proved equal to release 1.4 at their ports, and the locked
+testbench passes 17 of 17. `make lanes`, part of the test command, sends a
+seed packet at three lanes and checks every tap word against the lanes'
+tap registers and the third bank, and sends a read and a write of 0x300
+and 0x3FE at one lane; it failed on the RTL before the mend (seed words 17
+to 24 carried taps 0 to 7, and 0x3FE was accepted at one lane). `make
+signoff` now fails on the density variant's verdict, in which TopMetal2's
+global rule alone stands in signoff/pending, and its bad input (the filled
+stream without its Metal2 fill) must fail the variant.
+
+The tree step now gives the sinks in each channel between stacked macros
+a leaf root at the channel's open end and puts one strong buffer after
+each regional gate (specification, section 10.11). On this RTL its trial
+reads insertion 2.520 ns and skew 0.392 ns on the correlated estimate (run
+fx-7, runs/release_2.0.rst, section 3.4), against 2.6 ns and 0.5 ns, and
+every other figure of its clock report is within its limit. A `make
+signoff` from fx-7's build folder (run fx-9) is under way; until its
+figures are written here, no routed, timing, power or sign-off figure of
+this RTL exists. The change was reviewed twice (doc/design_review.rst,
+section 9); findings Q2 to Q4 on how leaf gates are hung in the tree and
+Q9 (terms left out of the estimate) are open. `make signoff` at this
+commit does not give a release. Release 1.4 is rebuilt by `make signoff`
+at its commit b9ccf8a, and the figures below are its own. The local test
+command of fc611cd in a fresh clone with an empty HOME gave ci: PASS in
+357 s.
 
 Release 1.4 is the design of commit b9ccf8a (RTL frozen at 26414d8), as
 run rel-16 built it with one `make signoff` in a fresh clone from an empty
