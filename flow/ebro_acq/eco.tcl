@@ -185,6 +185,104 @@ proc eco_repair {} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock feeders at the end of the tree
+# ----------------------------------------------------------------------------
+
+# The tree step feeds a leaf gate far from its tree net through an
+# sg13g2_buf_8 (clock_feeder_*). On the extracted route of run fx-9 two
+# timing datapath gates, fed over about 550 um, ended the tree at 2.596 ns,
+# 0.047 ns after every other leaf, and the grounded-fill estimate read
+# 2.602 ns against the insertion target of 2.6 ns. A feeder whose subtree
+# ends within feeder_window_ns of the block's latest clk_core sink takes
+# sg13g2_buf_16. Resizing those two on fx-9's extracted route moved their
+# flops 0.059 ns earlier and the timing region's next leaf 0.010 ns later.
+set feeder_window_ns 0.03
+
+proc clk_core_arrival {pin} {
+    set found {}
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp { clk_core \^ \(clock prop\)} [$path tag]]} {
+            lappend found [$path arrival]
+        }
+    }
+    $paths finish
+    return [expr {[llength $found] ? [tcl::mathfunc::max {*}$found] * 1e9 : -1.0}]
+}
+
+# Latest clk_core arrival at the sinks below a clock net
+proc subtree_latest {net} {
+    set latest -1.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv|slgcp)_} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set latest [expr {max($latest, [subtree_latest [$output getNet]])}]
+                }
+            }
+            continue
+        }
+        set pin [sta::find_pin [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+        if {$pin ne ""} {
+            set latest [expr {max($latest, [clk_core_arrival $pin])}]
+        }
+    }
+    return $latest
+}
+
+proc eco_clock_feeders {} {
+    sta::worst_slack_cmd max
+    set feeders [lmap inst [$::block getInsts] {
+        if {![string match clock_feeder_* [$inst getName]]} continue
+        set inst
+    }]
+    if {![llength $feeders]} {
+        error "eco: no clock feeders in the database"
+    }
+    set block_latest -1.0
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+                continue
+            }
+            if {![$master isBlock] && ![regexp {^sg13g2_s?df} [$master getName]]} {
+                continue
+            }
+            set pin [sta::find_pin [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+            if {$pin ne ""} {
+                set block_latest [expr {max($block_latest, [clk_core_arrival $pin])}]
+            }
+        }
+    }
+    set late {}
+    foreach inst $feeders {
+        set latest [subtree_latest [[$inst findITerm X] getNet]]
+        if {$latest >= $block_latest - $::feeder_window_ns} {
+            lappend late [list $inst $latest]
+        }
+    }
+    puts [format "eco: latest clk_core sink %.3f ns, %d of %d clock feeders end within %.3f ns of it" \
+        $block_latest [llength $late] [llength $feeders] $::feeder_window_ns]
+    if {![llength $late]} {
+        return 0
+    }
+    eco_begin
+    foreach entry $late {
+        lassign $entry inst latest
+        puts [format "eco: %s (%s, subtree ends %.3f ns) -> sg13g2_buf_16" [$inst getName] [[$inst getMaster] getName] $latest]
+        replace_cell [$inst getName] sg13g2_buf_16
+    }
+    eco_finish clock
+    return 1
+}
+
+# ----------------------------------------------------------------------------
 # Electrical round on extracted parasitics
 # ----------------------------------------------------------------------------
 

@@ -53,6 +53,7 @@ foreach net [[ord::get_db_block] getNets] {
 if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
     eco_repair
 }
+eco_clock_feeders
 
 # ----------------------------------------------------------------------------
 # Final database
