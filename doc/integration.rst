@@ -576,8 +576,10 @@ The points below were not checked, or rest on estimates.
   lock and the record among them. The DRC of a release run leaves out the kit's extra rules,
   which the command runs for a release only below 10,000 cells; density is
   not checked there. Density is checked by a configuration variant with
-  the kit's density rules on the same filled stream. The SRAMs are black
-  boxes to sign-off's DRC and LVS.
+  the kit's density rules on the same filled stream, and ``make signoff``
+  fails on any of its rules but TopMetal2's global density, which stands
+  open in signoff/pending as the chip's. The SRAMs are black boxes to
+  sign-off's DRC and LVS.
 - The final stage of the flow counts antenna diodes as fanout, as the
   hand-off reports do, where sign-off sets them aside, so the stage may
   repair a net that sign-off would pass.

@@ -14,7 +14,13 @@ proc first_flop {net} {
         }
         set inst [$iterm getInst]
         if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-            set found [first_flop [[$inst findITerm X] getNet]]
+            # The tree builder's dummy loads are inverters without an
+            # output net.
+            set output [$inst findITerm [expr {[string match sg13g2_inv_* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            set found [first_flop [$output getNet]]
             if {$found ne ""} {
                 return $found
             }
