@@ -111,18 +111,20 @@ pins_of = collections.defaultdict(list)
 driver = {}
 loads = collections.defaultdict(list)
 output_ports = set()
+input_ports = set()
 statement_pattern = re.compile(r"\s*(\\\S+|[\w$]+)\s+(\\\S+|[\w$]+)\s*\((.*?)\)\s*;", re.S)
 for statement in re.split(r";\s*\n", text):
     head = statement.strip()
     if not head or head.startswith(("module ", "wire ", "input ", "output ", "endmodule")):
-        match = re.match(r"output\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)", head)
+        match = re.match(r"(output|input)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)", head)
         if match:
-            name = match.group(3)
-            if match.group(1):
-                for bit in range(int(match.group(2)), int(match.group(1)) + 1):
-                    output_ports.add(f"{name}[{bit}]")
+            ports = output_ports if match.group(1) == "output" else input_ports
+            name = match.group(4)
+            if match.group(2):
+                for bit in range(int(match.group(3)), int(match.group(2)) + 1):
+                    ports.add(f"{name}[{bit}]")
             else:
-                output_ports.add(name)
+                ports.add(name)
         continue
     match = statement_pattern.fullmatch(statement + ";")
     if not match:
@@ -397,6 +399,11 @@ for name, kind in kind_of.items():
         continue
     nets = [net for pin, net, direction in pins_of[name]]
     source = driver.get(nets[0]) if nets else None
+    if source is None and nets and nets[0] in input_ports:
+        share[name] = {"ports and mode control": 1.0}
+        rule["antenna on an input port"] += 1
+        rule_power["antenna on an input port"] += power[name][4]
+        continue
     if source is None or source[0] not in share:
         fail(f"antenna diode {name} sits on a net without a placed driver")
     share[name] = dict(share[source[0]])
