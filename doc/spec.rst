@@ -2154,15 +2154,9 @@ place, up to six rounds of antenna diodes and routing, and fillers back.
 The result is extracted and judged again; a driver of a net that still
 breaks a slew, load or fanout limit at either corner takes the strongest
 master of its family, the fanout is repaired, and the database is routed,
-written and extracted once more. That round also takes every net whose
-slew at an SRAM input reaches 90% of the SRAM's 0.595 ns limit, because
-the fill adds about a tenth to the wire capacitance and the final
-extraction leaves it out. Before that extraction two further edits follow
-the closing ECO, each with the same legalization and routing. A clock feeder whose subtree ends
-within 0.03 ns of the latest clk_core sink takes sg13g2_buf_16, and the
-input nets of three cells that the stricter antenna reading of
-``make antenna-strict`` found just over the limit on run fx-10 each get
-an antenna diode. The stage counts antenna diodes as
+written and extracted once more. Before that extraction a clock feeder
+whose subtree ends within 0.03 ns of the latest clk_core sink takes
+sg13g2_buf_16, with the same legalization and routing. The stage counts antenna diodes as
 fanout, which sign-off sets aside, so it can run a round that sign-off
 would not need. Runs route-1 and route-2 took the trunk's rule off for the
 ECO route and left trunk nets open or at default width; the rule now stays,

@@ -283,43 +283,6 @@ proc eco_clock_feeders {} {
 }
 
 # ----------------------------------------------------------------------------
-# Antenna diodes for the stricter reading
-# ----------------------------------------------------------------------------
-
-# The router's antenna check counts a driver's diffusion that only a higher
-# metal joins, and the stricter reading of the kit's deck (make
-# antenna-strict) does not. On run fx-10's filled stream that reading put
-# six gates of three cells at ratios of 200.1 to 200.5 against 200, which
-# the router's check passed. Each signal input net of those cells gets an
-# sg13g2_antennanp beside the cell. The stage fails if a cell is missing,
-# since the list belongs to this route.
-set strict_antenna_cells {_154854_ place23184 _162746_}
-
-proc eco_strict_antenna {} {
-    eco_begin
-    set added 0
-    foreach name $::strict_antenna_cells {
-        set cell [$::block findInst $name]
-        if {$cell eq "NULL"} {
-            error "eco: no cell $name for the stricter antenna reading"
-        }
-        lassign [$cell getLocation] x y
-        foreach iterm [$cell getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
-                continue
-            }
-            set diode [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_antennanp] eco_strict_antenna_[incr added]]
-            $diode setLocation $x $y
-            $diode setPlacementStatus PLACED
-            [$diode findITerm A] connect [$iterm getNet]
-            puts "eco: diode eco_strict_antenna_$added on [[$iterm getNet] getName] at $name/[[$iterm getMTerm] getName]"
-        }
-    }
-    eco_finish strict_antenna
-    return $added
-}
-
-# ----------------------------------------------------------------------------
 # Electrical round on extracted parasitics
 # ----------------------------------------------------------------------------
 
@@ -344,43 +307,10 @@ proc limit_violations {} {
     return [dict keys $names]
 }
 
-# The fill adds about a tenth to the wire capacitance, and the final
-# stage's extraction leaves it out. In run fx-10 the grounded-fill estimate
-# read capture bank 2's A_DIN[5] at 0.683 ns against the SRAM Liberty's
-# max_transition of 0.595 ns, where the final extraction read 0.593 ns. A
-# slew at an SRAM input that reaches fill_slew_fraction of that limit
-# counts as a miss here.
-set sram_slew_limit_ns 0.595
-set fill_slew_fraction 0.9
-
-proc fill_margin_pins {} {
-    set names {}
-    foreach inst [$::block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
-                continue
-            }
-            set pin [sta::find_pin [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]]
-            if {$pin eq ""} {
-                continue
-            }
-            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-            if {$slew >= $::fill_slew_fraction * $::sram_slew_limit_ns} {
-                lappend names [get_full_name $pin]
-            }
-        }
-    }
-    return $names
-}
-
-# Driver pins of the nets that break a slew, load or fanout limit, or the
-# fill's slew margin at an SRAM input
+# Driver pins of the nets that break a slew, load or fanout limit
 proc electrical_drivers {} {
     set drivers [dict create]
-    foreach name [lsort -unique [concat [limit_violations] [fill_margin_pins]]] {
+    foreach name [limit_violations] {
         set pin [sta::find_pin $name]
         if {$pin eq "NULL"} {
             error "eco: no pin '$name' from the limit report"

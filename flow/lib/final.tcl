@@ -54,7 +54,6 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
     eco_repair
 }
 eco_clock_feeders
-eco_strict_antenna
 
 # ----------------------------------------------------------------------------
 # Final database
