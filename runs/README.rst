@@ -45,6 +45,10 @@ rel-14   bef67e0 (6)  9_final     +0.52    0         met    0         0    1.140
 rel-15   bf8e156 (7)  9_final     +0.52    0         met    0         0    1.140      release_1.3.rst
 fill-1   b9ccf8a (8)  10_fill     +0.52    0         met    0         0    1.140      release_1.4.rst
 rel-16   b9ccf8a (9)  10_fill     +0.52    0         met    0         0    1.140      release_1.4.rst
+fx-7     fc611cd      6_cts       -0.24    -0.42     -      -         -    .          release_2.0.rst
+fx-9     fc611cd      10_fill     +0.35    0         met    0         0    1.130      release_2.0.rst
+fx-10    844df43 (10) 10_fill     +0.34    0         met    0         0    1.130      release_2.0.rst
+fx-11    91f28b2      10_fill     .        .         .      0         0    .          release_2.0.rst
 =======  ===========  ==========  =======  ========  =====  ========  ===  =========  ========================
 
 (1) place-1 ran on the RTL of the first integration before it was
@@ -92,6 +96,14 @@ SIGNOFF PASS, every own check passed and make exited 0
 (release_1.4.rst, section 6). runs/signoff.csv, which it wrote through
 ``signoff run --record``, and runs/layout.png are rel-16's, byte-equal
 to rel-15's.
+
+(10) fx-10 ran ``make signoff`` in a clone of 844df43 on the build folder
+of runs fx-7 and fx-9, so that make rebuilt from the final stage on. The
+clone took the scripts of two project checks from af61006 before they
+ran. Sign-off gave SIGNOFF PASS; the stricter antenna reading and the fill
+estimate missed, so make did not exit 0. fx-11 ran the final stage of
+91f28b2 on the same folder and was stopped after sign-off's electrical
+check had failed (release_2.0.rst, section 3.5).
 
 (2) close-2 is the closing run on the second frozen RTL, in one build
 folder. make built synthesis to the grid at commit 75e091e, placement at

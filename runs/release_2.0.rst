@@ -362,18 +362,89 @@ run continues from fx-7's build folder. fx-2 to fx-8 ran the tree step on
 fx-1's placement, at seven threads for fx-4, fx-5, fx-6 and fx-8, six for
 fx-3 and eight for the others.
 
+3.5 Routed runs
+---------------
+
+Run fx-9 ran ``make signoff`` in a clone of fc611cd on fx-7's build folder,
+so that make kept synthesis, placement and the tree step and built the
+rest. Global routing ended without overflow at -0.129 ns of setup slack
+(10 endpoints), detailed routing took 978 s with no violation left, and the
+final stage's closing ECO met setup and hold. Sign-off on the filled
+database gave SIGNOFF PASS with 28 checks, DRC clean in 2,172 s, and
+43.48 mW at the workload. The clock report on the extracted final
+database read 2.596 ns of insertion and 0.498 ns of skew, and the
+grounded-fill estimate read 2.602 ns. The two latest leaves were the
+timing datapath's second part gates, fed through sg13g2_buf_8 feeders over
+about 550 um. An STA what-if on fx-9's route, with those two feeders at
+sg13g2_buf_16, moved their flops 0.059 ns earlier.
+
+Run fx-10 is fx-9 with that resize as a scripted edit of the final stage
+(844df43; the scripts of the later project checks are those of af61006,
+which mend two of the failures below). Make built from fx-9's routed
+database on. The final stage resized clock_feeder_52 and clock_feeder_50.
+The two runs compare as follows.
+
+==========================================  ==================  ==================
+Figure                                      fx-9                fx-10
+==========================================  ==================  ==================
+Sign-off verdict                            PASS, 28 checks     PASS, 28 checks
+Insertion, skew, extracted                  2.596, 0.498 ns     2.549, 0.448 ns
+Insertion, skew, grounded-fill estimate     2.602, 0.496 ns     2.556, 0.446 ns
+Setup, hold (sign-off, worst corner)        +0.345, +0.053 ns   +0.344, +0.053 ns
+Workload power                              43.48 mW            43.48 mW
+DRC (main and extra rules)                  clean, 2,172 s      clean, 2,312 s
+Density variant                             TM2.c only          TM2.c only
+Stricter antenna reading                    6 gates over        6 gates over
+Fill estimate                               1 slew miss         1 slew miss
+==========================================  ==================  ==================
+
+The density variant failed only TopMetal2's global rule, which
+signoff/pending lists, so ``make signoff`` went on; its bad input, the
+filled stream without its Metal2 fill, failed the variant on Metal2's
+global rule::
+
+    fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.' at (1165.44, 733.32) in ebro_acq
+    bad_density_no_metal2_fill: detected
+
+fx-9's ``make signoff`` exited 2 after 8,428 s on four project checks.
+Two were faults of the checks' own scripts, mended in d48781a and
+af61006: the bad input flop_off_leaf_gate stopped on one of the tree
+builder's dummy load inverters, which have no output net, and the power
+breakdown stopped on an antenna diode on the scan_en input net. Two are
+misses of the layout, and fx-10 has both:
+
+- The stricter antenna reading put six gates of three cells (_154854_,
+  place23184 and _162746_) at ratios of 200.1 to 200.5 against 200, where
+  the router's own check counts the driver's diffusion and passes them.
+- With the fill grounded, capture bank 2's A_DIN[5] reads 0.683 ns of slew
+  against the SRAM's 0.595 ns, where the final extraction reads 0.593 ns.
+  Its net runs about 1.5 mm round the bank from an sg13g2_buf_8.
+
+Run fx-11 added to the final stage an antenna diode on each input net of
+those three cells and an electrical round that took a slew at an SRAM
+input of 90% of its limit as a miss (91f28b2). The round resized that
+net's driver to sg13g2_buf_16, and the rerouted net failed sign-off's
+electrical check at the fast corner::
+
+    fail slew/func/fast_1p32V_m40C: 1 pins over; worst u_capture_bank_2.u_macro/A_DIN[5] 0.396 ns (at most 0.38)
+
+On fx-11's stream the stricter antenna reading found no gate over the
+limit, so the diodes alone are the next step; fx-11 was stopped once its
+sign-off had failed. Both edits were taken out again (66c6d6c), and the
+flow of this commit is fx-10's. The README's figures of this RTL are
+fx-10's.
+
 4 Not done
 ==========
 
 - The equalizer's other groups under a quarter, the configuration read word
   and the packet parser's length fields are not gated yet (specification,
   section 10.11).
-- The trial's insertion is open (2.617 ns against 2.6 ns), so no database
-  of release 2.0 was routed, and no power, timing or clock figure of
-  release 2.0 exists. The congestion at the tap channel seen in one earlier
-  tree step was not looked at again.
-- The scan shift simulation, the gate-level simulations and sign-off's
-  equivalence were not run on release 2.0.
+- The stricter antenna reading and the fill estimate's slew at capture
+  bank 2's A_DIN[5] miss on fx-10 (section 3.5), so its ``make signoff``
+  does not exit 0. Release 2.0 has not been built in a fresh clone, its
+  power goal is not yet in the sign-off configuration, and ``signoff run
+  --release`` was not run.
 - The lane's bad input lane_no_update_write (a tap gate without its
   update-write term) was not rejected: its proof ran out of time at
   1,800 s, the bounded search reaching only 3 cycles. It stays in
