@@ -419,6 +419,9 @@ misses of the layout, and fx-10 has both:
 - With the fill grounded, capture bank 2's A_DIN[5] reads 0.683 ns of slew
   against the SRAM's 0.595 ns, where the final extraction reads 0.593 ns.
   Its net runs about 1.5 mm round the bank from an sg13g2_buf_8.
+  ``make fill-estimate`` stops at this first miss, so on fx-10 the
+  estimate's clock report was run by hand (2.556 ns and 0.446 ns), and
+  its fast-corner and shift-mode timing did not run.
 
 Run fx-11 added to the final stage an antenna diode on each input net of
 those three cells and an electrical round that took a slew at an SRAM

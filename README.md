@@ -55,8 +55,11 @@ SIGNOFF PASS with 28 checks: DRC clean with the kit's extra rules, LVS
 clean, setup +0.344 ns and hold +0.053 ns at the worst corners, and
 43.48 mW at the workload against release 1.4's 67.155 mW and release
 2.0's target of 54.0 mW. The clock report on the extracted final database
-reads 2.549 ns of insertion and 0.448 ns of skew, and 2.556 ns and
-0.446 ns on the grounded-fill estimate, against 2.6 ns and 0.5 ns. The
+reads 2.549 ns of insertion and 0.448 ns of skew, against 2.6 ns and
+0.5 ns, and 2.556 ns and 0.446 ns on the grounded-fill estimate; that
+clock report was run by hand, because `make fill-estimate` stops at its
+first miss, and the estimate's fast-corner and shift-mode timing did not
+run. The
 density variant failed only TopMetal2's global rule, and its bad input
 failed on Metal2's. Two project checks miss on this layout, so its `make
 signoff` does not exit 0: the stricter antenna reading puts six gates of
@@ -71,8 +74,8 @@ are hung in the tree and Q9 (terms left out of the estimate) are open.
 not been built in a fresh clone, its power goal is not yet in the sign-off
 configuration and `signoff run --release` was not run. Release 1.4 is
 rebuilt by `make signoff` at its commit b9ccf8a, and the table below and
-the picture above are its own. The local test command of fc611cd in a
-fresh clone with an empty HOME gave ci: PASS in 357 s.
+the picture above are its own. The local test command of 66ac56e in a
+fresh clone with an empty HOME gave ci: PASS in 389 s.
 
 Release 1.4 is the design of commit b9ccf8a (RTL frozen at 26414d8), as
 run rel-16 built it with one `make signoff` in a fresh clone from an empty
