@@ -283,6 +283,180 @@ proc eco_clock_feeders {} {
 }
 
 # ----------------------------------------------------------------------------
+# Antenna diodes for the stricter reading
+# ----------------------------------------------------------------------------
+
+# The router's antenna check counts a driver's diffusion that only a higher
+# metal joins, and the stricter reading of the kit's deck (make
+# antenna-strict) does not. On run fx-10's filled stream that reading put
+# six gates of three cells at ratios of 200.1 to 200.5 against 200, which
+# the router's check passed. Each signal input net of those cells gets an
+# sg13g2_antennanp beside the cell. The list belongs to this route (the
+# final stage starts from the routing stage's database of runs fx-7 to
+# fx-10), so the stage fails if a cell is missing.
+set strict_antenna_cells {_154854_ place23184 _162746_}
+
+proc eco_strict_antenna {} {
+    eco_begin
+    set added 0
+    foreach name $::strict_antenna_cells {
+        set cell [$::block findInst $name]
+        if {$cell eq "NULL"} {
+            error "eco: no cell $name for the stricter antenna reading"
+        }
+        lassign [$cell getLocation] x y
+        foreach iterm [$cell getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set diode [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_antennanp] eco_strict_antenna_[incr added]]
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect [$iterm getNet]
+            puts "eco: diode eco_strict_antenna_$added on [[$iterm getNet] getName] at $name/[[$iterm getMTerm] getName]"
+        }
+    }
+    if {$added == 0} {
+        error "eco: no signal input on the cells for the stricter antenna reading"
+    }
+    eco_finish strict_antenna
+    return $added
+}
+
+# ----------------------------------------------------------------------------
+# Repeaters on long nets to SRAM inputs
+# ----------------------------------------------------------------------------
+
+# Sign-off's extraction leaves out the fill, which adds capacitance to
+# every wire. On run fx-10 the grounded-fill estimate read capture bank 2's
+# A_DIN[5] at 0.683 ns against the SRAM Liberty's max_transition of
+# 0.5952 ns (slow corner) where the final extraction read 0.593 ns, and
+# the final extraction's fast corner read 0.380 ns against 0.38 ns. Its net
+# ran about 1.6 mm from a wire buffer in the channel above the bank, round
+# the bank's far side, to the pin on its lower edge: the wire, not the
+# driver, set the slew, and run fx-11, which gave that driver
+# sg13g2_buf_16, read 0.396 ns at the fast corner after the net was routed
+# again. A net whose slew at an SRAM input reaches sram_slew_fraction of the
+# slow corner's limit (the fill added 15% on fx-10's worst pin, and the
+# fast corner's share of its limit was the same as the slow corner's) is
+# cut by an sg13g2_buf_8 at the point of its routed wire farthest from both
+# its driver and that pin (the largest of the smaller Manhattan distance to
+# the two). The repeater takes the net's loads that lie nearer the pin
+# than the driver, and the driver keeps the rest.
+set sram_slew_limit_ns 0.5952
+set sram_slew_fraction 0.8
+
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Points of a net's routed wire, in database units
+proc wire_points {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set points {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+            lappend points [lrange [$decoder getPoint] 0 1]
+        }
+    }
+    odb::delete_dbWireDecoder $decoder
+    return $points
+}
+
+# SRAM input pins at or over the fraction of the limit, by net name
+proc sram_slew_pins {} {
+    sta::worst_slack_cmd max
+    set found [dict create]
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [sta::find_pin [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+            if {$pin eq ""} {
+                error "eco: no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            if {$slew >= $::sram_slew_fraction * $::sram_slew_limit_ns} {
+                puts [format "eco: %s at %.3f ns, %.0f%% of %.4f ns" [get_full_name $pin] $slew \
+                    [expr {100.0 * $slew / $::sram_slew_limit_ns}] $::sram_slew_limit_ns]
+                dict lappend found [[$iterm getNet] getName] $iterm
+            }
+        }
+    }
+    return $found
+}
+
+proc eco_sram_repeaters {} {
+    set nets [sram_slew_pins]
+    puts [format "eco: %d nets to SRAM inputs at or over %.0f%% of the slew limit" \
+        [dict size $nets] [expr {100 * $::sram_slew_fraction}]]
+    if {![dict size $nets]} {
+        return 0
+    }
+    eco_begin
+    set added 0
+    dict for {name iterms} $nets {
+        set net [$::block findNet $name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "eco: net $name to an SRAM input has no driving cell"
+        }
+        lassign [iterm_centre $driver] dx dy
+        lassign [iterm_centre [lindex $iterms 0]] px py
+        set best {}
+        set best_distance -1
+        foreach point [wire_points $net] {
+            lassign $point x y
+            set distance [expr {min(abs($x - $dx) + abs($y - $dy), abs($x - $px) + abs($y - $py))}]
+            if {$distance > $best_distance} {
+                set best $point
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "eco: net $name to an SRAM input has no routed wire"
+        }
+        set repeater_name eco_sram_repeater_[incr added]
+        set repeater [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_8] $repeater_name]
+        $repeater setLocation {*}$best
+        $repeater setPlacementStatus PLACED
+        set out [odb::dbNet_create $::block ${repeater_name}_out]
+        set moved {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [iterm_centre $iterm] x y
+            if {abs($x - $px) + abs($y - $py) < abs($x - $dx) + abs($y - $dy)} {
+                lappend moved $iterm
+            }
+        }
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $out
+        }
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm X] connect $out
+        puts [format "eco: %s (sg13g2_buf_8) on %s at %.1f, %.1f um, %d um from driver and pin; it takes %d loads: %s" \
+            $repeater_name $name [ord::dbu_to_microns [lindex $best 0]] [ord::dbu_to_microns [lindex $best 1]] \
+            [expr {round([ord::dbu_to_microns $best_distance])}] [llength $moved] \
+            [join [lmap iterm $moved {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] ", "]]
+    }
+    eco_finish sram_repeater
+    return $added
+}
+
+# ----------------------------------------------------------------------------
 # Electrical round on extracted parasitics
 # ----------------------------------------------------------------------------
 

@@ -54,6 +54,7 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
     eco_repair
 }
 eco_clock_feeders
+eco_strict_antenna
 
 # ----------------------------------------------------------------------------
 # Final database
@@ -71,6 +72,13 @@ proc write_final {} {
 
 report_design_area
 write_final
+
+# A long net to an SRAM input is cut by a repeater, judged on the final
+# extraction, and the database is written and extracted again.
+if {[eco_sram_repeaters]} {
+    report_design_area
+    write_final
+}
 
 # The ECO judged its rerouted nets on estimates. Extracted again, a net that
 # still breaks a slew, load or fanout limit gets a stronger driver, and the
