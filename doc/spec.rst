@@ -2154,9 +2154,20 @@ place, up to six rounds of antenna diodes and routing, and fillers back.
 The result is extracted and judged again; a driver of a net that still
 breaks a slew, load or fanout limit at either corner takes the strongest
 master of its family, the fanout is repaired, and the database is routed,
-written and extracted once more. Before that extraction a clock feeder
-whose subtree ends within 0.03 ns of the latest clk_core sink takes
-sg13g2_buf_16, with the same legalization and routing. The stage counts antenna diodes as
+written and extracted once more. Before the first extraction two further
+edits follow the closing ECO, each with the same legalization and
+routing: a clock feeder whose subtree ends within 0.03 ns of the latest
+clk_core sink takes sg13g2_buf_16, and each signal input net of three
+cells that the stricter antenna reading of ``make antenna-strict`` put
+just over its limit on this route gets an antenna diode (the stage fails
+if one of the cells is missing). After the first extraction a net whose
+slew at an SRAM input reaches 80% of the SRAM's slow-corner limit of
+0.5952 ns is cut by an sg13g2_buf_8 at the point of its routed wire
+farthest from both its driver and that pin, which takes the loads nearer
+the pin, and the database is routed, written and extracted again before
+the electrical round: the fill adds about 15% to such a slew and the final
+extraction leaves it out, and on a long wire a stronger driver does not
+lower it. The stage counts antenna diodes as
 fanout, which sign-off sets aside, so it can run a round that sign-off
 would not need. Runs route-1 and route-2 took the trunk's rule off for the
 ECO route and left trunk nets open or at default width; the rule now stays,

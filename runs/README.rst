@@ -13,43 +13,45 @@ cells' without the macros. A dash means that the stage was not reached, so
 the figure does not exist yet. The record named in the last column gives the
 tool's lines, the diagnosis and the fix.
 
-=======  ===========  ==========  =======  ========  =====  ========  ===  =========  ========================
-Run      Commit       Stage       WNS      TNS       Hold   Overflow  DRC  Area mm2   Record
-=======  ===========  ==========  =======  ========  =====  ========  ===  =========  ========================
-place-1  none (1)     5_place     -2.65    -2,282    -      -         -    0.957      placement_timing.rst
-place-2  332dc2f      5_place     +0.02    0         -      -         -    0.957      placement_timing.rst
-place-3  25f35c3      5_place     -0.10    -0.149    -      -         -    0.969      spec section 9.6
-cts-1    92667ed      6_cts       -0.19    -0.36     -      -         -    1.031      spec section 10.7
-cts-1    92667ed      7_groute    -0.73    -137.2    -      0         -    .          spec section 10.7
-gr-2     d48f1fb      7_groute    -0.65    -1.93     met    0         -    1.036      spec section 10.8
-route-1  24aa247      9_final     +0.16    0         -0.50  0         6    1.039      routing.rst
-route-2  d7177ba      9_final     +0.15    0         met    0         7    1.042      routing.rst
-route-3  d5b4b61      9_final     +0.19    0         met    0         .    1.047      routing.rst
-route-4  e1857e0      7_groute    -0.02    -11.6     -0.14  0         -    .          closure.rst
-close-1  75e091e      7_groute    -0.26    -3.49     met    0         -    .          closure.rst
-close-2  447744e (2)  9_final     +0.38    0         met    0         0    1.122      closure.rst
-close-3  f1b3252      9_final     met      0         met    0         .    .          closure.rst
-close-4  a4247d2      9_final     met      0         met    0         .    .          closure.rst
-close-5  e09a649      9_final     +0.40    0         met    0         0    1.123      closure.rst
-close-6  da43f4e      9_final     +0.42    0         met    0         0    1.123      closure.rst
-base-1   22fe5e4      8_route     -0.18    -2.73     met    0         0    .          release_1.2.rst
-spare-1  2f48166      7_groute    -0.29    -7.76     met    0         -    .          release_1.2.rst
-eco-1    a0c4ae9      9_final     .        .         .      0         .    .          release_1.2.rst
-eco-2    a0c4ae9 (3)  9_final     -        -         -      -         -    -          release_1.2.rst
-close-7  a0c4ae9      9_final     +0.24    0         -0.06  0         -    .          release_1.2.rst
-close-8  c4dd789 (4)  9_final     +0.57    0         met    0         0    1.140      release_1.2.rst
-eco-3    c368ab1 (5)  9_final     met      0         met    0         .    .          release_1.2.rst
-rel-12   2d7f1e3      9_final     +0.57    0         met    0         0    1.140      release_1.2.rst
-rel-13   84cb8ca      9_final     +0.57    0         met    0         0    1.140      release_1.2.rst
-rel-14   bef67e0 (6)  9_final     +0.52    0         met    0         0    1.140      release_1.3.rst
-rel-15   bf8e156 (7)  9_final     +0.52    0         met    0         0    1.140      release_1.3.rst
-fill-1   b9ccf8a (8)  10_fill     +0.52    0         met    0         0    1.140      release_1.4.rst
-rel-16   b9ccf8a (9)  10_fill     +0.52    0         met    0         0    1.140      release_1.4.rst
-fx-7     fc611cd      6_cts       -0.24    -0.42     -      -         -    .          release_2.0.rst
-fx-9     fc611cd      10_fill     +0.35    0         met    0         0    1.130      release_2.0.rst
-fx-10    844df43 (10) 10_fill     +0.34    0         met    0         0    1.130      release_2.0.rst
-fx-11    91f28b2      10_fill     .        .         .      0         0    .          release_2.0.rst
-=======  ===========  ==========  =======  ========  =====  ========  ===  =========  ========================
+=======  ============  ==========  =======  ========  =====  ========  ===  =========  ========================
+Run      Commit        Stage       WNS      TNS       Hold   Overflow  DRC  Area mm2   Record
+=======  ============  ==========  =======  ========  =====  ========  ===  =========  ========================
+place-1  none (1)      5_place     -2.65    -2,282    -      -         -    0.957      placement_timing.rst
+place-2  332dc2f       5_place     +0.02    0         -      -         -    0.957      placement_timing.rst
+place-3  25f35c3       5_place     -0.10    -0.149    -      -         -    0.969      spec section 9.6
+cts-1    92667ed       6_cts       -0.19    -0.36     -      -         -    1.031      spec section 10.7
+cts-1    92667ed       7_groute    -0.73    -137.2    -      0         -    .          spec section 10.7
+gr-2     d48f1fb       7_groute    -0.65    -1.93     met    0         -    1.036      spec section 10.8
+route-1  24aa247       9_final     +0.16    0         -0.50  0         6    1.039      routing.rst
+route-2  d7177ba       9_final     +0.15    0         met    0         7    1.042      routing.rst
+route-3  d5b4b61       9_final     +0.19    0         met    0         .    1.047      routing.rst
+route-4  e1857e0       7_groute    -0.02    -11.6     -0.14  0         -    .          closure.rst
+close-1  75e091e       7_groute    -0.26    -3.49     met    0         -    .          closure.rst
+close-2  447744e (2)   9_final     +0.38    0         met    0         0    1.122      closure.rst
+close-3  f1b3252       9_final     met      0         met    0         .    .          closure.rst
+close-4  a4247d2       9_final     met      0         met    0         .    .          closure.rst
+close-5  e09a649       9_final     +0.40    0         met    0         0    1.123      closure.rst
+close-6  da43f4e       9_final     +0.42    0         met    0         0    1.123      closure.rst
+base-1   22fe5e4       8_route     -0.18    -2.73     met    0         0    .          release_1.2.rst
+spare-1  2f48166       7_groute    -0.29    -7.76     met    0         -    .          release_1.2.rst
+eco-1    a0c4ae9       9_final     .        .         .      0         .    .          release_1.2.rst
+eco-2    a0c4ae9 (3)   9_final     -        -         -      -         -    -          release_1.2.rst
+close-7  a0c4ae9       9_final     +0.24    0         -0.06  0         -    .          release_1.2.rst
+close-8  c4dd789 (4)   9_final     +0.57    0         met    0         0    1.140      release_1.2.rst
+eco-3    c368ab1 (5)   9_final     met      0         met    0         .    .          release_1.2.rst
+rel-12   2d7f1e3       9_final     +0.57    0         met    0         0    1.140      release_1.2.rst
+rel-13   84cb8ca       9_final     +0.57    0         met    0         0    1.140      release_1.2.rst
+rel-14   bef67e0 (6)   9_final     +0.52    0         met    0         0    1.140      release_1.3.rst
+rel-15   bf8e156 (7)   9_final     +0.52    0         met    0         0    1.140      release_1.3.rst
+fill-1   b9ccf8a (8)   10_fill     +0.52    0         met    0         0    1.140      release_1.4.rst
+rel-16   b9ccf8a (9)   10_fill     +0.52    0         met    0         0    1.140      release_1.4.rst
+fx-7     fc611cd       6_cts       -0.24    -0.42     -      -         -    .          release_2.0.rst
+fx-9     fc611cd       10_fill     +0.35    0         met    0         0    1.130      release_2.0.rst
+fx-10    844df43 (10)  10_fill     +0.34    0         met    0         0    1.130      release_2.0.rst
+fx-11    91f28b2       10_fill     .        .         .      0         0    .          release_2.0.rst
+fx-12    c1656a4 (11)  10_fill     +0.34    0         met    0         0    1.130      release_2.0.rst
+fx-13    c1656a4 (11)  9_final     .        .         .      0         .    .          release_2.0.rst
+=======  ============  ==========  =======  ========  =====  ========  ===  =========  ========================
 
 (1) place-1 ran on the RTL of the first integration before it was
 committed, with the flow settings that the placement record lists as before.
@@ -104,6 +106,15 @@ ran. Sign-off gave SIGNOFF PASS; the stricter antenna reading and the fill
 estimate missed, so make did not exit 0. fx-11 ran the final stage of
 91f28b2 on the same folder and was stopped after sign-off's electrical
 check had failed (release_2.0.rst, section 3.5).
+
+(11) fx-12 ran ``make signoff`` in a clone of c1656a4 on fx-10's build
+folder, so that make rebuilt from the final stage on. It gave SIGNOFF
+PASS, every own check passed, and make exited 0 after 8,243 s
+(runs/fx-12.txt). fx-13 ran ``make final`` at c1656a4 in a fresh clone with
+an empty build folder, at the same eight threads; its synthesis netlist,
+routed and final extractions and final netlist equal fx-12's but for the
+SPEF date line, so a fresh clone builds fx-12's final database
+(release_2.0.rst, section 3.6). fx-13 ran no sign-off.
 
 (2) close-2 is the closing run on the second frozen RTL, in one build
 folder. make built synthesis to the grid at commit 75e091e, placement at

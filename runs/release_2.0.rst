@@ -433,9 +433,67 @@ electrical check at the fast corner::
 
 On fx-11's stream the stricter antenna reading found no gate over the
 limit, so the diodes alone are the next step; fx-11 was stopped once its
-sign-off had failed. Both edits were taken out again (66c6d6c), and the
-flow of this commit is fx-10's. The README's figures of this RTL are
-fx-10's.
+sign-off had failed. Both edits were taken out again (66c6d6c).
+
+3.6 Repeater on the long SRAM input net
+---------------------------------------
+
+The slew at A_DIN[5] is set by its wire, not by its driver: on fx-10's
+final extraction it read 0.593 ns against 0.5952 ns at the slow corner and
+0.380 ns against 0.38 ns at the fast corner, the net's driver is a wire
+buffer in the channel above capture bank 2, and its route runs about
+1.6 mm round the bank's far side to the pin on the bank's lower edge.
+A stronger driver (fx-11) only changed the route. Commit c1656a4 therefore
+cuts such a net: after the final stage's first extraction, a net whose
+slew at an SRAM input reaches 80% of the slow corner's limit gets an
+sg13g2_buf_8 at the point of its routed wire farthest from both its driver
+and the pin, which takes the loads nearer the pin, and the database is
+routed, written and extracted again. fx-11's diodes on the input nets of
+the three cells of the stricter antenna reading return alone, before the
+first extraction. A dry run of the repeater's choice on fx-10's final
+database chose the same point as fx-12, 802 um from driver and pin.
+
+Run fx-12 ran ``make signoff`` in a clone of c1656a4 on fx-10's build
+folder, so that make rebuilt from the final stage on (runs/fx-12.txt).
+The final stage added eight diodes and one repeater (eco_sram_repeater_1,
+chosen at 745.9, 525.0 um and legalized to 745.9, 529.2 um, taking
+A_DIN[5] and the feeder of bank 3's A_DIN[5]),
+and its electrical round then moved one driver behind an sg13g2_buf_8 as
+on fx-10 and resized place21020, the driver of one diode's net, from
+sg13g2_buf_2 to sg13g2_buf_16. An STA query run by hand on the final
+database and its final extraction read A_DIN[5] at 0.18 ns slow and
+0.08 ns fast. Figures against fx-10:
+
+==========================================  ==================  ==================
+Figure                                      fx-10               fx-12
+==========================================  ==================  ==================
+Sign-off verdict                            PASS, 28 checks     PASS, 28 checks
+Insertion, skew, extracted                  2.549, 0.448 ns     2.549, 0.448 ns
+Insertion, skew, grounded-fill estimate     2.556, 0.446 ns     2.556, 0.446 ns
+Setup, hold (sign-off, worst corner)        +0.344, +0.053 ns   +0.344, +0.053 ns
+Workload power                              43.48 mW            43.48 mW
+IR drop                                     0.162%              0.162%
+DRC (main and extra rules)                  clean, 2,312 s      clean, 2,184 s
+Density variant                             TM2.c only          TM2.c only
+Stricter antenna reading                    6 gates over        0 gates over
+Fill estimate, worst SRAM input slew        0.683 ns, miss      0.468 ns
+Fill estimate, both modes and corners       stopped at slow     no miss
+``make signoff``                            exit 2, 7,292 s     exit 0, 8,243 s
+==========================================  ==================  ==================
+
+The fill estimate's worst slew at an SRAM input is now tap bank 1's A_DIN[3]
+at 0.468 ns of 0.595 ns (slow) and capture bank 0's A_ADDR[5] at 0.200 ns of
+0.38 ns (fast); with fill the estimate reads no failing endpoint, gate or
+limit in either mode at either corner, and its clock report reads 2.556 ns
+and 0.446 ns (slow) and 1.164 ns and 0.213 ns (fast). Every project check
+and bad input passed, and ``make signoff`` exited 0.
+
+Run fx-13 ran ``make final`` at c1656a4 in a fresh clone with an empty
+build folder at the same eight threads. Its synthesis netlist, routed and
+final extractions (nominal and slow) and final netlist equal fx-12's but
+for the SPEF date line, so the cell names that the diode step lists, and
+the repeater's place, are those that a fresh clone builds. fx-13 ran no
+sign-off.
 
 4 Not done
 ==========
@@ -443,11 +501,10 @@ fx-10's.
 - The equalizer's other groups under a quarter, the configuration read word
   and the packet parser's length fields are not gated yet (specification,
   section 10.11).
-- The stricter antenna reading and the fill estimate's slew at capture
-  bank 2's A_DIN[5] miss on fx-10 (section 3.5), so its ``make signoff``
-  does not exit 0. Release 2.0 has not been built in a fresh clone, its
-  power goal is not yet in the sign-off configuration, and ``signoff run
-  --release`` was not run.
+- Release 2.0 has not been built by ``make signoff`` in a fresh clone in
+  one piece (fx-12 reused fx-10's build folder up to routing; fx-13 built
+  to the final stage only), its power goal is not yet in the sign-off
+  configuration, and ``signoff run --release`` was not run.
 - The lane's bad input lane_no_update_write (a tap gate without its
   update-write term) was not rejected: its proof ran out of time at
   1,800 s, the bounded search reaching only 3 cycles. It stays in

@@ -45,34 +45,38 @@ The tree step now gives the sinks in each channel between stacked macros
 a leaf root at the channel's open end and puts one strong buffer after
 each regional gate, and the final stage resizes a clock feeder that ends
 the tree (specification, sections 10.11 and 11.1). This RTL has been laid
-out and signed off once, in run fx-10: `make signoff` in a clone of
-844df43, with the scripts of af61006 for the project checks, on the build
-folder of runs fx-7 and fx-9, so that make kept synthesis, placement, the
-tree step and routing of those runs (runs/release_2.0.rst, section 3.5;
-runs/fx-10.txt; runs/layout_fx-10.png, with the 89 leaf gates marked).
-The flow of this commit is fx-10's. Sign-off on the filled database gave
-SIGNOFF PASS with 28 checks: DRC clean with the kit's extra rules, LVS
+out and signed off in run fx-12: `make signoff` in a clone of c1656a4 on
+the build folder of run fx-10, so that make kept synthesis, placement, the
+tree step and routing of runs fx-7 to fx-10 and rebuilt from the final
+stage on (runs/release_2.0.rst, section 3.6; runs/fx-12.txt;
+runs/layout_fx-12.png, with the 89 leaf gates marked). Run fx-13, `make
+final` in a fresh clone of c1656a4 with an empty build folder, built the
+same final database (its extractions and netlist equal fx-12's but for the
+SPEF date line); it ran no sign-off. Sign-off on fx-12's filled database
+gave SIGNOFF PASS with 28 checks: DRC clean with the kit's extra rules, LVS
 clean, setup +0.344 ns and hold +0.053 ns at the worst corners, and
 43.48 mW at the workload against release 1.4's 67.155 mW and release
 2.0's target of 54.0 mW. The clock report on the extracted final database
 reads 2.549 ns of insertion and 0.448 ns of skew, against 2.6 ns and
-0.5 ns, and 2.556 ns and 0.446 ns on the grounded-fill estimate; that
-clock report was run by hand, because `make fill-estimate` stops at its
-first miss, and the estimate's fast-corner and shift-mode timing did not
-run. The
-density variant failed only TopMetal2's global rule, and its bad input
-failed on Metal2's. Two project checks miss on this layout, so its `make
-signoff` does not exit 0: the stricter antenna reading puts six gates of
-three cells at ratios of 200.1 to 200.5 against 200, and the grounded-fill
-estimate reads 0.683 ns of slew at capture bank 2's A_DIN[5] against
-0.595 ns. A final stage that mended both (run fx-11) failed sign-off's
-electrical check at the fast corner and was taken out again; its diodes
-alone cleared the antenna reading. The change was reviewed twice
+0.5 ns, and 2.556 ns and 0.446 ns on the grounded-fill estimate. Every
+project check passed, every bad input was detected, and `make signoff`
+exited 0 after 8,243 s: the stricter antenna reading finds no gate over
+its limit, the density variant failed only TopMetal2's global rule (its
+bad input failed on Metal2's), and the grounded-fill estimate reads no
+failing endpoint, gate or limit in either mode at either corner. The final
+stage mends on the routed database the two misses of the previous run,
+fx-10: it puts antenna diodes on the input nets of three cells that the
+stricter antenna reading put at 200.1 to 200.5 against 200, and a repeater
+on the net to capture bank 2's A_DIN[5], which ran about 1.6 mm round the
+bank and read 0.683 ns of slew against 0.595 ns with grounded fill. The
+diode step names its three cells, which belong to this route, and stops
+if one is missing. The change was reviewed twice
 (doc/design_review.rst, section 9); findings Q2 to Q4 on how leaf gates
 are hung in the tree and Q9 (terms left out of the estimate) are open.
 `make signoff` at this commit does not give a release: release 2.0 has
-not been built in a fresh clone, its power goal is not yet in the sign-off
-configuration and `signoff run --release` was not run. Release 1.4 is
+not been built by one `make signoff` in a fresh clone, its power goal is
+not yet in the sign-off configuration and `signoff run --release` was not
+run. Release 1.4 is
 rebuilt by `make signoff` at its commit b9ccf8a, and the table below and
 the picture above are its own. The local test command of 66ac56e in a
 fresh clone with an empty HOME gave ci: PASS in 389 s.
