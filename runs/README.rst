@@ -51,6 +51,7 @@ fx-10    844df43 (10)  10_fill     +0.34    0         met    0         0    1.13
 fx-11    91f28b2       10_fill     .        .         .      0         0    .          release_2.0.rst
 fx-12    c1656a4 (11)  10_fill     +0.34    0         met    0         0    1.130      release_2.0.rst
 fx-13    c1656a4 (11)  9_final     .        .         .      0         .    .          release_2.0.rst
+fx-14    7bcd70f (11)  10_fill     +0.34    0         met    0         0    1.130      release_2.0.rst
 =======  ============  ==========  =======  ========  =====  ========  ===  =========  ========================
 
 (1) place-1 ran on the RTL of the first integration before it was
@@ -114,7 +115,12 @@ PASS, every own check passed, and make exited 0 after 8,243 s
 an empty build folder, at the same eight threads; its synthesis netlist,
 routed and final extractions and final netlist equal fx-12's but for the
 SPEF date line, so a fresh clone builds fx-12's final database
-(release_2.0.rst, section 3.6). fx-13 ran no sign-off.
+(release_2.0.rst, section 3.6). fx-14 then ran ``make signoff`` in
+fx-13's clone, pulled to 7bcd70f (whose flow files are c1656a4's), so that
+make kept fx-13's stages and built from the fill on: SIGNOFF PASS with the
+same figures as fx-12, every own check passed, and make exited 0 after
+4,878 s. fx-13 and fx-14 together are the fresh-clone build, in two make
+invocations rather than one.
 
 (2) close-2 is the closing run on the second frozen RTL, in one build
 folder. make built synthesis to the grid at commit 75e091e, placement at

@@ -177,45 +177,47 @@ its own. From trial-4 on, the trial reads its gate on the correlated
 estimate (runs/clock_correlation_rel-16.rst) and prints the reading on the
 kit's figures beside it. All figures are in ns.
 
-=========  =============================================  =========  =====  =========  =====
-Run        Change                                         Insertion  Skew   Insertion  Skew
+=========  =============================================  =========  =====  ==========  =====
+Run        Change                                         Insertion  Skew   Insertion   Skew
                                                           kit        kit    correlated
-=========  =============================================  =========  =====  =========  =====
+=========  =============================================  =========  =====  ==========  =====
 trial-89   (commit 65ade88)                               3.419      0.879
 trial-1    equalizer cut in two parts again, leaf pads    2.900      0.440
            in groups of 100 um
-trial-2    equalizer in four parts                        stopped after the tree step, equalizer 3.165
+trial-2    equalizer in four parts                        3.165 (a)
 trial-3    gates hung again on global routes              2.979      0.516
-trial-4    far registers padded before the deepest leaf   2.844      0.484  2.697      0.438
+trial-4    far registers padded before the deepest leaf   2.844      0.484  2.697       0.438
            is measured, each move made at once
-trial-5    regions' macros on roots of their own,         2.912      0.573  2.706      0.444
+trial-5    regions' macros on roots of their own,         2.912      0.573  2.706       0.444
            padding on the correlated estimate
-trial-6    trial-4 and correlated padding, far registers  2.895      0.475  2.771      0.450
+trial-6    trial-4 and correlated padding, far registers  2.895      0.475  2.771       0.450
            moved to a nearer leaf net, no gate on a
            root net
-trial-7    gates on a tree of their own                   failed, a clock left at the gates' root
-trial-8    the same, mended                               stopped after the tree step, equalizer 3.250
-trial-9    trial-6 with gates on root nets again          2.869      0.548  2.748      0.512
-trial-10   feeders for gates over 300 um from their net   2.805      0.501  2.686      0.454
-trial-11   trial-10 with the macros on roots of their     stopped after the tree step, equalizer 2.777
+trial-7    gates on a tree of their own                   (b)
+trial-8    the same, mended                               3.250 (a)
+trial-9    trial-6 with gates on root nets again          2.869      0.548  2.748       0.512
+trial-10   feeders for gates over 300 um from their net   2.805      0.501  2.686       0.454
+trial-11   trial-10 with the macros on roots of their     2.777 (a)
            own again
-trial-13   trial-10, gates hung again with no tolerance,  2.925      0.498  2.803      0.498
+trial-13   trial-10, gates hung again with no tolerance,  2.925      0.498  2.803       0.498
            region pads 0.05 ns short of the deepest
            leaf, far registers padded only beyond 450 um
-trial-14   trial-10, gates hung again with no tolerance   2.830      0.447  2.675      0.447
-trial-15   trial-10, region pads 0.05 ns short            2.761      0.389  2.618      0.389
-trial-16   trial-10, far registers padded only beyond     2.934      0.506  2.812      0.506
+trial-14   trial-10, gates hung again with no tolerance   2.830      0.447  2.675       0.447
+trial-15   trial-10, region pads 0.05 ns short            2.761      0.389  2.618       0.389
+trial-16   trial-10, far registers padded only beyond     2.934      0.506  2.812       0.506
            450 um
-trial-17   trial-13, a region's macros in its part        2.859             2.687      0.446
+trial-17   trial-13, a region's macros in its part        2.859             2.687       0.446
            nearest the gate
-trial-18   trial-10, the same                             2.829             2.686      0.446
-trial-19   trial-14 and trial-15, a twin leaf buffer      2.756             2.617      0.389
+trial-18   trial-10, the same                             2.829             2.686       0.446
+trial-19   trial-14 and trial-15, a twin leaf buffer      2.756             2.617       0.389
            for a far register where no leaf net near it
            has room
-trial-20   trial-19 with sg13g2_buf_16 feeders            2.799             2.644      0.432
-=========  =============================================  =========  =====  =========  =====
+trial-20   trial-19 with sg13g2_buf_16 feeders            2.799             2.644       0.432
+=========  =============================================  =========  =====  ==========  =====
 
-Trial-12 was stopped at the start and gave no reading. Where a skew on the
+(a) Stopped after the tree step; the figure is the equalizer's, as the
+trial printed it. (b) Failed: a clock was left at the
+gates' root. Trial-12 was stopped at the start and gave no reading. Where a skew on the
 kit's figures is left blank, the trial printed only the insertion there.
 
 The causes behind these changes were found by tracing the latest clock pins
@@ -287,15 +289,15 @@ On the RTL of this commit, whose only change since 65ade88 is the
 equalizer's registered start phase request (section 2), synthesis, placement
 and the tree step were run again in a build folder of their own:
 
-=========  =============================================  =========  =====  =========  =====
-Run        Change                                         Insertion  Skew   Insertion  Skew
+=========  =============================================  =========  =====  ==========  =====
+Run        Change                                         Insertion  Skew   Insertion   Skew
                                                           kit        kit    correlated
-=========  =============================================  =========  =====  =========  =====
-trial-21   trial-19's tree step                           2.746             2.614      0.382
-trial-22   far registers stay below their own gate        2.746      0.436  2.614      0.382
-trial-23   late gates aimed 0.05 ns before their          2.796      0.484  2.651      0.417
+=========  =============================================  =========  =====  ==========  =====
+trial-21   trial-19's tree step                           2.746             2.614       0.382
+trial-22   far registers stay below their own gate        2.746      0.436  2.614       0.382
+trial-23   late gates aimed 0.05 ns before their          2.796      0.484  2.651       0.417
            region's last regional leaf
-=========  =============================================  =========  =====  =========  =====
+=========  =============================================  =========  =====  ==========  =====
 
 Trial-22 is the tree of this commit. Its report passes every check but the
 insertion and the deepest gated leaf, both 2.614 ns, so routing has not
@@ -326,24 +328,24 @@ that buffer's pin to the leaf buffers. The delay line's gate came next at
 2.612 ns: it hung from a leaf root through a feeder 580 um from its flops,
 with no earlier net to move to.
 
-=========  ===================================================  =========  =====  =========  =====
-Run        Change                                               Insertion  Skew   Insertion  Skew
+=========  ===================================================  =========  =====  ==========  =====
+Run        Change                                               Insertion  Skew   Insertion   Skew
                                                                 kit        kit    correlated
-=========  ===================================================  =========  =====  =========  =====
-fx-1       trial-22's tree step on this RTL                     2.821      0.510  2.675      0.445
-fx-2       a tree buffer outside a channel moved to its open    3.179      0.647  3.039      0.622
+=========  ===================================================  =========  =====  ==========  =====
+fx-1       trial-22's tree step on this RTL                     2.821      0.510  2.675       0.445
+fx-2       a tree buffer outside a channel moved to its open    3.179      0.647  3.039       0.622
            end or a buffer added there; leaf gates may hang
            from the regional gate's output, any number
-fx-3       as fx-2, one leaf gate on the regional gate's        2.871      0.429  2.737      0.413
+fx-3       as fx-2, one leaf gate on the regional gate's        2.871      0.429  2.737       0.413
            output
-fx-4       channel sinks on a leaf root of their own at the     3.100      0.539  2.934      0.453
+fx-4       channel sinks on a leaf root of their own at the     3.100      0.539  2.934       0.453
            open end, fed by a chain from the gate
-fx-5       as fx-4, no leaf gate on the regional gate's output  3.207      0.600  3.045      0.574
-fx-6       as fx-4, the chain's first buffer beside the gate    2.816      0.392  2.713      0.375
-fx-7       as fx-6, one sg13g2_buf_16 beside each regional      2.619      0.411  2.520      0.392
+fx-5       as fx-4, no leaf gate on the regional gate's output  3.207      0.600  3.045       0.574
+fx-6       as fx-4, the chain's first buffer beside the gate    2.816      0.392  2.713       0.375
+fx-7       as fx-6, one sg13g2_buf_16 beside each regional      2.619      0.411  2.520       0.392
            gate takes all its loads
-fx-8       as fx-7, no leaf gate on that buffer's net           2.758      0.413  2.646      0.387
-=========  ===================================================  =========  =====  =========  =====
+fx-8       as fx-7, no leaf gate on that buffer's net           2.758      0.413  2.646       0.387
+=========  ===================================================  =========  =====  ==========  =====
 
 In fx-2 seven timing gates hung on the regional gate's output, and the
 weak gate cell made the whole timing region 0.6 ns later. In fx-3 the
@@ -493,7 +495,19 @@ build folder at the same eight threads. Its synthesis netlist, routed and
 final extractions (nominal and slow) and final netlist equal fx-12's but
 for the SPEF date line, so the cell names that the diode step lists, and
 the repeater's place, are those that a fresh clone builds. fx-13 ran no
-sign-off.
+sign-off; it ran niced beside fx-12 and took 5,412 s.
+
+Run fx-14 then ran ``make signoff`` in fx-13's clone, pulled to 7bcd70f
+(records only; its flow files are c1656a4's), so that make kept fx-13's
+stages by their keys and built from the fill on. It gave SIGNOFF PASS with
+28 checks and the same sign-off figures as fx-12 (setup +0.344 ns, hold
++0.053 ns, 43.48 mW; runs/signoff.csv equal to fx-12's), DRC clean in
+1,812 s, the stricter antenna reading at 0 gates over, the grounded-fill
+estimate without a miss in either mode at either corner (2.556 ns and
+0.446 ns), every own check and bad input passing, and make exited 0 after
+4,878 s. fx-13 and fx-14 together build release 2.0's RTL from a fresh
+clone with an empty build folder, though in two make invocations, not in
+one ``make signoff``.
 
 4 Not done
 ==========
@@ -501,10 +515,10 @@ sign-off.
 - The equalizer's other groups under a quarter, the configuration read word
   and the packet parser's length fields are not gated yet (specification,
   section 10.11).
-- Release 2.0 has not been built by ``make signoff`` in a fresh clone in
-  one piece (fx-12 reused fx-10's build folder up to routing; fx-13 built
-  to the final stage only), its power goal is not yet in the sign-off
-  configuration, and ``signoff run --release`` was not run.
+- Release 2.0 has not been built by one ``make signoff`` in a fresh clone
+  (fx-13 and fx-14 built a fresh clone in two make invocations), its power
+  goal is not yet in the sign-off configuration, and ``signoff run
+  --release`` was not run.
 - The lane's bad input lane_no_update_write (a tap gate without its
   update-write term) was not rejected: its proof ran out of time at
   1,800 s, the bounded search reaching only 3 cycles. It stays in

@@ -52,7 +52,8 @@ stage on (runs/release_2.0.rst, section 3.6; runs/fx-12.txt;
 runs/layout_fx-12.png, with the 89 leaf gates marked). Run fx-13, `make
 final` in a fresh clone of c1656a4 with an empty build folder, built the
 same final database (its extractions and netlist equal fx-12's but for the
-SPEF date line); it ran no sign-off. Sign-off on fx-12's filled database
+SPEF date line), and run fx-14, `make signoff` in that clone at 7bcd70f,
+gave SIGNOFF PASS with the same figures and exited 0 after 4,878 s. Sign-off on fx-12's filled database
 gave SIGNOFF PASS with 28 checks: DRC clean with the kit's extra rules, LVS
 clean, setup +0.344 ns and hold +0.053 ns at the worst corners, and
 43.48 mW at the workload against release 1.4's 67.155 mW and release
@@ -74,7 +75,8 @@ if one is missing. The change was reviewed twice
 (doc/design_review.rst, section 9); findings Q2 to Q4 on how leaf gates
 are hung in the tree and Q9 (terms left out of the estimate) are open.
 `make signoff` at this commit does not give a release: release 2.0 has
-not been built by one `make signoff` in a fresh clone, its power goal is
+not been built by one `make signoff` in a fresh clone (fx-13 and fx-14
+are two make invocations), its power goal is
 not yet in the sign-off configuration and `signoff run --release` was not
 run. Release 1.4 is
 rebuilt by `make signoff` at its commit b9ccf8a, and the table below and
