@@ -330,9 +330,8 @@ address
 Configuration access to a tap bank while   The sequencer opens the equalizer's clock gate one cycle
 the equalizer is idle                      ahead and holds it until the response has been taken.
 START while BUSY                           Ignored.
-Register write while BUSY                  Takes effect at once; a value read at the start of a phase
-                                           (rates, passes, gains) applies from the next phase that
-                                           reads it.
+Register write while BUSY                  Takes effect from its next read point (specification,
+                                           section 5).
 Notification and read response             The notification goes first if both are ready to start;
                                            otherwise the packet in progress finishes first.
 cfg_out_ready held low                     The output holds two response words. Requests are parsed

@@ -570,6 +570,8 @@ A START runs the phases below for CHANNEL. The registers that steer it are
 read at the points listed below.
 
 - CHANNEL and WARM_START at START.
+- CAPTURE_TIMEOUT at the start of every capture.
+- SWEEP_CONTROL and the rate registers throughout the sweep.
 - POWER_MIN at the end of the sweep, with the CMA pass count and the window
   fields (CENTRE_PASSES and CENTRE_HALF).
 - The settling and Annex B pass counts at the end of classification.
@@ -1355,27 +1357,28 @@ A chain that breaks counts against every item, and a database from before
 stitching fails on every chain. Each chain's length, tree, number of cells
 between its flops and its first and last flops are printed.
 
-On the present ``4_global.odb`` and ``5_place.odb`` the eight chains are
-whole, seven of 910 clk_core flops and one of 87 clk_smp flops, each on one
-tree, in pin order and ending on a flop with a reset, and the check passes
-on both. Chain 7 starts on u_reset_smp.stage1, which is allowed, since the
-scan_in pin reaches only its SCD input, which is unused in the functional
-mode. The run takes 7 s on 4 threads.
+On the ``4_global.odb`` and ``5_place.odb`` of run fx-13 the eight chains
+are whole, in the lengths of section 9.1, each on one tree, in pin order and
+ending on a flop with a reset, and the check passes on both. Chain 7 starts
+on u_reset_smp.stage1, which is allowed, since the scan_in pin reaches only
+its SCD input, which is unused in the functional mode. The check takes
+about 6 s on 4 threads.
 
 ``make check-floorplan-bad`` also puts five faults into a copy of the
 database (tests/cases/broken_chain.tcl): an open SCD pin in chain 2, a
 clk_smp flop moved from chain 7 into chain 6, the scan_out buffer of the
 chain holding a synchronizer's first stage moved to that stage's output, an
 open SCE pin in chain 4 and the scan_in pins of chains 0 and 6 swapped. The
-check must fail. It printed, among other lines:
+check must fail. In run fx-14, on the final database, it printed, among
+other lines:
 
 .. code-block:: text
 
    FAIL   scan_enable            1 scan flops without scan_en on SCE
    FAIL   chains                 1 of 8 chains broken between scan_in and scan_out
-          chain 2 breaks at the open SCD pin of u_equalizer.u_carrier.multiplicand\[4\]$_DFFE_PP_, 301 flops before scan_out[2]
-   FAIL   chain_flops            963 of 6457 scan flops not on exactly one chain
-   FAIL   chain_lengths          4 departures from 7 chains of 910 clk_core flops and one of 87 clk_smp flops
+          chain 2 breaks at the open SCD pin of score_16\[19\]$_DFF_PN0_, 301 flops before scan_out[2]
+   FAIL   chain_flops            1132 of 6875 scan flops not on exactly one chain
+   FAIL   chain_lengths          4 departures from 7 chains of 969 or 970 clk_core flops and one of 87 clk_smp flops
    FAIL   chain_trees            2 departures from one clock tree per chain
    FAIL   chain_ends             2 departures at the chain ends, with 9 synchronizer first stages in the block
    FAIL   chain_order            3 departures from the scan_in pin order of the clk_core strips
@@ -1383,8 +1386,9 @@ check must fail. It printed, among other lines:
 
 Both modes hold scan_en by case analysis, and electrical repair leaves such
 a net alone. The case analysis is therefore lifted during the repair that
-follows stitching, which builds scan_en into a tree of 1,147 buffers instead
-of leaving 6,481 loads on the port.
+follows stitching, which builds scan_en into a tree of 1,237 buffers instead
+of leaving its 6,969 loads, the SCE pins of 6,875 scan flops and 94 clock
+gates, on the port (run fx-13, ``4_global.odb``).
 
 9.3 Files
 ---------
