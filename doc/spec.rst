@@ -2374,18 +2374,18 @@ shape first and fills what is left with the smaller ones.
 
 The table below lists the fill of each layer.
 
-==========  ========  ======================================  ========  ========
-Layer       Unfilled  Shapes, um (in order of use)            Between   To metal
-==========  ========  ======================================  ========  ========
-Activ       33.85%    4.0 x 4.0, then 2.0 x 2.0               1.0       1.5 (a)
-GatPoly     21.69%    0.8 x 4.0, 1.1 um beside each 4.0 Activ 5.0       1.5 (a)
-Metal1      27.03%    4.0 x 2.4, 2.0 x 1.6, 1.0 x 1.0         0.42      0.6
-Metal2      15.70%    2.0 x 4.0, 1.0 x 4.0, 1.5 x 2.0, 1 x 1  0.42      0.42
-Metal3      19.73%    4.0 x 2.0, 4.0 x 1.0, 2.0 x 1.5, 1 x 1  0.42      0.42
-Metal4      15.50%    2.0 x 4.0, 1.5 x 2.0, 1.0 x 1.0         0.42      0.6
-Metal5      10.62%    4.0 x 2.0, 2.0 x 1.5, 1.0 x 1.0         0.6       0.8
-TopMetal1   5.76%     5.0 x 10.0                              3.0       3.0
-==========  ========  ======================================  ========  ========
+==========  ========  ========================================  ========  ========
+Layer       Unfilled  Shapes, um (in order of use)              Between   To metal
+==========  ========  ========================================  ========  ========
+Activ       33.85%    4.0 x 4.0, then 2.0 x 2.0                 1.0       1.5 (a)
+GatPoly     21.69%    0.8 x 4.0, 1.1 um beside each 4.0 Activ   5.0       1.5 (a)
+Metal1      27.03%    4.0 x 2.4, 2.0 x 1.6, 1.0 x 1.0           0.42      0.6
+Metal2      15.70%    2.0 x 4.0, 1.0 x 4.0, 1.5 x 2.0, 1 x 1    0.42      0.42
+Metal3      19.73%    4.0 x 2.0, 4.0 x 1.0, 2.0 x 1.5, 1 x 1    0.42      0.42
+Metal4      15.50%    2.0 x 4.0, 1.5 x 2.0, 1.0 x 1.0           0.42      0.6
+Metal5      10.62%    4.0 x 2.0, 2.0 x 1.5, 1.0 x 1.0           0.6       0.8
+TopMetal1   5.76%     5.0 x 10.0                                3.0       3.0
+==========  ========  ========================================  ========  ========
 
 (a) From every cell and SRAM outline, since no device layer may lie over a
 placed cell. GatPoly already meets its 15% minimum and is filled for
