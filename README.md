@@ -80,8 +80,8 @@ are two make invocations), its power goal is
 not yet in the sign-off configuration and `signoff run --release` was not
 run. Release 1.4 is
 rebuilt by `make signoff` at its commit b9ccf8a, and the table below and
-the picture above are its own. The local test command of 0888bc7 in a
-fresh clone with an empty HOME gave ci: PASS in 416 s.
+the picture above are its own. The local test command of 0ebacaf in a
+fresh clone with an empty HOME gave ci: PASS in 431 s.
 
 Release 1.4 is the design of commit b9ccf8a (RTL frozen at 26414d8), as
 run rel-16 built it with one `make signoff` in a fresh clone from an empty
